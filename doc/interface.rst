@@ -363,12 +363,16 @@ Bits    Field      Meaning
 ======= ========== =============================
 
 The receiver must take snoop words and return acknowledges without waiting
-on any port of this slice.
+on any port of this slice. An acknowledge sampled at a clock edge frees its
+slot for decisions that the bank makes from the fourth cycle after that
+edge. A decision made earlier may still find the line pending and answer
+``RETRY``.
 
 7 Requester rules
 =================
 
-The home agents and the remote socket keep two rules.
+The home agents, the remote socket and the snoop receiver keep the rules
+below.
 
 1. A requester does not request a line again until the response to its own
    eviction of that line has arrived. Eviction and request queues are
@@ -382,6 +386,14 @@ The home agents and the remote socket keep two rules.
    the grant, and hold the line untracked. Acknowledges must not wait for
    a grant, because a request for a pending victim is answered ``RETRY``
    until the acknowledge arrives.
+3. A requester does not reuse a transaction ID on one port until the
+   response to the earlier transfer with that ID has arrived. Responses of
+   different banks return in no fixed order, so two outstanding transfers
+   with one ID on one port could not be told apart.
+4. After a core reset the snoop receiver sends no acknowledge for a
+   sequence that it received before the reset. Order numbers and slots
+   restart after a reset, so such an acknowledge could free a new
+   sequence early.
 
 8 Ordering
 ==========
@@ -433,9 +445,11 @@ crossbar register) takes 3 cycles and the path out (merge register, port
 register) takes 2, so a bank takes 4 or 5 cycles and at most 6 from its
 input register to its response register.
 
-While its response port stays ready and the snoop port drains, a transfer
-accepted on a port with *P* older unanswered transfers of the same port is
-answered within 16 × (*P* + 1) cycles.
+In traffic without victims, while its response port stays ready, a
+transfer accepted on a port with *P* older unanswered transfers of the same
+port is answered within 16 × (*P* + 1) cycles. Victim sequences hold the
+snoop port for several cycles each and stall issue while the snoop buffer
+lacks room, so no such bound is given for traffic with victims.
 
 9 Register ring
 ===============
@@ -546,8 +560,8 @@ all 256 sets INVALID, which takes 260 cycles. The home agents must treat a
 core reset as the loss of every outstanding transfer and of all directory
 state. An open victim sequence ends without its last word, ``snp_valid``
 falls, and the next sequence starts at word 0 with a new order number.
-Acknowledges that arrive during or after the reset for sequences that no
-longer exist are ignored.
+Acknowledges that arrive during the reset are ignored, and the receiver
+sends none afterwards for sequences from before it (section 7).
 
 From the second ``clk`` edge after ``rst_n`` falls until every bank has
 finished its initialization, every ready and valid output in the ``clk``

@@ -2,6 +2,409 @@
 Wallisite-DIR Slice Plan
 ======================================
 
+1 Design
+========
+
+1.1 Function
+------------
+
+Wallisite-DIR is one slice of the sparse coherence directory of a
+two-socket server processor. Each socket has eight slices. The slice
+records the sharers of lines that can be written while shared. Requests
+whose page attributes mark them private or read-only are looked up like any
+other, but they never allocate. The slice is built in ASAP7 and runs at
+900 MHz (1.111 ns) at SS, 0.63 V, 100 C.
+
+Local and remote requests and evictions arrive on four 64-bit valid/ready
+ports and wait in four 64-entry queues at the top. A 4x4 crossbar with one
+aging round-robin arbiter for each bank feeds four identical bank
+partitions, which are interleaved on line-address bits 1:0. A bank holds
+256 sets of ``WAYS`` ways. A transaction reads its set, compares the tags
+and checks the ECC of every way in the read cycle, and then updates the
+sharer pointers or allocates a way. Where a tracked line must make room,
+the bank sends its sharers a victim sequence on the snoop port and keeps the
+line in a pending-victim table until the snoop receiver acknowledges the
+sequence. Every transfer receives one decision on the response port of its
+own side. A byte-wide register ring on its own clock carries control and
+error counts.
+
+Ports, word formats, directory states, registers and reset behavior are
+specified in Wallisite-DIR Slice Interface and are not repeated here.
+
+The arbiters use priority aging over round robin, the policy that bounds the
+worst wait while keeping round robin's fairness (Arbitration Interview
+Questions, section 1). Every response and snoop word carries the identity
+of the transfer or decision that made it, because an answer steered to the
+wrong owner breaks no handshake at any port and is invisible to a protocol
+check (Arbitration Failures, section 5).
+
+1.2 Hierarchy
+-------------
+
+The design has two levels, listed below. The module and instance names are
+fixed, because the sign-off limits use them.
+
+=========== ============== ===================== ==========================
+Level       Module         Instances             Planned cells
+=========== ============== ===================== ==========================
+Partition   ``wdir_bank``  ``u_bank0`` to        24,000 each
+                           ``u_bank3``
+Top         ``wdir_slice`` one                   14,000 of its own
+=========== ============== ===================== ==========================
+
+The slice places about 110,000 instances and 24 SRAM macros. The four
+banks share one design, so 38,000 cells are unique. Associativity moves the
+size most. ``WAYS`` is planned at 8 and is set after the first synthesis to
+the even value from 4 to 12 that brings the bank nearest 24,000 cells.
+Throughput does not depend on it.
+
+2 Units
+=======
+
+2.1 Top
+-------
+
+The top contains the units below, each in its own module and file.
+
+==================== ===== ==================================================
+Unit                 Count Function
+==================== ===== ==================================================
+``wdir_port_queue``  4     Port register, 64-entry queue in one 64x64 macro,
+                           head register, and a pass-through path that takes
+                           a word to the staging slot while the queue is
+                           empty
+``wdir_xbar``        1     A staging slot for each queue and bank, one arbiter
+                           for each bank, the 4x4 crossbar, credit counters
+                           for each bank and side, output registers
+``wdir_rsp_merge``   2     Takes its side's responses from the four banks,
+                           three entries for each bank, and drives ``lrsp``
+                           or ``rrsp`` round robin over the banks
+``wdir_snoop_merge`` 1     Grants the snoop path to one bank for a whole
+                           victim sequence and drives the snoop port
+``wdir_ring_node``   1     Ring packet node in the ``ring_clk`` domain
+``wdir_regs``        1     Registers and error counters in the ``clk`` domain,
+                           and the request and acknowledge handshake with the
+                           ring node
+==================== ===== ==================================================
+
+An arbiter serves its four staging slots round robin. A slot that has
+waited longer than ``AGE_LIMIT`` cycles is served first, and a slot whose
+side has no credit for the bank is passed over. The snoop acknowledge is
+registered once at the top and reaches all four banks.
+
+Every SRAM, clock gate and synchronizer stands behind one of the wrappers
+below.
+
+======================== ======================================================
+Wrapper                  Contents
+======================== ======================================================
+``wdir_sram_64x64``      One ``fakeregfile_64x64`` with the project's own model
+``wdir_sram_256x128``    One ``fakeram_256x128`` with the project's own model
+``wdir_sram_256x32``     One ``fakeram7_256x32`` with the project's own model
+``wdir_sync``            Two-flop synchronizer
+``wdir_reset_sync``      Two-stage reset synchronizer, bypassed by
+                         ``test_mode``
+``wdir_clock_gate``      Integrated clock gate with ``scan_en`` as test enable
+======================== ======================================================
+
+2.2 Bank
+--------
+
+The bank contains the units below. It has one clock, ``clk``. The ring
+logic and every clock crossing stay at the top.
+
+==================== ========================================================
+Unit                 Function
+==================== ========================================================
+Input buffers        One for each side, three entries, one credit an entry
+Pipeline control     Issue, the same-set bypass, replay, stalls and the
+                     bank's order numbers
+Way compare          Tag compare, state check and syndrome for every way, in
+                     the read cycle
+Update               Pointer add and remove, allocation, victim choice, new
+                     entry and SEC-DED encode
+Replacement          Not-recently-used word of each set
+Pending victims      Four slots, each freed by a matching acknowledge
+Victim sequencer     Snoop words of each victim, held in an 8-word snoop
+                     buffer
+Response buffers     One for each side, three entries, one for each credit
+                     that the merge grants
+Set initializer      Writes every set INVALID after reset and after
+                     ``reinit``
+Error injection      Flips the entry bits that the ``INJECT`` register names
+==================== ========================================================
+
+The input buffers are sized by the credit loop between the crossbar and the
+bank. A credit returns five cycles after its transfer left the crossbar
+(crossbar output register, bank input register, issue, credit register, top
+input register). The bank takes one transfer every two cycles, so a single
+side needs three credits (five cycles over two, rounded up) to keep the bank
+busy alone. The response buffers follow the same arithmetic for the loop
+between the bank and the merge.
+
+3 Bank pipeline
+===============
+
+3.1 Stages
+----------
+
+Each bank uses single-port macros, so it reads a set and writes it in
+separate cycles. Reads start at even edges and writes at odd edges.
+Transaction *k* issues at edge 2\ *k* and writes at edge 2\ *k*\ +3, so a
+bank completes one transaction every two cycles. The stages are listed
+below.
+
+=========== ============== ==================================================
+Stage       Ends at edge   Work
+=========== ============== ==================================================
+Issue       2\ *k*         Oldest eligible transaction chosen, set index
+                           registered into the four 256x128 macros and the
+                           256x32 replacement macro
+Read (A)    2\ *k*\ +1     Tag compare and state check on every way, hit
+                           vector, a syndrome for each way, replacement word
+Decide (B)  2\ *k*\ +2     Pointer update on a hit, free way or victim on a
+                           miss, pending-victim lookup, new entry, SEC-DED
+                           encode, response, victim sequence
+Write (W)   2\ *k*\ +3     Changed 128-bit words and the replacement word
+                           written, response and snoop words passed to their
+                           buffers
+=========== ============== ==================================================
+
+Tag compare and hit detect sit in the SRAM read cycle. A 256x128 macro
+holds two ways, so a write of one way also writes its neighbor, whose value
+the decide register holds.
+
+3.2 Same-set bypass
+-------------------
+
+Transaction *k*\ +1 reads its set at edge 2\ *k*\ +2, one edge before
+transaction *k* writes. Where both use the same set, transaction *k*\ +1
+takes the set and the replacement word from transaction *k*'s decide
+register in place of the macro outputs. The update is therefore seen
+without a bubble. Transaction *k*\ +2 reads after the write and needs no
+bypass. No other bypass exists.
+
+3.3 Replay
+----------
+
+A nonzero syndrome in any way of the set, valid or not, stops the
+transaction in stage B. The check covers invalid ways because a flipped
+state bit can make a valid way look invalid. The set is written back
+corrected, and the same transaction takes the next read slot (edge
+2\ *k*\ +2), ahead of any newer one. The read from the macro in that slot
+still returns the uncorrected set, and the bypass replaces it with the
+corrected set from the decide register. A stuck macro bit thus costs one
+replay for each access and cannot loop. A replay adds two cycles to the
+transaction. The outcome of a corrected or uncorrectable error is given in
+Wallisite-DIR Slice Interface, section 4.5.
+
+3.4 Issue and stalls
+--------------------
+
+The bank issues the oldest waiting transaction whose side has room in its
+response buffer, when the snoop buffer also has room for a whole victim
+sequence (four words) counting the transaction ahead of it. The outcome is
+not known at issue, so every transaction waits for this room, hits
+included. A stalled response port therefore holds only its own side, while
+a stalled snoop port holds the bank. These are the only stalls. Order within
+one side is kept, and order between the sides is free.
+
+4 Throughput and latency
+========================
+
+4.1 Throughput
+--------------
+
+A bank completes one transaction every two cycles, so four banks complete
+two in each cycle. The ports carry the same rate. Each request port takes
+one word a cycle, and each response port returns one decision a cycle. The
+slice therefore sustains two victim-free transactions a cycle when both
+sides are busy, the requests are spread over the four banks, and both
+response ports are ready. A stream on one side alone is limited to one
+transaction a cycle by its response port.
+
+The peak workload is the testbench's sustained run of two reads a cycle
+(one on ``lreq`` and one on ``rreq``), spread over all banks, each read
+adding a sharer to a resident line, with every set full. It sets the power
+of section 9.
+
+The snoop port carries one word a cycle within a victim sequence, and a
+change of bank costs the handover of section 7.2. A pull is answered three
+cycles after the merge registers it, the merge keeps pulling until it sees
+the last word, and the grant then stays low for two cycles. A sequence of
+*n* words therefore occupies the port for about *n* + 7 cycles when
+successive sequences come from different banks, or 11 cycles for a full
+pointer list (first estimate, from the rules of section 7.2). Victim
+sequences are limited to about one in 11 cycles across the slice, and a
+bank whose snoop buffer is full stops issuing until its sequences leave.
+
+4.2 Latency
+-----------
+
+Without contention, the slice must answer within the bounds of
+Wallisite-DIR Slice Interface, section 8.2. The cycles are spent as below,
+counted from the edge at which the port accepts a request.
+
+=============================================== ================ ========
+Step                                            Register         Cycles
+=============================================== ================ ========
+Port to staging slot (pass-through when empty)  Staging slot     1
+Arbitration and crossbar                        Crossbar output  1
+Top to bank                                     Bank input       1
+Bank, input register to response register       Bank response    4 to 5
+Bank to top                                     Merge input      1
+Response arbitration                            Port register    1
+Total                                                            9 to 10
+=============================================== ================ ========
+
+Inside the bank, a transaction captured in the input register at edge *e*
+issues at the next even edge, which is *e*\ +1 or *e*\ +2 (one cycle of slot
+alignment). Its response leaves the bank at the write edge, three edges
+after issue, which gives 4 or 5 cycles. The budget keeps one cycle of
+margin in the bank and two at the slice, so a single replay still meets the
+slice bound.
+
+5 Memories
+==========
+
+The slice uses 24 macros of the ASAP7 platform. Each stands behind a
+wrapper that carries the project's own model, because the platform's models
+are missing or have the wrong ports. The macros are listed below.
+
+======================= ===================== ===== ============= ============
+Use                     Macro                 Count Size (um)     Area (um2)
+======================= ===================== ===== ============= ============
+Port queue              ``fakeregfile_64x64`` 4     8.36 x 28.0   234.1 each
+Entries, two ways each  ``fakeram_256x128``   16    16.72 x 84.0  1,404.5 each
+Replacement state       ``fakeram7_256x32``   4     8.36 x 42.0   351.1 each
+Total                                         24                  24,812
+======================= ===================== ===== ============= ============
+
+A bank has ``WAYS``/2 entry macros, four at 8 ways and six at 12. The
+replacement word has one bit for each way and fits the 32-bit macro at any
+accepted associativity. Every macro has all its pins on one long edge
+(84 um, 42 um or 28 um) on M4, with read data on the lower half and write
+data on the upper half.
+
+The queue macro never reads an address in the cycle in which that address
+is written, because the macro's read-during-write result is undefined. A
+word that arrives at an empty queue takes the pass-through path instead.
+
+The macro Liberty models are typical-only placeholders. Macro timing and
+power figures that rest on them are estimates.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The design has two clocks, listed below.
+
+============ ============ ============ =========== =============================
+Clock        Functional   Scan shift   Port edge   Relation
+============ ============ ============ =========== =============================
+``clk``      1.111 ns     10 ns        south       Core clock of the top and
+                                                   the banks
+``ring_clk`` 10 ns        10 ns        west        Asynchronous to ``clk``
+============ ============ ============ =========== =============================
+
+The setup uncertainty is 35 ps and the hold uncertainty 8 ps on both clocks
+in both modes. Timing uses a 5% derate, early and late, on cells and nets.
+The corners are listed below.
+
+========== ========= ============= =========================================
+Corner     Supply    Temperature   Checked for
+========== ========= ============= =========================================
+SS         0.63 V    100 C         Setup and hold
+FF         0.77 V    25 C          Hold
+TT         0.70 V    0 C           Power and static IR drop
+========== ========= ============= =========================================
+
+Each level builds its own clock tree. The top's tree is balanced against
+the banks' insertion delay, which it reads from the bank's timing view, so
+that the registers on each side of the partition boundary see the clock
+within the skew of section 10.2. Clock gating uses ``wdir_clock_gate``
+only.
+
+6.2 Resets
+----------
+
+Each domain has its own reset (``rst_n`` and ``ring_rst_n``). Both edges of
+each reset pass through a two-stage synchronizer in its own domain, and
+every flop resets synchronously, because the ASAP7 scan flops have no
+asynchronous reset. The bank registers the top's synchronized reset once
+more. The data registers of the ring crossing have no reset, so a reset of
+one domain changes only the request and acknowledge levels. What each
+reset does at the ports is given in Wallisite-DIR Slice Interface, section
+10.
+
+The minimum length of ``rst_n`` must cover the core pipeline and the
+crossing. The core pipeline needs the steps below, counted in ``clk``
+edges after ``rst_n`` falls.
+
+=================================================================== =====
+Step                                                                Edges
+=================================================================== =====
+Synchronizer, top logic in reset                                    2
+Bank reset register, bank logic in reset                            1
+Last bank output before the bank's reset reaches the top's register 1
+That output discarded by the top, which is still in reset           1
+Total                                                               5
+=================================================================== =====
+
+The crossing needs the ring side to see the acknowledge fall before the
+core may raise it again for a pending ring request. The acknowledge falls
+within three ``clk`` edges (3.3 ns, less than one ``ring_clk`` period). The
+ring side then samples it at its next edge, passes it through its own
+two-stage synchronizer and acts on it at the following edge. This takes
+five ``ring_clk`` cycles in all. At the 100 MHz ring clock, five
+``ring_clk`` cycles are 50 ns, or 45 ``clk`` cycles. The core reset
+minimum of 64 ``clk`` cycles and 5 ``ring_clk`` cycles (Wallisite-DIR
+Slice Interface, section 10.1) covers both terms, with the 64 ``clk``
+cycles rounded up from 45. The ``ring_clk`` term binds
+when the ring clock runs slower than 100 MHz.
+
+The minimum length of ``ring_rst_n`` follows from the same handshake seen
+from the ring side. The steps are listed below in ``ring_clk`` edges.
+
+=================================================================== =====
+Step                                                                Edges
+=================================================================== =====
+Synchronizer, ring node in reset                                    2
+Request level falls                                                 1
+Core lowers the acknowledge (three ``clk`` edges, under one cycle)  1
+Ring side samples the low acknowledge                               1
+Ring side synchronizer                                              2
+Ring node ready for a new handshake                                 1
+Total                                                               8
+=================================================================== =====
+
+The node thus leaves reset with the acknowledge already seen low, which is
+the 8-cycle minimum of Wallisite-DIR Slice Interface, section 10.2. After a
+core reset each bank writes all 256 sets INVALID before any port accepts a
+transfer.
+
+A write of 1 to a bank's bit of ``REINIT`` re-initializes that bank alone.
+The bank finishes the transactions in flight, holds its input buffers,
+writes every set INVALID and then continues. The other banks keep running.
+
+6.3 Modes
+---------
+
+The design has two timing modes, listed below. Scan is full.
+
+========= ============ =============== ======================================
+Mode      ``scan_en``  ``test_mode``   Clocks
+========= ============ =============== ======================================
+``func``  0            0               ``clk`` 1.111 ns, ``ring_clk`` 10 ns
+``shift`` 1            1               Both 10 ns
+========= ============ =============== ======================================
+
+In test mode the reset synchronizers are bypassed, so that ``rst_n`` and
+``ring_rst_n`` act directly on the flops. The clock gates take ``scan_en``
+as their test enable.
+
 7 Partition interface
 =====================
 
@@ -96,3 +499,519 @@ with such an error. ``reinit`` is a one-cycle pulse. The bank finishes its
 transactions in flight, holds its input buffers, writes all sets INVALID,
 and then continues. ``init_busy`` is high from reset, or from ``reinit``,
 until the last set is written.
+
+8 Floorplan
+===========
+
+8.1 Arrangement
+---------------
+
+The four banks stand in a 2x2 array around a vertical top spine. The spine
+joins the south edge, which carries the local ports, ``clk`` and ``rst_n``,
+to the north edge, which carries the remote ports and the snoop port. A
+plain channel separates the north and south banks of each column. The ring
+enters on the west edge and reaches the spine through the west channel, and
+the test ports enter through the east channel. The arrangement is drawn
+below.
+
+::
+
+                north edge   rreq  revict  rrsp  snp  snp_ack
+      +---------------------+--------+---------------------+
+      | [256x128 macro row] | remote | [256x128 macro row] |
+      |  u_bank2 (R180)     | queues |  u_bank3 (MX)       |
+      |   decide band  pins | xbar   | pins  decide band   |
+ ring +--- west channel ----+ merges +--- east channel ----+ test
+      |   decide band  pins | ring   | pins  decide band   |
+      |  u_bank0 (MY)       | local  |  u_bank1 (R0)       |
+      | [256x128 macro row] | queues | [256x128 macro row] |
+      +---------------------+--------+---------------------+
+                south edge   lreq  levict  lrsp  clk  rst_n
+
+One bank abstract serves all four instances. The orientations below put
+every bank's pins on the spine edge and its macro row along the die edge.
+
+============ ============ ============= ============== =================
+Instance     Position     Orientation   Pin edge       Macro row
+============ ============ ============= ============== =================
+``u_bank0``  south-west   MY            east           south
+``u_bank1``  south-east   R0            west           south
+``u_bank2``  north-west   R180          east           north
+``u_bank3``  north-east   MX            west           north
+============ ============ ============= ============== =================
+
+Every signal between the top and a bank is registered on both sides. The
+crossbar, staging slots, arbiters and merges lie at the middle of the spine,
+next to the pins of all four banks. The local queue macros lie at the south
+end of the spine and the remote ones at the north end, beside their ports,
+so that only the 64-bit port buses run along the spine.
+
+8.2 Bank
+--------
+
+The bank is rectangular at 54% starting utilization, counted as cells and
+macros over the core at the floorplan. Its size is derived below. The cell
+area is a first estimate and is corrected at the first synthesis.
+
+============================================ =============================
+Item                                         Value
+============================================ =============================
+Cells (planned)                              24,000
+Area of a cell (first estimate)              0.14 um2
+Cell area                                    3,360 um2
+Entry macros (4 x 16.72 x 84.0 um)           5,618 um2
+Replacement macro (8.36 x 42.0 um)           351 um2
+Cells and macros                             9,329 um2
+Core at 54%                                  17,276 um2
+Width                                        130 um
+Height (17,276 / 130)                        133 um
+============================================ =============================
+
+The width is chosen close to the square root of the core (131 um), which
+keeps the die near square and the bank's longest wires short. The outline
+is snapped to the placement grid (0.054 x 0.27 um) by the floorplan script.
+
+The four 256x128 macros stand upright in one 84 um row along the die edge,
+2 um from it. They form two face-to-face pairs (MY and R0), each pair
+around its own column of tag compare and syndrome logic, and the two pairs
+stand back to back. The 512-bit read path thus never leaves the bank and
+never crosses a macro. The row is laid out as follows in the bank's own
+frame (R0), from west to east.
+
+============================================ =============================
+Part of the row                              Width (um)
+============================================ =============================
+Keep-out to the bank edge                    2.0
+Macro, MY, pins facing east                  16.72
+Compare column for ways 0 to 3               27.56
+Macro, R0, pins facing west                  16.72
+Keep-out between the backs of the pairs      4.0
+Macro, MY, pins facing east                  16.72
+Compare column for ways 4 to 7               27.56
+Macro, R0, pins facing west                  16.72
+Keep-out to the bank edge                    2.0
+Total                                        130.0
+============================================ =============================
+
+The keep-outs beside the macros' backs take no cells, because rows shorter
+than 14 um beside a macro receive no tap cells. Each compare column is
+27.56 um wide, so its rows receive taps.
+
+The decide logic, the buffers and the replacement macro fill the band
+between the macro row and the channel edge, 47 um high (133 less 84 and
+the 2 um margin). The replacement macro stands upright at the end of the
+band away from the pins, with its pin edge facing the decide logic. The
+bank pins sit on the spine edge in the half of the band nearest the channel,
+23.5 um long, in the order of the data flow (requests, credits, responses,
+snoop, control). The bank has 318 signal pins (110 inputs and 208 outputs).
+With a pin on every second track of M4 (48 nm pitch) and M6 (64 nm pitch),
+that edge holds 244 + 183 = 427 pins.
+
+8.3 Top and die
+---------------
+
+The die is derived from the banks, the spine and the channels, as below.
+Both figures follow the bank's first estimate and are corrected at the first
+synthesis.
+
+============================================ =============================
+Item                                         Value
+============================================ =============================
+Die width (130 + 24 + 130)                   284 um
+Die height (133 + 12 + 133)                  278 um
+Die area                                     78,952 um2
+Top cells (14,000 x 0.14 um2)                1,960 um2
+Queue macros (4 x 8.36 x 28.0 um)            936 um2
+Top area, spine and channels                 6,672 + 3,120 = 9,792 um2
+Utilization of the top area                  30%
+Utilization of the die, all levels           51%
+============================================ =============================
+
+The spine width of 24 um is set by the queue macros. Each stands upright
+(8.36 um wide, 28 um along the spine) against one side of the spine, with
+its pin edge facing the rest of the spine, and the two of each end stand
+one above the other. Beside a macro this leaves
+15.6 um, which holds a 1 um halo and rows of at least 14 um that still
+receive taps. The top's cells and macros alone would need only 19.3 um
+of width at 54% (2,896 / 0.54 / 278 um).
+
+The spine also has room for the wires along it. The port buses at the
+busiest cut are those of the north half (``rreq``, ``revict``, ``rrsp``,
+``snp`` and ``snp_ack``), about 280 wires. A 24 um cut holds 667 tracks on
+M3, 500 on M5 and 375 on M7, of which 250 are free of the chip's reserved
+tracks. Counting half of M3 for local wiring, about 1,080 vertical tracks
+remain. The bank pins enter the middle of the spine from the sides
+(4 x 318 wires) on the horizontal layers. The spine width is confirmed by
+the first global route of the top with the bank abstracts.
+
+The channels are 12 um wide, the most that a plain channel may be. The
+west channel carries the ring wires and the east channel the test wires,
+with the buffers on them. The banks' lower-left corners in die coordinates
+are listed below.
+
+============ ================== ====================
+Instance     Lower-left (um)    Outline (um)
+============ ================== ====================
+``u_bank0``  0, 0               130 x 133
+``u_bank1``  154, 0             130 x 133
+``u_bank2``  0, 145             130 x 133
+``u_bank3``  154, 145           130 x 133
+============ ================== ====================
+
+The spine runs from x = 130 to 154 um, and the channels from y = 133 to
+145 um.
+
+8.4 Pins and layers
+-------------------
+
+Bank signals route on M1 to M6 and top signals on M1 to M7. On M7 the chip
+keeps one track in three free for mesh wires that cross the slice. M8 and
+M9 carry power. The top's pins are placed as below, with the capacity
+counted at a pin on every second track.
+
+======== ===================================== ====== =========================
+Edge     Groups                                Pins   Capacity
+======== ===================================== ====== =========================
+South    ``lreq``, ``levict``, ``lrsp``,       200    375 over the spine's
+         ``clk``, ``rst_n``                           24 um (M5, free M7)
+North    ``rreq``, ``revict``, ``rrsp``,       278    375 over the spine's
+         ``snp``, ``snp_ack``                         24 um (M5, free M7)
+West     Ring ports, ``ring_clk``,             26     218 over the channel's
+         ``ring_rst_n``                               12 um (M4, M6)
+East     ``scan_en``, ``test_mode``,           42     218 over the channel's
+         ``scan_in``, ``scan_out``                    12 um (M4, M6)
+======== ===================================== ====== =========================
+
+9 Power
+=======
+
+9.1 Estimate
+------------
+
+The peak workload of section 4.1 sets the power. The first estimate below
+takes the SRAM figures at full rate and a first estimate for the logic,
+which the power run of the workload replaces.
+
+============================== ======= =========== =========================
+Item                           Count   Each (mW)   Total (mW)
+============================== ======= =========== =========================
+``fakeram_256x128``            16      4.0         64.0
+``fakeram7_256x32``            4       1.5         6.0
+``fakeregfile_64x64``          4       1.5         6.0
+Logic (first estimate)         110,000             60.0
+Total                                              136.0
+============================== ======= =========== =========================
+
+This gives 1.72 W/mm2 over the die. A bank takes about 30.6 mW (17.5 mW of
+SRAM and 13.1 mW of logic) and the top about 13.6 mW.
+
+The platform's placeholder macro Liberty charges 1.345 pJ on every clock
+edge, which is 2.4 mW at 900 MHz whatever the activity. Power is therefore
+computed with run-time copies of the macro Liberty that carry no internal
+power, timing unchanged, and the SRAM estimates above are added to each
+instance.
+
+9.2 IR-drop budget
+------------------
+
+Static drop must stay within 3% on each rail at 1.25 times the peak
+workload's power, counting the top and a partition together. Drop is
+linear in load current, so the limit at the workload's own power is
+3% / 1.25 = 2.4%. It is shared between the levels as below, at the TT
+supply of 0.70 V.
+
+======================= ============ ============ ========================
+Level                   Workload     1.25 x peak  At 0.70 V, workload
+======================= ============ ============ ========================
+Top grid                1.9%         2.375%       13.3 mV
+Bank grid               0.5%         0.625%       3.5 mV
+Together                2.4%         3.0%         16.8 mV
+======================= ============ ============ ========================
+
+The top takes the larger share because it carries the current of every
+bank from the bumps through M9 and M8 down to the banks' grids. A bank's
+grid carries only its own current over short distances. The sign-off
+measures each level at the workload's power against its own share.
+
+9.3 Bumps and grid
+------------------
+
+Supply enters only at bumps on a 50 um pitch across the slice, with VDD and
+VSS alternating in both directions. On the 284 x 278 um die this gives a
+6 x 6 array with 18 bumps of each rail. The array is centered, so the bump
+centers lie at x = 17 + 50 *i* um and y = 14 + 50 *j* um (*i*, *j* from 0
+to 5), with VDD where *i* + *j* is even. Each bump feeds the grid over its
+whole pad footprint. The current of each bump is derived below.
+
+============================================ =============================
+Item                                         Value
+============================================ =============================
+Workload power (first estimate)              136 mW
+Current of each rail at 0.70 V               194 mA
+Bumps of each rail                           18
+Current of each bump                         10.8 mA
+Current of each bump at 1.25 times the peak  13.5 mA
+============================================ =============================
+
+The top carries the mesh on M8 and M9 and joins each bank's grid, whose
+highest layer is M6. The via stacks from M8 down to M6 keep clear of the
+reserved M7 tracks. The mesh pitch and width are set by the early drop
+estimate of the top floorplan, which uses the 36 bump sites as sources.
+
+10 Timing budget
+================
+
+10.1 Ports
+----------
+
+Every functional port has a register next to its pin. The port budgets of
+Wallisite-DIR Slice Interface, section 2.2 leave the inside paths the time
+below, which is the period less the outside delay and the setup
+uncertainty.
+
+============================================ ========== ==========
+Ports                                        Outside    Inside
+============================================ ========== ==========
+Local ports, scan and test ports (``func``)  450 ps     626 ps
+Remote request, eviction, response, snoop    560 ps     516 ps
+Ring ports                                   4 ns       5,965 ps
+All ports (``shift``)                        3 ns       6,965 ps
+============================================ ========== ==========
+
+The port registers of each group are held within 30 ps of the mean clock
+arrival at every corner, since the budgets count from that mean.
+
+10.2 Partition boundary
+-----------------------
+
+Each bank is constrained on its own with an outside delay of 555 ps on
+every port except ``clk``, counted from the mean clock arrival at the
+bank's registers. A path across the boundary runs from a register on one
+side to a register on the other, and is shared as below.
+
+========================================================== ==========
+Part                                                       Budget
+========================================================== ==========
+Top register and bank pin, either direction (top share)    520 ps
+Bank pin and bank register, either direction (bank share)  521 ps
+Clock skew between top and bank registers                  35 ps
+Setup uncertainty                                          35 ps
+Period                                                     1,111 ps
+========================================================== ==========
+
+The bank pins lie within a few tens of microns of the top logic at the
+spine's middle, so both shares leave wide margin. Hold at the boundary is
+checked in the flat timing of the slice at SS and FF. Each bank is closed
+with 10 ps of hold margin at FF, because flat timing can read a bank's hold
+paths a few picoseconds worse than the bank's own run.
+
+10.3 Read cycle
+---------------
+
+The read cycle of the bank holds the macro access, the bypass selection,
+the tag compare, the state check and the syndrome. The macro's model is
+typical-only, so its access time of 218 ps carries a 10% derate. The budget
+is below.
+
+============================================================= ==========
+Item                                                          Budget
+============================================================= ==========
+Period                                                        1,111 ps
+Setup uncertainty                                             35 ps
+Macro clock to read data (218 ps typical, 10% derate)         240 ps
+Setup of the read register (first estimate)                   30 ps
+Macro pins to register, bypass selection, compare, syndrome   806 ps
+============================================================= ==========
+
+10.4 Crossings and asynchronous inputs
+--------------------------------------
+
+The clock crossing between ``clk`` and ``ring_clk`` passes only the request
+and acknowledge levels through ``wdir_sync``. Its data registers hold still
+while the other side samples them. Every path between the two domains is
+bounded by a maximum delay of 1.111 ns, without clock latency, and has no
+hold check. The receiving side samples the data at least two synchronizer
+cycles after the level changes, so data that arrives within one core period
+is stable when taken.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs to their
+synchronizers. In ``func`` mode each is bounded by one core period
+(1.111 ns), without hold check. In ``shift`` mode ``test_mode`` bypasses
+the synchronizers, and the resets are timed as ordinary inputs with the
+3 ns budget.
+
+No other timing exception is planned. Each exception carries its reason in
+the constraints.
+
+10.5 Cells
+----------
+
+SLVT cells may be at most 32% of the cells of each level. LVT is free.
+
+11 Scan
+=======
+
+Scan is full, with the 20 chains of Wallisite-DIR Slice Interface, section
+11. The chain lengths below are first estimates from the registers that the
+units hold at 8 ways, and the first scan stitch replaces them.
+
+============= ============ ============ ================ =================
+Chains        Level        Clock        Flops            Length
+============= ============ ============ ================ =================
+0 to 15       Each bank    ``clk``      3,500 a bank     about 900
+16 to 18      Top          ``clk``      4,800            about 1,600
+19            Top          ``ring_clk`` 250              about 250
+============= ============ ============ ================ =================
+
+The longest chain sets the shift time, about 16 us for each pattern at
+100 MHz.
+
+The flops are swapped to scan flops after the floorplan and stitched by
+placement after the first global placement, at each level separately. No
+chain leaves its level or mixes clocks, so no lockup latch is needed. The
+ASAP7 scan flops have only an inverted output, so data is inverted along
+parts of a chain, and the shift simulation follows the inversions. No chain
+ends on the first stage of a synchronizer, so that this stage drives only
+the second in functional mode. ``scan_en`` has its own buffer tree at each
+level. The SRAMs are not scanned.
+
+12 Verification
+===============
+
+12.1 Reference model
+--------------------
+
+A transaction-level reference model of the directory is written before the
+RTL. It holds every bank's sets, entries, replacement words, pending-victim
+table and LOST ways, and it gives the expected response and snoop words of
+each transfer as Wallisite-DIR Slice Interface, sections 3 to 6 define
+them. The testbench orders each bank's decisions by their ``order`` field
+and applies them to the model in that order.
+
+12.2 Protocol models
+--------------------
+
+Two Murphi models check the protocol before the bank pipeline's RTL is
+trusted. They run outside CI with ``make model``, each within five minutes.
+
+=========== ================================== =================================
+Model       Size                               Checks
+=========== ================================== =================================
+Messages    Two requesters with request,       At most one writer, no stale
+            eviction, response and snoop       read (a version number for each
+            channels, one set of two ways,     line), the sharer list covers
+            three lines, the pending-victim    every holder, deadlock
+            table with acknowledges
+Pipeline    One bank cycle by cycle, two       Every transaction sees the
+            ways, the decide register, the     earlier update, a replay never
+            pending-victim table, input,       loops, no update is lost, order
+            response and snoop buffers, the    within a side is kept
+            bypass, replay with a flipped or
+            stuck bit, and the stalls of
+            section 3.4
+=========== ================================== =================================
+
+A switch in the message model drops each safeguard in turn (requester rule
+1, requester rule 2, the pending-victim table), and the model must then
+fail. Each counterexample becomes a testbench case. Neither model has run
+yet.
+
+12.3 Testbench
+--------------
+
+The self-checking top-level testbench is written from the specification by
+an engineer who did not write the RTL. It checks every response against the
+model by ID, side and port, and every snoop word as well. It counts its
+comparisons and fails a run that compared nothing. It asserts, from the
+ports, the wait bound of the arbiters, the snoop port's hold over a whole
+victim sequence, the latency bounds, ready low during reset and
+initialization, and exactly one response for each transfer. The planned
+runs are listed below. None has run yet.
+
+=============== ========================================================== ===========
+Run             Content                                                    Covers
+=============== ========================================================== ===========
+workload        Every set filled, then two reads a cycle on ``lreq`` and   Throughput,
+                ``rreq`` over all banks, responses always ready. Prints    power
+                ``FIGURE transactions_per_cycle`` over a steady window,
+                and gives the activity for power
+latency         One transfer at a time on each port in turn. Prints        Latency
+                ``FIGURE bank_latency_cycles`` and
+                ``FIGURE slice_latency_cycles``, the largest seen
+collide         Transfers from all four ports on one set and one line,     O4, S2
+                the same ID on the request and eviction ports of a side
+backpressure    Response and snoop ports held low for long stretches,      O2, L5
+                ``lrsp_ready`` low for 200 cycles in peak traffic,
+                ``snp_ready`` low inside a sequence
+victims         Full pointer lists and broadcast, 12 queued evictions      O1, O3,
+                then a re-read, a snoop ahead of its grant, ``RETRY`` on   S1, S2
+                pending victims until the acknowledge, private and
+                read-only requests
+ecc             Single and double errors through ``INJECT``, a state bit   L1, L2, S4
+                of a valid entry, a sticky injection under random traffic
+resets          Each reset alone in traffic, an access in the first cycle  L3, L4, L5,
+                after each, both at their minimum lengths alone and        S3, S5
+                together, sweeps over the ring crossing
+ring            Every register, wrong lengths, packets for other nodes, a  L3, S3
+                ring reset at every byte offset
+random          Random traffic with fixed seeds                            General
+=============== ========================================================== ===========
+
+The design review's cases (O, L, B and S) are listed in Wallisite-DIR
+Design Review.
+
+12.4 Figures
+------------
+
+The testbench prints the figures below. The sign-off holds the throughput
+to its goal, and the testbench asserts the latency bounds.
+
+=================================== ====================== =================
+Figure                              Bound                  Run
+=================================== ====================== =================
+``transactions_per_cycle``          at least 2.0           workload
+``bank_latency_cycles``             at most 6              latency
+``slice_latency_cycles``            at most 12             latency
+=================================== ====================== =================
+
+12.5 Sign-off
+-------------
+
+Each level is signed off by the ``signoff`` command with its own
+configuration, ``signoff/wdir_bank.toml`` for the bank and
+``signoff/wdir_slice.toml`` for the top. The bank is signed off first and
+the top then reads its views. The command checks the testbench on RTL and
+netlists, coverage and mutants, equivalence, clock-domain crossings, setup
+and hold in both modes at SS and FF with extracted parasitics, port budgets
+and port-register skew, slew, capacitance and fanout, placement, routing,
+the power grid and static IR drop, and DRC and LVS.
+
+Short scripts of the project cover what the command does not measure. They
+are listed below.
+
+======================================= ====================================
+Script                                  Check
+======================================= ====================================
+Scan shift                              A pattern shifted through every
+                                        chain and compared at its output
+Reset simulation                        A four-state simulation in which no
+                                        control output is unknown after
+                                        reset
+Flat timing                             Setup and hold across the hierarchy,
+                                        both netlists with their parasitics,
+                                        at SS and FF
+Floorplan and scan                      Utilization, keep-outs, pin sides,
+                                        macro orientation, routing layers,
+                                        the reserved M7 tracks and the chains
+Cell mix                                SLVT share at most 32%
+======================================= ====================================
+
+CI runs on every change to the main branch. It runs
+``signoff run --only lock,design,bench`` with mutants, the flow through
+global placement of the bank, the equivalence of that flow's last netlist
+with the RTL, ``signoff run --early`` on each level, and the floorplan and
+scan check. ``make signoff`` rebuilds every level from a clean checkout to
+GDS and runs the command and the scripts above. It runs outside CI. The
+design is signed off when one such run gives SIGNOFF PASS at every level and
+the scripts pass. Until then each miss stands in ``signoff/pending`` with
+its figure.

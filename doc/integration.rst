@@ -1,0 +1,317 @@
+======================================
+Wallisite-DIR Integration Notes
+======================================
+
+1 The slice in the chip
+=======================
+
+Wallisite-DIR is one of the eight directory slices of a socket. It records
+the sharers of the lines that its home agent serves and decides every
+request and eviction that reaches it. Ports, word formats and registers are
+specified in Wallisite-DIR Slice Interface (cited as Interface), and the
+design in Wallisite-DIR Slice Plan (cited as Plan). The slice connects to
+the partners below, each with the sections of the Interface that specify
+its ports.
+
+======================== ========================================== ======== ===============
+Partner                  Ports                                      Edge     Sections
+======================== ========================================== ======== ===============
+Local home agent         ``lreq``, ``levict``, ``lrsp``             south    3, 5, 7
+Link layer               ``rreq``, ``revict``, ``rrsp``             north    3, 5, 7
+Snoop receiver           ``snp``, ``snp_ack``                       north    6
+Register ring            ``ring_in``, ``ring_out``                  west     9
+Core clock and reset     ``clk``, ``rst_n``                         south    10
+Ring clock and reset     ``ring_clk``, ``ring_rst_n``               west     10
+Test controller          ``scan_en``, ``test_mode``, ``scan_in``,   east     11
+                         ``scan_out``
+Supply                   VDD and VSS bumps                          top      none
+======================== ========================================== ======== ===============
+
+The slice is a hard block of 284 x 278 um (first estimate, Plan, section
+8.3). It is delivered as the views of section 9.
+
+2 Home agents
+=============
+
+2.1 Requests
+------------
+
+The local home agent and the remote socket's home agent send requests and
+evictions in the word of Interface, section 3. Every request must carry
+this slice's select value in line-address bits 12:10, because the slice
+neither stores nor checks them.
+
+A transaction ID must not be reused on one port while a transfer with that
+ID is outstanding on the same port. Responses from different banks return
+in a free order (Interface, section 8.1), so two outstanding transfers with
+one ID on one port cannot be told apart. The same ID may be used at once on
+the request and eviction ports and on both sides, because the response
+carries its side and port.
+
+2.2 Requester rules
+-------------------
+
+Every home agent must keep the two rules of Interface, section 7, on behalf
+of its requesters. Before a requester requests a line that it has evicted,
+the home agent waits for the response to that eviction (``EVICT_HIT`` or
+``EVICT_MISS``). An invalidation for a line on which the requester has a
+request outstanding is held until that request's response arrives, whatever
+its outcome, and is then applied. The acknowledge of a victim sequence must
+not wait for such a grant, because a request for a pending victim is
+answered ``RETRY`` until the acknowledge arrives.
+
+2.3 Outcomes
+------------
+
+The home agent must act on each outcome as below.
+
+================== ==========================================================
+Outcome            Action of the home agent
+================== ==========================================================
+``GRANT_NEW``      Give the line to the requester. No other requester is
+                   tracked for it.
+``GRANT_HIT``      For a read, give a shared copy. Where ``prev_owned`` is
+                   set, the previous owner (``prev_ptr`` pointer 0) is
+                   downgraded first and stays a sharer. For a read for
+                   ownership, invalidate every sharer in ``prev_ptr`` other
+                   than the requester, or every requester where
+                   ``prev_overflow`` is set, before the write proceeds.
+``UNTRACKED``      Serve the request without tracking.
+``RETRY``          Send the same request again later. Nothing was changed.
+``EVICT_HIT``      The eviction is complete.
+``EVICT_MISS``     The eviction is complete. The line was not tracked.
+``ILLEGAL``        Nothing was changed. The sender used a reserved opcode.
+================== ==========================================================
+
+``RETRY`` answers a request for a line whose victim sequence is still
+pending, or a miss that needs a victim while the bank's pending table is
+full. It ends when the snoop receiver acknowledges a sequence of that bank.
+A retried request takes a bank slot like any other, so the home agent
+should wait a few cycles before it sends the request again.
+
+Where a response has ``sharers_unknown`` set, the line may be held by any
+requester. The home agent must recall it from every requester by broadcast
+before the grant is used. ``ecc_uncorrectable`` reports that a way of the
+set became LOST. The LOST ways of a bank are cleared only by flushing the
+lines of that bank and then writing the bank's bit of ``REINIT``
+(Interface, sections 4.5 and 9.3). During the re-initialization the bank
+holds its transfers, and the other banks keep running.
+
+2.4 Core reset
+--------------
+
+A core reset alone loses every outstanding transfer and all directory
+state. No response will come for a transfer accepted before the reset, and
+after it every set is INVALID. Before the home agents rely on the directory
+again, they must bring every copy of a line of this slice to a state that
+needs no tracking, for example by a flush. The chip's reset controller must
+tell the home agents and the snoop receiver of each core reset, because the
+ports alone do not show it once the slice is ready again.
+
+3 Link layer
+============
+
+The remote socket's requests and evictions enter on ``rreq`` and ``revict``
+and are answered on ``rrsp``. The remote home agent keeps the rules of
+section 2. The link layer must take ``rrsp`` words without waiting for
+``rreq`` or ``revict`` to accept a word, because a response path that waits
+on a request path can deadlock across the two sockets. A stalled ``rrsp``
+holds only the remote side of the slice, and local traffic goes on (Plan,
+section 3.4). A stream on one side alone is limited to one transfer a cycle
+by its response port.
+
+4 Snoop receiver
+================
+
+The snoop receiver takes the victim sequences on ``snp`` and returns one
+acknowledge for each on ``snp_ack_valid`` and ``snp_ack_data``. It must take
+words and return acknowledges without waiting on any port of this slice
+(Interface, section 6.3). A receiver that waits stops the banks, which do
+not issue while their snoop buffers lack room for a whole sequence, and it
+prolongs every ``RETRY`` on a pending victim.
+
+Each snoop word is complete in itself. The receiver inserts its own slice
+number into line-address bits 12:10 and invalidates the line at the target
+requester, or at every requester where ``broadcast`` is set. It returns the
+acknowledge once every invalidation of the sequence has taken effect, with
+the bank, slot and order of the sequence's words. The slice takes one
+acknowledge in every cycle. Sequences never interleave on the port, and
+``snp_last`` marks the end of each. With full pointer lists the port carries
+about one sequence in 11 cycles (first estimate, Plan, section 4.1).
+
+At a core reset an open sequence ends without its last word, and the next
+sequence starts at index 0 with a new order number. The receiver may finish
+or drop the invalidations of the unfinished sequence, because all directory
+state is lost at the reset. Once the core reset has ended, it must not
+return an acknowledge for a sequence that it received before the reset. The
+bank, slot and order of such a sequence can equal those of a new one, and
+the acknowledge would then free the new one before its invalidations have
+taken effect.
+
+5 Clocks and resets
+===================
+
+The slice needs the clocks and resets below. The minimum reset lengths are
+given in Interface, section 10, and derived in Plan, section 6.2.
+
+============== ============ ================================================
+Input          Edge         Requirement
+============== ============ ================================================
+``clk``        south        900 MHz in functional mode, 10 ns in scan shift
+``ring_clk``   west         Up to 100 MHz and asynchronous to ``clk``,
+                            10 ns in scan shift
+``rst_n``      south        Asynchronous, active low, minimum length of
+                            Interface, section 10.1
+``ring_rst_n`` west         Asynchronous, active low, minimum length of
+                            Interface, section 10.2
+============== ============ ================================================
+
+The two resets may overlap in any way. After ``rst_n`` is released the
+banks initialize their sets, and the ready outputs stay low until they have
+finished. In functional mode ``scan_en`` and ``test_mode`` must be held
+at 0.
+
+The slice builds its own clock tree. Its insertion delay from the ``clk``
+pin to the port registers is given in the Liberty view. The chip's tree
+must deliver ``clk`` to the pin early by that delay, so that the slice's
+port registers and the partners' registers are clocked together.
+
+6 Port timing
+=============
+
+The port budgets, drivers and loads are given in Interface, section 2.2.
+They count from the mean clock arrival at the slice's port registers. Every
+functional port has a register next to its pin, so the slice meets its part
+of each budget inside the block, and the partner must meet the outside
+delay. The port registers of each group lie within 30 ps of the mean clock
+arrival, and the slice meets hold with zero outside delay at every port.
+``rst_n`` and ``ring_rst_n`` are timed only in scan shift, where the reset
+synchronizers are bypassed.
+
+The pins lie on the edges below, near the spine or in the channel of their
+edge (Plan, section 8.4). The exact positions are given in the LEF view.
+
+======== ================================================= ================
+Edge     Pins                                              Layers
+======== ================================================= ================
+South    Local ports, ``clk``, ``rst_n``                   M5, M7
+North    Remote ports, snoop ports                         M5, M7
+West     Ring ports, ``ring_clk``, ``ring_rst_n``          M4, M6
+East     Test ports                                        M4, M6
+======== ================================================= ================
+
+7 Scan
+======
+
+The slice has full scan with 20 chains, assigned as in Interface, section
+11, with all scan ports on the east edge. In scan shift ``scan_en`` and
+``test_mode`` are held at 1, both clocks run at 10 ns, and every port has a
+3 ns budget. ``test_mode`` bypasses the reset synchronizers, so ``rst_n``
+and ``ring_rst_n`` act directly in test. The SRAMs are not scanned.
+
+Each chain stays within one level and one clock domain. The first estimate
+of the longest chain is about 1,600 flops (Plan, section 11). The length and
+order of every chain are read from the hand-off netlist. The ASAP7 scan
+flops have only an inverted output, so the data is inverted along parts of
+each chain, and the pattern generator must take the inversions from the
+netlist.
+
+8 Power and bumps
+=================
+
+8.1 Supply
+----------
+
+The slice has one supply, VDD and VSS, with no power domains. Supply enters
+only at the slice's bumps. The slice's mesh on M8 and M9 joins the bumps to
+the grids of the top and the banks. The chip connects only its bumps over
+the slice on M8 and M9.
+
+8.2 Bump sites
+--------------
+
+The bumps form a 6 x 6 array on a 50 um pitch, with the rails alternating
+in both directions. The sites are listed below from the slice's lower-left
+corner. They follow the die outline and are first estimates. The chip's
+bump grid must fall on these sites.
+
+============ ====== ====== ====== ====== ====== ======
+y (um)       x 17   x 67   x 117  x 167  x 217  x 267
+============ ====== ====== ====== ====== ====== ======
+264          VSS    VDD    VSS    VDD    VSS    VDD
+214          VDD    VSS    VDD    VSS    VDD    VSS
+164          VSS    VDD    VSS    VDD    VSS    VDD
+114          VDD    VSS    VDD    VSS    VDD    VSS
+64           VSS    VDD    VSS    VDD    VSS    VDD
+14           VDD    VSS    VDD    VSS    VDD    VSS
+============ ====== ====== ====== ====== ====== ======
+
+Each bump feeds the mesh over its whole pad. The drop analysis takes a
+square pad of 16 um until the chip gives its pad size.
+
+8.3 Current and drop
+--------------------
+
+The figures below are first estimates from Plan, section 9, at the TT
+supply of 0.70 V. The sign-off's power run of the peak workload replaces
+them.
+
+============================================ =============================
+Item                                         Value
+============================================ =============================
+Peak workload power                          136 mW
+Power at 1.25 times the peak                 170 mW
+Current of each bump at the peak             10.8 mA
+Current of each bump at 1.25 times the peak  13.5 mA
+Static drop inside the slice, top and bank   3% at 1.25 times the peak
+============================================ =============================
+
+The drop counts from the bump. Any drop in the package and the bumps comes
+on top of it and is the chip's.
+
+8.4 Reserved tracks
+-------------------
+
+On M7 one track in three is kept free over the whole slice for the chip's
+mesh wires. The slice's LEF view leaves these tracks free of obstruction.
+The chip's wires that cross the slice must use only these tracks, and no
+other layer up to M7.
+
+9 Hand-off views
+================
+
+``make views`` builds the views below from the final databases of both
+levels and rebuilds whatever is out of date first. It writes them to
+``build/views/``. The constraints are taken from the checkout.
+
+=================== ============================== =========================
+View                File                           Contents
+=================== ============================== =========================
+GDS                 ``wdir_slice.gds``             The top with the banks
+                                                   and macros merged
+LEF                 ``wdir_slice.lef``             Outline, pins,
+                                                   obstructions, free M7
+                                                   tracks
+Liberty             ``wdir_slice_ss.lib``,         One corner each, written
+                    ``wdir_slice_ff.lib``          from constraints without
+                                                   a driving cell
+Netlist             ``wdir_slice.v``               The top and the bank,
+                                                   with scan
+SPEF                ``wdir_slice_ss.spef``,        The top, and the bank for
+                    ``wdir_slice_ff.spef``,        each of its four
+                    ``wdir_bank_ss.spef``,         instances
+                    ``wdir_bank_ff.spef``
+SDC                 ``constraints/wdir_slice.sdc`` Modes ``func`` and
+                                                   ``shift``
+Bank abstract       ``wdir_bank.lef``,             The partition's own
+                    ``wdir_bank_ss.lib``,          views
+                    ``wdir_bank_ff.lib``
+Drop maps           ``ir/``                        Static drop of each rail
+                                                   at 1.25 times the peak
+=================== ============================== =========================
+
+The drop maps are the sign-off's maps at the workload's power scaled by
+1.25, because drop is linear in current. ``make signoff`` writes the
+sign-off report of each level under ``build/signoff/``, with the power of
+each instance, from which the peak power of each partition and macro is
+read.
