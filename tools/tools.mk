@@ -30,7 +30,9 @@ reference = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
 #   STA-1122  a cell arc of the fast libraries that the slow ones lack
 #   STA-1556  a command that names no corner times the first, the slow
 #             one; the flow's own hold reports name the fast corner
-PNR_ALLOW := STA-1140,STA-1122,STA-1556
+#   STA-3793  the top ties each bank's bank_id pins, which load only
+#             one register inside the bank
+PNR_ALLOW := STA-1140,STA-1122,STA-1556,STA-3793
 
 # $(call layout,SCRIPT,LOG): a stage script, which finds the tool's
 # own commands in LAYOUT_HOOKS
