@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------
+# Makefile  Implementation flow of the slice and its bank
+# ------------------------------------------------------------------
+
+SHELL   := bash
+ROOT    := $(CURDIR)
+BUILD   := $(ROOT)/build
+THREADS ?= 8
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+# ==================================================================
+# Platform
+# ==================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+VTS       := L R SL
+cell_libs  = $(foreach vt,$(VTS),\
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(strip $(call cell_libs,SS))
+FAST_LIBS := $(strip $(call cell_libs,FF))
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SITE      := asap7sc7p5t
+
+# Flops without a scan twin (DFFHQx4, DFFLQx4 with Q, the one with
+# set and reset), the scan flops themselves, which the flow puts in,
+# and the platform's small cells that crowd the lower metal.
+SCANLESS_FLOPS := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+SYNTH_DONT_USE := $(SCANLESS_FLOPS) SDF* *x1p*_ASAP7* *xp*_ASAP7*
+PNR_DONT_USE   := $(SCANLESS_FLOPS) *x1p*_ASAP7* *xp*_ASAP7*
+
+SDC_HELPER_DIR := /opt/signoff
+
+include tools/tools.mk
+
+# ==================================================================
+# Content stamps
+# ==================================================================
+
+# A stage is redone when the content of its inputs or the values of
+# its settings change, not their dates. $(call stamp,FILE,INPUTS,
+# SETTINGS_FILE,SCRIPTS) writes FILE with the inputs' sums and the
+# settings that the scripts name, and touches it only on a change.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | sed 's|  $(ROOT)/|  |'; \
+	   source $(3); \
+	   for name in $$(grep -ho 'setting [A-Z_]*' $(4) /dev/null | sort -u | cut -d' ' -f2); do \
+	     echo "$$name=$${!name}"; \
+	   done; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
+endef
+
+# $(call settings_file,FILE,LEVEL,NAMES): each setting as a shell
+# assignment, from LEVEL_NAME where the level sets one, else from NAME;
+# the file is rewritten only when a value changes.
+define settings_file
+	@mkdir -p $(dir $(1))
+	@{ $(foreach name,$(3),printf "export %s=%q\n" $(name) "$(strip $(if $(filter undefined,$(origin $(2)_$(name))),$($(name)),$($(2)_$(name))))";) } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ==================================================================
+# Layout stages
+# ==================================================================
+
+# $(call layout_stage,LEVEL,STAGE,INPUT,SCRIPT): the rule of one stage,
+# which runs flow/LEVEL/SCRIPT.tcl on INPUT and writes STAGE.odb, .def
+# and .figures in the level's layout folder.
+define layout_stage
+$$($(1)_DIR)/stamps/$(2).sum: FORCE $$($(1)_DIR)/settings.sh | $(3)
+	$$(call stamp,$$@,$(3) $$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl $$(LAYOUT_HOOKS) $$($(1)_SDC),$$($(1)_DIR)/settings.sh,$$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl)
+
+$$($(1)_DIR)/layout/$(2).odb: $$($(1)_DIR)/stamps/$(2).sum
+	@mkdir -p $$(dir $$@) $$($(1)_DIR)/logs
+	@echo "$(1): $(2)"
+	@source $$($(1)_DIR)/settings.sh && export INPUT=$(3) && start=$$$$(date +%s) && \
+	  { $$(call layout,$$(ROOT)/flow/$(1)/$(4).tcl,$$($(1)_DIR)/logs/$(2).log) || \
+	    { tail -20 $$($(1)_DIR)/logs/$(2).log; exit 1; }; } && \
+	  echo "seconds      $$$$(( $$$$(date +%s) - start ))" >> $$($(1)_DIR)/layout/$(2).figures
+endef
+
+include flow/bank.mk
+include flow/top.mk

@@ -1,0 +1,170 @@
+# ------------------------------------------------------------------
+# bank.mk  Settings and stages of the bank partition
+# ------------------------------------------------------------------
+
+bank_DIR    := $(BUILD)/wdir_bank
+bank_SDC    := $(ROOT)/constraints/wdir_bank.sdc
+bank_DESIGN := wdir_bank
+
+# ==================================================================
+# Sources
+# ==================================================================
+
+BANK_SOURCES ?= rtl/wdir_pkg.sv \
+                rtl/wdir_bank_pkg.sv \
+                $(filter-out rtl/wdir_bank_pkg.sv,$(sort $(wildcard rtl/wdir_bank*.sv))) \
+                rtl/wdir_sram_256x128.sv \
+                rtl/wdir_sram_256x32.sv \
+                rtl/wdir_clock_gate.sv
+
+bank_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+bank_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
+
+# ==================================================================
+# Synthesis settings
+# ==================================================================
+
+bank_SYNTH_TOP        := $(bank_DESIGN)
+bank_SYNTH_OUT        := $(bank_DIR)/synth
+bank_SYNTH_SOURCES    := $(BANK_SOURCES)
+bank_SYNTH_SDC        := $(bank_SDC)
+bank_SYNTH_LIBS       := $(SLOW_LIBS) $(bank_MACRO_LIBS)
+bank_SYNTH_PARAMETERS :=
+bank_SYNTH_KEEP       :=
+bank_SYNTH_RESETS     := rst_n
+
+# ==================================================================
+# Layout settings
+# ==================================================================
+
+bank_LEVEL_DIR         := $(bank_DIR)/layout
+bank_LEVEL_SDC         := $(bank_SDC)
+bank_MACRO_LIBS        := $(bank_MACRO_LIBS)
+bank_UTILIZATION       := 0.54
+bank_MAX_UTILIZATION   := 0.70
+bank_MACRO_HALO        := 2.0
+bank_ENTRY_MACRO       := fakeram_256x128
+bank_ENTRY_MACRO_COUNT := 6
+bank_REPLACEMENT_MACRO := fakeram7_256x32
+bank_PIN_LAYERS        := M4 M6
+bank_SIGNAL_LAYERS     := M2-M6
+bank_CLOCK_LAYERS      := M4-M6
+bank_TAP_CELL          := TAPCELL_ASAP7_75t_R
+bank_TAP_DISTANCE      := 25
+bank_SUPPLY_NETS       := VDD VSS
+bank_SCAN_ENABLE       := scan_en
+bank_SCAN_CLOCK        := clk
+bank_SCAN_CHAINS       := 4
+bank_SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
+bank_PLACE_DENSITY     := 0.60
+bank_SETUP_MARGIN      := 0
+bank_MAX_SLVT_SHARE    := 0.32
+
+bank_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
+    SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS SYNTH_DONT_USE PNR_DONT_USE DESIGN \
+    SYNTH_TOP SYNTH_OUT SYNTH_SOURCES SYNTH_SDC SYNTH_LIBS SYNTH_PARAMETERS SYNTH_KEEP \
+    SYNTH_RESETS LEVEL_DIR LEVEL_SDC UTILIZATION MAX_UTILIZATION MACRO_HALO ENTRY_MACRO ENTRY_MACRO_COUNT REPLACEMENT_MACRO PIN_LAYERS \
+    SIGNAL_LAYERS CLOCK_LAYERS TAP_CELL TAP_DISTANCE SUPPLY_NETS SCAN_ENABLE \
+    SCAN_CLOCK SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY SETUP_MARGIN MAX_SLVT_SHARE
+
+$(bank_DIR)/settings.sh: FORCE
+	$(call settings_file,$@,bank,$(bank_SETTINGS))
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+$(bank_DIR)/stamps/1_synth.sum: FORCE $(bank_DIR)/settings.sh
+	$(call stamp,$@,$(BANK_SOURCES) $(ROOT)/tools/synth.tcl $(bank_SDC),$(bank_DIR)/settings.sh,$(ROOT)/tools/synth.tcl)
+
+$(bank_DIR)/synth/wdir_bank.v: $(bank_DIR)/stamps/1_synth.sum
+	@mkdir -p $(dir $@) $(bank_DIR)/logs
+	@echo "bank: 1_synth"
+	@source $(bank_DIR)/settings.sh && start=$$(date +%s) && \
+	  { $(call synthesize,$(bank_DIR)/logs/1_synth.log) || { tail -20 $(bank_DIR)/logs/1_synth.log; exit 1; }; } && \
+	  echo "seconds      $$(( $$(date +%s) - start ))" > $(bank_DIR)/synth/figures
+
+# ==================================================================
+# Layout
+# ==================================================================
+
+$(eval $(call layout_stage,bank,2_floorplan,$(bank_DIR)/synth/wdir_bank.v,floorplan))
+$(eval $(call layout_stage,bank,3_scan_swap,$(bank_DIR)/layout/2_floorplan.odb,scan_swap))
+$(eval $(call layout_stage,bank,4_power_grid,$(bank_DIR)/layout/3_scan_swap.odb,power_grid))
+$(eval $(call layout_stage,bank,5_global_place,$(bank_DIR)/layout/4_power_grid.odb,global_place))
+$(eval $(call layout_stage,bank,6_scan_stitch,$(bank_DIR)/layout/5_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,bank,7_repair,$(bank_DIR)/layout/6_scan_stitch.odb,repair))
+$(eval $(call layout_stage,bank,8_detail_place,$(bank_DIR)/layout/7_repair.odb,detail_place))
+
+.PHONY: synth-bank floorplan-bank scan-swap-bank power-grid-bank global-place-bank scan-stitch-bank \
+        repair-bank place-bank
+synth-bank:        $(bank_DIR)/synth/wdir_bank.v
+floorplan-bank:    $(bank_DIR)/layout/2_floorplan.odb
+scan-swap-bank:    $(bank_DIR)/layout/3_scan_swap.odb
+power-grid-bank:   $(bank_DIR)/layout/4_power_grid.odb
+global-place-bank: $(bank_DIR)/layout/5_global_place.odb
+scan-stitch-bank:  $(bank_DIR)/layout/6_scan_stitch.odb
+repair-bank:       $(bank_DIR)/layout/7_repair.odb
+place-bank:        $(bank_DIR)/layout/8_detail_place.odb
+
+# ==================================================================
+# Equivalence of the placed netlist with the RTL
+# ==================================================================
+
+# Scan is compared in functional mode: scan_en held low, and scan_out,
+# which the RTL ties low, taken off both sides.
+bank_EQ_DIR := $(bank_DIR)/equivalence
+
+$(bank_DIR)/stamps/9_equivalence.sum: FORCE $(bank_DIR)/settings.sh | $(bank_DIR)/layout/8_detail_place.odb
+	$(call stamp,$@,$(BANK_SOURCES) $(bank_DIR)/layout/8_detail_place.v $(EQUIVALENCE_FILES),$(bank_DIR)/settings.sh,/dev/null)
+
+$(bank_EQ_DIR)/report.json: $(bank_DIR)/stamps/9_equivalence.sum
+	@echo "bank: 9_equivalence"
+	@rm -rf $(bank_EQ_DIR) && mkdir -p $(bank_EQ_DIR)/inputs
+	@source $(bank_DIR)/settings.sh && \
+	  $(call reference,$(bank_DESIGN),$(bank_EQ_DIR)/inputs/reference.v,$(BANK_SOURCES),$(SLOW_LIBS) $(bank_MACRO_LIBS),scan_out) \
+	    > $(bank_EQ_DIR)/reference.log 2>&1 && \
+	  cp -r $(bank_DIR)/synth/stages $(bank_EQ_DIR)/inputs/stages && \
+	  $(call equivalence_netlist,$(bank_DIR)/layout/8_detail_place.odb,$(bank_EQ_DIR)/inputs/netlist.v,scan_out,$(bank_EQ_DIR)/netlist.log) && \
+	  $(call equivalence_job,$(bank_EQ_DIR)/job.yaml,$(bank_DESIGN),$(SLOW_LIBS) $(bank_MACRO_LIBS),clk,scan_en: 0) && \
+	  start=$$(date +%s) && \
+	  { $(call equivalence,$(bank_EQ_DIR)) || { tail -20 $(bank_EQ_DIR)/run.log; exit 1; }; } && \
+	  echo "seconds      $$(( $$(date +%s) - start ))" > $(bank_EQ_DIR)/figures && tail -3 $(bank_EQ_DIR)/run.log
+
+.PHONY: clean-bank
+clean-bank:
+	rm -rf $(bank_DIR)/synth $(bank_DIR)/layout $(bank_DIR)/stamps $(bank_DIR)/logs $(bank_EQ_DIR) $(bank_DIR)/settings.sh
+
+.PHONY: eqcheck-bank
+eqcheck-bank: $(bank_EQ_DIR)/report.json
+
+# ==================================================================
+# Floorplan and scan targets
+# ==================================================================
+
+# The starting utilization is judged on the floorplan, the rest on the
+# placed bank.
+.PHONY: check-bank
+check-bank: $(bank_DIR)/layout/2_floorplan.odb $(bank_DIR)/layout/8_detail_place.odb
+	@source $(bank_DIR)/settings.sh && \
+	  for stage in floorplan:2_floorplan placed:8_detail_place; do \
+	    export CHECK_STAGE=$${stage%%:*} CHECK_LAYOUT=$(bank_DIR)/layout/$${stage#*:}.odb; \
+	    log=$(bank_DIR)/logs/check_$${stage%%:*}.log; \
+	    $(call layout_check,$(ROOT)/scripts/check_floorplan.tcl,$$log) || { grep '^FAIL\|^check_floorplan' $$log; exit 1; }; \
+	    grep '^utilization\|^scan chains\|^check_floorplan' $$log; \
+	  done
+
+# The check must fail on a layout that breaks every target
+bank_BAD_CASE := $(ROOT)/tests/cases/check_floorplan/bad_bank.def
+
+.PHONY: check-bank-bad
+check-bank-bad: $(bank_DIR)/settings.sh
+	@source $(bank_DIR)/settings.sh && export CHECK_STAGE=placed CHECK_LAYOUT=$(bank_BAD_CASE) && \
+	  log=$(bank_DIR)/logs/check_bad.log && \
+	  if $(call layout_check,$(ROOT)/scripts/check_floorplan.tcl,$$log); then \
+	    echo "check_floorplan passed $(notdir $(bank_BAD_CASE))"; exit 1; fi; \
+	  grep '^FAIL' $$log; \
+	  for group in utilization macros keep-out taps pins layers scan; do \
+	    grep -q "^FAIL $$group:" $$log || { echo "no $$group fault found in $(notdir $(bank_BAD_CASE))"; exit 1; }; \
+	  done; \
+	  echo "check_floorplan fails $(notdir $(bank_BAD_CASE)) on every target, as it must"

@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------
+# detail_place.tcl  Timing repair and detailed placement of the top
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common flow.tcl]
+run_checks {timed power_grid placement}
+
+open_stage [setting INPUT]
+check_macros detail_place
+estimate_parasitics -placement
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+# Slew, load and fanout first, then setup at the slow corner. Hold
+# waits for the clock tree.
+repair_design
+repair_timing -setup
+
+# ==================================================================
+# Legal placement
+# ==================================================================
+
+detailed_placement
+check_placement -verbose
+
+check_macros detail_place
+check_supplies detail_place 1
+check_constraints detail_place
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > [setting LEVEL_DIR]/7_detail_place.setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 \
+    > [setting LEVEL_DIR]/7_detail_place.hold.rpt
+save_stage 7_detail_place
+set figures [write_figures 7_detail_place]
+
+# Vt mix of the specification
+set slvt [dict get $figures slvt_pct]
+if {$slvt > 100 * [setting MAX_SLVT_SHARE]} {
+    error "detail_place: SLVT cells are $slvt% of all, over [expr {100 * [setting MAX_SLVT_SHARE]}]%"
+}
