@@ -9,25 +9,26 @@ package wdir_ref_pkg;
   localparam int BANKS    = 4;
   localparam int MAX_WAYS = 12;
 
-  // An acknowledge may still be on its way into the bank for transfers
-  // accepted shortly after it, so those may see the victim either way.
-  localparam int ACK_MARGIN = 16;
-
-  localparam bit [63:0] RSP_FLAGS = (64'd1 << RSP_UNCORR) | (64'd1 << RSP_UNKNOWN) | (64'd1 << RSP_CORR);
+  // An acknowledge sampled at edge a frees its slot for decisions from edge
+  // a+4. A decision is made no earlier than the edge at which its transfer
+  // reaches the bank (three after acceptance), and no later than the edge
+  // before its response is valid at the port.
+  localparam int ACK_DELAY = 4;
+  localparam int PATH_IN   = 3;
 
   // ====================================================================
   // Pending victim
   // ====================================================================
 
   class wdir_ref_victim;
-    int        bank;
-    bit [41:0] line;
-    bit [7:0]  order;
-    longint    decision;
-    longint    response_cycle;
+    int        bank = 0;
+    bit [41:0] line = 0;
+    bit [7:0]  order = 0;
+    longint    decision = 0;
+    longint    valid_cycle = 0;
     int        slot = -1;
-    bit        acked;
-    longint    ack_cycle;
+    bit        acked = 0;
+    longint    ack_cycle = 0;
   endclass
 
   // ====================================================================
@@ -35,13 +36,13 @@ package wdir_ref_pkg;
   // ====================================================================
 
   class wdir_ref_result;
-    bit [63:0]      response;
-    bit [63:0]      care;
-    int             words;
+    bit [63:0]      response = 0;
+    bit [63:0]      care = 0;
+    int             words = 0;
     bit [63:0]      snoop [PTRS];
     wdir_ref_victim victim;
     int             way = -1;
-    bit             changed;
+    bit             changed = 0;
   endclass
 
   // ====================================================================
@@ -73,12 +74,10 @@ package wdir_ref_pkg;
     longint         decisions  [BANKS];
 
     // Registers in the clk domain
-    bit [7:0]  age_limit;
+    bit [7:0]  age_limit = 0;
     bit [15:0] corrected   [BANKS];
     bit [15:0] uncorrected [BANKS];
-    bit [31:0] inject;
-
-    string note;
+    bit [31:0] inject = 0;
 
     function new();
       reset();
@@ -198,19 +197,6 @@ package wdir_ref_pkg;
       return -1;
     endfunction
 
-    function int pending_live(int b);
-      return pending[b].size();
-    endfunction
-
-    function bit line_pending(bit [41:0] line);
-      bit [41:0] key = {line[41:13], 3'b000, line[9:0]};
-      int b = line[1:0];
-      foreach (pending[b][i])
-        if (pending[b][i].line == key)
-          return 1;
-      return 0;
-    endfunction
-
     // ------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------
@@ -323,15 +309,15 @@ package wdir_ref_pkg;
     // Acknowledges and pending-table bookkeeping
     // ------------------------------------------------------------------
 
-    // An entry is surely still pending for a decision whose response left
-    // before its acknowledge was sent.
-    function bit surely_pending(wdir_ref_victim v, longint response_cycle);
-      return !v.acked || v.ack_cycle >= response_cycle;
+    // A slot is surely still pending for a decision whose response was
+    // valid too early for the acknowledge to have reached the bank
+    function bit surely_pending(wdir_ref_victim v, longint valid_cycle);
+      return !v.acked || valid_cycle - 1 < v.ack_cycle + ACK_DELAY;
     endfunction
 
     function void expire(int b, longint accept_cycle);
       for (int i = pending[b].size() - 1; i >= 0; i--)
-        if (pending[b][i].acked && pending[b][i].ack_cycle + ACK_MARGIN <= accept_cycle)
+        if (pending[b][i].acked && accept_cycle + PATH_IN >= pending[b][i].ack_cycle + ACK_DELAY)
           pending[b].delete(i);
     endfunction
 
@@ -345,7 +331,7 @@ package wdir_ref_pkg;
     endfunction
 
     function void ack(int b, int slot, bit [7:0] order, longint cycle);
-      foreach (pending[b][i]) begin
+      for (int i = 0; i < pending[b].size(); i++) begin
         if (pending[b][i].slot == slot && pending[b][i].order == order && !pending[b][i].acked) begin
           pending[b][i].acked = 1;
           pending[b][i].ack_cycle = cycle;
@@ -362,11 +348,11 @@ package wdir_ref_pkg;
       string message = "";
       wdir_ref_victim holder;
       v.slot = slot;
-      foreach (pending[v.bank][i])
+      for (int i = 0; i < pending[v.bank].size(); i++)
         if (pending[v.bank][i] != v && pending[v.bank][i].slot == slot)
           holder = pending[v.bank][i];
       if (holder != null) begin
-        if (holder.acked && holder.ack_cycle < v.response_cycle)
+        if (holder.acked && !surely_pending(holder, v.valid_cycle))
           free_through(v.bank, holder);
         else if (holder.decision < v.decision)
           message = $sformatf("slot %0d of bank %0d reused by order %0d while order %0d still pending",
@@ -541,7 +527,7 @@ package wdir_ref_pkg;
     // that the specification leaves open: whether an acknowledge had reached
     // the bank, and whether an illegal or retried transfer read its set.
     function wdir_ref_result apply(bit side, bit port, bit [63:0] request,
-                                   longint accept_cycle, longint response_cycle, bit [63:0] seen);
+                                   longint accept_cycle, longint valid_cycle, bit [63:0] seen);
       wdir_ref_result r = new();
       bit [2:0]  op      = request[REQ_OP_LSB +: 3];
       bit        special = request[REQ_PRIVATE] | request[REQ_READ_ONLY];
@@ -567,7 +553,7 @@ package wdir_ref_pkg;
 
       expire(b, accept_cycle);
       if (!port)
-        foreach (pending[b][i])
+        for (int i = 0; i < pending[b].size(); i++)
           if (pending[b][i].line == key)
             match = pending[b][i];
 
@@ -578,17 +564,17 @@ package wdir_ref_pkg;
           r.response[RSP_OUT_LSB +: 3] = OUT_RETRY;
         r.care[RSP_UNKNOWN] = 0;
         maybe_read_set(b, s, accept_cycle, seen, r);
-        finish(b, s, response_cycle, r);
+        finish(b, s, valid_cycle, r);
         return r;
       end
 
       // Request for a pending victim line
       if (match != null) begin
-        if (surely_pending(match, response_cycle) || seen_outcome == OUT_RETRY) begin
+        if (surely_pending(match, valid_cycle) || seen_outcome == OUT_RETRY) begin
           r.response[RSP_OUT_LSB +: 3] = OUT_RETRY;
           r.care[RSP_UNKNOWN] = 0;
           maybe_read_set(b, s, accept_cycle, seen, r);
-          finish(b, s, response_cycle, r);
+          finish(b, s, valid_cycle, r);
           return r;
         end
         free_through(b, match);
@@ -610,7 +596,7 @@ package wdir_ref_pkg;
           r.way = w;
           r.changed = (entry_image(b, s, w) != old_image);
         end
-        finish(b, s, response_cycle, r);
+        finish(b, s, valid_cycle, r);
         return r;
       end
 
@@ -623,7 +609,7 @@ package wdir_ref_pkg;
         touch(b, s, w);
         r.way = w;
         r.changed = (entry_image(b, s, w) != old_image);
-        finish(b, s, response_cycle, r);
+        finish(b, s, valid_cycle, r);
         return r;
       end
 
@@ -631,7 +617,7 @@ package wdir_ref_pkg;
       r.response[RSP_UNKNOWN] = set_has_lost(b, s);
       if (special) begin
         r.response[RSP_OUT_LSB +: 3] = OUT_UNTRACKED;
-        finish(b, s, response_cycle, r);
+        finish(b, s, valid_cycle, r);
         return r;
       end
       for (int v = 0; v < ways; v++) begin
@@ -644,13 +630,13 @@ package wdir_ref_pkg;
         w = victim_way(b, s);
         if (w < 0) begin
           r.response[RSP_OUT_LSB +: 3] = OUT_UNTRACKED;
-          finish(b, s, response_cycle, r);
+          finish(b, s, valid_cycle, r);
           return r;
         end
-        if (table_full(b, response_cycle, seen_outcome)) begin
+        if (table_full(b, valid_cycle, seen_outcome)) begin
           r.response[RSP_OUT_LSB +: 3] = OUT_RETRY;
           r.care[RSP_UNKNOWN] = 0;
-          finish(b, s, response_cycle, r);
+          finish(b, s, valid_cycle, r);
           return r;
         end
         victim_words(b, s, w, order, r);
@@ -659,7 +645,7 @@ package wdir_ref_pkg;
         r.victim.line = {tag[b][s][w], 3'b000, s[7:0], b[1:0]};
         r.victim.order = order;
         r.victim.decision = decisions[b];
-        r.victim.response_cycle = response_cycle;
+        r.victim.valid_cycle = valid_cycle;
         pending[b].push_back(r.victim);
       end
       r.response[RSP_OUT_LSB +: 3] = OUT_GRANT_NEW;
@@ -667,25 +653,25 @@ package wdir_ref_pkg;
       touch(b, s, w);
       r.way = w;
       r.changed = 1;
-      finish(b, s, response_cycle, r);
+      finish(b, s, valid_cycle, r);
       return r;
     endfunction
 
     // A victim is needed: RETRY where four sequences are surely pending.
     // Where some of them were acknowledged lately, the response tells.
-    function bit table_full(int b, longint response_cycle, bit [2:0] seen_outcome);
+    function bit table_full(int b, longint valid_cycle, bit [2:0] seen_outcome);
       int sure = 0;
       if (pending[b].size() < VICTIM_SLOTS)
         return 0;
-      foreach (pending[b][i])
-        if (surely_pending(pending[b][i], response_cycle))
+      for (int i = 0; i < pending[b].size(); i++)
+        if (surely_pending(pending[b][i], valid_cycle))
           sure++;
       if (sure >= VICTIM_SLOTS || seen_outcome == OUT_RETRY)
         return 1;
       while (pending[b].size() >= VICTIM_SLOTS) begin
         int oldest = -1;
-        foreach (pending[b][i])
-          if (!surely_pending(pending[b][i], response_cycle))
+        for (int i = 0; i < pending[b].size(); i++)
+          if (!surely_pending(pending[b][i], valid_cycle))
             if (oldest < 0 || pending[b][i].ack_cycle < pending[b][oldest].ack_cycle)
               oldest = i;
         if (oldest < 0)
@@ -695,13 +681,13 @@ package wdir_ref_pkg;
       return 0;
     endfunction
 
-    function void finish(int b, int s, longint response_cycle, wdir_ref_result r);
+    function void finish(int b, int s, longint valid_cycle, wdir_ref_result r);
       if (r.changed)
         inject_into(b, s, r.way);
       if (relaxed[b]) begin
         suspect[b][s] = 1;
-        last_changed[b][s] = r.changed;
-        last_response[b][s] = response_cycle;
+        last_changed[b][s] = r.changed && inject[INJ_ARMED] && inject[INJ_BANK_LSB +: 2] == b;
+        last_response[b][s] = valid_cycle;
       end
       decisions[b]++;
     endfunction
