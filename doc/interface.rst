@@ -447,7 +447,12 @@ input register to its response register.
 
 In traffic without victims, while its response port stays ready, a
 transfer accepted on a port with *P* older unanswered transfers of the same
-port is answered within 16 × (*P* + 1) cycles. Victim sequences hold the
+port is answered within 16 × (*P* + 1) + 8 cycles. Each older transfer
+waits for at most one turn of the four queues at its bank (8 cycles) and
+the responses of three other banks at the merge. The arbiter keeps a turn
+between the two sides and, within each side, between its request and
+eviction queues, so a grant on one side never costs a queue of the other
+side its turn. Victim sequences hold the
 snoop port for several cycles each and stall issue while the snoop buffer
 lacks room, so no such bound is given for traffic with victims.
 
