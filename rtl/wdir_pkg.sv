@@ -5,6 +5,7 @@
 package wdir_pkg;
 
   // Sizes
+  localparam int BANK_WAYS      = 12;
   localparam int WORD_BITS      = 64;
   localparam int SETS           = 256;
   localparam int SET_BITS       = 8;

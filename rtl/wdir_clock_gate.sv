@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------
+// wdir_clock_gate.sv  Integrated clock gate with test enable
+// ----------------------------------------------------------------------
+
+module wdir_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // The kit cell is instantiated so that synthesis keeps a real clock
+  // gate. Simulation takes the cell's function from the kit's models.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
