@@ -197,16 +197,20 @@ never hits. The table below gives the new entry for each hit, with R the
 requester. Every hit returns the entry as it was before the update in the
 response (section 5).
 
-======================== ======================== ==============================
-Before                   Read                     Read for ownership
-======================== ======================== ==============================
-SHARED\ *n*, R listed    Unchanged                OWNED by R
-SHARED\ *n*, *n* < 4     SHARED\ *n+1*, R appended OWNED by R
-SHARED4, no overflow     Overflow set             OWNED by R
-Overflow set             Unchanged                OWNED by R, overflow clear
-OWNED by R               Unchanged                Unchanged
-OWNED by another         SHARED2, owner then R    OWNED by R
-======================== ======================== ==============================
+======================== =========================== ==============================
+Before                   Read                        Read for ownership
+======================== =========================== ==============================
+SHARED\ *n*, R listed    Unchanged                   OWNED by R
+SHARED\ *n*, *n* < 4     SHARED\ *n+1*, R appended   OWNED by R
+SHARED4, no overflow     Overflow set                OWNED by R
+Overflow set             Unchanged                   OWNED by R, overflow clear
+OWNED by R               Unchanged                   Unchanged
+OWNED by another         SHARED2, owner then R       OWNED by R
+======================== =========================== ==============================
+
+When the overflow bit is set, the four pointers keep the values they had
+and are reported in ``prev_ptr``. A hit that leaves the entry unchanged
+still counts as an access for replacement (section 4.3).
 
 Eviction hits change the entry as below.
 
@@ -220,6 +224,9 @@ Overflow set             Unchanged
 OWNED by R               INVALID
 OWNED by another         Unchanged
 ======================== ================================================
+
+A way freed by an eviction is written all zero apart from its check
+bits, tag included.
 
 On a miss, a read or a read for ownership without page attributes
 allocates the lowest-numbered INVALID way. Where no way is INVALID, the
@@ -246,6 +253,8 @@ Each bank keeps up to 4 victim sequences in a pending table until the snoop
 receiver acknowledges them (section 6.3). A request (not an eviction) for a
 line in the table is answered ``RETRY`` and changes nothing. A miss that
 needs a victim while the table is full is also answered ``RETRY``.
+A reserved opcode is answered ``ILLEGAL`` even for a pending line, and a
+private or read-only request for a pending line is answered ``RETRY``.
 This keeps a replaced line from being granted to a new requester while an
 old sharer may still hold it.
 
@@ -261,10 +270,14 @@ way LOST (tag kept, pointers and overflow cleared, check bits recomputed)
 and sets ``ecc_uncorrectable`` in the response. A transaction that corrects
 one or more ways adds 1 to the bank's corrected count, and one that finds
 one or more double-bit errors adds 1 to its uncorrected count. While any way of a set is
-LOST, every miss in that set sets ``sharers_unknown``, and the home agent
+LOST, every response whose lookup missed in that set sets
+``sharers_unknown`` (``RETRY`` and ``EVICT_MISS`` included, ``ILLEGAL``
+excluded), and the home agent
 must treat the line as possibly held by any requester. LOST ways are
 cleared only by re-initializing the bank through the ``REINIT`` register,
-after software has flushed the lines of that bank.
+after software has flushed the lines of that bank. A LOST entry keeps the
+tag as it was read. The error flags of a replayed transaction come from
+its first pass and appear on its one response.
 
 5 Response words
 ================
@@ -310,7 +323,9 @@ Code    Outcome           Meaning
 ======= ================= ================================================
 
 Each bank numbers its decisions in the order that it makes them, modulo
-256, starting at 0 after reset. ``order`` gives this number. Every
+256, starting at 0 after a core reset. Every response counts, ``RETRY``
+and ``ILLEGAL`` included. A replay is not a second decision, and a
+re-initialization does not restart the count. ``order`` gives this number. Every
 response and every snoop word carries the number of the decision that made
 it, so that the decisions of one bank can be put into their order.
 
@@ -433,10 +448,14 @@ victim-free transfers per cycle when both sides are busy, requests are
 spread over the four banks, and both response ports are ready. A stream on
 one side alone is limited to one transfer per cycle by its response port.
 
-A bank stalls its issue only while the response buffer of the oldest
-waiting transfer's side is full, or while its snoop buffer lacks room for a
-whole victim sequence (4 words). A transfer of the other side is then
-issued in its place, so a stalled response port holds only its own side.
+A bank issues the oldest waiting transfer whose side has room in its
+response buffer, counting the transfers of that side in flight. A full
+response buffer therefore holds only its own side, and a stalled response
+port never stops the other side. A bank also issues nothing while its snoop
+buffer lacks room for a whole victim sequence (4 words, or 8 while the
+transfer ahead of it still has to place a victim), while a replay takes the
+read slot, and while it initializes its sets. These holds apply to both
+sides.
 
 With no contention, the response of a transfer appears on its response
 port 9 or 10 cycles after the edge at which the port accepted it, and at
@@ -452,9 +471,9 @@ waits for at most one turn of the four queues at its bank (8 cycles) and
 the responses of three other banks at the merge. The arbiter keeps a turn
 between the two sides and, within each side, between its request and
 eviction queues, so a grant on one side never costs a queue of the other
-side its turn. Victim sequences hold the
-snoop port for several cycles each and stall issue while the snoop buffer
-lacks room, so no such bound is given for traffic with victims.
+side its turn. Victim sequences hold the snoop port for several cycles
+each and stall issue while the snoop buffer lacks room, so no such bound
+is given for traffic with victims.
 
 9 Register ring
 ===============
@@ -501,28 +520,31 @@ The registers are 32 bits wide at the byte addresses below. Reads and
 writes have no side effects beyond those listed, so a request served twice
 gives the same result.
 
-======= ================ ====== ========= ==================================
-Address Register         Access Reset     Function
-======= ================ ====== ========= ==================================
-0x00    ``ID``           R      0x5744WW01 Identity, WW is ``WAYS``
-0x04    ``AGE_LIMIT``    RW     32        Bits 7:0, cycles a staging slot
-                                          waits before it is served first
-0x08    ``STATUS``       R      0         Bits 3:0 bank initializing,
-                                          bits 7:4 bank holds a LOST way
-0x0C    ``REINIT``       RW     0         Bits 3:0, writing 1 starts a
-                                          re-initialization of that bank.
-                                          Reads return 0
-0x10    ``CORRECTED0``   RW     0         Bits 15:0, corrected errors of
-                                          bank 0, saturating. 0x14, 0x18,
-                                          0x1C for banks 1 to 3
-0x20    ``UNCORRECTED0`` RW     0         Bits 15:0, uncorrectable errors
-                                          of bank 0, saturating. 0x24, 0x28,
-                                          0x2C for banks 1 to 3
-0x30    ``INJECT``       RW     0         Error injection, below
-======= ================ ====== ========= ==================================
+======= ================ ====== ========== ========================================
+Address Register         Access Reset      Function
+======= ================ ====== ========== ========================================
+0x00    ``ID``           R      0x5744WW01 Identity, WW is ``WAYS`` in binary
+                                           (0x0C)
+0x04    ``AGE_LIMIT``    RW     32         Bits 7:0, cycles a staging slot waits
+                                           before it is served first. 0 gives plain
+                                           round robin
+0x08    ``STATUS``       R      0          Bits 3:0 bank initializing, bits 7:4
+                                           bank holds a LOST way
+0x0C    ``REINIT``       RW     0          Bits 3:0, writing 1 starts a new
+                                           initialization of that bank. Reads
+                                           return 0
+0x10    ``CORRECTED0``   RW     0          Bits 15:0, corrected errors of bank 0,
+                                           saturating. 0x14, 0x18, 0x1C for banks 1
+                                           to 3
+0x20    ``UNCORRECTED0`` RW     0          Bits 15:0, uncorrectable errors of bank
+                                           0, saturating. 0x24, 0x28, 0x2C for
+                                           banks 1 to 3
+0x30    ``INJECT``       RW     0          Error injection, below
+======= ================ ====== ========== ========================================
 
-Writing a counter sets its value. An address not in the table reads zero,
-ignores writes, and is answered with status 1. Writes to ``ID`` and
+Writing a counter sets its value, and a write wins over an error counted
+in the same cycle. An address not in the table, or not a multiple of 4,
+reads zero, ignores writes, and is answered with status 1. Writes to ``ID`` and
 ``STATUS`` are ignored and answered with status 1.
 
 The ``INJECT`` register flips bits of the next entry that a chosen bank
@@ -540,9 +562,12 @@ Bits    Field        Meaning
 21:16   ``bit_b``    Second entry bit to flip, 0 to 63, not equal to A
 ======= ============ ======================================================
 
-The flip applies to the entry of the way that the transaction changes. A
-corrected write-back after an error flips nothing, and neither does the
-set initializer. With ``sticky`` set the chosen bit is corrupted again at
+The flip applies to the entry of the way that the transaction changes,
+in the data written to the macro. A transaction that changes no entry
+leaves the register armed. A transaction to the same set in the next read
+slot takes the entry through the bypass, before the flip, so the flipped
+bit is first seen by the next read from the macro. A corrected write-back
+after an error flips nothing, and neither does the set initializer. With ``sticky`` set the chosen bit is corrupted again at
 every write of the bank, which behaves like a stuck bit in that way.
 
 10 Resets
