@@ -16,3 +16,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 008,top,global_place (stopped: supply pin open),,,,,,,,008_top_flow_stops.rst
 008,top,global_place (stopped: VDD grid broken),,,,,,,,008_top_flow_stops.rst
 009,top,detail_place,147.2,0.0,-15.8,0,,2408,14596,009_top_first_placement.rst
+010,bank,detail_place,53.6,0.0,2.7,,,2991,20095,010_bank_associativity.rst
