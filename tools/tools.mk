@@ -32,7 +32,9 @@ reference = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
 #             one; the flow's own hold reports name the fast corner
 #   STA-3793  the top ties each bank's bank_id pins, which load only
 #             one register inside the bank
-PNR_ALLOW := STA-1140,STA-1122,STA-1556,STA-3793
+#   DRT-9890  the technology LEF's density rules on M5 and Pad, which
+#             no routing step holds; density is the DRC deck's
+PNR_ALLOW := STA-1140,STA-1122,STA-1556,STA-3793,DRT-9890
 
 # $(call layout,SCRIPT,LOG): a stage script, which finds the tool's
 # own commands in LAYOUT_HOOKS
@@ -73,3 +75,9 @@ equivalence_job = sed -e 's|@TOP@|$(2)|g' \
 # folder and paths through links, so it runs in the real folder with
 # the inputs one folder below. Only exit 0 is a proof.
 equivalence = cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1
+
+# $(call simulate,FOLDER,TOP,ARGUMENTS): a four-state run of TOP from
+# X in FOLDER, logged to FOLDER/sim.log. A netlist adds NETLIST_SIM,
+# which runs the cells' functions without their timing checks.
+simulate    = cd $(1) && $(SIM_TOOL) sim --top $(2) --seed 1 --threads $(CHECK_THREADS) $(3) > sim.log 2>&1
+NETLIST_SIM := -nospecify
