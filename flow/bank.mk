@@ -60,12 +60,33 @@ bank_PLACE_DENSITY     := 0.60
 bank_SETUP_MARGIN      := 0
 bank_MAX_SLVT_SHARE    := 0.32
 
+# Clock tree: LVT buffers, trunks priced on M5, skew well inside the
+# 30 ps that the port registers may stray from the mean, and a slew
+# aim that leaves room under 60 ps at TT when met at SS
+bank_CLOCK_WIRE_LAYER  := M5
+bank_CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+bank_CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+bank_CLOCK_MAX_SKEW    := 20
+bank_CLOCK_MAX_SLEW    := 50
+
+# Hold margin at both corners, in ps
+bank_HOLD_MARGIN       := 10
+
+# Global routing capacity kept back on every signal layer
+bank_ROUTE_ADJUSTMENT  := 0.25
+
+# Fillers of every Vt implant, and the final files
+bank_FILL_CELLS        := $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+bank_FINAL_DIR         := $(bank_DIR)/final
+
 bank_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS SYNTH_DONT_USE PNR_DONT_USE DESIGN \
     SYNTH_TOP SYNTH_OUT SYNTH_SOURCES SYNTH_SDC SYNTH_LIBS SYNTH_PARAMETERS SYNTH_KEEP \
     SYNTH_RESETS LEVEL_DIR LEVEL_SDC UTILIZATION MAX_UTILIZATION MACRO_HALO ENTRY_MACRO ENTRY_MACRO_COUNT REPLACEMENT_MACRO PIN_LAYERS \
     SIGNAL_LAYERS CLOCK_LAYERS TAP_CELL TAP_DISTANCE SUPPLY_NETS SCAN_ENABLE \
-    SCAN_CLOCK SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY SETUP_MARGIN MAX_SLVT_SHARE
+    SCAN_CLOCK SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY SETUP_MARGIN MAX_SLVT_SHARE \
+    CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW HOLD_MARGIN \
+    ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR
 
 $(bank_DIR)/settings.sh: FORCE
 	$(call settings_file,$@,bank,$(bank_SETTINGS))
@@ -95,9 +116,45 @@ $(eval $(call layout_stage,bank,5_global_place,$(bank_DIR)/layout/4_power_grid.o
 $(eval $(call layout_stage,bank,6_scan_stitch,$(bank_DIR)/layout/5_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,bank,7_repair,$(bank_DIR)/layout/6_scan_stitch.odb,repair))
 $(eval $(call layout_stage,bank,8_detail_place,$(bank_DIR)/layout/7_repair.odb,detail_place))
+$(eval $(call layout_stage,bank,9_clock_tree,$(bank_DIR)/layout/8_detail_place.odb,clock_tree))
+$(eval $(call layout_stage,bank,10_clock_repair,$(bank_DIR)/layout/9_clock_tree.odb,clock_repair))
+$(eval $(call layout_stage,bank,11_global_route,$(bank_DIR)/layout/10_clock_repair.odb,global_route))
+$(eval $(call layout_stage,bank,12_detail_route,$(bank_DIR)/layout/11_global_route.odb,detail_route))
+$(eval $(call layout_stage,bank,13_fill,$(bank_DIR)/layout/12_detail_route.odb,fill))
+$(eval $(call layout_stage,bank,14_final,$(bank_DIR)/layout/13_fill.odb,final))
+
+# ==================================================================
+# GDS
+# ==================================================================
+
+# The cells stay instances of the platform's own layouts, streamed
+# with its layer map. The SRAMs have no layout in the platform and
+# remain empty cells. The technology file's LEF paths count from the
+# DEF's folder, so it is written there.
+bank_GDS_CELLS   := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+bank_GDS_EMPTY   := fakeram.*
+bank_GDS_TECH    := $(bank_FINAL_DIR)/wdir_bank.lyt
+bank_GDS         := $(bank_FINAL_DIR)/wdir_bank.gds
+
+$(bank_GDS_TECH): $(bank_DIR)/settings.sh
+	@mkdir -p $(dir $@)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(bank_FINAL_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(bank_MACRO_LEFS)
+
+$(bank_GDS): $(bank_DIR)/layout/14_final.odb $(bank_GDS_TECH)
+	@echo "bank: gds"
+	@start=$$(date +%s) && \
+	  { GDS_ALLOW_EMPTY='$(bank_GDS_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz \
+	      -rd design_name=$(bank_DESIGN) -rd in_def=$(bank_FINAL_DIR)/$(bank_DESIGN).def \
+	      -rd in_files="$(bank_GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	      -rd tech_file=$(bank_GDS_TECH) -rd out_file=$@ \
+	      -r $(FLOW_HOME)/util/def2stream.py > $(bank_DIR)/logs/15_gds.log 2>&1 || \
+	    { tail -20 $(bank_DIR)/logs/15_gds.log; exit 1; }; } && \
+	  echo "seconds      $$(( $$(date +%s) - start ))" > $(bank_DIR)/layout/15_gds.figures
 
 .PHONY: synth-bank floorplan-bank scan-swap-bank power-grid-bank global-place-bank scan-stitch-bank \
-        repair-bank place-bank
+        repair-bank place-bank clock-tree-bank clock-repair-bank \
+        global-route-bank detail-route-bank fill-bank final-bank gds-bank
 synth-bank:        $(bank_DIR)/synth/wdir_bank.v
 floorplan-bank:    $(bank_DIR)/layout/2_floorplan.odb
 scan-swap-bank:    $(bank_DIR)/layout/3_scan_swap.odb
@@ -106,6 +163,13 @@ global-place-bank: $(bank_DIR)/layout/5_global_place.odb
 scan-stitch-bank:  $(bank_DIR)/layout/6_scan_stitch.odb
 repair-bank:       $(bank_DIR)/layout/7_repair.odb
 place-bank:        $(bank_DIR)/layout/8_detail_place.odb
+clock-tree-bank:   $(bank_DIR)/layout/9_clock_tree.odb
+clock-repair-bank: $(bank_DIR)/layout/10_clock_repair.odb
+global-route-bank: $(bank_DIR)/layout/11_global_route.odb
+detail-route-bank: $(bank_DIR)/layout/12_detail_route.odb
+fill-bank:         $(bank_DIR)/layout/13_fill.odb
+final-bank:        $(bank_DIR)/layout/14_final.odb
+gds-bank:          $(bank_GDS)
 
 # ==================================================================
 # Equivalence of the placed netlist with the RTL
@@ -131,9 +195,63 @@ $(bank_EQ_DIR)/report.json: $(bank_DIR)/stamps/9_equivalence.sum
 	  { $(call equivalence,$(bank_EQ_DIR)) || { tail -20 $(bank_EQ_DIR)/run.log; exit 1; }; } && \
 	  echo "seconds      $$(( $$(date +%s) - start ))" > $(bank_EQ_DIR)/figures && tail -3 $(bank_EQ_DIR)/run.log
 
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# An abstract and a timing view for each corner, written from the
+# final database and its parasitics, each corner in its own session.
+# The views' constraints leave out set_driving_cell, whose driver on
+# the clock port would count into every arc.
+bank_VIEW_DIR     := $(bank_DIR)/views
+bank_VIEW_SDC     := $(bank_VIEW_DIR)/wdir_bank.sdc
+bank_TYPICAL_LIBS := $(strip $(call cell_libs,TT))
+bank_VIEW_LIBS    := $(foreach corner,slow typical fast,$(bank_VIEW_DIR)/wdir_bank.$(corner).lib)
+bank_VIEW_LEF     := $(bank_VIEW_DIR)/wdir_bank.lef
+
+$(bank_VIEW_SDC): $(bank_SDC)
+	@mkdir -p $(dir $@)
+	@grep -q '^\s*set_driving_cell\s' $< || { echo "$<: no set_driving_cell to leave out"; exit 1; }
+	@sed '/^\s*set_driving_cell\s/d' $< > $@
+
+$(bank_VIEW_DIR)/wdir_bank.%.lib: $(bank_DIR)/layout/14_final.odb $(bank_VIEW_SDC) $(ROOT)/flow/bank/views.tcl
+	@mkdir -p $(bank_VIEW_DIR) $(bank_DIR)/logs
+	@echo "bank: views, $*"
+	@source $(bank_DIR)/settings.sh && export INPUT=$(bank_FINAL_DIR)/$(bank_DESIGN).odb VIEW_CORNER=$* \
+	    VIEW_DIR=$(bank_VIEW_DIR) VIEW_SDC=$(bank_VIEW_SDC) TYPICAL_LIBS="$(bank_TYPICAL_LIBS)" && \
+	  { $(call layout,$(ROOT)/flow/bank/views.tcl,$(bank_DIR)/logs/16_views_$*.log) || \
+	    { tail -20 $(bank_DIR)/logs/16_views_$*.log; exit 1; }; }
+
+# The abstract comes with the slow view, and the sessions run one
+# after the other to keep within the thread count.
+$(bank_VIEW_LEF): $(bank_VIEW_DIR)/wdir_bank.slow.lib
+$(bank_VIEW_DIR)/wdir_bank.typical.lib: | $(bank_VIEW_DIR)/wdir_bank.slow.lib
+$(bank_VIEW_DIR)/wdir_bank.fast.lib: | $(bank_VIEW_DIR)/wdir_bank.typical.lib
+
+.PHONY: views-bank
+views-bank: $(bank_VIEW_LIBS) $(bank_VIEW_LEF)
+
+# ==================================================================
+# SRAM views for the power run
+# ==================================================================
+
+bank_POWER_DIR  := $(bank_DIR)/power
+bank_POWER_LIBS := $(addprefix $(bank_POWER_DIR)/,$(notdir $(bank_MACRO_LIBS)))
+
+$(bank_POWER_DIR)/%.lib: $(LIB_DIR)/%.lib $(ROOT)/flow/bank/macro_power.tcl
+	@mkdir -p $(dir $@)
+	@tclsh $(ROOT)/flow/bank/macro_power.tcl $< $@
+
+.PHONY: macro-power-bank
+macro-power-bank: $(bank_POWER_LIBS)
+
+# Everything that the bank hands to the top and to sign-off
+.PHONY: handoff-bank
+handoff-bank: $(bank_GDS) views-bank macro-power-bank
+
 .PHONY: clean-bank
 clean-bank:
-	rm -rf $(bank_DIR)/synth $(bank_DIR)/layout $(bank_DIR)/stamps $(bank_DIR)/logs $(bank_EQ_DIR) $(bank_DIR)/settings.sh
+	rm -rf $(bank_DIR)/synth $(bank_DIR)/layout $(bank_FINAL_DIR) $(bank_POWER_DIR) $(bank_VIEW_DIR) $(bank_DIR)/stamps $(bank_DIR)/logs $(bank_EQ_DIR) $(bank_DIR)/settings.sh
 
 .PHONY: eqcheck-bank
 eqcheck-bank: $(bank_EQ_DIR)/report.json

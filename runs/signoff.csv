@@ -1,0 +1,18 @@
+name,figure,value
+wdir_bank,bench_bank_latency_cycles,4
+wdir_bank,bench_slice_latency_cycles,9
+wdir_bank,bench_steady_end_ns,9895.7
+wdir_bank,bench_steady_start_ns,7671.7
+wdir_bank,bench_transactions_per_cycle,2
+wdir_bank,cell_area_um2,3257.14
+wdir_bank,core_area_um2,21045.6
+wdir_bank,die_area_um2,22320.2
+wdir_bank,excepted_endpoints,0
+wdir_bank,exceptions,4
+wdir_bank,hold_slack_ns,0.010432
+wdir_bank,period_ns,1.111
+wdir_bank,power_mw,29.65
+wdir_bank,setup_slack_ns,0.101615
+wdir_bank,synth_cells,18191
+wdir_bank,timed_endpoints,15656
+wdir_bank,wire_length_um,230193
