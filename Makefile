@@ -93,3 +93,64 @@ endef
 
 include flow/bank.mk
 include flow/top.mk
+include scripts/checks.mk
+
+# ==================================================================
+# Protocol models
+# ==================================================================
+
+.PHONY: model
+model:
+	$(MAKE) -C model model
+
+# ==================================================================
+# Sign-off command
+# ==================================================================
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+
+# Function checks that need only the sources
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: function-bank function-slice
+function-bank:
+	$(SIGNOFF) run signoff/wdir_bank.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/wdir_bank.function
+
+function-slice:
+	$(SIGNOFF) run signoff/wdir_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/wdir_slice.function
+
+# Constraints and taps of each level on its placed layout
+.PHONY: early-bank early-slice
+early-bank: $(bank_DIR)/layout/8_detail_place.odb
+	$(SIGNOFF) run signoff/wdir_bank.toml --early $(bank_DIR)/layout/8_detail_place.def -j $(SIGNOFF_JOBS)
+
+early-slice: $(top_DIR)/layout/7_detail_place.odb
+	$(SIGNOFF) run signoff/wdir_slice.toml --early $(top_DIR)/layout/7_detail_place.def -j $(SIGNOFF_JOBS)
+
+# ==================================================================
+# Landing checks
+# ==================================================================
+
+# Every step runs even after one fails, and the last line counts them.
+CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad eqcheck-bank \
+            early-bank detail-place-top early-slice
+
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	  grep -h '^SIGNOFF \|^PASS \|^FAIL \|^OPEN \|FIGURE\|check_floorplan\|Verdict' $(BUILD)/ci/$$step.log | sed 's/^/    /' | tail -40; \
+	  if [ $$verdict = FAIL ]; then tail -15 $(BUILD)/ci/$$step.log | sed 's/^/    | /'; fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

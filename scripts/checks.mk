@@ -1,0 +1,364 @@
+# ------------------------------------------------------------------
+# checks.mk  Own checks beside the sign-off command
+# ------------------------------------------------------------------
+
+CHECKS_DIR    := $(BUILD)/checks
+CHECK_THREADS := 4
+
+# Layouts that the checks read: each level's final database, and the
+# bank's floorplan for its starting utilization. A check whose layout
+# does not exist fails and says so. Pointed at an earlier stage, they
+# check work in progress.
+bank_CHECK_LAYOUT    ?= $(bank_DIR)/layout/14_final.odb
+bank_CHECK_NETLIST   ?= $(bank_DIR)/final/wdir_bank.v
+bank_CHECK_FLOORPLAN ?= $(bank_DIR)/layout/2_floorplan.odb
+top_CHECK_LAYOUT     ?= $(top_DIR)/layout/11_finish.odb
+top_CHECK_NETLIST    ?= $(top_DIR)/final/wdir_slice.v
+
+# Chains of each level, as the interface specification counts them
+bank_CHAIN_COUNT := $(bank_SCAN_CHAINS)
+top_CHAIN_COUNT  := 20
+
+CHECK_CASES := $(ROOT)/tests/cases
+
+# ==================================================================
+# Running and judging
+# ==================================================================
+
+# The simulator's command (simulate) and its netlist option
+# (NETLIST_SIM) stand in tools/tools.mk.
+
+# $(call verdict,NAME,LOG,STATUS): prints the check's verdict line;
+# fails unless it reads PASS and the tool ended with status 0. A log
+# without a verdict means that the check could not run.
+define verdict
+line=$$(grep -h '^$(1): ' $(2) | tail -1); \
+if [ -z "$$line" ]; then echo "$(1): FAIL, no verdict in $(2)"; tail -8 $(2); exit 1; fi; \
+echo "$$line"; [[ "$$line" == "$(1): PASS"* && $(3) -eq 0 ]]
+endef
+
+# $(call must_fail,NAME,LOG,STATUS,PATTERNS): a bad case must end in
+# FAIL with a non-zero status, and its log must hold every pattern
+define must_fail
+if [ $(3) -eq 0 ] || ! grep -q '^$(1): FAIL' $(2); then \
+  echo "$(1) did not fail on its bad case, see $(2)"; tail -8 $(2); exit 1; fi; \
+for pattern in $(4); do \
+  grep -q -- "$$pattern" $(2) || { echo "$(1): no '$$pattern' in $(2)"; exit 1; }; \
+done; \
+grep -h '^FAIL\|^ERROR\|^$(1): ' $(2); \
+echo "$(1) fails its bad case, as it must"
+endef
+
+# ==================================================================
+# Cell models
+# ==================================================================
+
+# The kit models the RVT cells only, and its empty models stand for the
+# taps, fill and decaps. Each flavor gets a run-time copy under its own
+# names. Flop and latch outputs get 50 ps, because a simulation without
+# timing would otherwise let a flop behind a clock gate or clock buffer
+# see its neighbour's new value at the same edge.
+CELL_MODEL_DIR   := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+CHECK_CELLS_DIR  := $(CHECKS_DIR)/cells
+CHECK_CELLS      := $(foreach file,$(CELL_MODEL_FILES),$(foreach vt,R L SL,\
+                      $(CHECK_CELLS_DIR)/$(basename $(notdir $(file)))_$(vt).v))
+
+define cell_copy
+$(CHECK_CELLS_DIR)/$(basename $(notdir $(1)))_$(2).v: $(1)
+	@mkdir -p $$(dir $$@)
+	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(2)/g' \
+	     -e 's/^\(\s*\)buf (\(QN\?, int_fwire_IQN\?\));/\1buf #0.05 (\2);/' $$< > $$@
+endef
+$(foreach file,$(CELL_MODEL_FILES),$(foreach vt,R L SL,$(eval $(call cell_copy,$(file),$(vt)))))
+
+# The RTL takes only the clock gate from the cells
+CHECK_GATE_MODEL := $(CHECK_CELLS_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101_R.v
+
+BANK_MACRO_MODELS := $(ROOT)/models/fakeram_256x128.sv $(ROOT)/models/fakeram7_256x32.sv
+TOP_MACRO_MODELS  := $(BANK_MACRO_MODELS) $(ROOT)/models/fakeregfile_64x64.sv
+
+# ==================================================================
+# Scan shift
+# ==================================================================
+
+# The chains are traced in the layout, the netlist of the same layout
+# is simulated with scan_en and test_mode high, and a random pattern
+# must leave every chain after exactly its traced length, inverted as
+# the trace predicts.
+SCAN_CHECK_DIR := $(CHECKS_DIR)/scan_shift
+SCAN_BENCH     := $(ROOT)/scripts/scan_shift_tb.sv
+
+# $(call scan_trace,SETTINGS,LAYOUT,FOLDER,CHAINS,BLOCK_TABLE)
+define scan_trace
+rm -rf $(3) && mkdir -p $(3) && \
+source $(1) && export SCAN_LAYOUT=$(2) SCAN_OUT=$(3) SCAN_CHAIN_COUNT=$(4) SCAN_BLOCK_TABLE=$(5) && \
+$(call layout_check,$(ROOT)/scripts/scan_shift.tcl,$(3)/trace.log); status=$$?; \
+grep -h '^chain\|^FAIL' $(3)/trace.log; \
+if [ $$status -ne 0 ]; then $(call verdict,scan_shift,$(3)/trace.log,$$status); fi
+endef
+
+.PHONY: scan-shift-bank scan-shift-top scan-shift-bad
+scan-shift-bank: $(bank_DIR)/settings.sh $(CHECK_CELLS)
+	@$(call scan_trace,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),$(SCAN_CHECK_DIR)/bank,$(bank_CHAIN_COUNT),)
+	@$(call simulate,$(SCAN_CHECK_DIR)/bank,scan_shift_tb,$(NETLIST_SIM) +incdir+. -DSCAN_DUT=wdir_bank \
+	    $(CHECK_CELLS) $(BANK_MACRO_MODELS) netlist.v $(SCAN_BENCH)); \
+	  status=$$?; $(call verdict,scan_shift,$(SCAN_CHECK_DIR)/bank/sim.log,$$status)
+
+# The top's chains pass through the banks, whose own chains the bank's
+# trace gives.
+scan-shift-top: scan-shift-bank $(top_DIR)/settings.sh
+	@$(call scan_trace,$(top_DIR)/settings.sh,$(top_CHECK_LAYOUT),$(SCAN_CHECK_DIR)/top,$(top_CHAIN_COUNT),$(SCAN_CHECK_DIR)/bank/chains.txt)
+	@$(call simulate,$(SCAN_CHECK_DIR)/top,scan_shift_tb,$(NETLIST_SIM) +incdir+. -DSCAN_DUT=wdir_slice -DSCAN_RING_CLOCK \
+	    $(CHECK_CELLS) $(TOP_MACRO_MODELS) ../bank/netlist.v netlist.v $(SCAN_BENCH)); \
+	  status=$$?; $(call verdict,scan_shift,$(SCAN_CHECK_DIR)/top/sim.log,$$status)
+
+# Chains 1 and 2 of the bad case trace cleanly but cannot shift
+scan-shift-bad: $(bank_DIR)/settings.sh $(CHECK_CELLS)
+	@$(call scan_trace,$(bank_DIR)/settings.sh,$(CHECK_CASES)/scan_shift/bad_bank.def,$(SCAN_CHECK_DIR)/bad,4,)
+	@$(call simulate,$(SCAN_CHECK_DIR)/bad,scan_shift_tb,$(NETLIST_SIM) +incdir+. -DSCAN_DUT=wdir_bank \
+	    $(CHECK_CELLS) netlist.v $(SCAN_BENCH)); \
+	  status=$$?; $(call must_fail,scan_shift,$(SCAN_CHECK_DIR)/bad/sim.log,$$status,\
+	    "chain 1: traced 3 flops inverted. the pattern never" "chain 2: traced 3 flops inverted. the pattern never" \
+	    "chain  0 .* pattern arrives intact" "chain  3 .* pattern arrives intact")
+
+# ==================================================================
+# Outputs known after reset
+# ==================================================================
+
+# Both resets are held for their minimum length from an unknown
+# start, and every control output must be known from then on.
+RESET_CHECK_DIR := $(CHECKS_DIR)/reset_x
+RESET_BENCH     := $(ROOT)/scripts/reset_x_tb.sv
+SLICE_SOURCES   := rtl/wdir_pkg.sv rtl/wdir_bank_pkg.sv \
+                   $(filter-out rtl/wdir_pkg.sv rtl/wdir_bank_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# $(call reset_run,FOLDER,ARGUMENTS,LABEL)
+define reset_run
+mkdir -p $(1) && $(call simulate,$(1),reset_x_tb,$(2) $(RESET_BENCH)); \
+status=$$?; printf '%-14s' '$(3)'; $(call verdict,reset_x,$(1)/sim.log,$$status)
+endef
+
+.PHONY: reset-x-bank reset-x-slice reset-x-bad
+reset-x-bank: $(CHECK_CELLS)
+	@$(call reset_run,$(RESET_CHECK_DIR)/bank_rtl,$(addprefix $(ROOT)/,$(BANK_SOURCES)) $(BANK_MACRO_MODELS) \
+	    -v $(CHECK_GATE_MODEL),bank RTL)
+	@[ -f $(bank_CHECK_NETLIST) ] || { echo "reset_x: FAIL, no netlist $(bank_CHECK_NETLIST)"; exit 1; }
+	@$(call reset_run,$(RESET_CHECK_DIR)/bank_netlist,$(NETLIST_SIM) $(CHECK_CELLS) $(BANK_MACRO_MODELS) \
+	    $(bank_CHECK_NETLIST),bank netlist)
+
+# The slice netlist takes the banks' final netlist
+reset-x-slice: $(CHECK_CELLS)
+	@$(call reset_run,$(RESET_CHECK_DIR)/slice_rtl,-DRESET_SLICE $(addprefix $(ROOT)/,$(SLICE_SOURCES)) \
+	    $(TOP_MACRO_MODELS) -v $(CHECK_GATE_MODEL),slice RTL)
+	@for netlist in $(top_CHECK_NETLIST) $(bank_CHECK_NETLIST); do \
+	  [ -f $$netlist ] || { echo "reset_x: FAIL, no netlist $$netlist"; exit 1; }; \
+	done
+	@$(call reset_run,$(RESET_CHECK_DIR)/slice_netlist,-DRESET_SLICE $(NETLIST_SIM) $(CHECK_CELLS) $(TOP_MACRO_MODELS) \
+	    $(bank_CHECK_NETLIST) $(top_CHECK_NETLIST),slice netlist)
+
+reset-x-bad:
+	@mkdir -p $(RESET_CHECK_DIR)/bad
+	@$(call simulate,$(RESET_CHECK_DIR)/bad,reset_x_tb,$(CHECK_CASES)/reset_x/bad_bank.sv $(RESET_BENCH)); \
+	  status=$$?; $(call must_fail,reset_x,$(RESET_CHECK_DIR)/bad/sim.log,$$status,\
+	    "credit_local is unknown" "snp_word_last is unknown" "credit_remote .*known in all" "init_busy .*known in all")
+
+# ==================================================================
+# SLVT share
+# ==================================================================
+
+VT_CHECK_DIR := $(CHECKS_DIR)/vt_share
+
+# $(call vt_run,SETTINGS,LAYOUT,LOG)
+define vt_run
+mkdir -p $(VT_CHECK_DIR) && source $(1) && export VT_LAYOUT=$(2) && \
+$(call layout_check,$(ROOT)/scripts/vt_share.tcl,$(3)); status=$$?; \
+grep -h '^LVT\|^RVT\|^SLVT' $(3)
+endef
+
+.PHONY: vt-share-bank vt-share-top vt-share-bad
+vt-share-bank: $(bank_DIR)/settings.sh
+	@$(call vt_run,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),$(VT_CHECK_DIR)/bank.log); \
+	  $(call verdict,vt_share,$(VT_CHECK_DIR)/bank.log,$$status)
+
+vt-share-top: $(top_DIR)/settings.sh
+	@$(call vt_run,$(top_DIR)/settings.sh,$(top_CHECK_LAYOUT),$(VT_CHECK_DIR)/top.log); \
+	  $(call verdict,vt_share,$(VT_CHECK_DIR)/top.log,$$status)
+
+vt-share-bad: $(bank_DIR)/settings.sh
+	@$(call vt_run,$(bank_DIR)/settings.sh,$(CHECK_CASES)/vt_share/bad_bank.def,$(VT_CHECK_DIR)/bad.log); \
+	  $(call must_fail,vt_share,$(VT_CHECK_DIR)/bad.log,$$status,"SLVT is 57.1% of 7 cells")
+
+# ==================================================================
+# Partitions, channels and mesh tracks
+# ==================================================================
+
+FLOORPLAN_CHECK_DIR := $(CHECKS_DIR)/floorplan_targets
+
+# $(call floorplan_run,SETTINGS,LEVEL,LAYOUT,LOG)
+define floorplan_run
+mkdir -p $(FLOORPLAN_CHECK_DIR) && source $(1) && export TARGET_LEVEL=$(2) TARGET_LAYOUT=$(3) && \
+$(call layout_check,$(ROOT)/scripts/floorplan_targets.tcl,$(4)); status=$$?; \
+grep -h '^bank\|^u_\|^channel\|^M7' $(4)
+endef
+
+# The starting utilization and outline come from the bank's own
+# floorplan, the rest from the top's layout.
+.PHONY: floorplan-targets-top floorplan-targets-bad
+floorplan-targets-top: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
+	@$(call floorplan_run,$(bank_DIR)/settings.sh,bank,$(bank_CHECK_FLOORPLAN),$(FLOORPLAN_CHECK_DIR)/bank.log); \
+	  $(call verdict,floorplan_targets,$(FLOORPLAN_CHECK_DIR)/bank.log,$$status)
+	@$(call floorplan_run,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT),$(FLOORPLAN_CHECK_DIR)/top.log); \
+	  $(call verdict,floorplan_targets,$(FLOORPLAN_CHECK_DIR)/top.log,$$status)
+
+floorplan-targets-bad: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
+	@$(call floorplan_run,$(bank_DIR)/settings.sh,bank,$(CHECK_CASES)/floorplan_targets/bad_bank.def,$(FLOORPLAN_CHECK_DIR)/bad_bank.log); \
+	  $(call must_fail,floorplan_targets,$(FLOORPLAN_CHECK_DIR)/bad_bank.log,$$status,"FAIL utilization:" "FAIL outline:")
+	@$(call floorplan_run,$(top_DIR)/settings.sh,top,$(CHECK_CASES)/floorplan_targets/bad_slice.def,$(FLOORPLAN_CHECK_DIR)/bad_slice.log); \
+	  $(call must_fail,floorplan_targets,$(FLOORPLAN_CHECK_DIR)/bad_slice.log,$$status,"FAIL partitions:" "FAIL channels:" "FAIL tracks:")
+
+# ==================================================================
+# Flat timing
+# ==================================================================
+
+# Both levels' netlists and parasitics come from their final layouts,
+# and the slice is then timed flat, the four banks under the top, at
+# SS and FF in each mode. Layouts that are not routed give estimates
+# and a failing ESTIMATE verdict.
+FLAT_CHECK_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_MODES     := func shift
+
+# $(call flat_parasitics,SETTINGS,LEVEL,LAYOUT)
+define flat_parasitics
+source $(1) && export FLAT_STEP=parasitics FLAT_OUT=$(FLAT_CHECK_DIR) FLAT_LEVEL=$(2) FLAT_LAYOUT=$(3) && \
+$(call layout_check,$(ROOT)/scripts/flat_timing.tcl,$(FLAT_CHECK_DIR)/$(2).log); status=$$?; \
+grep -h '^flat_timing' $(FLAT_CHECK_DIR)/$(2).log || tail -8 $(FLAT_CHECK_DIR)/$(2).log; [ $$status -eq 0 ]
+endef
+
+# $(call flat_time,MODE,INPUT,SDC,LOG): the banks' timing views stay
+# out, so each bank links to its netlist.
+define flat_time
+(source $(top_DIR)/settings.sh && export FLAT_STEP=time FLAT_OUT=$(FLAT_CHECK_DIR) FLAT_IN=$(2) FLAT_MODE=$(1) \
+  LEVEL_SDC=$(3) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(bank_MACRO_LIBS) $(top_MACRO_LIBS)" && \
+ $(call layout_check,$(ROOT)/scripts/flat_timing.tcl,$(4))); status=$$?; \
+grep -h "^$(1) " $(4)
+endef
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
+	@rm -rf $(FLAT_CHECK_DIR) && mkdir -p $(FLAT_CHECK_DIR)
+	@$(call flat_parasitics,$(bank_DIR)/settings.sh,bank,$(bank_CHECK_LAYOUT))
+	@$(call flat_parasitics,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT))
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  $(call flat_time,$$mode,$(FLAT_CHECK_DIR),$(top_SDC),$(FLAT_CHECK_DIR)/$$mode.log); \
+	  ( $(call verdict,flat_timing,$(FLAT_CHECK_DIR)/$$mode.log,$$status) ) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+flat-timing-bad: $(top_DIR)/settings.sh
+	@mkdir -p $(FLAT_CHECK_DIR)
+	@$(call flat_time,func,$(CHECK_CASES)/flat_timing,$(CHECK_CASES)/flat_timing/slice.sdc,$(FLAT_CHECK_DIR)/bad.log); \
+	  $(call must_fail,flat_timing,$(FLAT_CHECK_DIR)/bad.log,$$status,"misses setup slow between" "across the banks' pins *-")
+
+# ==================================================================
+# Clock-path slew
+# ==================================================================
+
+# Every pin of each level's clock network at each corner and mode,
+# against the limits that the SDC sets on clock paths
+SLEW_CHECK_DIR := $(CHECKS_DIR)/clock_slew
+
+# $(call slew_run,SETTINGS,LAYOUT,CORNER,MODE,STEM,SDC)
+define slew_run
+(source $(1) && export SLEW_LAYOUT=$(2) SLEW_CORNER=$(3) SLEW_MODE=$(4) SLEW_REPORT=$(5).rpt \
+  $(if $(strip $(6)),LEVEL_SDC=$(strip $(6))) && $(call layout_check,$(ROOT)/scripts/clock_slew.tcl,$(5).log)); status=$$?
+endef
+
+# $(call slew_level,SETTINGS,LAYOUT,NAME)
+define slew_level
+mkdir -p $(SLEW_CHECK_DIR) && failed=0; \
+for corner in slow fast; do \
+  for mode in func shift; do \
+    $(call slew_run,$(1),$(2),$$corner,$$mode,$(SLEW_CHECK_DIR)/$(3)_$${corner}_$$mode); \
+    ( $(call verdict,clock_slew,$(SLEW_CHECK_DIR)/$(3)_$${corner}_$$mode.log,$$status) ) || failed=1; \
+  done; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+.PHONY: clock-slew-bank clock-slew-top clock-slew-bad
+clock-slew-bank: $(bank_DIR)/settings.sh
+	@$(call slew_level,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),bank)
+
+clock-slew-top: $(top_DIR)/settings.sh
+	@$(call slew_level,$(top_DIR)/settings.sh,$(top_CHECK_LAYOUT),top)
+
+clock-slew-bad: $(bank_DIR)/settings.sh
+	@mkdir -p $(SLEW_CHECK_DIR)
+	@$(call slew_run,$(bank_DIR)/settings.sh,$(CHECK_CASES)/clock_slew/bad_bank.def,slow,func,$(SLEW_CHECK_DIR)/bad,\
+	    $(CHECK_CASES)/clock_slew/bad_bank.sdc); \
+	  $(call must_fail,clock_slew,$(SLEW_CHECK_DIR)/bad.log,$$status,"26 of 26 clock pins over the limit")
+
+# ==================================================================
+# Static drop maps
+# ==================================================================
+
+# Each level is solved at 1.25 times its power in the peak workload,
+# as the sign-off power check measured it on the final layout, and the
+# maps add the top's drop at each bank to the bank's own.
+IR_CHECK_DIR      := $(CHECKS_DIR)/ir_map
+bank_POWER_TABLE  ?= $(BUILD)/signoff/wdir_bank/power/instances.tsv
+top_POWER_TABLE   ?= $(BUILD)/signoff/wdir_slice/power/instances.tsv
+IR_SUPPLY_V       := 0.7
+IR_LIMIT_PCT      := 3.0
+bank_IR_SHARE_PCT := 0.625
+
+# $(call ir_level,SETTINGS,LEVEL,LAYOUT,POWER,LIMITS,FOLDER)
+define ir_level
+(source $(1) && export IR_LEVEL=$(2) IR_LAYOUT=$(strip $(3)) IR_POWER=$(strip $(4)) IR_LIMITS=$(strip $(5)) IR_OUT=$(strip $(6)) \
+  IR_SUPPLY_V=$(IR_SUPPLY_V) $(if $(filter top,$(2)),IR_BLOCK_POWER=$(strip $(6))/bank.summary) && \
+ $(call layout_check,$(ROOT)/scripts/ir_map.tcl,$(6)/$(2).log)); status=$$?; \
+grep -h '^ir_map' $(6)/$(2).log || tail -8 $(6)/$(2).log; [ $$status -eq 0 ]
+endef
+
+.PHONY: ir-map ir-map-bad
+ir-map: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
+	@rm -rf $(IR_CHECK_DIR) && mkdir -p $(IR_CHECK_DIR)
+	@$(call ir_level,$(bank_DIR)/settings.sh,bank,$(bank_CHECK_LAYOUT),$(bank_POWER_TABLE),$(ROOT)/signoff/wdir_bank.limits.toml,$(IR_CHECK_DIR))
+	@$(call ir_level,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT),$(top_POWER_TABLE),$(ROOT)/signoff/wdir_slice.limits.toml,$(IR_CHECK_DIR))
+	@python3 $(ROOT)/scripts/ir_map.py $(IR_CHECK_DIR) --supply-v $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
+	    > $(IR_CHECK_DIR)/map.log 2>&1; status=$$?; \
+	  grep -v '^ir_map:' $(IR_CHECK_DIR)/map.log; $(call verdict,ir_map,$(IR_CHECK_DIR)/map.log,$$status)
+
+# The bad bank alone, against its own share of the limit
+ir-map-bad: $(bank_DIR)/settings.sh
+	@rm -rf $(IR_CHECK_DIR)/bad && mkdir -p $(IR_CHECK_DIR)/bad
+	@$(call ir_level,$(bank_DIR)/settings.sh,bank,$(CHECK_CASES)/ir_map/bad_bank.def,\
+	    $(CHECK_CASES)/ir_map/bad_bank_power.tsv,$(ROOT)/signoff/wdir_bank.limits.toml,$(IR_CHECK_DIR)/bad)
+	@python3 $(ROOT)/scripts/ir_map.py $(IR_CHECK_DIR)/bad --supply-v $(IR_SUPPLY_V) --limit-pct $(bank_IR_SHARE_PCT) \
+	    --bank-only > $(IR_CHECK_DIR)/bad/map.log 2>&1; status=$$?; \
+	  $(call must_fail,ir_map,$(IR_CHECK_DIR)/bad/map.log,$$status,"VDD in the bank" "VSS in the bank")
+
+# ==================================================================
+# All checks
+# ==================================================================
+
+OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice vt-share-bank vt-share-top \
+                  floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map
+OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad vt-share-bad floorplan-targets-bad flat-timing-bad \
+                  clock-slew-bad ir-map-bad
+
+$(OWN_CHECKS) $(OWN_CHECKS_BAD): private THREADS := $(CHECK_THREADS)
+
+# Every check runs even after one fails, and the last line names those
+# that failed
+.PHONY: checks checks-bad
+checks checks-bad:
+	@failed=""; \
+	for check in $(if $(filter checks,$@),$(OWN_CHECKS),$(OWN_CHECKS_BAD)); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "failed:$${failed:- none}"; \
+	[ -z "$$failed" ]

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# ir_map.py  Drop maps of the slice and its banks, and verdict
+# ------------------------------------------------------------------
+
+"""The drop at a bank's cell is the bank's own drop plus the top's worst
+drop at that bank instance's pins, so the maps and the verdict count
+both levels together. With --bank-only the bank is judged alone,
+against its own share of the limit.
+"""
+
+import argparse
+import csv
+import pathlib
+import struct
+import sys
+import zlib
+
+GRID_UM = 2.0
+PIXELS_PER_SQUARE = 3
+NETS = ("VDD", "VSS")
+
+
+def fail(text):
+    print(f"ir_map: FAIL, {text}")
+    sys.exit(1)
+
+
+def read_summary(path):
+    if not path.exists():
+        fail(f"no {path}; the {path.stem} level was not solved")
+    summary = {"drop": {}, "instances": []}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            if words[0] == "power_w":
+                summary["power_w"] = float(words[1])
+            elif words[0] == "drop":
+                summary["drop"][words[1]] = float(words[2])
+            elif words[0] == "instance":
+                summary["instances"].append((words[1], words[2], *map(float, words[3:7])))
+            elif words[0] == "die":
+                summary["die"] = (float(words[1]), float(words[2]))
+            else:
+                raise ValueError(words[0])
+        except (IndexError, ValueError):
+            fail(f"cannot read line {number} of {path}: '{line}'")
+    if "die" not in summary or set(summary["drop"]) != set(NETS):
+        fail(f"{path} lacks the die or a net's drop")
+    return summary
+
+
+def read_pins(path, net, supply):
+    """(instance, x, y, drop in volts) of every supply pin."""
+    if not path.exists():
+        fail(f"no {path}")
+    pins = []
+    with path.open() as handle:
+        rows = csv.reader(handle)
+        header = next(rows, None)
+        if header is None or [word.strip() for word in header[:6]] != \
+                ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            fail(f"{path} does not start with the voltage file's header")
+        for number, row in enumerate(rows, 2):
+            try:
+                x, y, volts = float(row[3]), float(row[4]), float(row[5])
+            except (IndexError, ValueError):
+                fail(f"cannot read line {number} of {path}")
+            pins.append((row[0], x, y, supply - volts if net == "VDD" else volts))
+    if not pins:
+        fail(f"{path} lists no pins")
+    return pins
+
+
+def place(orient, box, x, y):
+    """A point of the bank's own frame in the top's frame."""
+    x0, y0, x1, y1 = box
+    if orient in ("R0", "N"):
+        return x0 + x, y0 + y
+    if orient in ("MY", "FN"):
+        return x1 - x, y0 + y
+    if orient in ("MX", "FS"):
+        return x0 + x, y1 - y
+    if orient in ("R180", "S"):
+        return x1 - x, y1 - y
+    fail(f"a bank instance placed {orient}, which the maps do not turn")
+
+
+def write_png(path, grid, limit):
+    """White through yellow to red up to the limit, purple over it."""
+    rows = []
+    for line in reversed(grid):
+        row = bytearray()
+        for value in line:
+            if value is None:
+                pixel = (230, 230, 230)
+            elif value > limit:
+                pixel = (120, 0, 140)
+            else:
+                share = value / limit
+                pixel = (255, int(255 if share < 0.5 else 510 * (1 - share)), int(max(0.0, 255 * (1 - 2 * share))))
+            row.extend(bytes(pixel) * PIXELS_PER_SQUARE)
+        rows.extend([b"\x00" + bytes(row)] * PIXELS_PER_SQUARE)
+    width, height = len(grid[0]) * PIXELS_PER_SQUARE, len(grid) * PIXELS_PER_SQUARE
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) +
+                     chunk(b"IDAT", zlib.compress(b"".join(rows), 9)) + chunk(b"IEND", b""))
+
+
+def new_grid(width, height):
+    return [[None] * (int(width / GRID_UM) + 1) for _ in range(int(height / GRID_UM) + 1)]
+
+
+def mark(grid, x, y, drop):
+    column, row = int(x / GRID_UM), int(y / GRID_UM)
+    if 0 <= row < len(grid) and 0 <= column < len(grid[0]) and (grid[row][column] is None or drop > grid[row][column]):
+        grid[row][column] = drop
+
+
+def save(folder, net, grid, limit):
+    write_png(folder / f"ir_{net}.png", grid, limit)
+    with (folder / f"ir_{net}.csv").open("w") as handle:
+        handle.write(f"# worst drop in mV of each {GRID_UM} um square, row 0 at the south edge\n")
+        for line in grid:
+            handle.write(",".join("" if value is None else f"{1000 * value:.3f}" for value in line) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--supply-v", type=float, default=0.7)
+    parser.add_argument("--limit-pct", type=float, default=3.0)
+    parser.add_argument("--bank-only", action="store_true")
+    options = parser.parse_args()
+    folder = options.folder
+    supply = options.supply_v
+    limit = options.limit_pct / 100 * supply
+
+    bank = read_summary(folder / "bank.summary")
+    top = None if options.bank_only else read_summary(folder / "top.summary")
+    if top and len(top["instances"]) != 4:
+        fail(f"the top places {len(top['instances'])} banks, not 4")
+    bank_width, bank_height = bank["die"]
+
+    failed = []
+    print(f"{'net':4} {'where':8} {'top mV':>8} {'bank mV':>8} {'total mV':>9} {'total %':>8}")
+    for net in NETS:
+        level_supply = 0.0 if net == "VSS" else supply
+        bank_pins = read_pins(folder / f"bank_{net}.csv", net, level_supply)
+        bank_worst = max(drop for _, _, _, drop in bank_pins)
+        if not top:
+            grid = new_grid(bank_width, bank_height)
+            for _, x, y, drop in bank_pins:
+                mark(grid, x, y, drop)
+            print(f"{net:4} {'bank':8} {'':>8} {1000 * bank_worst:8.2f} {1000 * bank_worst:9.2f} "
+                  f"{100 * bank_worst / supply:8.3f}")
+            if bank_worst > limit:
+                failed.append(f"{net} in the bank")
+            save(folder, net, grid, limit)
+            continue
+
+        grid = new_grid(*top["die"])
+        top_pins = read_pins(folder / f"top_{net}.csv", net, level_supply)
+        names = {name for name, *_ in top["instances"]}
+        top_own = [pin for pin in top_pins if pin[0] not in names]
+        for _, x, y, drop in top_own:
+            mark(grid, x, y, drop)
+        top_worst = max((drop for _, _, _, drop in top_own), default=0.0)
+        print(f"{net:4} {'top':8} {1000 * top_worst:8.2f} {'':>8} {1000 * top_worst:9.2f} "
+              f"{100 * top_worst / supply:8.3f}")
+        if top_worst > limit:
+            failed.append(f"{net} at the top")
+        for name, orient, *box in top["instances"]:
+            at_bank = [drop for instance, _, _, drop in top_pins if instance == name]
+            if not at_bank:
+                fail(f"the top's {net} file has no pin of {name}")
+            offset = max(at_bank)
+            for _, x, y, drop in bank_pins:
+                mark(grid, *place(orient, box, x, y), offset + drop)
+            total = offset + bank_worst
+            print(f"{net:4} {name:8} {1000 * offset:8.2f} {1000 * bank_worst:8.2f} {1000 * total:9.2f} "
+                  f"{100 * total / supply:8.3f}")
+            if total > limit:
+                failed.append(f"{net} in {name}")
+        save(folder, net, grid, limit)
+
+    print(f"power at 1.25 times the workload: bank {1250 * bank['power_w']:.2f} mW"
+          + (f", top with four banks {1250 * top['power_w']:.2f} mW" if top else ""))
+    where = "in the bank" if not top else "at the top and in every bank"
+    if failed:
+        print(f"ir_map: FAIL, static drop over {options.limit_pct}% of {supply} V: {', '.join(failed)}")
+        sys.exit(1)
+    print(f"ir_map: PASS, static drop within {options.limit_pct}% of {supply} V on both rails, {where}")
+
+
+if __name__ == "__main__":
+    main()
