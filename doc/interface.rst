@@ -364,8 +364,8 @@ Bits    Field             Meaning
 6.3 Acknowledge
 ---------------
 
-When every invalidation of a sequence has taken effect, the receiver
-returns one acknowledge on ``snp_ack_valid`` with the fields below. The
+When every invalidation of a sequence has been delivered to its targets,
+the receiver returns one acknowledge on ``snp_ack_valid`` with the fields below. The
 bank frees the slot when bank, slot and order all match a pending entry,
 and ignores any other acknowledge.
 
@@ -396,7 +396,9 @@ below.
    line that the directory does not track.
 2. An invalidation that reaches a requester while its own request for that
    line is outstanding takes effect once the response to that request has
-   arrived, whatever its outcome. The snoop and response ports are not
+   arrived, whatever its outcome. The rule covers every invalidation: the
+   victim invalidations of the snoop port and those that a home agent
+   sends itself after a read for ownership or to downgrade an owner. The snoop and response ports are not
    ordered. If the rule is broken, a requester can drop the line, receive
    the grant, and hold the line untracked. Acknowledges must not wait for
    a grant, because a request for a pending victim is answered ``RETRY``
