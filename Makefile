@@ -111,7 +111,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 
 # Function checks that need only the sources
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function-bank function-slice
 function-bank:
@@ -122,7 +122,7 @@ function-slice:
 
 # Constraints and taps of each level on its placed layout
 .PHONY: early-bank early-slice
-early-bank: $(bank_DIR)/layout/8_detail_place.odb
+early-bank: $(bank_DIR)/layout/8_detail_place.odb $(bank_POWER_LIBS)
 	$(SIGNOFF) run signoff/wdir_bank.toml --early $(bank_DIR)/layout/8_detail_place.def -j $(SIGNOFF_JOBS)
 
 early-slice: $(top_DIR)/layout/7_detail_place.odb
@@ -133,7 +133,7 @@ early-slice: $(top_DIR)/layout/7_detail_place.odb
 # ==================================================================
 
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad eqcheck-bank \
+CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad checks-bad eqcheck-bank \
             early-bank detail-place-top early-slice
 
 .PHONY: ci
@@ -148,7 +148,7 @@ ci:
 	    failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
 	  fi; \
 	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	  grep -h '^SIGNOFF \|^PASS \|^FAIL \|^OPEN \|FIGURE\|check_floorplan\|Verdict' $(BUILD)/ci/$$step.log | sed 's/^/    /' | tail -40; \
+	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|FIGURE\|^check_floorplan\|Verdict' $(BUILD)/ci/$$step.log | sed 's/^/    /' | tail -30; \
 	  if [ $$verdict = FAIL ]; then tail -15 $(BUILD)/ci/$$step.log | sed 's/^/    | /'; fi; \
 	done; \
 	echo "failed steps:$${failures:- none}"; \
