@@ -243,6 +243,13 @@ package wdir_ref_pkg;
       end
     endfunction
 
+    function bit flips_pending(int b, int s);
+      for (int w = 0; w < ways; w++)
+        if (flips[b][s][w] != 0)
+          return 1;
+      return 0;
+    endfunction
+
     function void correct_set(int b, int s);
       for (int w = 0; w < ways; w++) begin
         if ($countones(flips[b][s][w]) > 1) begin
@@ -557,23 +564,25 @@ package wdir_ref_pkg;
           if (pending[b][i].line == key)
             match = pending[b][i];
 
-      // Illegal opcode
+      // Illegal opcode, even for a pending line, never with sharers unknown
       if (illegal) begin
         r.response[RSP_OUT_LSB +: 3] = OUT_ILLEGAL;
-        if (match != null && seen_outcome == OUT_RETRY)
-          r.response[RSP_OUT_LSB +: 3] = OUT_RETRY;
-        r.care[RSP_UNKNOWN] = 0;
         maybe_read_set(b, s, accept_cycle, seen, r);
         finish(b, s, valid_cycle, r);
         return r;
       end
 
-      // Request for a pending victim line
+      // Request for a pending victim line. The line was replaced, so its
+      // lookup misses, and sharers_unknown follows the LOST ways wherever
+      // the set's state is known.
       if (match != null) begin
         if (surely_pending(match, valid_cycle) || seen_outcome == OUT_RETRY) begin
+          bit unread = flips_pending(b, s) && !(seen[RSP_CORR] || seen[RSP_UNCORR]);
           r.response[RSP_OUT_LSB +: 3] = OUT_RETRY;
-          r.care[RSP_UNKNOWN] = 0;
           maybe_read_set(b, s, accept_cycle, seen, r);
+          r.response[RSP_UNKNOWN] = set_has_lost(b, s);
+          if (unread || relaxed[b])
+            r.care[RSP_UNKNOWN] = 0;
           finish(b, s, valid_cycle, r);
           return r;
         end
@@ -635,7 +644,6 @@ package wdir_ref_pkg;
         end
         if (table_full(b, valid_cycle, seen_outcome)) begin
           r.response[RSP_OUT_LSB +: 3] = OUT_RETRY;
-          r.care[RSP_UNKNOWN] = 0;
           finish(b, s, valid_cycle, r);
           return r;
         end

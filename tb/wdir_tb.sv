@@ -17,7 +17,13 @@ module wdir_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int  RESET_CYCLES   = 64;
   localparam int  RING_RESET     = 8;
-  localparam int  INIT_CYCLES    = 256;
+  localparam int  INIT_CYCLES    = 260;
+
+  // Synchronizer, initialization and port registers
+  localparam int  READY_CYCLES   = 2 + INIT_CYCLES + 8;
+
+  // Decision spacing, pipeline drain and slot alignment around a REINIT
+  localparam int  REINIT_GAP     = INIT_CYCLES + 6;
 
   // ====================================================================
   // Clocks, resets and ports
@@ -163,6 +169,11 @@ module wdir_tb;
   int     core_reset_edges = 0;
   longint release_cycle = -1000;
 
+  // Edge of the reset at which the request ports closed, and cycles from
+  // its release until they opened
+  int     closed_edge = 0;
+  int     opened_after = 0;
+
   // Port monitors
   bit        last_rsp_valid [2] = '{default: 0};
   bit        last_rsp_ready [2] = '{default: 0};
@@ -175,6 +186,8 @@ module wdir_tb;
   longint    responses_total = 0;
   longint    responses_side [2] = '{default: 0};
   longint    snoop_words_total = 0;
+  bit        record_banks [2] = '{default: 0};
+  int        rsp_banks [2][$];
 
   wdir_tb_transfer startup_transfers [$];
 
@@ -219,9 +232,15 @@ module wdir_tb;
     return $urandom_range(9999) < int'(p * 10000.0);
   endfunction
 
+  // Tag numbers are spread over all 29 tag bits, so that the entries
+  // carry varied data into the check-bit logic of every way
   function automatic bit [41:0] line_of(int bank, int set, int tag);
-    bit [28:0] t = tag_base ^ tag[28:0];
+    bit [28:0] t = tag_base ^ (29'(tag) * 29'h0B5A_9E37);
     return {t, SLICE, set[7:0], bank[1:0]};
+  endfunction
+
+  function automatic bit [41:0] line_raw(int bank, int set, bit [28:0] tag);
+    return {tag, SLICE, set[7:0], bank[1:0]};
   endfunction
 
   function automatic bit [63:0] word_of(int op, int who, bit [41:0] line, bit priv = 0, bit ro = 0);
@@ -289,6 +308,8 @@ module wdir_tb;
       if (!core_in_reset) begin
         core_in_reset = 1;
         core_reset_edges = 0;
+        closed_edge = 0;
+        opened_after = 0;
         core_started = 1;
         reset_bench();
       end
@@ -299,6 +320,12 @@ module wdir_tb;
     end
     lossy = core_in_reset && core_reset_edges <= 2;
     quiet = (core_in_reset && core_reset_edges >= 3) || (!core_in_reset && cycle < release_cycle + INIT_CYCLES);
+    if (core_started && !core_in_reset && cycle == release_cycle + READY_CYCLES && req_ready !== 4'b1111)
+      fail($sformatf("request ready %b %0d cycles after the core reset ended", req_ready, READY_CYCLES));
+    if (core_in_reset && closed_edge == 0 && req_ready === 4'b0000)
+      closed_edge = core_reset_edges;
+    if (!core_in_reset && opened_after == 0 && req_ready === 4'b1111)
+      opened_after = cycle - release_cycle;
 
     if (core_started) begin
       if (quiet && (req_ready !== 4'b0000 || rsp_valid !== 2'b00 || snp_valid !== 1'b0))
@@ -356,6 +383,8 @@ module wdir_tb;
       if (taken && !ignore) begin
         responses_total++;
         responses_side[s]++;
+        if (record_banks[s])
+          rsp_banks[s].push_back(rsp_data[s][RSP_BANK_LSB +: 2]);
         score.respond(s, rsp_data[s], first_valid[s]);
       end
       last_rsp_valid[s] = valid && !ignore;
@@ -659,6 +688,14 @@ module wdir_tb;
     end
   endtask
 
+  task automatic check_bank_registers(input int bank);
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    reg_read(REG_INJECT, value);
+    reg_read(REG_CORRECTED + 4*bank, value);
+    reg_read(REG_UNCORRECTED + 4*bank, value);
+  endtask
+
   // Waits until STATUS shows no bank initializing
   task automatic wait_initialized(input int limit = 40);
     bit [31:0] value;
@@ -946,11 +983,165 @@ module wdir_tb;
       end
       settle();
     end
+
+    aging_turns();
+    merge_turns();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Response merges
+  // ------------------------------------------------------------------
+
+  // A merge serves the waiting banks in turn from the bank after the one
+  // it served last, across idle cycles too. A lone transfer to bank X is
+  // answered on each side, and then two transfers to other banks, sent
+  // together on the request and eviction ports of a side, reach its
+  // merge in the same cycle. The one nearer after X goes first.
+  task automatic merge_turns();
+    wdir_tb_transfer lone [2];
+    wdir_tb_transfer pair [PORTS];
+    for (int x = 0; x < BANKS; x++)
+      for (int left = 1; left < BANKS; left++) begin
+        int y = (x + (left == 1 ? 2 : 1)) % BANKS;
+        int z = (x + (left == 3 ? 2 : 3)) % BANKS;
+        for (int s = 0; s < 2; s++)
+          lone[s] = send(2 * s, unchanged_word(2 * s, x));
+        settle();
+        if (x % 2) begin
+          int other = y;
+          y = z;
+          z = other;
+        end
+        for (int s = 0; s < 2; s++) begin
+          pair[2*s]     = send(2 * s, unchanged_word(2 * s, y));
+          pair[2*s + 1] = send(2 * s + 1, unchanged_word(2 * s + 1, z));
+        end
+        settle();
+        for (int s = 0; s < 2; s++)
+          if (pair[2*s].accept_cycle != pair[2*s + 1].accept_cycle ||
+              (pair[2*s].response_cycle < pair[2*s + 1].response_cycle) != ((y - x + BANKS) % BANKS < (z - x + BANKS) % BANKS))
+            fail($sformatf("%s after bank %0d: bank %0d answered at cycle %0d and bank %0d at %0d (accepted at %0d and %0d)",
+                           s ? "rrsp" : "lrsp", x, y, pair[2*s].response_cycle, z, pair[2*s + 1].response_cycle,
+                           pair[2*s].accept_cycle, pair[2*s + 1].accept_cycle));
+      end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Arbiter turns and aging
+  // ------------------------------------------------------------------
+
+  // A lone transfer on queue Q of one bank leaves the turn with the other
+  // side, and within Q's own side with Q's partner queue. Q and its
+  // partner then reach the bank's staging slots together with one queue
+  // of the other side, and the fourth queue follows two cycles later. The
+  // turns give the other side's first transfer, then Q's partner, then
+  // the late arrival ahead of Q. With AGE_LIMIT 1 or 2, Q has waited long
+  // enough when the late transfer arrives and is served first. Requests
+  // read a resident line and evictions miss, so that nothing changes.
+  function automatic bit [63:0] unchanged_word(int queue, int bank);
+    if (queue % 2)
+      return word_of(OP_EVICT, 9, line_of(bank, 70, 2));
+    return word_of(OP_READ, 1, line_of(bank, 70, 1));
+  endfunction
+
+  task automatic aging_trial(input int bank, input int queue, input int limit);
+    int              across  = 2 - queue / 2 * 2;
+    bit              aged    = (limit >= 1 && limit <= 2);
+    wdir_tb_transfer lone;
+    wdir_tb_transfer waiting;
+    wdir_tb_transfer partner;
+    wdir_tb_transfer first;
+    wdir_tb_transfer late;
+
+    lone = send(queue, unchanged_word(queue, bank));
+    wait_answer(lone);
+    cycles(10);
+    waiting = send(queue, unchanged_word(queue, bank));
+    partner = send(queue ^ 1, unchanged_word(queue ^ 1, bank));
+    first   = send(across, unchanged_word(across, bank));
+    cycles(2);
+    late = send(across + 1, unchanged_word(across + 1, bank));
+    settle();
+
+    if (partner.accept_cycle != waiting.accept_cycle || first.accept_cycle != waiting.accept_cycle ||
+        late.accept_cycle != waiting.accept_cycle + 2) begin
+      fail($sformatf("AGE_LIMIT %0d: transfers accepted at cycles %0d %0d %0d %0d, not together and two later",
+                     limit, waiting.accept_cycle, partner.accept_cycle, first.accept_cycle, late.accept_cycle));
+      return;
+    end
+    if (!(first.decision < partner.decision && partner.decision < (aged ? waiting.decision : late.decision) &&
+          (aged ? waiting.decision < late.decision : late.decision < waiting.decision)))
+      fail($sformatf("AGE_LIMIT %0d on bank %0d: %s decided %0d, %s %0d, %s %0d, %s %0d; expected %s, %s, %s, %s",
+                     limit, bank, port_name(queue), waiting.decision, port_name(queue ^ 1), partner.decision,
+                     port_name(across), first.decision, port_name(across + 1), late.decision,
+                     port_name(across), port_name(queue ^ 1), port_name(aged ? queue : across + 1),
+                     port_name(aged ? across + 1 : queue)));
+  endtask
+
+  // With AGE_LIMIT 255, a transfer on queue Q waits in its staging slot
+  // while its side has no credit for the bank. Behind a response port held
+  // low, eleven earlier transfers of Q fill the bank's input buffer (3),
+  // its response buffer (3), the merge's input register (1) and entries
+  // (3) and the port register (1), and leave the turn of the side with
+  // Q's partner. Released after about 200 cycles, Q is not yet aged and
+  // the partner goes first. Released after about 290, with the partner
+  // waiting for only ten, Q goes first.
+  task automatic aging_long(input int bank, input int queue, input bit late);
+    int              side = queue / 2;
+    wdir_tb_transfer waiting;
+    wdir_tb_transfer partner;
+
+    rsp_hold[side] = 1;
+    for (int i = 0; i < 11; i++)
+      void'(send(queue, unchanged_word(queue, bank)));
+    cycles(60);
+    waiting = send(queue, unchanged_word(queue, bank));
+    cycles(late ? 280 : 20);
+    partner = send(queue ^ 1, unchanged_word(queue ^ 1, bank));
+    cycles(late ? 10 : 180);
+    rsp_hold[side] = 0;
+    settle();
+    if ((waiting.decision < partner.decision) != late)
+      fail($sformatf("AGE_LIMIT 255 on bank %0d: %s waited %0d cycles, %s %0d, and %s went first",
+                     bank, port_name(queue), late ? 290 : 200, port_name(queue ^ 1), late ? 10 : 180,
+                     waiting.decision < partner.decision ? port_name(queue) : port_name(queue ^ 1)));
+  endtask
+
+  task automatic aging_turns();
+    int limits [6] = '{0, 1, 2, 3, AGE_DEFAULT, 255};
+    for (int b = 0; b < BANKS; b++)
+      access(0, unchanged_word(0, b));
+    foreach (limits[i]) begin
+      reg_write(REG_AGE_LIMIT, limits[i]);
+      for (int b = 0; b < BANKS; b++)
+        for (int q = 0; q < PORTS; q++)
+          aging_trial(b, q, limits[i]);
+    end
+
+    for (int b = 0; b < BANKS; b++)
+      for (int q = 0; q < PORTS; q++) begin
+        aging_long(b, q, 0);
+        aging_long(b, q, 1);
+      end
+    reg_write(REG_AGE_LIMIT, AGE_DEFAULT);
   endtask
 
   // ------------------------------------------------------------------
   // Back-pressure on the response and snoop ports
   // ------------------------------------------------------------------
+
+  // Banks that all have something waiting are served in turn
+  function automatic void check_rotation(string what, int banks [$], int count);
+    if (banks.size() < count) begin
+      fail($sformatf("%s: %0d transfers after the release, expected %0d", what, banks.size(), count));
+      return;
+    end
+    for (int i = 1; i < count; i++)
+      if (banks[i] != (banks[i-1] + 1) % BANKS) begin
+        fail($sformatf("%s after the release: banks %p, not in turn", what, banks[0:count-1]));
+        return;
+      end
+  endfunction
 
   task automatic test_backpressure();
     int     per_port = BANKS * 32 * ways;
@@ -979,6 +1170,11 @@ module wdir_tb;
       cycles(200);
       rsp_hold[s] = 0;
       delivered[s] = responses_side[1 - s] - count0;
+      rsp_banks[s].delete();
+      record_banks[s] = 1;
+      cycles(30);
+      record_banks[s] = 0;
+      check_rotation(s ? "rrsp" : "lrsp", rsp_banks[s], 12);
       $display("BENCH NOTE %s held 200 cycles: %0d responses on %s", s ? "rrsp" : "lrsp", delivered[s],
                s ? "lrsp" : "rrsp");
       if (delivered[s] < 100)
@@ -987,17 +1183,34 @@ module wdir_tb;
     end
     settle();
 
-    // Snoop port held inside victim sequences
+    // Snoop port held inside victim sequences, which every bank then
+    // takes in turn
     snp_stall_cycles = 300;
+    keep_sequences = 1;
     for (int round = 0; round < 2; round++) begin
+      int start;
+      int count = 0;
+      int held [$];
       snp_stall_armed = 1;
       for (int i = 0; i < 160; i++) begin
         int b = i % BANKS;
         void'(send(0, word_of(OP_READ, 2, line_of(b, i / BANKS % 32, ways + 1 + i / 128 + 4 * round))));
         void'(send(2, word_of(OP_READ, 34, line_of(b, 32 + i / BANKS % 32, ways + 1 + i / 128 + 4 * round))));
       end
+      while (!snp_hold && count < 2000) begin
+        cycles(1);
+        count++;
+      end
+      while (snp_hold)
+        cycles(1);
+      start = sequences.size();
       settle();
+      for (int i = start; i < sequences.size() && i < start + 6; i++)
+        held.push_back(sequences[i].bank);
+      check_rotation("snoop sequences", held, 6);
     end
+    keep_sequences = 0;
+    sequences.delete();
     if (snp_stalls_done < 2)
       fail("no victim sequence was held on the snoop port");
 
@@ -1048,6 +1261,115 @@ module wdir_tb;
     end
   endtask
 
+  // After a fill the replacement word holds only the last way. Hits on
+  // every other way then clear it down to the way before the last, and
+  // hits on all ways below that leave the last way as the only clear bit
+  // and so the victim. Random hits and misses follow.
+  task automatic replacement_order(input int bank, input int set);
+    wdir_tb_transfer t;
+    for (int w = 0; w < ways; w++)
+      void'(send(0, word_of(OP_READ, 11, line_of(bank, set, 1 + w))));
+    settle();
+    for (int pass = 0; pass < 2; pass++)
+      for (int w = 0; w < ways - 1 - pass; w++)
+        access(w % 2 ? 2 : 0, word_of(OP_READ, 11, line_of(bank, set, 1 + w)));
+    t = send(0, word_of(OP_READ, 12, line_of(bank, set, 100)));
+    wait_answer(t);
+    if (t.result == null || t.result.victim == null || t.result.way != ways - 1)
+      fail($sformatf("bank %0d set %0d: the miss did not replace way %0d", bank, set, ways - 1));
+    for (int i = 0; i < 30; i++) begin
+      int tag = chance(0.6) ? 1 + $urandom_range(ways - 1) : 101 + i;
+      access(i % 2 ? 2 : 0, word_of(chance(0.2) ? OP_READ_OWN : OP_READ, 11 + i % 3, line_of(bank, set, tag)));
+      cycles(6);
+    end
+    settle();
+  endtask
+
+  // Way W holds the only clear replacement bit when it is made LOST by an
+  // eviction, which changes its entry without touching the word. Every
+  // way left then has its bit set, and the lowest of them is the victim.
+  task automatic lost_last_clear(input int bank, input int set, input int way);
+    wdir_tb_transfer t;
+    for (int w = 0; w < ways; w++) begin
+      void'(send(0, word_of(OP_READ, 1, line_of(bank, set, 1 + w))));
+      if (w == way)
+        void'(send(0, word_of(OP_READ, 2, line_of(bank, set, 1 + w))));
+    end
+    for (int pass = 0; pass < (way == ways - 1 ? 2 : 1); pass++)
+      for (int w = 0; w < ways - 1 - pass; w++)
+        if (w != way)
+          void'(send(0, word_of(OP_READ, 1, line_of(bank, set, 1 + w))));
+    settle();
+    inject_once(inject_word(bank, way % 29, 33 + way % 23), word_of(OP_EVICT, 2, line_of(bank, set, 1 + way)), 1);
+    t = send(2, word_of(OP_READ, 3, line_of(bank, set, 50)));
+    wait_answer(t);
+    if (t.result == null || t.result.way != (way == 0 ? 1 : 0))
+      fail($sformatf("bank %0d set %0d: way %0d LOST with the only clear bit, the miss took way %0d",
+                     bank, set, way, t.result == null ? -1 : t.result.way));
+    settle();
+  endtask
+
+  // A victim stays pending through acknowledges that differ from its own
+  // in bank, slot or order alone. No other bank has a victim pending.
+  task automatic pending_acks(input int bank);
+    int              set = 130;
+    int              count = 0;
+    wdir_tb_transfer t;
+    bit [41:0]       victim;
+    bit [1:0]        slot;
+    bit [7:0]        order;
+
+    for (int w = 0; w < ways; w++)
+      void'(send(0, word_of(OP_READ, 40, line_of(bank, set, 1 + w))));
+    settle();
+    ack_hold = 1;
+    t = send(0, word_of(OP_READ, 41, line_of(bank, set, 50)));
+    wait_answer(t);
+    while (t.result.victim != null && t.result.victim.slot < 0 && count < 200) begin
+      cycles(1);
+      count++;
+    end
+    if (t.result.victim == null || t.result.victim.slot < 0) begin
+      fail($sformatf("bank %0d: no victim sequence for a miss in a full set", bank));
+      ack_hold = 0;
+      settle();
+      return;
+    end
+    victim = {t.result.victim.line[41:13], SLICE, t.result.victim.line[9:0]};
+    slot = t.result.victim.slot;
+    order = t.result.victim.order;
+    for (int other = 1; other < BANKS; other++)
+      bogus_q.push_back({order, slot, 2'(bank + other)});
+    bogus_q.push_back({order, 2'(slot + 1), 2'(bank)});
+    bogus_q.push_back({order, 2'(slot + 2), 2'(bank)});
+    bogus_q.push_back({8'(order + 1), slot, 2'(bank)});
+    bogus_q.push_back({order ^ 8'h80, slot, 2'(bank)});
+    cycles(20);
+    access(2, word_of(OP_READ, 42, victim));
+    ack_hold = 0;
+    settle();
+    access(2, word_of(OP_READ, 42, victim));
+  endtask
+
+  // Free ways hold tag zero, and a line with tag zero must never hit them
+  task automatic tag_zero(input int bank, input int set);
+    bit [41:0] zero = line_raw(bank, set, 0);
+    access(1, word_of(OP_EVICT, 3, zero));
+    access(0, word_of(OP_READ, 3, zero));
+    for (int w = 1; w <= 3; w++)
+      access(2, word_of(OP_READ, 3, line_of(bank, set, w)));
+    access(3, word_of(OP_EVICT, 3, zero));
+    access(1, word_of(OP_EVICT, 3, line_of(bank, set, 2)));
+    access(2, word_of(OP_READ, 4, zero, 1, 0));
+    access(0, word_of(OP_READ_OWN, 4, zero, 0, 1));
+    access(3, word_of(OP_EVICT, 4, zero));
+    access(0, word_of(OP_READ, 4, zero));
+    access(2, word_of(OP_READ_OWN, 5, zero));
+    access(1, word_of(OP_EVICT, 5, zero));
+    access(1, word_of(OP_EVICT, 5, zero));
+    access(0, word_of(OP_READ_OWN, 6, zero));
+  endtask
+
   task automatic test_victims();
     wdir_tb_transfer t;
     wdir_tb_transfer evict;
@@ -1060,6 +1382,19 @@ module wdir_tb;
     int              owned;
     int              retry_pending;
     int              retry_full;
+
+    // Directory cases of every bank, before requesters are followed,
+    // because lines lost to errors are held untracked
+    for (int b = 0; b < BANKS; b++) begin
+      replacement_order(b, 110 + b);
+      tag_zero(b, 120 + b);
+      unchanged_hits(b);
+      lost_replacement(b);
+      for (int w = 0; w < ways; w++)
+        lost_last_clear(b, 180 + w, w);
+      pending_acks(b);
+    end
+    settle();
 
     score.track_requesters = 1;
     keep_sequences = 1;
@@ -1166,6 +1501,15 @@ module wdir_tb;
         wait_answer(read);
         retry_full += (read.outcome() == OUT_RETRY);
       end
+
+      // Only requests wait for the acknowledge. A reserved opcode is
+      // ILLEGAL and an eviction is served, while a private read retries.
+      read = send(0, word_of(OP_READ, 23, victim, 1, 0));
+      wait_answer(read);
+      retry_pending += (read.outcome() == OUT_RETRY);
+      access(0, word_of(4, 23, victim));
+      access(1, word_of(OP_EVICT, 20, victim));
+      access(3, word_of(2, 23, victim));
       cycles(60);
       bogus_q.push_back({t.result.victim.order, 2'(t.result.victim.slot + 1), 2'd3});
       bogus_q.push_back({8'(t.result.victim.order + 1), 2'(t.result.victim.slot), 2'd3});
@@ -1181,7 +1525,7 @@ module wdir_tb;
       if (read.outcome() == OUT_RETRY)
         fail("victim line still answered RETRY after its acknowledge");
     end
-    if (retry_pending < 4 || retry_full < 1)
+    if (retry_pending < 5 || retry_full < 1)
       fail($sformatf("RETRY cases not reached: %0d for the pending line, %0d for a full table",
                      retry_pending, retry_full));
     settle();
@@ -1225,11 +1569,11 @@ module wdir_tb;
   endfunction
 
   // Arms one flip and sends one transfer that changes an entry
-  task automatic inject_once(input bit [31:0] value, input bit [63:0] trigger);
+  task automatic inject_once(input bit [31:0] value, input bit [63:0] trigger, input int port = 0);
     wdir_tb_transfer t;
     bit [31:0] readback;
     reg_write(REG_INJECT, value);
-    t = send(0, trigger);
+    t = send(port, trigger);
     wait_answer(t);
     if (t.result == null || !t.result.changed)
       fail($sformatf("injection trigger %s changed no entry", request_text(trigger)));
@@ -1240,6 +1584,177 @@ module wdir_tb;
   task automatic access(input int port, input bit [63:0] word);
     wdir_tb_transfer t = send(port, word);
     wait_answer(t);
+  endtask
+
+  // A sticky flip lands in every entry that the bank writes, and the
+  // next transaction to that set corrects it. Two sets take turns, so
+  // that no transaction reads its set through the same-set bypass, and
+  // allocations and evictions alternate from one bit to the next. Every
+  // bit of every way is flipped once in each set, in an order that
+  // differs between the banks.
+  //
+  // Ring writes land at random phases of the bank's two-cycle cadence.
+  // The corrected count is written again every sixteen bits, so that a
+  // count which depends on that phase is seen.
+  task automatic sticky_singles(input int bank);
+    int              sets [2] = '{140, 141};
+    wdir_tb_transfer last;
+    bit [31:0]       value;
+    for (int k = 0; k < WORD_BITS; k++) begin
+      if (k % 16 == 8) begin
+        reg_read(REG_CORRECTED + 4*bank, value);
+        reg_write(REG_CORRECTED + 4*bank, 32'h0000_0100 * k);
+      end
+      reg_write(REG_INJECT, inject_word(bank, (k * 37 + bank * 11) % WORD_BITS, -1, 1));
+      for (int w = 0; w < ways; w++)
+        for (int i = 0; i < 2; i++)
+          if (k % 2)
+            last = send(1, word_of(OP_EVICT, 5, line_of(bank, sets[i], 200 + w)));
+          else
+            last = send(0, word_of(OP_READ, 5, line_of(bank, sets[i], 200 + w)));
+      wait_answer(last);
+    end
+    settle();
+    reg_write(REG_INJECT, 0);
+    for (int i = 0; i < 2; i++)
+      access(1, word_of(OP_EVICT, 5, line_of(bank, sets[i], 199)));
+  endtask
+
+  // A sticky double flip makes each allocated way LOST to the next
+  // transaction of its set, until every way is LOST. The tags of one set
+  // are nearly all ones and those of the other nearly all zeros, so that
+  // the check bits of the LOST entries cover every tag bit.
+  task automatic sticky_doubles(input int bank);
+    int        sets [2] = '{142, 143};
+    bit [31:0] value;
+    reg_write(REG_INJECT, inject_word(bank, 3 + 7 * bank, 60 - 5 * bank, 1));
+    for (int w = 0; w < ways + 2; w++) begin
+      if (w % 4 == 3) begin
+        settle();
+        reg_read(REG_UNCORRECTED + 4*bank, value);
+        reg_write(REG_UNCORRECTED + 4*bank, 32'h0000_0200 * w);
+      end
+      void'(send(0, word_of(OP_READ, 6, line_raw(bank, sets[0], 29'(~w)))));
+      void'(send(0, word_of(OP_READ, 6, line_raw(bank, sets[1], 29'(w + 1)))));
+    end
+    settle();
+    reg_write(REG_INJECT, 0);
+    access(1, word_of(OP_EVICT, 6, line_of(bank, sets[0], 300)));
+    access(2, word_of(OP_READ_OWN, 6, line_of(bank, sets[1], 301)));
+    access(0, word_of(OP_READ, 6, line_of(bank, sets[0], 302), 0, 1));
+    access(2, word_of(5, 6, line_of(bank, sets[1], 303)));
+  endtask
+
+  // Double flips whose two bit numbers differ in one bit, which is set in
+  // the first number for six flips and in the second for six more. A
+  // flip register that lost or gained that bit would flip one bit, which
+  // is corrected. Each flip lands in the next way that the set allocates
+  // and makes it LOST.
+  task automatic double_pairs(input int bank, input int set);
+    for (int k = 0; k < 12; k++) begin
+      int x    = (17 + 11 * bank + 5 * k) % WORD_BITS;
+      int high = x | (1 << (k % 6));
+      int low  = x & ~(1 << (k % 6));
+      reg_write(REG_INJECT, inject_word(bank, k < 6 ? high : low, k < 6 ? low : high));
+      access(0, word_of(OP_READ, 9, line_of(bank, set, 400 + k)));
+    end
+    access(0, word_of(OP_READ, 9, line_of(bank, set, 450)));
+  endtask
+
+  // One arming flips one entry only, even where the bank writes again two
+  // cycles later
+  task automatic back_to_back(input int bank);
+    wdir_tb_transfer last;
+    reg_write(REG_INJECT, inject_word(bank, 20 + bank));
+    for (int set = 147; set < 150; set++)
+      last = send(0, word_of(OP_READ, 1, line_of(bank, set, 1)));
+    wait_answer(last);
+    for (int set = 147; set < 150; set++)
+      access(2, word_of(OP_READ, 2, line_of(bank, set, 1)));
+  endtask
+
+  // One corrected and one uncorrectable error in a fresh set
+  task automatic single_then_double(input int bank, input int set);
+    access(0, word_of(OP_READ, 1, line_of(bank, set, 1)));
+    access(0, word_of(OP_READ, 1, line_of(bank, set, 2)));
+    inject_once(inject_word(bank, 40 + bank), word_of(OP_READ, 2, line_of(bank, set, 1)));
+    access(2, word_of(OP_READ, 3, line_of(bank, set, 1)));
+    inject_once(inject_word(bank, 12, 13 + bank), word_of(OP_READ, 2, line_of(bank, set, 2)));
+    access(2, word_of(OP_READ, 3, line_of(bank, set, 2)));
+  endtask
+
+  // Transfers that leave every entry as it was must leave an armed
+  // injection armed. The first transfer that changes an entry takes it.
+  task automatic unchanged_hits(input int bank);
+    int        set = 150;
+    bit [31:0] value;
+    for (int r = 1; r <= 2; r++)
+      void'(send(0, word_of(OP_READ, r, line_of(bank, set, 1))));
+    for (int r = 1; r <= 4; r++)
+      void'(send(0, word_of(OP_READ, r, line_of(bank, set, 2))));
+    for (int r = 1; r <= 5; r++)
+      void'(send(0, word_of(OP_READ, r, line_of(bank, set, 3))));
+    void'(send(0, word_of(OP_READ_OWN, 7, line_of(bank, set, 4))));
+    settle();
+
+    reg_write(REG_INJECT, inject_word(bank, 33 + bank));
+    access(0, word_of(OP_READ, 1, line_of(bank, set, 1)));
+    access(2, word_of(OP_READ, 3, line_of(bank, set, 2)));
+    access(0, word_of(OP_READ, 9, line_of(bank, set, 3)));
+    access(2, word_of(OP_READ, 7, line_of(bank, set, 4)));
+    access(0, word_of(OP_READ_OWN, 7, line_of(bank, set, 4)));
+    access(1, word_of(OP_EVICT, 9, line_of(bank, set, 1)));
+    access(3, word_of(OP_EVICT, 2, line_of(bank, set, 3)));
+    access(1, word_of(OP_EVICT, 8, line_of(bank, set, 4)));
+    access(3, word_of(OP_EVICT, 8, line_of(bank, set, 5)));
+    access(0, word_of(OP_READ, 8, line_of(bank, set, 6), 1, 0));
+    access(2, word_of(3, 8, line_of(bank, set, 1)));
+    reg_read(REG_INJECT, value);
+
+    access(0, word_of(OP_READ, 3, line_of(bank, set, 1)));
+    cycles(10);
+    reg_read(REG_INJECT, value);
+    access(2, word_of(OP_READ, 4, line_of(bank, set, 1)));
+  endtask
+
+  // Replacement around LOST ways, and RETRY with sharers unknown while
+  // the pending table is full
+  task automatic lost_replacement(input int bank);
+    int              set = 152;
+    wdir_tb_transfer t;
+    wdir_tb_transfer first;
+    bit [41:0]       victim;
+
+    for (int w = 0; w < ways; w++)
+      void'(send(0, word_of(OP_READ, 1, line_of(bank, set, 1 + w))));
+    settle();
+    inject_once(inject_word(bank, 5, 41, 0), word_of(OP_READ, 2, line_of(bank, set, 4)));
+    inject_once(inject_word(bank, 6, 42, 0), word_of(OP_READ, 2, line_of(bank, set, ways)));
+    access(2, word_of(OP_READ, 3, line_of(bank, set, 1)));
+
+    for (int i = 0; i < 24; i++) begin
+      if (chance(0.5))
+        access(i % 2 ? 2 : 0, word_of(OP_READ, 4 + i % 3, line_of(bank, set, 1 + $urandom_range(ways - 1))));
+      else
+        access(i % 2 ? 2 : 0, word_of(OP_READ, 4 + i % 3, line_of(bank, set, 100 + i)));
+    end
+    settle();
+
+    ack_hold = 1;
+    for (int i = 0; i <= VICTIM_SLOTS; i++) begin
+      t = send(0, word_of(OP_READ, 8, line_of(bank, set, 200 + i)));
+      wait_answer(t);
+      if (i == 0)
+        first = t;
+    end
+    if (t.outcome() != OUT_RETRY || first.result.victim == null) begin
+      fail($sformatf("bank %0d: no RETRY for a full pending table (%s)", bank, outcome_name(t.outcome())));
+    end else begin
+      victim = {first.result.victim.line[41:13], SLICE, first.result.victim.line[9:0]};
+      access(2, word_of(OP_READ, 9, victim));
+    end
+    ack_hold = 0;
+    settle();
   endtask
 
   task automatic test_ecc();
@@ -1302,6 +1817,42 @@ module wdir_tb;
     for (int i = 0; i < 8; i++)
       access(i % 2 ? 2 : 0, word_of(OP_READ, 1, line_of(1 + i % 2, 20 + i / 2 * 10, 1 + i)));
 
+    // Every bit of every way in every bank, with the counters taken to
+    // saturation
+    for (int b = 0; b < BANKS; b++) begin
+      settle();
+      reg_write(REG_CORRECTED + 4*b, 32'h0000_FFFA);
+      reg_write(REG_UNCORRECTED + 4*b, 32'h0000_FFFD);
+      sticky_singles(b);
+      sticky_doubles(b);
+      check_bank_registers(b);
+      reg_write(REG_CORRECTED + 4*b, 32'h0000_FFFF);
+      reg_write(REG_UNCORRECTED + 4*b, 32'h0000_FFFF);
+      single_then_double(b, 144);
+      check_bank_registers(b);
+      reg_write(REG_CORRECTED + 4*b, 0);
+      reg_write(REG_UNCORRECTED + 4*b, 0);
+      single_then_double(b, 145);
+      check_bank_registers(b);
+      double_pairs(b, 146);
+      back_to_back(b);
+      check_bank_registers(b);
+    end
+    check_registers();
+
+    // Each bank re-initialized alone
+    for (int b = 0; b < BANKS; b++) begin
+      settle();
+      reg_write(REG_REINIT, 32'(1) << b);
+      wait_initialized();
+      check_bank_registers(b);
+      access(0, word_of(OP_READ, 7, line_of(b, 142, 300)));
+      access(2, word_of(OP_READ, 7, line_of(b, 144, 1)));
+      access(1, word_of(OP_EVICT, 6, line_of(b, 143, 300)));
+      access(3, word_of(OP_EVICT, 1, line_of(b, 145, 2)));
+    end
+    check_registers();
+
     // Sticky flip of a state bit under random traffic: a stuck bit
     settle();
     gen_pool(3);
@@ -1361,7 +1912,63 @@ module wdir_tb;
     cycles(4);
   endtask
 
+  // REINIT of one bank while both sides stream to its first set, where
+  // every transfer takes ownership from the last and so writes the set.
+  // The transfers decided before the initialization see the old entries,
+  // none of their writes may outlast it, and the bank pauses for the 260
+  // cycles that it takes, and no longer. With errors, a sticky flip makes
+  // every transfer replay, the stream keeps to one port and two sets take
+  // turns, so that no read goes through the bypass. A replay then adds to
+  // the drain before the initialization.
+  task automatic reinit_in_traffic(input int bank, input bit errors);
+    wdir_tb_transfer stream [$];
+    wdir_tb_transfer ordered [$];
+    longint          written;
+    longint          gap;
+    int              gaps = 0;
+    int              slack = errors ? 4 : 0;
+
+    // The initialization holds issue, which the wait bound leaves out
+    score.check_wait = 0;
+    if (errors)
+      reg_write(REG_INJECT, inject_word(bank, 20 + 9 * bank, -1, 1));
+    for (int i = 0; i < 240; i++)
+      if (errors)
+        stream.push_back(send(0, word_of(OP_READ_OWN, 2 + i % 5, line_of(bank, i % 2, 1 + i / 2 % 4))));
+      else
+        stream.push_back(send(i % 2 ? 2 : 0, word_of(OP_READ_OWN, 2 + i % 7, line_of(bank, 0, 1 + i % 4))));
+    cycles(20 + $urandom_range(20));
+    reg_write(REG_REINIT, 32'(1) << bank);
+    written = cycle;
+    settle();
+    if (errors) begin
+      reg_write(REG_INJECT, 0);
+      access(1, word_of(OP_EVICT, 1, line_of(bank, 0, 100)));
+      access(1, word_of(OP_EVICT, 1, line_of(bank, 1, 100)));
+    end
+    score.check_wait = 1;
+
+    ordered = stream;
+    ordered.sort(x) with (x.decision);
+    for (int i = 1; i < ordered.size(); i++) begin
+      gap = ordered[i].valid_cycle - ordered[i-1].valid_cycle;
+      if (gap < 100)
+        continue;
+      gaps++;
+      if (gap < INIT_CYCLES || gap > REINIT_GAP + slack)
+        fail($sformatf("bank %0d: %0d cycles between the decisions around its REINIT", bank, gap));
+      if (ordered[i-1].response_cycle >= written || ordered[i].response_cycle <= written)
+        fail($sformatf("bank %0d: REINIT applied to the model between the wrong decisions", bank));
+    end
+    if (gaps != 1)
+      fail($sformatf("bank %0d: %0d pauses in traffic around a REINIT", bank, gaps));
+  endtask
+
   task automatic test_resets();
+    int        closed;
+    int        opened;
+    int        ring_closed;
+    int        ring_opened;
     bit        got;
     bit [2:0]  status;
     bit [31:0] value;
@@ -1374,6 +1981,12 @@ module wdir_tb;
     gen_tags = ways + 2;
     score.keep_done = 1;
     ack_delay_max = 40;
+
+    // REINIT of each bank in traffic at random phases, with and without
+    // errors
+    for (int k = 0; k < 4 * BANKS; k++)
+      reinit_in_traffic(k % BANKS, k / BANKS % 2);
+    wait_initialized();
 
     // Core reset alone in mid-traffic, inside a held victim sequence
     reg_write(REG_AGE_LIMIT, 24);
@@ -1511,6 +2124,54 @@ module wdir_tb;
       model.age_limit = value[7:0];
     end
     check_registers();
+
+    // Saturated counters count again from zero after a core reset
+    settle();
+    for (int b = 0; b < BANKS; b++) begin
+      reg_write(REG_CORRECTED + 4*b, 32'h0000_FFFF);
+      reg_write(REG_UNCORRECTED + 4*b, 32'h0000_FFFF);
+    end
+    core_reset(core_reset_cycles());
+    after_core_reset();
+    settle();
+    for (int b = 0; b < BANKS; b++)
+      single_then_double(b, 160);
+    check_registers();
+
+    // Test mode takes both resets past their two-stage synchronizers, so
+    // each acts two edges earlier than in functional mode, where the ports
+    // of an idle slice were seen to close and open
+    closed = closed_edge;
+    opened = opened_after;
+    settle();
+    ring_reset(RING_RESET);
+    ring_drain();
+    ring_closed = u_ring.closed_edge;
+    ring_opened = u_ring.opened_edge;
+    test_mode = 1;
+    u_ring.direct = 1;
+    cycles(4);
+    fork
+      core_reset(core_reset_cycles());
+      begin
+        #(3 * RING_PERIOD_NS);
+        ring_reset(RING_RESET);
+      end
+    join
+    after_core_reset();
+    if (closed_edge != closed - 2 || opened_after != opened - 2)
+      fail($sformatf("test mode: request ports closed at edge %0d and opened %0d cycles after the release, against %0d and %0d in functional mode",
+                     closed_edge, opened_after, closed, opened));
+    if (u_ring.closed_edge != ring_closed - 2 || u_ring.opened_edge != ring_opened - 2)
+      fail($sformatf("test mode: ring_in_ready fell at edge %0d and rose at edge %0d after the release, against %0d and %0d in functional mode",
+                     u_ring.closed_edge, u_ring.opened_edge, ring_closed, ring_opened));
+    random_traffic(200);
+    ring_drain();
+    settle();
+    check_registers();
+    test_mode = 0;
+    u_ring.direct = 0;
+    cycles(4);
   endtask
 
   // ------------------------------------------------------------------
@@ -1589,6 +2250,10 @@ module wdir_tb;
     expect_status(0, RING_BAD_LEN, 1, "seven-byte write");
     u_ring.send_bytes('{8'h40, REG_AGE_LIMIT});
     expect_status(0, RING_BAD_LEN, 1, "two-byte write");
+    u_ring.send_bytes('{8'h00});
+    expect_status(0, RING_BAD_LEN, 0, "one-byte read");
+    u_ring.send_bytes('{8'h40});
+    expect_status(0, RING_BAD_LEN, 1, "one-byte write");
     check_registers();
 
     // Packets for other nodes and responses pass on
@@ -1606,6 +2271,10 @@ module wdir_tb;
     bytes = '{8'h08, REG_ID, 8'h01, 8'h02};
     u_ring.send_bytes(bytes);
     expect_packet('{8'h00, REG_ID, 8'h01, 8'h02}, "four-byte packet with hop 1");
+    u_ring.send_bytes('{8'h50});
+    expect_packet('{8'h48}, "one-byte write with hop 2");
+    u_ring.send_bytes('{8'h82});
+    expect_packet('{8'h82}, "one-byte response");
     bytes = '{8'hC1, REG_AGE_LIMIT, 8'h01, 8'h02, 8'h03, 8'h04};
     u_ring.send_bytes(bytes);
     expect_packet(bytes, "response from another node");
@@ -1743,10 +2412,10 @@ module wdir_tb;
     case (name)
       "workload":     return 40000.0;
       "latency":      return 15000.0;
-      "collide":      return 30000.0;
+      "collide":      return 80000.0;
       "backpressure": return 40000.0;
-      "victims":      return 20000.0;
-      "ecc":          return 80000.0;
+      "victims":      return 110000.0;
+      "ecc":          return 400000.0;
       "resets":       return 300000.0;
       "ring":         return 120000.0;
       default:        return 40000.0;

@@ -39,6 +39,15 @@ module wdir_tb_ring
   bit     in_reset = 0;
   int     reset_edges = 0;
   int     release_edges = 0;
+
+  // Set in test mode, where the ring reset skips its synchronizer and the
+  // ports may open at the first edge after the release
+  bit     direct = 0;
+
+  // Edge of the last reset at which ring_in_ready fell, and edge after its
+  // release at which it rose
+  int     closed_edge = 0;
+  int     opened_edge = 0;
   bit     started = 0;
 
   // Output hold rule
@@ -74,16 +83,22 @@ module wdir_tb_ring
       if (!in_reset) begin
         in_reset = 1;
         reset_edges = 0;
+        closed_edge = 0;
+        opened_edge = 0;
       end
       reset_edges++;
       release_edges = 0;
+      if (closed_edge == 0 && in_ready === 1'b0)
+        closed_edge = reset_edges;
     end else if (in_reset || release_edges < 3) begin
       in_reset = 0;
       release_edges++;
       if (reset_edges > 0 && release_edges == 3)
         started = 1;
     end
-    quiet = (in_reset && reset_edges >= 3) || (!in_reset && reset_edges >= 3 && release_edges <= 2);
+    if (!in_reset && reset_edges > 0 && opened_edge == 0 && in_ready === 1'b1)
+      opened_edge = release_edges;
+    quiet = (in_reset && reset_edges >= 3) || (!in_reset && reset_edges >= 3 && release_edges <= (direct ? 0 : 2));
     if (quiet && (in_ready !== 1'b0 || out_valid !== 1'b0))
       fail($sformatf("ring_in_ready=%b ring_out_valid=%b inside the ring reset window", in_ready, out_valid));
 
