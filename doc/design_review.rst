@@ -11,7 +11,17 @@ budgets and kept only the faults that they could show with a failing case.
 A second reading of the fixed plan found five further cases (S1 to S5). The
 plan was fixed for every fault, and the fixes are now part of Wallisite-DIR
 Slice Interface (cited as Interface) and Wallisite-DIR Slice Plan (cited as
-Plan). Every test and run named below is planned and has not run yet.
+Plan). Verification later found two more faults (V1 and V2), which section
+6 lists.
+
+Each case is now covered by what has run. The protocol models pass, and
+each of their switches makes its run fail on its named check
+(Wallisite-DIR Protocol Models, section 4, cited as Models). The
+testbench's twelve runs pass on the RTL in the sign-off runs of both
+levels and on the bank's synthesized and final netlists (run 012 and
+Plan, section 12.3). The bank's whole
+sign-off passed (run 012). A run named below is a testbench run unless
+stated otherwise.
 
 2 Ordinary operation
 ====================
@@ -36,8 +46,8 @@ The faults found in ordinary operation are listed below.
      - Requester rule 1. A requester does not request a line again until
        the response to its own eviction of that line has arrived, and the
        outcome of breaking the rule is stated (Interface, section 7).
-     - Message model with eviction and request on separate channels and
-       the rule switched off, victims run with the backlog (both planned)
+     - Models, ``EVICTION_RULE``, which fails on sharers tracked. Victims
+       run, an eviction behind a backlog of twelve, then a re-read
    * - O2
      - With ``lrsp_ready`` low in peak traffic, local responses fill the
        bank's single response buffer and the bank stops issuing. ``rreq``
@@ -46,9 +56,9 @@ The faults found in ordinary operation are listed below.
      - Medium
      - A response buffer and input credits for each side, and issue of the
        oldest transaction whose side has room (Plan, section 3.4).
-     - Backpressure run with ``lrsp_ready`` low for 200 cycles, in which
-       ``rrsp`` keeps delivering and the wait bound holds for ``rreq``
-       (planned)
+     - Backpressure run, peak reads with each response port held in
+       turn and the wait bound asserted. Pipeline model, whose cover of
+       the other side issuing past a full response buffer is reached
    * - O3
      - R misses on X and its grant waits behind a stalled ``lrsp``. Later
        misses in the set choose X as victim, and the invalidation reaches
@@ -57,8 +67,8 @@ The faults found in ordinary operation are listed below.
      - Requester rule 2. An invalidation for a line with an outstanding
        request takes effect once that request's response has arrived
        (Interface, section 7).
-     - Message model with the rule switched off, victims run with the
-       requester model keeping the rule (both planned)
+     - Models, ``SNOOP_RULE``, which fails on sharers tracked. Victims
+       run, a snoop ahead of the grant with the rule kept
    * - O4
      - An ``lreq`` and an ``levict`` with ID 0x12 both return on ``lrsp``
        with nothing to tell them apart. A one-sided mix of local reads and
@@ -68,7 +78,8 @@ The faults found in ordinary operation are listed below.
        section 5). The rate needs no change, because each side has one
        response port by the port plan. The limit is stated (Interface,
        section 8.2), and the peak workload uses both response ports.
-     - Collide run, checked by ID, side and port (planned)
+     - Collide run. Every run checks each response by ID, side and
+       port
 
 3 Limits, errors and mode changes
 =================================
@@ -92,9 +103,9 @@ listed below.
      - High
      - Replay on a nonzero syndrome in any way of the set, valid or not
        (Plan, section 3.3).
-     - Ecc run that flips a state bit of a valid entry, after which a miss
-       to that set must correct and then hit or send the victim sequence.
-       Pipeline model with the flip (both planned)
+     - Ecc run, a state bit of a valid entry and then a miss to the set.
+       Models, ``REPLAY_ANY_WAY``, which fails on a decision on a
+       corrupted set
    * - L2
      - A stuck macro bit gives the same syndrome at every read after the
        write-back. The replay loops, and the bank and then every port stop.
@@ -102,9 +113,9 @@ listed below.
      - The replay takes the next read slot, and the bypass gives it the
        corrected set. A stuck bit costs one replay for each access (Plan,
        section 3.3).
-     - Ecc run with a sticky injection under random traffic and the
-       wait-bound assertion on. Pipeline model with a persistent error
-       (both planned)
+     - Ecc run, a sticky flip of a state bit under random traffic.
+       Pipeline model with a stuck bit. Models, ``REPLAY_BYPASS``, which
+       fails on the replay bound
    * - L3
      - The ring ports cannot refuse a byte. Bytes are lost during a ring
        reset and in the synchronizer cycles after it, and a release inside
@@ -112,9 +123,8 @@ listed below.
      - High
      - Ready and valid held low during reset, and packet framing with
        first and last marks (Interface, sections 9.1 and 10.2, and S3).
-     - Ring run with ``ring_rst_n`` asserted and released at every byte
-       offset, resets run with a core reset alone during a ring write.
-       Each packet must be refused or completed (both planned)
+     - Ring run, a ring reset at every byte of a write and a read
+       request. Resets run, a core reset alone during a ring write
    * - L4
      - The core holds read data and raises the acknowledge, and ``rst_n``
        clears the holding register inside the ring side's capture window.
@@ -124,9 +134,8 @@ listed below.
        the request and acknowledge levels, and a pending request is served
        after the other side's reset, with repeatable reads and writes
        (Interface, sections 9.3 and 10.3).
-     - Resets run sweeping ``rst_n`` over every ``clk`` cycle of a ring
-       read's acknowledge and ``ring_rst_n`` over a ring write, and the
-       crossing check at sign-off (both planned)
+     - Resets run, ``rst_n`` swept over a ring read and ``ring_rst_n``
+       over a ring write. The top's crossing check, 6 of 6 (run 013)
    * - L5
      - Two of four snoop words are taken, ``snp_ready`` drops and ``rst_n``
        asserts. The receiver joins the rest of the open sequence to a later
@@ -135,9 +144,8 @@ listed below.
      - Every snoop word is complete in itself and carries its index and
        order number, and the receiver's view of a core reset alone is
        stated (Interface, sections 6.2 and 10.1).
-     - Backpressure run with ``snp_ready`` low inside a sequence, resets
-       run with a core reset alone and the receiver model checking the
-       next sequence (both planned)
+     - Backpressure run, the snoop port held inside victim sequences.
+       Resets run, a core reset alone inside a held victim sequence
 
 4 Budgets
 =========
@@ -161,8 +169,9 @@ The faults found in the area, wiring and power budgets are listed below.
      - The shares are now 1.9% for the top and 0.5% for a bank at the
        workload's power (2.4% together, 3% at 1.25 times), and each bump
        feeds the grid over its pad footprint (Plan, sections 9.2 and 9.3).
-     - Early drop estimate of the top floorplan with the 36 bump sites as
-       sources, then the sign-off IR check at each level (both planned)
+     - Early drop of the top mesh from the 42 bump sites, 0.629% against
+       1.9% (runs 007 and 014). The bank's sign-off drop, 0.388% against
+       0.5% (run 012)
    * - B2
      - The placeholder macro Liberty charges 1.345 pJ on each clock edge
        (2.4 mW at 900 MHz), and the SRAM estimates were added to it. The
@@ -172,17 +181,19 @@ The faults found in the area, wiring and power budgets are listed below.
      - Power runs read run-time copies of the macro Liberty without
        internal power, timing unchanged, and add the estimates to each
        instance (Plan, section 9.1).
-     - The bank's power run, in which the macro power equals the estimates
-       times the macro count, 17.5 mW (planned)
+     - The bank's sign-off power run. The macros take 26.46 mW, the
+       25.5 mW of estimates for six 256x128 and one 256x32 and 0.96 mW
+       of leakage and output load (run 012)
    * - B3
      - Back-to-back pairs at the bank's edge put one macro's pins on the
        partition boundary, and half of the 512 read bits cross a macro.
      - Medium
-     - The four macros stand in one row as two face-to-face pairs, each
-       around its own compare column, with the pairs back to back (Plan,
-       section 8.2).
-     - Bank floorplan and global route, and the CI floorplan check that
-       every macro's pin edge faces logic inside the core (both planned)
+     - The six macros stand in one row as three face-to-face pairs, each
+       around its own compare column, with neighboring pairs back to back
+       (Plan, section 8.2).
+     - The floorplan check of the bank's three pairs (run 010). The
+       routed bank, with no overflow and its worst path in the read
+       cycle at 101.6 ps of slack (runs 011 and 012)
    * - B4
      - With bank pins at mid-edge, merges at the spine ends and staging
        slots beside the queue macros, 700 to 1,090 wires cross the spine
@@ -192,8 +203,9 @@ The faults found in the area, wiring and power budgets are listed below.
        the crossbar, staging slots, arbiters and merges at the spine's
        middle. Only the port buses run along the spine (Plan, sections 8.1
        and 8.3).
-     - Top global route with the bank abstracts, reading overflow on M3,
-       M5 and M7 along the spine (planned)
+     - Top global route with the bank abstracts, no overflow and at most
+       72.0%, 66.3% and 62.3% of the spine's M3, M5 and M7 tracks (run
+       009). Clean detailed route (run 014)
 
 5 Second reading
 ================
@@ -219,8 +231,8 @@ already settles each of them.
        a matching acknowledge on ``snp_ack``. A request for a listed line,
        and a miss that needs a victim while the table is full, are answered
        ``RETRY`` (Interface, sections 4.4 and 6.3).
-     - Message model, which must fail with the table switched off, and the
-       victims run (both planned)
+     - Models, ``VICTIM_TABLE``, which fails on one writer. Victims run,
+       a pending victim answered ``RETRY`` until the acknowledge
    * - S2
      - A read for ownership that hits leaves nobody the task of
        invalidating the other sharers.
@@ -228,7 +240,8 @@ already settles each of them.
      - Every hit response returns the entry's previous sharer count,
        pointers, overflow and owned flag. The home agent invalidates those
        sharers before the write proceeds (Interface, section 5).
-     - Collide and victims runs (both planned)
+     - Collide and victims runs. The message model's home agent acts on
+       the previous pointers
    * - S3
      - A ring node leaving reset cannot tell whether it is inside a packet.
        It either loses the first request or decodes payload as a header.
@@ -236,7 +249,7 @@ already settles each of them.
      - ``ring_in_first`` and ``ring_out_first`` mark the first byte. A node
        starts only on a first byte, and a first byte inside an unfinished
        packet discards that packet (Interface, section 9.1).
-     - Ring and resets runs (both planned)
+     - Ring run, cut packets and stray bytes. Resets run
    * - S4
      - A double-bit error drops a tracked line, and a later request for it
        is granted with no error report.
@@ -244,7 +257,9 @@ already settles each of them.
      - The way is written back LOST. Every miss in a set with a LOST way
        returns ``sharers_unknown`` until the bank is flushed and
        re-initialized through ``REINIT`` (Interface, section 4.5).
-     - Ecc run (planned)
+     - Ecc run, a double flip, every way LOST and the re-initialization.
+       Pipeline model, whose cover of a way lost to a double error is
+       reached
    * - S5
      - Asynchronous reset assertion reaches synchronously reset flops at
        different edges, and a transfer into logic that is still running
@@ -253,4 +268,47 @@ already settles each of them.
      - Assertion and release both pass through the synchronizer, and the
        minimum reset length includes it (Interface, section 10, and Plan,
        section 6.2).
-     - Resets run and the crossing check at sign-off (both planned)
+     - Resets run, both resets at their minimum lengths, overlapping
+       three ways. The top's crossing check, 6 of 6 (run 013)
+
+6 Verification
+==============
+
+The testbench and the message model found the faults below after the
+plan had been fixed. Both fixes are now part of the Interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - All four ports send a transfer to one bank in the same cycle, with
+       no victims and every response port ready. The last of the four
+       waits for three bank turns and then for the merge, and is answered
+       later than the wait bound of 16 x (*P* + 1) cycles. With one
+       rotation over all four queues, grants of one side can also move
+       the turn past a waiting queue of the other side.
+     - Medium
+     - The bound is 16 x (*P* + 1) + 8 cycles. The arbiter keeps one turn
+       between the sides and, within each side, one between its request
+       and eviction queues (Interface, section 8.2, and Plan, section
+       2.1).
+     - Collide run, four-way contention on each bank in turn and the
+       arbiter's turns and aging. Every run asserts the bound outside
+       the initialization
+   * - V2
+     - R0 reads A0 and R1 reads A0 for ownership. R1's grant lists R0, and
+       R1's home agent invalidates R0 before R0's own grant arrives. R0
+       applies the invalidation at once, then installs A0 from its grant
+       and holds it untracked while R1 owns it.
+     - High
+     - Requester rule 2 covers every invalidation, those of the snoop port
+       and those that a home agent sends itself after a read for
+       ownership or to downgrade an owner (Interface, section 7).
+     - Models, ``HOME_SNOOP_RULE``, which fails on sharers tracked. The
+       rule binds the home agents, so no testbench run can show it

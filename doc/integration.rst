@@ -27,8 +27,8 @@ Test controller          ``scan_en``, ``test_mode``, ``scan_in``,   east     11
 Supply                   VDD and VSS bumps                          top      none
 ======================== ========================================== ======== ===============
 
-The slice is a hard block of 284 x 278 um (first estimate, Plan, section
-8.3). It is delivered as the views of section 9.
+The slice is a hard block of 343.06 x 293.76 um (Plan, section 8.3, from
+run 009). It is delivered as the views of section 9.
 
 2 Home agents
 =============
@@ -48,17 +48,27 @@ one ID on one port cannot be told apart. The same ID may be used at once on
 the request and eviction ports and on both sides, because the response
 carries its side and port.
 
+In traffic without victims, while its response port stays ready, a
+transfer is answered within the wait bound of Interface, section 8.2. With
+victims no bound is given, because the snoop receiver's pace then sets the
+wait.
+
 2.2 Requester rules
 -------------------
 
-Every home agent must keep the two rules of Interface, section 7, on behalf
-of its requesters. Before a requester requests a line that it has evicted,
-the home agent waits for the response to that eviction (``EVICT_HIT`` or
-``EVICT_MISS``). An invalidation for a line on which the requester has a
-request outstanding is held until that request's response arrives, whatever
-its outcome, and is then applied. The acknowledge of a victim sequence must
-not wait for such a grant, because a request for a pending victim is
-answered ``RETRY`` until the acknowledge arrives.
+Every home agent must keep requester rules 1 and 2 of Interface, section 7,
+on behalf of its requesters. Before a requester requests a line that it has
+evicted, the home agent waits for the response to that eviction
+(``EVICT_HIT`` or ``EVICT_MISS``). An invalidation for a line on which the
+requester has a request outstanding is held until that request's response
+arrives, whatever its outcome, and is then applied. This holds for every
+invalidation, both those of the snoop port and those that a home agent
+sends itself after a read for ownership or to downgrade an owner. The
+protocol model fails on an untracked holder when the home agent's own
+invalidations are not held (Wallisite-DIR Design Review, case V2). The
+acknowledge of a victim sequence must not wait for such a grant, because a
+request for a pending victim is answered ``RETRY`` until the acknowledge
+arrives.
 
 2.3 Outcomes
 ------------
@@ -133,8 +143,10 @@ prolongs every ``RETRY`` on a pending victim.
 Each snoop word is complete in itself. The receiver inserts its own slice
 number into line-address bits 12:10 and invalidates the line at the target
 requester, or at every requester where ``broadcast`` is set. It returns the
-acknowledge once every invalidation of the sequence has taken effect, with
-the bank, slot and order of the sequence's words. The slice takes one
+acknowledge once every invalidation of the sequence has been delivered to
+its targets, with the bank, slot and order of the sequence's words. It must
+not wait for the targets' outstanding grants, which requester rule 2 lets
+them hold the invalidation behind. The slice takes one
 acknowledge in every cycle. Sequences never interleave on the port, and
 ``snp_last`` marks the end of each. With full pointer lists the port carries
 about one sequence in 11 cycles (first estimate, Plan, section 4.1).
@@ -171,10 +183,12 @@ banks initialize their sets, and the ready outputs stay low until they have
 finished. In functional mode ``scan_en`` and ``test_mode`` must be held
 at 0.
 
-The slice builds its own clock tree. Its insertion delay from the ``clk``
-pin to the port registers is given in the Liberty view. The chip's tree
-must deliver ``clk`` to the pin early by that delay, so that the slice's
-port registers and the partners' registers are clocked together.
+The slice builds its own clock tree. At SS the top's registers see
+``clk`` at a mean of 414 ps after the pin, and the banks' registers at
+about 184 ps at their pins plus about 235 ps inside the banks (run 015).
+The chip's tree must deliver ``clk`` to the pin early by the delay to the
+port registers, so that the slice's port registers and the partners'
+registers are clocked together.
 
 6 Port timing
 =============
@@ -189,7 +203,8 @@ arrival, and the slice meets hold with zero outside delay at every port.
 synchronizers are bypassed.
 
 The pins lie on the edges below, near the spine or in the channel of their
-edge (Plan, section 8.4). The exact positions are given in the LEF view.
+edge (Plan, section 8.4). The exact positions are those of the final DEF
+of section 9.
 
 ======== ================================================= ================
 Edge     Pins                                              Layers
@@ -209,9 +224,10 @@ The slice has full scan with 20 chains, assigned as in Interface, section
 3 ns budget. ``test_mode`` bypasses the reset synchronizers, so ``rst_n``
 and ``ring_rst_n`` act directly in test. The SRAMs are not scanned.
 
-Each chain stays within one level and one clock domain. The first estimate
-of the longest chain is about 1,600 flops (Plan, section 11). The length and
-order of every chain are read from the hand-off netlist. The ASAP7 scan
+Each chain stays within one level and one clock domain. Chains 0 to 15
+hold 845 flops each, chains 16 to 18 hold 1,743, 1,745 and 1,742, and chain
+19 holds 115 (Plan, section 11, and run 013). The order of every chain is
+read from the hand-off netlists. The ASAP7 scan
 flops have only an inverted output, so the data is inverted along parts of
 each chain, and the pattern generator must take the inversions from the
 netlist.
@@ -230,39 +246,40 @@ the slice on M8 and M9.
 8.2 Bump sites
 --------------
 
-The bumps form a 6 x 6 array on a 50 um pitch, with the rails alternating
-in both directions. The sites are listed below from the slice's lower-left
-corner. They follow the die outline and are first estimates. The chip's
-bump grid must fall on these sites.
+The bumps form a 7 x 6 array on a 50 um pitch, centered on the die, with
+the rails alternating in both directions (Plan, section 9.3). The sites
+are listed below from the slice's lower-left corner. The chip's bump grid
+must fall on these sites.
 
-============ ====== ====== ====== ====== ====== ======
-y (um)       x 17   x 67   x 117  x 167  x 217  x 267
-============ ====== ====== ====== ====== ====== ======
-264          VSS    VDD    VSS    VDD    VSS    VDD
-214          VDD    VSS    VDD    VSS    VDD    VSS
-164          VSS    VDD    VSS    VDD    VSS    VDD
-114          VDD    VSS    VDD    VSS    VDD    VSS
-64           VSS    VDD    VSS    VDD    VSS    VDD
-14           VDD    VSS    VDD    VSS    VDD    VSS
-============ ====== ====== ====== ====== ====== ======
+========= ======== ======== ======== ======== ======== ======== ========
+y (um)    x 21.53  x 71.53  x 121.53 x 171.53 x 221.53 x 271.53 x 321.53
+========= ======== ======== ======== ======== ======== ======== ========
+271.88    VSS      VDD      VSS      VDD      VSS      VDD      VSS
+221.88    VDD      VSS      VDD      VSS      VDD      VSS      VDD
+171.88    VSS      VDD      VSS      VDD      VSS      VDD      VSS
+121.88    VDD      VSS      VDD      VSS      VDD      VSS      VDD
+71.88     VSS      VDD      VSS      VDD      VSS      VDD      VSS
+21.88     VDD      VSS      VDD      VSS      VDD      VSS      VDD
+========= ======== ======== ======== ======== ======== ======== ========
 
-Each bump feeds the mesh over its whole pad. The drop analysis takes a
-square pad of 16 um until the chip gives its pad size.
+Each bump feeds the mesh over its whole pad. The drop analysis
+takes a square pad of 16 um until the chip gives its pad size.
 
 8.3 Current and drop
 --------------------
 
-The figures below are first estimates from Plan, section 9, at the TT
-supply of 0.70 V. The sign-off's power run of the peak workload replaces
-them.
+The figures below are taken from Plan, section 9, at the TT supply of
+0.70 V. The power rests on the bank's measured power (run 012), whose
+SRAMs count at estimates on typical-only models, and on a first estimate
+for the top's logic, so every figure is an estimate.
 
 ============================================ =============================
 Item                                         Value
 ============================================ =============================
-Peak workload power                          136 mW
-Power at 1.25 times the peak                 170 mW
-Current of each bump at the peak             10.8 mA
-Current of each bump at 1.25 times the peak  13.5 mA
+Peak workload power                          132.6 mW
+Power at 1.25 times the peak                 165.7 mW
+Current of each bump at the peak             9.0 mA
+Current of each bump at 1.25 times the peak  11.3 mA
 Static drop inside the slice, top and bank   3% at 1.25 times the peak
 ============================================ =============================
 
@@ -273,45 +290,64 @@ on top of it and is the chip's.
 -------------------
 
 On M7 one track in three is kept free over the whole slice for the chip's
-mesh wires. The slice's LEF view leaves these tracks free of obstruction.
-The chip's wires that cross the slice must use only these tracks, and no
-other layer up to M7.
+mesh wires. The slice's layout leaves these tracks free of its own wires
+and straps. The chip's wires that cross the slice must use only these
+tracks, and no other layer up to M7.
 
 9 Hand-off views
 ================
 
-``make views`` builds the views below from the final databases of both
-levels and rebuilds whatever is out of date first. It writes them to
-``build/views/``. The constraints are taken from the checkout.
+The views come from the final databases of both levels, and make rebuilds
+whatever is out of date first. ``make handoff-bank`` builds the bank's
+views below.
 
-=================== ============================== =========================
-View                File                           Contents
-=================== ============================== =========================
-GDS                 ``wdir_slice.gds``             The top with the banks
-                                                   and macros merged
-LEF                 ``wdir_slice.lef``             Outline, pins,
-                                                   obstructions, free M7
-                                                   tracks
-Liberty             ``wdir_slice_ss.lib``,         One corner each, written
-                    ``wdir_slice_ff.lib``          from constraints without
-                                                   a driving cell
-Netlist             ``wdir_slice.v``               The top and the bank,
-                                                   with scan
-SPEF                ``wdir_slice_ss.spef``,        The top, and the bank for
-                    ``wdir_slice_ff.spef``,        each of its four
-                    ``wdir_bank_ss.spef``,         instances
-                    ``wdir_bank_ff.spef``
-SDC                 ``constraints/wdir_slice.sdc`` Modes ``func`` and
-                                                   ``shift``
-Bank abstract       ``wdir_bank.lef``,             The partition's own
-                    ``wdir_bank_ss.lib``,          views
-                    ``wdir_bank_ff.lib``
-Drop maps           ``ir/``                        Static drop of each rail
-                                                   at 1.25 times the peak
-=================== ============================== =========================
+=========== ================================= ============================
+View        File                              Contents
+=========== ================================= ============================
+LEF         ``views/wdir_bank.lef``           Outline, pins and
+                                              obstructions, one abstract
+                                              for all four orientations
+Liberty     ``views/wdir_bank.slow.lib``,     One corner each, written
+            ``views/wdir_bank.typical.lib``,  from the final database
+            ``views/wdir_bank.fast.lib``      and its parasitics
+SDC         ``views/wdir_bank.sdc``           The bank's constraints
+                                              without ``set_driving_cell``
+GDS         ``final/wdir_bank.gds``           The bank, with the SRAMs as
+                                              empty cells
+DEF         ``final/wdir_bank.def``           The routed bank
+Netlist     ``final/wdir_bank.v``             The bank with scan, fillers
+                                              left out
+SPEF        ``final/wdir_bank.spef``          Parasitics of the routed
+                                              bank
+=========== ================================= ============================
 
-The drop maps are the sign-off's maps at the workload's power scaled by
-1.25, because drop is linear in current. ``make signoff`` writes the
-sign-off report of each level under ``build/signoff/``, with the power of
-each instance, from which the peak power of each partition and macro is
-read.
+The paths count from ``build/wdir_bank/``. The views' SDC leaves out the
+driving cell, because its driver on the clock port would count into every
+arc. The same target writes the run-time SRAM Liberty copies without
+internal power (``build/wdir_bank/power/``), which the power run reads.
+
+The top's files are built by the targets below, in
+``build/wdir_slice/final/``.
+
+=================== ============================== ============================
+Target              File                           Contents
+=================== ============================== ============================
+``make finish-top`` ``wdir_slice.def``,            The routed top with the
+                    ``wdir_slice.v``               banks as blocks, and its
+                                                   netlist with scan
+``make gds-top``    ``wdir_slice.gds``             The top with the banks'
+                                                   GDS merged, the queue
+                                                   macros as empty cells
+=================== ============================== ============================
+
+The constraints of both modes (``func`` and ``shift``) are
+``constraints/wdir_slice.sdc`` in the checkout. No target yet writes an
+abstract, a timing view or parasitics of the whole slice, so the slice's
+LEF, Liberty and SPEF are still to come.
+
+``make ir-map`` writes the static drop maps of both rails at 1.25 times the
+peak, from each level's sign-off power table, because drop is linear in
+current. The maps add the top's drop at each bank to the bank's own. Each
+level's sign-off report (``report.json`` in ``build/signoff/``) gives the
+power of each instance, from which the peak power of each partition and
+macro is read.

@@ -13,7 +13,7 @@ decision for every transfer, and a snoop port sends the invalidations that
 replacement requires. A byte-wide register ring on its own clock carries
 control and error counts.
 
-The slice holds 4 banks of 256 sets with 8 ways (``WAYS``). The line address
+The slice holds 4 banks of 256 sets with 12 ways (``WAYS``). The line address
 selects the bank with its two lowest bits. The slice runs at 900 MHz on
 ``clk``. The ring runs at up to 100 MHz on ``ring_clk``, which is
 asynchronous to ``clk``.

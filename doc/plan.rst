@@ -41,22 +41,25 @@ check (Arbitration Failures, section 5).
 1.2 Hierarchy
 -------------
 
-The design has two levels, listed below. The module and instance names are
-fixed, because the sign-off limits use them.
+The design has two levels, listed below with their planned and measured
+cell counts. The module and instance names are fixed, because the
+sign-off limits use them.
 
-=========== ============== ===================== ==========================
-Level       Module         Instances             Planned cells
-=========== ============== ===================== ==========================
-Partition   ``wdir_bank``  ``u_bank0`` to        24,000 each
-                           ``u_bank3``
-Top         ``wdir_slice`` one                   14,000 of its own
-=========== ============== ===================== ==========================
+=========== ============== ============== ========= ============ ============
+Level       Module         Instances      Planned   Synthesized  Placed
+=========== ============== ============== ========= ============ ============
+Partition   ``wdir_bank``  ``u_bank0`` to 24,000    18,198       22,634
+                           ``u_bank3``    each      (run 010)    (run 012)
+Top         ``wdir_slice`` one            14,000    13,355       22,488
+                                          own       (run 009)    (run 015)
+=========== ============== ============== ========= ============ ============
 
-The slice places about 110,000 instances and 24 SRAM macros. The four
-banks share one design, so 38,000 cells are unique. Associativity moves the
-size most. ``WAYS`` is planned at 8 and is set after the first synthesis to
-the even value from 4 to 12 that brings the bank nearest 24,000 cells.
-Throughput does not depend on it.
+Associativity moves the size most. ``WAYS`` was planned at 8 and is 12,
+set by the trial synthesis of run 010. No even value from 4 to 12 brings
+the bank to 24,000 cells, and 12 comes nearest. Throughput does not
+depend on it. The slice places about 113,000 cells and 32 SRAM macros.
+The four banks share one design, so 31,553 cells are unique after
+synthesis.
 
 2 Units
 =======
@@ -87,10 +90,13 @@ Unit                 Count Function
                            ring node
 ==================== ===== ==================================================
 
-An arbiter serves its four staging slots round robin. A slot that has
-waited longer than ``AGE_LIMIT`` cycles is served first, and a slot whose
-side has no credit for the bank is passed over. The snoop acknowledge is
-registered once at the top and reaches all four banks.
+An arbiter serves its four staging slots round robin, with one turn between
+the two sides and, within each side, one between its request and eviction
+queues. A grant on one side thus never costs a queue of the other side its
+turn (Wallisite-DIR Design Review, case V1). A slot that has waited longer
+than ``AGE_LIMIT`` cycles is served first, and a slot whose side has no
+credit for the bank is passed over. The snoop acknowledge is registered
+once at the top and reaches all four banks.
 
 Every SRAM, clock gate and synchronizer stands behind one of the wrappers
 below.
@@ -158,7 +164,7 @@ below.
 Stage       Ends at edge   Work
 =========== ============== ==================================================
 Issue       2\ *k*         Oldest eligible transaction chosen, set index
-                           registered into the four 256x128 macros and the
+                           registered into the six 256x128 macros and the
                            256x32 replacement macro
 Read (A)    2\ *k*\ +1     Tag compare and state check on every way, hit
                            vector, a syndrome for each way, replacement word
@@ -203,11 +209,22 @@ Wallisite-DIR Slice Interface, section 4.5.
 
 The bank issues the oldest waiting transaction whose side has room in its
 response buffer, when the snoop buffer also has room for a whole victim
-sequence (four words) counting the transaction ahead of it. The outcome is
-not known at issue, so every transaction waits for this room, hits
-included. A stalled response port therefore holds only its own side, while
-a stalled snoop port holds the bank. These are the only stalls. Order within
-one side is kept, and order between the sides is free.
+sequence. Both checks count the transaction ahead of the one that issues,
+because that transaction decides at the same edge and its words are not
+yet in their buffers. The response check therefore counts the
+transactions of that side in flight, and the snoop check asks for room
+for 4 words, or 8 while the transaction ahead may still place a victim.
+Without the count, the pipeline model overflows the response buffer and
+the snoop buffer (Wallisite-DIR Protocol Models, section 5.1).
+
+The outcome is not known at issue, so every transaction waits for this
+room, hits included. A stalled response port therefore holds only its own
+side, while a stalled snoop port holds the bank. Issue also waits while a
+replay takes the read slot and while the bank initializes its sets. The
+replay itself issues without the two checks, because its first issue
+already counted the transaction ahead and nothing has issued since. These
+are the only stalls. Order within one side is kept, and order between the
+sides is free.
 
 4 Throughput and latency
 ========================
@@ -226,7 +243,9 @@ transaction a cycle by its response port.
 The peak workload is the testbench's sustained run of two reads a cycle
 (one on ``lreq`` and one on ``rreq``), spread over all banks, each read
 adding a sharer to a resident line, with every set full. It sets the power
-of section 9.
+of section 9. The workload run measured 2.0 transactions a cycle over its
+steady window from 7,671.7 to 9,895.7 ns (bank sign-off run,
+``build/signoff/wdir_bank.full``).
 
 The snoop port carries one word a cycle within a victim sequence, and a
 change of bank costs the handover of section 7.2. A pull is answered three
@@ -262,12 +281,13 @@ issues at the next even edge, which is *e*\ +1 or *e*\ +2 (one cycle of slot
 alignment). Its response leaves the bank at the write edge, three edges
 after issue, which gives 4 or 5 cycles. The budget keeps one cycle of
 margin in the bank and two at the slice, so a single replay still meets the
-slice bound.
+slice bound. The latency run measured at most 4 cycles in the bank and 9 at
+the slice (bank sign-off run, ``build/signoff/wdir_bank.full``).
 
 5 Memories
 ==========
 
-The slice uses 24 macros of the ASAP7 platform. Each stands behind a
+The slice uses 32 macros of the ASAP7 platform. Each stands behind a
 wrapper that carries the project's own model, because the platform's models
 are missing or have the wrong ports. The macros are listed below.
 
@@ -275,12 +295,12 @@ are missing or have the wrong ports. The macros are listed below.
 Use                     Macro                 Count Size (um)     Area (um2)
 ======================= ===================== ===== ============= ============
 Port queue              ``fakeregfile_64x64`` 4     8.36 x 28.0   234.1 each
-Entries, two ways each  ``fakeram_256x128``   16    16.72 x 84.0  1,404.5 each
+Entries, two ways each  ``fakeram_256x128``   24    16.72 x 84.0  1,404.5 each
 Replacement state       ``fakeram7_256x32``   4     8.36 x 42.0   351.1 each
-Total                                         24                  24,812
+Total                                         32                  36,048
 ======================= ===================== ===== ============= ============
 
-A bank has ``WAYS``/2 entry macros, four at 8 ways and six at 12. The
+A bank has ``WAYS``/2 entry macros, which is six at 12 ways. The
 replacement word has one bit for each way and fits the 32-bit macro at any
 accepted associativity. Every macro has all its pins on one long edge
 (84 um, 42 um or 28 um) on M4, with read data on the lower half and write
@@ -550,116 +570,121 @@ so that only the 64-bit port buses run along the spine.
 --------
 
 The bank is rectangular at 54% starting utilization, counted as cells and
-macros over the core at the floorplan. Its size is derived below. The cell
-area is a first estimate and is corrected at the first synthesis.
+macros over the core at the floorplan. Its size is derived below from the
+first synthesis at 12 ways (run 010).
 
-============================================ =============================
-Item                                         Value
-============================================ =============================
-Cells (planned)                              24,000
-Area of a cell (first estimate)              0.14 um2
-Cell area                                    3,360 um2
-Entry macros (4 x 16.72 x 84.0 um)           5,618 um2
-Replacement macro (8.36 x 42.0 um)           351 um2
-Cells and macros                             9,329 um2
-Core at 54%                                  17,276 um2
-Width                                        130 um
-Height (17,276 / 130)                        133 um
-============================================ =============================
+=============================================== ===========================
+Item                                            Value
+=============================================== ===========================
+Cells at the floorplan (18,191)                 2,586 um2
+Entry macros (6 x 16.72 x 84.0 um)              8,427 um2
+Replacement macro (8.36 x 42.0 um)              351 um2
+Cells and macros                                11,364 um2
+Core at 54%                                     21,044 um2
+Least width of the SRAM row (3 x 51.44 um)      154.32 um
+Core height (21,044 / 154.32, in 2.16 um steps) 136.08 um
+Core width (21,044 / 136.08, in 0.432 um steps) 154.656 um
+Starting utilization                            0.540
+Outline (2.16 um margin on each side)           158.976 x 140.4 um
+=============================================== ===========================
 
-The width is chosen close to the square root of the core (131 um), which
-keeps the die near square and the bank's longest wires short. The outline
-is snapped to the placement grid (0.054 x 0.27 um) by the floorplan script.
+The SRAM row sets the width. Each pair of macros needs a compare column
+whose rows are at least 14 um long inside the 2 um keep-outs, which makes
+51.44 um a pair (2 x 16.72 + 14 + 2 x 2). A core near square (145 um a
+side) is too narrow for three such pairs, so the height is the core area
+over the row's width, in steps of 2.16 um (8 rows, 45 M4 tracks), and the
+width follows in steps of 0.432 um (8 sites, 9 M5 tracks). The floorplan
+reached 0.540 (run 010), and the signed-off bank has this outline and core
+(run 012).
 
-The four 256x128 macros stand upright in one 84 um row along the die edge,
-2 um from it. They form two face-to-face pairs (MY and R0), each pair
-around its own column of tag compare and syndrome logic, and the two pairs
-stand back to back. The 512-bit read path thus never leaves the bank and
-never crosses a macro. The row is laid out as follows in the bank's own
-frame (R0), from west to east.
+The six 256x128 macros stand upright in one 84 um row along the south
+edge of the core, 2.16 um from the bank edge. They form three
+face-to-face pairs (MY and R0), each pair around its own column of tag
+compare and syndrome logic, and neighboring pairs stand back to back. The
+768-bit read path of the twelve ways thus never leaves the bank and never
+crosses a macro. The row is laid out as follows in the bank's own frame
+(R0), from west to east.
 
 ============================================ =============================
 Part of the row                              Width (um)
 ============================================ =============================
-Keep-out to the bank edge                    2.0
 Macro, MY, pins facing east                  16.72
-Compare column for ways 0 to 3               27.56
+Compare column for ways 0 to 3               18.112
 Macro, R0, pins facing west                  16.72
-Keep-out between the backs of the pairs      4.0
 Macro, MY, pins facing east                  16.72
-Compare column for ways 4 to 7               27.56
+Compare column for ways 4 to 7               18.112
 Macro, R0, pins facing west                  16.72
-Keep-out to the bank edge                    2.0
-Total                                        130.0
+Macro, MY, pins facing east                  16.72
+Compare column for ways 8 to 11              18.112
+Macro, R0, pins facing west                  16.72
+Total, the core width                        154.656
 ============================================ =============================
 
-The keep-outs beside the macros' backs take no cells, because rows shorter
-than 14 um beside a macro receive no tap cells. Each compare column is
-27.56 um wide, so its rows receive taps.
+Each compare column keeps rows of 14.1 um between the keep-outs, so its
+rows receive taps. The backs of neighboring pairs touch, and their
+keep-outs overlap, so no row lies between them.
 
 The decide logic, the buffers and the replacement macro fill the band
-between the macro row and the channel edge, 47 um high (133 less 84 and
-the 2 um margin). The replacement macro stands upright at the end of the
-band away from the pins, with its pin edge facing the decide logic. The
-bank pins sit on the spine edge in the half of the band nearest the channel,
-23.5 um long, in the order of the data flow (requests, credits, responses,
-snoop, control). The bank has 318 signal pins (110 inputs and 208 outputs).
-With a pin on every second track of M4 (48 nm pitch) and M6 (64 nm pitch),
-that edge holds 244 + 183 = 427 pins.
+between the macro row and the north edge of the core, 52.08 um high
+(136.08 less 84). The replacement macro stands upright against the north
+edge at the east end of the band, away from the pins, with its pin edge
+facing the decide logic. The bank pins sit on the west edge beside the
+band, from y = 90.3 to 138.1 um, in the order of the data flow (requests,
+credits, responses, snoop, control), and neighboring pins alternate
+between M4 and M6. The bank has 318 signal pins (110 inputs and 208
+outputs). With a pin on every second track of M4 (48 nm pitch) and M6
+(64 nm pitch), those 47.7 um hold about 870 pins.
 
 8.3 Top and die
 ---------------
 
 The die is derived from the banks, the spine and the channels, as below.
-Both figures follow the bank's first estimate and are corrected at the first
-synthesis.
 
-============================================ =============================
-Item                                         Value
-============================================ =============================
-Die width (130 + 24 + 130)                   284 um
-Die height (133 + 12 + 133)                  278 um
-Die area                                     78,952 um2
-Top cells (14,000 x 0.14 um2)                1,960 um2
-Queue macros (4 x 8.36 x 28.0 um)            936 um2
-Top area, spine and channels                 6,672 + 3,120 = 9,792 um2
-Utilization of the top area                  30%
-Utilization of the die, all levels           51%
-============================================ =============================
+=================================================== =========================
+Item                                                Value
+=================================================== =========================
+Bank outline (run 012)                              158.976 x 140.4 um
+Spine (24 um, in whole sites of 0.054 um)           24.03 um
+Channel (at most 12 um, in whole rows of 0.27 um)   11.88 um
+Margin to the die edge (two rows)                   0.54 um
+Die width (2 x 158.976 + 24.03 + 2 x 0.54)          343.06 um
+Die height (2 x 140.4 + 11.88 + 2 x 0.54)           293.76 um
+Die area                                            100,778 um2
+Cells and macros over the core, all levels          92.5% (run 009)
+Cell rows of the spine and channels, filled         29% (run 009)
+=================================================== =========================
 
 The spine width of 24 um is set by the queue macros. Each stands upright
-(8.36 um wide, 28 um along the spine) against one side of the spine, with
-its pin edge facing the rest of the spine, and the two of each end stand
-one above the other. Beside a macro this leaves
-15.6 um, which holds a 1 um halo and rows of at least 14 um that still
-receive taps. The top's cells and macros alone would need only 19.3 um
-of width at 54% (2,896 / 0.54 / 278 um).
+(8.36 um wide, 28 um along the spine) against the west side of the
+spine, with its pin edge facing the rest of the spine, and the two of each
+end stand one above the other. Beside a macro this leaves 15.7 um, which
+holds a 1 um halo and rows of at least 14 um that still receive taps.
 
 The spine also has room for the wires along it. The port buses at the
 busiest cut are those of the north half (``rreq``, ``revict``, ``rrsp``,
-``snp`` and ``snp_ack``), about 280 wires. A 24 um cut holds 667 tracks on
-M3, 500 on M5 and 375 on M7, of which 250 are free of the chip's reserved
-tracks. Counting half of M3 for local wiring, about 1,080 vertical tracks
-remain. The bank pins enter the middle of the spine from the sides
-(4 x 318 wires) on the horizontal layers. The spine width is confirmed by
-the first global route of the top with the bank abstracts.
+``snp`` and ``snp_ack``), about 280 wires. The bank pins enter the middle
+of the spine from the sides (4 x 318 wires) on the horizontal layers. The
+first global route of the top used at most 72.0% of the M3 tracks, 66.3%
+of M5 and 62.3% of the free M7 tracks at the busiest cut (y = 137.5 um,
+run 009), with no overflow. The detailed route closed without violations
+once the banks' pins met the top's tracks (run 014).
 
-The channels are 12 um wide, the most that a plain channel may be. The
-west channel carries the ring wires and the east channel the test wires,
-with the buffers on them. The banks' lower-left corners in die coordinates
-are listed below.
+The channels are 11.88 um wide, within the 12 um that a plain channel may
+have. The west channel carries the ring wires and the east channel the
+test wires, with the buffers on them. The banks' lower-left corners in die
+coordinates are listed below.
 
 ============ ================== ====================
 Instance     Lower-left (um)    Outline (um)
 ============ ================== ====================
-``u_bank0``  0, 0               130 x 133
-``u_bank1``  154, 0             130 x 133
-``u_bank2``  0, 145             130 x 133
-``u_bank3``  154, 145           130 x 133
+``u_bank0``  0.54, 0.54         158.976 x 140.4
+``u_bank1``  183.546, 0.54      158.976 x 140.4
+``u_bank2``  0.54, 152.82       158.976 x 140.4
+``u_bank3``  183.546, 152.82    158.976 x 140.4
 ============ ================== ====================
 
-The spine runs from x = 130 to 154 um, and the channels from y = 133 to
-145 um.
+The spine runs from x = 159.516 to 183.546 um, and the channels from
+y = 140.94 to 152.82 um.
 
 8.4 Pins and layers
 -------------------
@@ -676,11 +701,17 @@ South    ``lreq``, ``levict``, ``lrsp``,       200    375 over the spine's
          ``clk``, ``rst_n``                           24 um (M5, free M7)
 North    ``rreq``, ``revict``, ``rrsp``,       278    375 over the spine's
          ``snp``, ``snp_ack``                         24 um (M5, free M7)
-West     Ring ports, ``ring_clk``,             26     218 over the channel's
-         ``ring_rst_n``                               12 um (M4, M6)
-East     ``scan_en``, ``test_mode``,           42     218 over the channel's
-         ``scan_in``, ``scan_out``                    12 um (M4, M6)
+West     Ring ports, ``ring_clk``,             26     215 over the channel's
+         ``ring_rst_n``                               11.88 um (M4, M6)
+East     ``scan_en``, ``test_mode``,           42     215 over the channel's
+         ``scan_in``, ``scan_out``                    11.88 um (M4, M6)
 ======== ===================================== ====== =========================
+
+The bank places its pins on its own M4 and M6 tracks. The north banks are
+mirrored about the x axis, so their pins cannot lie on the same M4 and M6
+tracks as those of the south banks. The top's M4 and M6 tracks are
+therefore laid out in two parts, split at the middle of the channel
+(y = 146.88 um), each on the offset of its own banks' pins (run 014).
 
 9 Power
 =======
@@ -688,22 +719,27 @@ East     ``scan_en``, ``test_mode``,           42     218 over the channel's
 9.1 Estimate
 ------------
 
-The peak workload of section 4.1 sets the power. The first estimate below
-takes the SRAM figures at full rate and a first estimate for the logic,
-which the power run of the workload replaces.
+The peak workload of section 4.1 sets the power. The bank was measured by
+the sign-off power run of the workload window at TT (run 012). Its SRAMs
+count at the estimates of the specification on typical-only placeholder
+models, so the bank figure and every total built on it are estimates. The
+slice's power at 12 ways is estimated below.
 
-============================== ======= =========== =========================
-Item                           Count   Each (mW)   Total (mW)
-============================== ======= =========== =========================
-``fakeram_256x128``            16      4.0         64.0
-``fakeram7_256x32``            4       1.5         6.0
-``fakeregfile_64x64``          4       1.5         6.0
-Logic (first estimate)         110,000             60.0
-Total                                              136.0
-============================== ======= =========== =========================
+=================================== ======= =========== ===========
+Item                                Count   Each (mW)   Total (mW)
+=================================== ======= =========== ===========
+Bank, measured (run 012)            4       29.65       118.6
+``fakeregfile_64x64``               4       1.5         6.0
+Top logic (first estimate, run 007)                     7.96
+Total                                                   132.6
+=================================== ======= =========== ===========
 
-This gives 1.72 W/mm2 over the die. A bank takes about 30.6 mW (17.5 mW of
-SRAM and 13.1 mW of logic) and the top about 13.6 mW.
+This gives 1.32 W/mm2 over the die. A bank takes 29.65 mW, of which
+25.5 mW are the SRAM estimates (six ``fakeram_256x128`` at 4.0 mW and the
+``fakeram7_256x32`` at 1.5 mW), 0.96 mW the placeholder SRAM views'
+leakage and output load, and 3.19 mW the logic. The top's logic keeps the
+first estimate's rate of 60 mW over 110,000 cells, applied to the 14,596
+cells of its first placement.
 
 The platform's placeholder macro Liberty charges 1.345 pJ on every clock
 edge, which is 2.4 mW at 900 MHz whatever the activity. Power is therefore
@@ -733,30 +769,46 @@ bank from the bumps through M9 and M8 down to the banks' grids. A bank's
 grid carries only its own current over short distances. The sign-off
 measures each level at the workload's power against its own share.
 
+The measured drops are listed below, in percent of 0.70 V at the
+workload's power.
+
+=============================== ============ ============ ================
+Level                           Drop         Share        Run
+=============================== ============ ============ ================
+Bank grid, sign-off             0.388%       0.5%         012
+Top mesh, early estimate        0.629%       1.9%         014
+=============================== ============ ============ ================
+
+The early estimate spreads estimated loads evenly over the banks' supply
+pins and the top's taps, before placement.
+
 9.3 Bumps and grid
 ------------------
 
 Supply enters only at bumps on a 50 um pitch across the slice, with VDD and
-VSS alternating in both directions. On the 284 x 278 um die this gives a
-6 x 6 array with 18 bumps of each rail. The array is centered, so the bump
-centers lie at x = 17 + 50 *i* um and y = 14 + 50 *j* um (*i*, *j* from 0
-to 5), with VDD where *i* + *j* is even. Each bump feeds the grid over its
-whole pad footprint. The current of each bump is derived below.
+VSS alternating in both directions. The array is as large as the die holds
+with whole 16 um pads and is centered, so the 343.06 x 293.76 um die holds
+7 x 6 bumps, 21 of each rail (runs 007 and 009). The bump centers lie at
+x = 21.53 + 50 *i* um (*i* from 0 to 6) and y = 21.88 + 50 *j* um (*j*
+from 0 to 5), with VDD where *i* + *j* is even. Each bump feeds the grid
+over its whole pad footprint. The current of each bump is derived below.
 
 ============================================ =============================
 Item                                         Value
 ============================================ =============================
-Workload power (first estimate)              136 mW
-Current of each rail at 0.70 V               194 mA
-Bumps of each rail                           18
-Current of each bump                         10.8 mA
-Current of each bump at 1.25 times the peak  13.5 mA
+Workload power (estimate, section 9.1)       132.6 mW
+Current of each rail at 0.70 V               189 mA
+Bumps of each rail                           21
+Current of each bump                         9.0 mA
+Current of each bump at 1.25 times the peak  11.3 mA
 ============================================ =============================
 
 The top carries the mesh on M8 and M9 and joins each bank's grid, whose
 highest layer is M6. The via stacks from M8 down to M6 keep clear of the
-reserved M7 tracks. The mesh pitch and width are set by the early drop
-estimate of the top floorplan, which uses the 36 bump sites as sources.
+reserved M7 tracks. The early drop estimate of the top floorplan, with the
+42 bump sites as sources, set 1.6 um straps on M8 and M9 in pairs every
+5.4 um, and a pair of M7 straps every 12 groups of three tracks
+(2.304 um), which take 2 of the 24 free M7 tracks in every 36 (run 007).
 
 10 Timing budget
 ================
@@ -803,7 +855,9 @@ The bank pins lie within a few tens of microns of the top logic at the
 spine's middle, so both shares leave wide margin. Hold at the boundary is
 checked in the flat timing of the slice at SS and FF. Each bank is closed
 with 10 ps of hold margin at FF, because flat timing can read a bank's hold
-paths a few picoseconds worse than the bank's own run.
+paths a few picoseconds worse than the bank's own run. The signed-off
+bank has 10.4 ps of hold slack at FF, at the path from ``ack_data[5]`` into
+the victim sequencer, and 101.6 ps of setup slack at SS (run 012).
 
 10.3 Read cycle
 ---------------
@@ -822,6 +876,11 @@ Macro clock to read data (218 ps typical, 10% derate)         240 ps
 Setup of the read register (first estimate)                   30 ps
 Macro pins to register, bypass selection, compare, syndrome   806 ps
 ============================================================= ==========
+
+The worst setup path of the signed-off bank starts at a 256x128 macro and
+ends at the read stage's error flag, with 101.6 ps of slack at SS (run
+012). The path rests on the macro's typical-only view, so the slack is an
+estimate.
 
 10.4 Crossings and asynchronous inputs
 --------------------------------------
@@ -846,34 +905,37 @@ the constraints.
 10.5 Cells
 ----------
 
-SLVT cells may be at most 32% of the cells of each level. LVT is free.
+SLVT cells may be at most 32% of the cells of each level. LVT is free. The
+cell-mix check found 0.3% SLVT in the bank's final layout of 22,634 cells.
 
 11 Scan
 =======
 
 Scan is full, with the 20 chains of Wallisite-DIR Slice Interface, section
-11. The chain lengths below are first estimates from the registers that the
-units hold at 8 ways, and the first scan stitch replaces them.
+11. The chains of the stitched layouts are listed below. The top's chains
+are those of run 013, and the bank's four chains hold its 3,380 registers
+(run 012) in equal parts.
 
-============= ============ ============ ================ =================
+============= ============ ============ ================ ====================
 Chains        Level        Clock        Flops            Length
-============= ============ ============ ================ =================
-0 to 15       Each bank    ``clk``      3,500 a bank     about 900
-16 to 18      Top          ``clk``      4,800            about 1,600
-19            Top          ``ring_clk`` 250              about 250
-============= ============ ============ ================ =================
+============= ============ ============ ================ ====================
+0 to 15       Each bank    ``clk``      3,380 a bank     845 each
+16 to 18      Top          ``clk``      5,230            1,743, 1,745, 1,742
+19            Top          ``ring_clk`` 115              115
+============= ============ ============ ================ ====================
 
-The longest chain sets the shift time, about 16 us for each pattern at
-100 MHz.
+The scan shift check shifts a random pattern through each chain of the
+bank's final netlist and of the slice's, and finds these lengths. The
+longest chain sets the shift time, 17.45 us for each pattern at 100 MHz.
 
 The flops are swapped to scan flops after the floorplan and stitched by
 placement after the first global placement, at each level separately. No
 chain leaves its level or mixes clocks, so no lockup latch is needed. The
 ASAP7 scan flops have only an inverted output, so data is inverted along
-parts of a chain, and the shift simulation follows the inversions. No chain
-ends on the first stage of a synchronizer, so that this stage drives only
-the second in functional mode. ``scan_en`` has its own buffer tree at each
-level. The SRAMs are not scanned.
+parts of a chain, and the shift simulation follows the inversions. Each
+synchronizer's first stage stands in its chain right before its own second
+stage, so that in functional mode it drives only that stage. ``scan_en``
+has its own buffer tree at each level. The SRAMs are not scanned.
 
 12 Verification
 ===============
@@ -891,30 +953,57 @@ and applies them to the model in that order.
 12.2 Protocol models
 --------------------
 
-Two Murphi models check the protocol before the bank pipeline's RTL is
-trusted. They run outside CI with ``make model``, each within five minutes.
+Two Murphi models check the protocol. They run outside CI with ``make
+model``, each within five minutes, and their scope, limits and traces are
+given in Wallisite-DIR Protocol Models. Their sizes are listed below.
 
 =========== ================================== =================================
 Model       Size                               Checks
 =========== ================================== =================================
 Messages    Two requesters with request,       At most one writer, no stale
-            eviction, response and snoop       read (a version number for each
-            channels, one set of two ways,     line), the sharer list covers
-            three lines, the pending-victim    every holder, deadlock
-            table with acknowledges
-Pipeline    One bank cycle by cycle, two       Every transaction sees the
-            ways, the decide register, the     earlier update, a replay never
-            pending-victim table, input,       loops, no update is lost, order
-            response and snoop buffers, the    within a side is kept
-            bypass, replay with a flipped or
+            eviction, response, snoop and      read (a version for each line),
+            acknowledge channels, one set of   the sharer list covers every
+            two ways, three lines, the         holder, no unexpected message,
+            pending-victim table with          deadlock, every request and
+            acknowledges, each requester       victim answered
+            acting as its own home agent
+Pipeline    One bank cycle by cycle, two sets  Every decision sees the earlier
+            of two ways, three tags, the       update, a replay never loops,
+            decide register, the               the macro matches a reference,
+            pending-victim table, input,       order within a side is kept,
+            response and snoop buffers, the    no buffer overflows, every
+            bypass, replay with a flipped or   transfer answered
             stuck bit, and the stalls of
             section 3.4
 =========== ================================== =================================
 
-A switch in the message model drops each safeguard in turn (requester rule
-1, requester rule 2, the pending-victim table), and the model must then
-fail. Each counterexample becomes a testbench case. Neither model has run
-yet.
+Both models pass (Wallisite-DIR Protocol Models, section 4). The message
+model reached 2,347,042 states, and the pipeline model 674,932 with
+traffic and 1,389,546 with injected errors. A switch drops each safeguard
+in turn, and the run with the switch set must fail on the check named
+below. All nine do.
+
+==================== ============================================ ======================== ======
+Switch               Safeguard dropped                            Fails on                 Case
+==================== ============================================ ======================== ======
+``EVICTION_RULE``    Requester rule 1                             Sharers tracked          O1
+``SNOOP_RULE``       Requester rule 2 for victim invalidations    Sharers tracked          O3
+``HOME_SNOOP_RULE``  Requester rule 2 for a home agent's own      Sharers tracked          V2
+                     invalidations
+``VICTIM_TABLE``     Pending-victim table                         One writer               S1
+``SET_BYPASS``       Same-set bypass                              Stale or corrupted set
+``REPLAY_ANY_WAY``   Replay on a syndrome in any way              Stale or corrupted set   L1
+``REPLAY_BYPASS``    Replay through the bypass                    Replay bound             L2
+``RESPONSE_AHEAD``   Response check counting the one ahead        Response buffer overflow O2
+``SNOOP_AHEAD``      Snoop check counting the one ahead           Snoop buffer overflow
+==================== ============================================ ======================== ======
+
+The message model showed that requester rule 2 must also hold a home
+agent's own invalidations, sent after a read for ownership or to
+downgrade an owner, and Wallisite-DIR Slice Interface, section 7 now says
+so. The pipeline model showed that both issue checks of section 3.4 must
+count the transaction ahead. The traces of the switched runs are given in
+Wallisite-DIR Protocol Models, section 5.2.
 
 12.3 Testbench
 --------------
@@ -925,8 +1014,8 @@ model by ID, side and port, and every snoop word as well. It counts its
 comparisons and fails a run that compared nothing. It asserts, from the
 ports, the wait bound of the arbiters, the snoop port's hold over a whole
 victim sequence, the latency bounds, ready low during reset and
-initialization, and exactly one response for each transfer. The planned
-runs are listed below. None has run yet.
+initialization, and exactly one response for each transfer. Its twelve
+runs are listed below.
 
 =============== ========================================================== ===========
 Run             Content                                                    Covers
@@ -938,8 +1027,10 @@ workload        Every set filled, then two reads a cycle on ``lreq`` and   Throu
 latency         One transfer at a time on each port in turn. Prints        Latency
                 ``FIGURE bank_latency_cycles`` and
                 ``FIGURE slice_latency_cycles``, the largest seen
-collide         Transfers from all four ports on one set and one line,     O4, S2
-                the same ID on the request and eviction ports of a side
+collide         Transfers from all four ports on one set and one line,     O4, S2,
+                the same ID on the request and eviction ports of a side,   V1
+                four-way contention on each bank in turn, the arbiter's
+                turns and aging
 backpressure    Response and snoop ports held low for long stretches,      O2, L5
                 ``lrsp_ready`` low for 200 cycles in peak traffic,
                 ``snp_ready`` low inside a sequence
@@ -954,25 +1045,34 @@ resets          Each reset alone in traffic, an access in the first cycle  L3, L
                 together, sweeps over the ring crossing
 ring            Every register, wrong lengths, packets for other nodes, a  L3, S3
                 ring reset at every byte offset
-random          Random traffic with fixed seeds                            General
+random          Random traffic with seeds 1 to 4, one run each             General
 =============== ========================================================== ===========
 
-The design review's cases (O, L, B and S) are listed in Wallisite-DIR
+The design review's cases (O, L, B, S and V) are listed in Wallisite-DIR
 Design Review.
+
+All twelve runs pass on the RTL in the sign-off runs of both levels
+(``build/signoff/wdir_bank.full`` and ``build/signoff/wdir_slice.full``),
+and on the bank's synthesized and final netlists from four start states
+each (run 012). In the bank's sign-off, line and branch coverage are 100%
+(423 and 168 points), and the testbench catches 27 of 30 mutants, 19 of 20
+among those in control logic.
 
 12.4 Figures
 ------------
 
 The testbench prints the figures below. The sign-off holds the throughput
-to its goal, and the testbench asserts the latency bounds.
+to its goal, and the testbench asserts the latency bounds. The measured
+values are those of the bank sign-off run
+(``build/signoff/wdir_bank.full``).
 
-=================================== ====================== =================
-Figure                              Bound                  Run
-=================================== ====================== =================
-``transactions_per_cycle``          at least 2.0           workload
-``bank_latency_cycles``             at most 6              latency
-``slice_latency_cycles``            at most 12             latency
-=================================== ====================== =================
+=================================== ============== ========= ============
+Figure                              Bound          Run       Measured
+=================================== ============== ========= ============
+``transactions_per_cycle``          at least 2.0   workload  2.0
+``bank_latency_cycles``             at most 6      latency   4
+``slice_latency_cycles``            at most 12     latency   9
+=================================== ============== ========= ============
 
 12.5 Sign-off
 -------------
@@ -980,38 +1080,74 @@ Figure                              Bound                  Run
 Each level is signed off by the ``signoff`` command with its own
 configuration, ``signoff/wdir_bank.toml`` for the bank and
 ``signoff/wdir_slice.toml`` for the top. The bank is signed off first and
-the top then reads its views. The command checks the testbench on RTL and
-netlists, coverage and mutants, equivalence, clock-domain crossings, setup
-and hold in both modes at SS and FF with extracted parasitics, port budgets
-and port-register skew, slew, capacitance and fanout, placement, routing,
-the power grid and static IR drop, and DRC and LVS.
+the top then reads its views, built by ``make handoff-bank``. The command
+checks the testbench on RTL and netlists, coverage and mutants,
+equivalence, clock-domain crossings, setup and hold in both modes at SS
+and FF with extracted parasitics, port budgets and port-register skew,
+slew, capacitance and fanout, placement, routing, the power grid and
+static IR drop, and DRC and LVS.
 
-Short scripts of the project cover what the command does not measure. They
-are listed below.
+The bank has signed off. Its whole sign-off run gave ``SIGNOFF PASS
+wdir_bank`` with 28 checks passed (run 012,
+``build/signoff/wdir_bank.full``), with the figures below.
 
-======================================= ====================================
-Script                                  Check
-======================================= ====================================
-Scan shift                              A pattern shifted through every
-                                        chain and compared at its output
-Reset simulation                        A four-state simulation in which no
-                                        control output is unknown after
-                                        reset
-Flat timing                             Setup and hold across the hierarchy,
-                                        both netlists with their parasitics,
-                                        at SS and FF
-Floorplan and scan                      Utilization, keep-outs, pin sides,
-                                        macro orientation, routing layers,
-                                        the reserved M7 tracks and the chains
-Cell mix                                SLVT share at most 32%
-======================================= ====================================
+===================================== =====================================
+Figure                                Value
+===================================== =====================================
+Setup slack, SS (func)                101.6 ps, TNS 0
+Hold slack, FF (func)                 10.4 ps
+Static drop                           0.388% (2.72 mV), limit 0.5%
+Placed cells                          22,634 (3,257 um2), 3,380 registers
+Utilization                           57.6% (cells, taps and macros)
+Power, TT, workload window            29.65 mW (estimate)
+Router violations, DRC, LVS           0, 0, clean
+===================================== =====================================
 
-CI runs on every change to the main branch. It runs
-``signoff run --only lock,design,bench`` with mutants, the flow through
-global placement of the bank, the equivalence of that flow's last netlist
-with the RTL, ``signoff run --early`` on each level, and the floorplan and
-scan check. ``make signoff`` rebuilds every level from a clean checkout to
-GDS and runs the command and the scripts above. It runs outside CI. The
-design is signed off when one such run gives SIGNOFF PASS at every level and
-the scripts pass. Until then each miss stands in ``signoff/pending`` with
-its figure.
+The DRC deck ran on 48 of the bank's 240 windows, and ASAP7 gives no
+antenna rule, so no antenna was checked. The top's whole sign-off has not
+yet given a verdict.
+
+Short scripts of the project cover what the command does not measure.
+They are listed below with their make targets. ``make checks`` runs them
+all, and ``make checks-bad`` runs each on a bad case that it must fail.
+
+======================= ========================== ============================
+Script                  Targets                    Check
+======================= ========================== ============================
+Scan shift              ``scan-shift-bank``,       A pattern shifted through
+                        ``scan-shift-top``         every chain of the final
+                                                   netlists and compared at
+                                                   its output
+Reset simulation        ``reset-x-bank``,          A four-state simulation in
+                        ``reset-x-slice``          which no control output is
+                                                   unknown after reset, on RTL
+                                                   and netlists
+Flat timing             ``flat-timing``            Setup and hold across the
+                                                   hierarchy, both netlists
+                                                   with their parasitics, at
+                                                   SS and FF in both modes
+Floorplan and scan      ``check-bank``,            Utilization, keep-outs, pin
+                        ``floorplan-targets-top``  sides, macro orientation,
+                                                   routing layers, the
+                                                   reserved M7 tracks and the
+                                                   chains
+Cell mix                ``vt-share-bank``,         SLVT share at most 32%
+                        ``vt-share-top``
+Clock slew              ``clock-slew-bank``,       Slew at every clock pin at
+                        ``clock-slew-top``         each corner and mode,
+                                                   against the SDC's limits
+Drop maps               ``ir-map``                 Static drop of both levels
+                                                   together at 1.25 times the
+                                                   measured power
+======================= ========================== ============================
+
+CI (``make ci``) runs on every change to the main branch. It runs lock,
+design, bench, coverage and mutants of both levels, the bank's flow
+through detailed placement with its floorplan and scan check, the bad cases
+of every script, the equivalence of the placed bank with the RTL,
+``signoff run --early`` on the placed layout of each level, and the top's
+flow through detailed placement. The whole sign-off runs outside CI. No
+single make target yet rebuilds every level from a clean checkout and runs
+both sign-offs and the scripts in one pass. The design is signed off when
+one such run gives SIGNOFF PASS at every level and the scripts pass. Until
+then each miss stands in ``signoff/pending`` with its figure.
