@@ -154,3 +154,27 @@ ci:
 	echo "failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ==================================================================
+# Sign-off of every level
+# ==================================================================
+
+# Both levels are rebuilt to GDS, the bank is judged before the top
+# that reads its views, and the own checks then read the layouts and
+# the sign-off power tables. One whole sign-off runs at a time.
+SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top signoff-slice checks
+
+.PHONY: signoff signoff-bank signoff-slice
+signoff-bank:
+	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_bank.toml -j $(SIGNOFF_JOBS)
+
+signoff-slice:
+	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	@mkdir -p $(BUILD)/signoff-steps
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff-steps/$$step.log 2>&1; then \
+	    echo "PASS $$step"; else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|^OPEN \|verdict\|: PASS\|: FAIL' $(BUILD)/signoff-steps/$$step.log | sed 's/^/    /' | tail -40; \
+	done; [ $$failed -eq 0 ]
