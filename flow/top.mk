@@ -28,22 +28,14 @@ top_QUEUE_LEF := $(LEF_DIR)/fakeregfile_64x64.lef
 # Bank views
 # ==================================================================
 
-# Abstract and timing views written from the bank's latest layout
-# checkpoint, until the bank's flow writes its own.
-top_BANK_CHECKPOINT ?= $(bank_DIR)/layout/8_detail_place.odb
-top_VIEW_DIR        := $(top_DIR)/bank_views
-top_BANK_LEF        := $(top_VIEW_DIR)/wdir_bank.lef
-top_BANK_SLOW_LIB   := $(top_VIEW_DIR)/wdir_bank.slow.lib
-top_BANK_FAST_LIB   := $(top_VIEW_DIR)/wdir_bank.fast.lib
-top_BANK_TYPICAL_LIB := $(top_VIEW_DIR)/wdir_bank.typical.lib
-
-top_BANK_CELL       := wdir_bank
-top_BANK_SDC        := $(bank_SDC)
-top_BANK_MACRO_LEFS := $(bank_MACRO_LEFS)
-top_BANK_MACRO_LIBS := $(bank_MACRO_LIBS)
-top_BANK_SLOW_LIBS  := $(SLOW_LIBS)
-top_BANK_FAST_LIBS  := $(FAST_LIBS)
-top_BANK_TYPICAL_LIBS := $(strip $(call cell_libs,TT))
+# The bank's hand-off views: its abstract, a timing view for each
+# corner written from its final database, and its final GDS
+top_BANK_CELL        := wdir_bank
+top_BANK_LEF         := $(bank_VIEW_LEF)
+top_BANK_SLOW_LIB    := $(bank_VIEW_DIR)/wdir_bank.slow.lib
+top_BANK_FAST_LIB    := $(bank_VIEW_DIR)/wdir_bank.fast.lib
+top_BANK_TYPICAL_LIB := $(bank_VIEW_DIR)/wdir_bank.typical.lib
+top_BANK_GDS         := $(bank_GDS)
 
 # ==================================================================
 # Synthesis settings
@@ -55,7 +47,11 @@ top_SYNTH_SOURCES    := $(TOP_SOURCES) $(top_BOX)
 top_SYNTH_SDC        := $(top_SDC)
 top_SYNTH_LIBS       := $(SLOW_LIBS) $(top_BANK_SLOW_LIB) $(top_QUEUE_LIB)
 top_SYNTH_PARAMETERS :=
-top_SYNTH_KEEP       :=
+# The reset synchronizers stay modules of their own, so that the
+# test-mode bypass remains one gate at each output and functional mode
+# blocks the raw reset there. Merged into the logic, the raw reset
+# reaches every register of its domain.
+top_SYNTH_KEEP       := wdir_reset_sync
 
 # ==================================================================
 # Layout settings
@@ -96,6 +92,7 @@ top_M7_STRAP_GROUPS := 12
 top_MESH_WIDTH      := 1.6
 top_MESH_PITCH      := 5.4
 top_MESH_OFFSET     := 1.0
+top_M8_VIA_ROWS     := 19
 
 # Bumps on a 50 um pitch over the whole die (6 x 6 on the planned
 # 284 x 278 um), each with a 16 um pad footprint
@@ -123,6 +120,42 @@ top_PIN_LAYERS_V := M5 M7
 top_PLACE_DENSITY  := 0.60
 top_MAX_SLVT_SHARE := 0.32
 
+# Scan: chains 16 to 18 over the clk flops and 19 over the ring_clk
+# flops. Each synchronizer's first stage stands right before its
+# second stage in its chain.
+top_SCAN_ENABLE        := scan_en
+top_RING_CLOCK         := ring_clk
+top_SCAN_CHAINS        := clk {16 17 18} ring_clk {19}
+top_SYNC_FIRST_STAGES  := u_core_reset/stage* u_ring_reset/stage* \
+                          u_regs.u_request_sync.stage* u_ring_node.u_ack_sync.stage*
+top_TEST_MODE          := test_mode
+top_RESET_BYPASSES     := u_core_reset rst_n u_ring_reset ring_rst_n
+top_RESET_BYPASS_CELL  := AO22x2_ASAP7_75t_R
+top_SCAN_LANE_HEIGHT   := 6
+top_SCAN_ENABLE_FANOUT := 24
+top_SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
+top_SCAN_OUTPUT_BUFFER := BUFx4_ASAP7_75t_R
+
+# Clock trees: LVT buffers, clock wires on M5 for the estimates, and
+# the queue macros' clock pins hung on the register tree
+top_CLOCK_WIRE_LAYER   := M5
+top_CLOCK_ROOT_BUFFER  := BUFx12f_ASAP7_75t_L
+top_CLOCK_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+top_CLOCK_MAX_SKEW     := 20
+top_CLOCK_MAX_SLEW     := 50
+top_QUEUE_CLOCK_PINS   := rclk wclk
+top_QUEUE_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+
+# Repair margins in ps
+top_SETUP_MARGIN := 0
+top_HOLD_MARGIN  := 15
+
+# Global routing capacity kept back on every signal layer, filler
+# cells of the rows, and the hand-off folder
+top_ROUTE_ADJUSTMENT := 0.25
+top_FILL_CELLS       := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+top_FINAL_DIR        := $(top_DIR)/final
+
 # Track use along the spine, on its vertical layers
 top_CONGESTION_LAYERS := M3 M5 M7
 top_CONGESTION_STEP   := 5
@@ -131,35 +164,18 @@ top_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS SYNTH_DONT_USE PNR_DONT_USE DESIGN \
     SYNTH_TOP SYNTH_OUT SYNTH_SOURCES SYNTH_SDC SYNTH_LIBS SYNTH_PARAMETERS SYNTH_KEEP \
     LEVEL_DIR LEVEL_SDC SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_NETS \
-    BANK_CELL BANK_SDC BANK_MACRO_LEFS BANK_MACRO_LIBS BANK_SLOW_LIBS BANK_FAST_LIBS \
-    BANK_TYPICAL_LIBS VIEW_DIR \
+    BANK_CELL \
     SPINE_WIDTH CHANNEL_HEIGHT CORE_MARGIN MESH_LAYER MESH_TRACK_STRIDE \
     QUEUE_CELL QUEUE_GAP QUEUE_EDGE_GAP MACRO_HALO TAP_CELL TAP_DISTANCE \
-    M7_STRAP_GROUPS MESH_WIDTH MESH_PITCH MESH_OFFSET BUMP_PITCH BUMP_PAD \
+    M7_STRAP_GROUPS MESH_WIDTH MESH_PITCH MESH_OFFSET M8_VIA_ROWS BUMP_PITCH BUMP_PAD \
     IR_SUPPLY_V IR_LIMIT_PCT BANK_POWER_MW QUEUE_POWER_MW TOP_LOGIC_POWER_MW \
-    PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP
+    PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP \
+    SCAN_ENABLE RING_CLOCK SCAN_CHAINS SYNC_FIRST_STAGES TEST_MODE RESET_BYPASSES RESET_BYPASS_CELL SCAN_LANE_HEIGHT SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER \
+    SCAN_OUTPUT_BUFFER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW \
+    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR
 
 $(top_DIR)/settings.sh: FORCE
 	$(call settings_file,$@,top,$(top_SETTINGS))
-
-# ==================================================================
-# Bank views
-# ==================================================================
-
-$(top_BANK_LEF) $(top_BANK_SLOW_LIB) &: $(top_BANK_CHECKPOINT) $(ROOT)/flow/top/bank_views.tcl $(top_BANK_SDC) $(top_DIR)/settings.sh
-	@mkdir -p $(top_VIEW_DIR) $(top_DIR)/logs
-	@echo "top: bank views, slow"
-	@source $(top_DIR)/settings.sh && export INPUT=$< VIEW_CORNER=slow && \
-	  { $(call layout,$(ROOT)/flow/top/bank_views.tcl,$(top_DIR)/logs/bank_views_slow.log) || \
-	    { tail -20 $(top_DIR)/logs/bank_views_slow.log; exit 1; }; }
-
-# The fast and typical views, one session each
-$(top_BANK_FAST_LIB) $(top_BANK_TYPICAL_LIB): $(top_VIEW_DIR)/wdir_bank.%.lib: $(top_BANK_CHECKPOINT) $(ROOT)/flow/top/bank_views.tcl $(top_BANK_SDC) $(top_DIR)/settings.sh
-	@mkdir -p $(top_VIEW_DIR) $(top_DIR)/logs
-	@echo "top: bank views, $*"
-	@source $(top_DIR)/settings.sh && export INPUT=$< VIEW_CORNER=$* && \
-	  { $(call layout,$(ROOT)/flow/top/bank_views.tcl,$(top_DIR)/logs/bank_views_$*.log) || \
-	    { tail -20 $(top_DIR)/logs/bank_views_$*.log; exit 1; }; }
 
 # ==================================================================
 # Synthesis
@@ -204,11 +220,38 @@ $(top_DIR)/layout/2_floorplan.odb: $(top_DIR)/stamps/2_floorplan.sum
 	    { tail -20 $(top_DIR)/logs/2_floorplan.log; exit 1; }; } && \
 	  echo "seconds      $$(( $$(date +%s) - start ))" >> $(top_DIR)/layout/2_floorplan.figures
 
-$(eval $(call layout_stage,top,3_macros,$(top_DIR)/layout/2_floorplan.odb,macros))
+$(eval $(call layout_stage,top,2_1_scan_swap,$(top_DIR)/layout/2_floorplan.odb,scan_swap))
+$(eval $(call layout_stage,top,3_macros,$(top_DIR)/layout/2_1_scan_swap.odb,macros))
 $(eval $(call layout_stage,top,4_power_grid,$(top_DIR)/layout/3_macros.odb,power_grid))
 $(eval $(call layout_stage,top,5_pins,$(top_DIR)/layout/4_power_grid.odb,pins))
 $(eval $(call layout_stage,top,6_global_place,$(top_DIR)/layout/5_pins.odb,global_place))
-$(eval $(call layout_stage,top,7_detail_place,$(top_DIR)/layout/6_global_place.odb,detail_place))
+$(eval $(call layout_stage,top,6_1_scan_stitch,$(top_DIR)/layout/6_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,top,7_detail_place,$(top_DIR)/layout/6_1_scan_stitch.odb,detail_place))
+$(eval $(call layout_stage,top,8_clock_tree,$(top_DIR)/layout/7_detail_place.odb,clock_tree))
+$(eval $(call layout_stage,top,9_global_route,$(top_DIR)/layout/8_clock_tree.odb,global_route))
+$(eval $(call layout_stage,top,9_1_shift_hold,$(top_DIR)/layout/9_global_route.odb,shift_hold))
+$(eval $(call layout_stage,top,10_detail_route,$(top_DIR)/layout/9_1_shift_hold.odb,detail_route))
+$(eval $(call layout_stage,top,11_finish,$(top_DIR)/layout/10_detail_route.odb,finish))
+
+# ==================================================================
+# GDS
+# ==================================================================
+
+# The final DEF streamed with the kit's cell layouts and the bank's own
+# GDS in place of its abstract. The queue macros have no layout and
+# stay abstracts.
+top_CELL_GDS   := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+top_LAYOUT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+top_GDS        := $(top_DIR)/final/wdir_slice.gds
+
+$(top_GDS): $(top_DIR)/layout/11_finish.odb $(top_BANK_GDS) $(top_BANK_LEF) $(ROOT)/flow/top/stream_gds.py
+	@echo "top: gds"
+	@start=$$(date +%s) && \
+	  { klayout -zz -r $(ROOT)/flow/top/stream_gds.py -rd def_file=$(top_DIR)/final/wdir_slice.def -rd out=$@ \
+	      -rd tech=$(top_LAYOUT_LYT) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(top_MACRO_LEFS)" \
+	      -rd blocks="$(top_BANK_GDS)" -rd cells="$(top_CELL_GDS)" -rd empty='^$(top_QUEUE_CELL)$$' \
+	      > $(top_DIR)/logs/12_gds.log 2>&1 || { tail -20 $(top_DIR)/logs/12_gds.log; exit 1; }; } && \
+	  echo "seconds      $$(( $$(date +%s) - start ))" > $(top_DIR)/final/gds.figures
 
 # Early drop of the mesh, before placement
 $(top_DIR)/reports/ir_early.txt: $(top_DIR)/layout/4_power_grid.odb $(ROOT)/flow/top/ir_early.tcl $(top_DIR)/settings.sh
@@ -226,14 +269,41 @@ $(top_DIR)/stamps/5_pins.sum: | $(top_DIR)/reports/ir_early.txt
 $(top_DIR)/reports/congestion.txt: $(top_DIR)/layout/7_detail_place.odb $(ROOT)/flow/top/congestion.tcl $(top_DIR)/settings.sh
 	@mkdir -p $(dir $@) $(top_DIR)/logs
 	@echo "top: congestion"
-	@source $(top_DIR)/settings.sh && export INPUT=$< REPORT_DIR=$(dir $@) && \
+	@source $(top_DIR)/settings.sh && export INPUT=$< REPORT_DIR=$(dir $@) REPORT_NAME=$(notdir $@) && \
 	  { $(call layout,$(ROOT)/flow/top/congestion.tcl,$(top_DIR)/logs/congestion.log) || \
 	    { tail -20 $(top_DIR)/logs/congestion.log; exit 1; }; }
 	@cat $@
 
-.PHONY: bank-views-top synth-top floorplan-top macros-top power-grid-top ir-early-top \
-        pins-top global-place-top detail-place-top congestion-top
-bank-views-top:   $(top_BANK_LEF) $(top_BANK_SLOW_LIB) $(top_BANK_FAST_LIB) $(top_BANK_TYPICAL_LIB)
+# The same on the flow's own global route, after every repair on it
+$(top_DIR)/reports/congestion_routed.txt: $(top_DIR)/layout/9_1_shift_hold.odb $(ROOT)/flow/top/congestion.tcl $(top_DIR)/settings.sh
+	@mkdir -p $(dir $@) $(top_DIR)/logs
+	@echo "top: congestion on the routed top"
+	@source $(top_DIR)/settings.sh && export INPUT=$< REPORT_DIR=$(dir $@) REPORT_NAME=$(notdir $@) && \
+	  { $(call layout,$(ROOT)/flow/top/congestion.tcl,$(top_DIR)/logs/congestion_routed.log) || \
+	    { tail -20 $(top_DIR)/logs/congestion_routed.log; exit 1; }; }
+	@cat $@
+
+# ==================================================================
+# Power views and feed points
+# ==================================================================
+
+# The queue macro's Liberty without its placeholder charge on every
+# clock edge, by the bank's own script for its SRAMs
+top_POWER_DIR := $(top_DIR)/power
+
+$(top_POWER_DIR)/$(top_QUEUE_CELL).lib: $(top_QUEUE_LIB) $(ROOT)/flow/bank/macro_power.tcl
+	@mkdir -p $(dir $@)
+	@tclsh $(ROOT)/flow/bank/macro_power.tcl $< $@
+
+# The sign-off feed points at the bumps, one on each M9 strap under a
+# pad, for the [power] table of the sign-off configuration
+.PHONY: power-sources-top
+power-sources-top: $(top_DIR)/layout/11_finish.odb
+	@python3 $(ROOT)/flow/top/bump_sources.py $(top_FINAL_DIR)/wdir_slice.def 0
+
+.PHONY: synth-top floorplan-top macros-top power-grid-top ir-early-top \
+        pins-top global-place-top detail-place-top congestion-top clock-tree-top \
+        global-route-top detail-route-top finish-top gds-top final-top
 synth-top:        $(top_DIR)/synth/wdir_slice.v
 floorplan-top:    $(top_DIR)/layout/2_floorplan.odb
 macros-top:       $(top_DIR)/layout/3_macros.odb
@@ -242,4 +312,10 @@ ir-early-top:     $(top_DIR)/reports/ir_early.txt
 pins-top:         $(top_DIR)/layout/5_pins.odb
 global-place-top: $(top_DIR)/layout/6_global_place.odb
 detail-place-top: $(top_DIR)/layout/7_detail_place.odb
-congestion-top:   $(top_DIR)/reports/congestion.txt
+clock-tree-top:   $(top_DIR)/layout/8_clock_tree.odb
+global-route-top: $(top_DIR)/layout/9_global_route.odb
+detail-route-top: $(top_DIR)/layout/10_detail_route.odb
+finish-top:       $(top_DIR)/layout/11_finish.odb
+gds-top:          $(top_GDS)
+final-top:        $(top_GDS) $(top_POWER_DIR)/$(top_QUEUE_CELL).lib
+congestion-top:   $(top_DIR)/reports/congestion.txt $(top_DIR)/reports/congestion_routed.txt

@@ -17,3 +17,16 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 008,top,global_place (stopped: VDD grid broken),,,,,,,,008_top_flow_stops.rst
 009,top,detail_place,147.2,0.0,-15.8,0,,2408,14596,009_top_first_placement.rst
 010,bank,detail_place,53.6,0.0,2.7,,,2991,20095,010_bank_associativity.rst
+011,bank,final (GDS and views),100.0,0.0,9.3,0,0,3257,22634,011_bank_route.rst
+012,bank,sign-off (FAIL: structure bench gatesim record),101.6,0.0,10.4,0,0,3257,22634,012_bank_signoff.rst
+012,bank,sign-off (PASS: record written),101.6,0.0,10.4,0,0,3257,22634,012_bank_signoff.rst
+012,bank,sign-off (PASS: record compared),101.6,0.0,10.4,0,0,3257,22634,012_bank_signoff.rst
+013,top,detail_route (stop-gap views; crossings FAIL: 2718 unlisted),74.9,0.0,11.1,0,0,3350,20373,013_top_scan_and_reset_bypass.rst
+014,top,detail_route (stopped: 954 bank pins without access),,,,0,,3379,20297,014_top_bank_pin_access.rst
+014,top,detail_route (154 router violations at the west banks' pins),,,,0,154,3379,20297,014_top_bank_pin_access.rst
+014,top,detail_route (clean),91.0,0.0,10.5,0,0,3379,20297,014_top_bank_pin_access.rst
+015,top,sign-off subset (stop-gap views; FAIL: bank clk slew and pulse width),142.1,0.0,9.6,0,0,3350,20373,015_top_clock_tree_and_hold.rst
+015,top,sign-off subset (bank views; FAIL: shift hold and a port buffer),70.9,0.0,-8.3,0,0,3531,22488,015_top_clock_tree_and_hold.rst
+016,top,sign-off (FAIL: drc bench gatesim record),132.0,0.0,10.6,0,111,3615,23208,016_top_signoff.rst
+016,top,sign-off (FAIL: bench coverage gatesim; record written),148.1,0.0,3.5,0,0,3580,22690,016_top_signoff.rst
+016,top,sign-off (PASS: record written),107.2,0.0,9.7,0,0,3621,23409,016_top_signoff.rst

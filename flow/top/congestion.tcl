@@ -6,7 +6,19 @@ source [file join [file dirname [info script]] .. common flow.tcl]
 run_checks {timed power_grid placement}
 
 open_stage [setting INPUT]
-global_route -verbose -allow_congestion
+
+# A placed top is routed here. A database that carries the flow's own
+# global route keeps it.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} {
+        set routed 1
+        break
+    }
+}
+if {!$routed} {
+    global_route -verbose -allow_congestion
+}
 estimate_parasitics -global_routing
 
 set block   [ord::get_db_block]
@@ -107,7 +119,7 @@ foreach name $layers {
 
 lappend lines [format "Setup slack on global routes, slow corner: %.1f ps" [worst_slack -max -corner slow]]
 
-set file [open $reports/congestion.txt w]
+set file [open $reports/[setting REPORT_NAME] w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]

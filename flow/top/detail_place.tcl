@@ -13,8 +13,10 @@ estimate_parasitics -placement
 # Repair
 # ==================================================================
 
-# Slew, load and fanout first, then setup at the slow corner. Hold
-# waits for the clock tree.
+# A buffer at every port that switches, so that no port meets logic
+# directly. Then slew, load and fanout, and setup at the slow corner.
+# Hold waits for the clock tree.
+buffer_ports
 repair_design
 repair_timing -setup
 

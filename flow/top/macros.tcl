@@ -41,6 +41,93 @@ foreach {name orient column row} $bank_places {
 }
 
 # ==================================================================
+# Tracks at the bank pins
+# ==================================================================
+
+# The bank's pins lie on its own M4 and M6 tracks. The north banks are
+# mirrored about the x axis, which brings their pins onto other offsets
+# than those of the south banks, and no bank position puts M4 and M6
+# on the tracks together. The router reaches a block's pin only along
+# a track, so each horizontal layer that carries bank pins gets its
+# tracks in two parts, split at the middle of the channel and each on
+# the offset of its own banks' pins. One track is lost at the split.
+set die   [$block getDieArea]
+set split 0
+set north_banks {}
+set south_banks {}
+foreach {name orient column row} $bank_places {
+    set box [[$block findInst $name] getBBox]
+    if {$row eq "south"} {
+        lappend south_banks $name
+        set split [expr {max($split, [$box yMax])}]
+    } else {
+        lappend north_banks $name
+    }
+}
+set north_edge [[[$block findInst [lindex $north_banks 0]] getBBox] yMin]
+set split [expr {($split + $north_edge) / 2}]
+
+# Offset of a bank's pins on a layer, in die coordinates
+proc pin_offsets {inst layer step} {
+    set master [$inst getMaster]
+    set box    [$inst getBBox]
+    set flip   [expr {[$inst getOrient] in {MX R180}}]
+    set offsets {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $layer} continue
+                set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set y [expr {$flip ? [$box yMax] - $centre : [$box yMin] + $centre}]
+                lappend offsets [expr {$y % $step}]
+            }
+        }
+    }
+    lsort -unique -integer $offsets
+}
+
+set tech [ord::get_db_tech]
+set bank_master [[$block findInst [lindex $south_banks 0]] getMaster]
+set pin_layers {}
+foreach mterm [$bank_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {[$layer getDirection] eq "HORIZONTAL" && $layer ni $pin_layers} { lappend pin_layers $layer }
+        }
+    }
+}
+foreach layer $pin_layers {
+    set grid [$block findTrackGrid $layer]
+    set columns {}
+    for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+        lappend columns [$grid getGridPatternX $index]
+    }
+    lassign [$grid getGridPatternY 0] origin count step
+    odb::dbTrackGrid_destroy $grid
+    set grid [odb::dbTrackGrid_create $block $layer]
+    foreach pattern $columns {
+        $grid addGridPatternX {*}$pattern
+    }
+    foreach part {south north} low [list [$die yMin] [expr {$split + $step / 2}]] \
+        high [list [expr {$split - $step / 2}] [$die yMax]] {
+        set offsets {}
+        foreach name [set ${part}_banks] {
+            lappend offsets {*}[pin_offsets [$block findInst $name] $layer $step]
+        }
+        set offsets [lsort -unique -integer $offsets]
+        if {[llength $offsets] != 1} {
+            error "macros: the $part banks' [$layer getName] pins lie on [llength $offsets] track offsets"
+        }
+        set first [expr {$low + ([lindex $offsets 0] - $low % $step + $step) % $step}]
+        $grid addGridPatternY $first [expr {($high - $first) / $step + 1}] $step
+    }
+    puts [format "macros: %s tracks split at y %.3f um" [$layer getName] [expr {double($split) / $units}]]
+}
+
+# ==================================================================
 # Queue macros
 # ==================================================================
 

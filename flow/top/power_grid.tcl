@@ -52,12 +52,15 @@ add_pdn_stripe -grid core -layer M8 -width [setting MESH_WIDTH] -pitch [setting 
 add_pdn_stripe -grid core -layer M9 -width [setting MESH_WIDTH] -pitch [setting MESH_PITCH] \
     -offset [setting MESH_OFFSET]
 
-# Cut pitches that keep V6 and V8 arrays within the deck's spacing
+# Cut pitches that keep V6 and V8 arrays within the deck's spacing.
+# The M7 straps end at the edge of the outermost M8 straps, where a V7
+# array as tall as the M8 strap would leave its last cut without M7
+# enclosure, so the array stops short of the strap's edges.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -max_rows [setting M8_VIA_ROWS]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ==================================================================
@@ -65,8 +68,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ==================================================================
 
 # A bank's grid ends in M6 straps, which are its supply pins; the M7
-# straps crossing the bank take vias down to them.
-define_pdn_grid -name banks -macro -cells [setting BANK_CELL] -halo 0 -voltage_domains Core
+# straps crossing the bank take vias down to them. The core grid's M5
+# and M6 straps keep a halo off the banks, since a strap along a bank's
+# pin edge leaves the router no way into the pins.
+define_pdn_grid -name banks -macro -cells [setting BANK_CELL] -halo [expr {[setting MACRO_HALO] / 2}] \
+    -voltage_domains Core
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 # A queue macro has its supply rails on M4, so M5 straps over it join

@@ -1,5 +1,5 @@
 =======================================
-Run 011: Router access to the bank pins
+Run 014: Router access to the bank pins
 =======================================
 
 1 Run
@@ -74,4 +74,4 @@ Early drop of the mesh      0.591%                 0.629%
 
 The halo takes out M5 and M6 straps beside the banks, which raised
 the early drop by 0.04 points. Sign-off's drop check on the routed
-top is in run 013.
+top is in run 016.
