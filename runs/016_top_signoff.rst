@@ -6,7 +6,7 @@ Run 016: First sign-off of the top
 ======
 
 The routed top, with the bank's hand-off views and its final GDS in
-place of the abstract, was judged by the sign-off command in three
+place of the abstract, was judged by the sign-off command in four
 whole runs with 4 jobs, after the bank's own whole run had passed on
 the same GDS (run 012). Each took 30 to 42 minutes, most of it in DRC.
 
@@ -38,8 +38,8 @@ the layout was not its cause. The testbench was being revised in the
 working tree while these runs read it, and the third run passed it
 unchanged on the top's side.
 
-3 Second and third whole runs
-=============================
+3 Later whole runs
+=================
 
 The second run, with ``--record``, passed DRC and every layout and
 timing check, with hold at FF down to 3.5 ps on a port path
@@ -52,20 +52,22 @@ routing from 6.3 to 12.2 ps. The third run, with ``--record``, ended:
 
     SIGNOFF PASS wdir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The checks of the three runs are listed below.
+A fourth run, without ``--record`` and on the same layout, held the
+figures to that row and ended with ``SIGNOFF PASS wdir_slice``, 30
+checks passed. The checks of the four runs are listed below.
 
-========================= ================ ================ ================
-Check                     First run        Second run       Third run
-========================= ================ ================ ================
-drc                       FAIL (111 V7)    PASS             PASS
-bench, gatesim            FAIL (resets)    FAIL (collide)   PASS
-coverage                  PASS             ERROR (collide)  PASS
-record                    ERROR            N/A (written)    N/A (written)
-All other checks          PASS             PASS             PASS
-Verdict                   FAIL             FAIL             PASS
-========================= ================ ================ ================
+================= ============== ============== ============== ==============
+Check             First run      Second run     Third run      Fourth run
+================= ============== ============== ============== ==============
+drc               FAIL (111 V7)  PASS           PASS           PASS
+bench, gatesim    FAIL (resets)  FAIL (collide) PASS           PASS
+coverage          PASS           ERROR          PASS           PASS
+record            ERROR          N/A (written)  N/A (written)  PASS (20)
+All other checks  PASS           PASS           PASS           PASS
+Verdict           FAIL           FAIL           PASS           PASS
+================= ============== ============== ============== ==============
 
-The sign-off figures of the third run are given below.
+The sign-off figures of the last two runs are given below.
 
 ===================================== ==========================================
 Figure                                Value
@@ -97,10 +99,28 @@ M5      137.5     304    421     72.2
 M7      137.5     165    228     72.4
 ======= ========= ====== ======= =======
 
-4 Not checked
+4 Own checks
+============
+
+The project's own checks were run on the same layout. Their results
+are listed below.
+
+=================== ===========================================================
+Check               Result
+=================== ===========================================================
+Flat timing         PASS: between registers setup 100.0 ps at SS, hold 11.6 ps
+                    at FF, 62.1 ps across the banks' pins; all paths, hold
+                    0.42 ps at FF
+Scan shift          PASS: all 20 chains shift, the longest 1,745 flops
+Clock slew          PASS: 90.1 ps at SS and 67.1 ps at FF, no SDC limit
+Vt share            PASS: SLVT 1.4% of 23,409 cells
+Floorplan targets   PASS: channels 11.88 um, spine 24.03 um, every third M7
+                    track free and blocked to the router
+=================== ===========================================================
+
+5 Not checked
 =============
 
-The DRC deck ran on 210 of the die's 1,050 windows of 10 um. Flat
-timing across the bank boundary and a shift simulation through the
-top chains have not run. The queue macro and the bank's SRAMs have
-typical views only, so their timing, power and drop are estimates.
+The DRC deck ran on 210 of the die's 1,050 windows of 10 um. The queue
+macro and the bank's SRAMs have typical views only, so their timing,
+power and drop are estimates.

@@ -30,3 +30,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 016,top,sign-off (FAIL: drc bench gatesim record),132.0,0.0,10.6,0,111,3615,23208,016_top_signoff.rst
 016,top,sign-off (FAIL: bench coverage gatesim; record written),148.1,0.0,3.5,0,0,3580,22690,016_top_signoff.rst
 016,top,sign-off (PASS: record written),107.2,0.0,9.7,0,0,3621,23409,016_top_signoff.rst
+016,top,sign-off (PASS: record compared),107.2,0.0,9.7,0,0,3621,23409,016_top_signoff.rst
