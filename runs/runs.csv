@@ -31,3 +31,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 016,top,sign-off (FAIL: bench coverage gatesim; record written),148.1,0.0,3.5,0,0,3580,22690,016_top_signoff.rst
 016,top,sign-off (PASS: record written),107.2,0.0,9.7,0,0,3621,23409,016_top_signoff.rst
 016,top,sign-off (PASS: record compared),107.2,0.0,9.7,0,0,3621,23409,016_top_signoff.rst
+017,both,mutants and coverage,,,,,,,,017_bench_mutants_coverage.rst
