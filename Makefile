@@ -125,16 +125,19 @@ function-slice:
 early-bank: $(bank_DIR)/layout/8_detail_place.odb $(bank_POWER_LIBS)
 	$(SIGNOFF) run signoff/wdir_bank.toml --early $(bank_DIR)/layout/8_detail_place.def -j $(SIGNOFF_JOBS)
 
-early-slice: $(top_DIR)/layout/7_detail_place.odb
+early-slice: $(top_DIR)/layout/7_detail_place.odb $(top_POWER_DIR)/$(top_QUEUE_CELL).lib
 	$(SIGNOFF) run signoff/wdir_slice.toml --early $(top_DIR)/layout/7_detail_place.def -j $(SIGNOFF_JOBS)
+
+# The top's bad floorplan case is read with the bank's abstract
+checks-bad: $(bank_VIEW_LEF)
 
 # ==================================================================
 # Landing checks
 # ==================================================================
 
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad checks-bad eqcheck-bank \
-            early-bank detail-place-top early-slice
+CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad eqcheck-bank \
+            early-bank detail-place-top early-slice checks-bad
 
 .PHONY: ci
 ci:
