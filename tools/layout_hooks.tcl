@@ -22,3 +22,15 @@ proc trial_route {report} {
     regexp {adds up to (\d+) tracks} $verdict -> crowded
     list $routable $over_full $crowded
 }
+
+# The clock trees from the clock ports. laypnr's tree builder trades
+# skew for slack unless -max_skew bounds it; -max_slew is the slew
+# limit on the tree's nets. The root nets get a non-default rule.
+proc build_clock_tree {root_buf buf_list max_skew max_slew} {
+    clock_tree_synthesis \
+        -root_buf  $root_buf \
+        -buf_list  $buf_list \
+        -max_skew  $max_skew \
+        -max_slew  $max_slew \
+        -apply_ndr root_only
+}
