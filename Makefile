@@ -136,7 +136,7 @@ checks-bad: $(bank_VIEW_LEF)
 # ==================================================================
 
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad eqcheck-bank \
+CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad equivalence-bank \
             early-bank detail-place-top early-slice checks-bad
 
 .PHONY: ci

@@ -253,8 +253,8 @@ handoff-bank: $(bank_GDS) views-bank macro-power-bank
 clean-bank:
 	rm -rf $(bank_DIR)/synth $(bank_DIR)/layout $(bank_FINAL_DIR) $(bank_POWER_DIR) $(bank_VIEW_DIR) $(bank_DIR)/stamps $(bank_DIR)/logs $(bank_EQ_DIR) $(bank_DIR)/settings.sh
 
-.PHONY: eqcheck-bank
-eqcheck-bank: $(bank_EQ_DIR)/report.json
+.PHONY: equivalence-bank
+equivalence-bank: $(bank_EQ_DIR)/report.json
 
 # ==================================================================
 # Floorplan and scan targets

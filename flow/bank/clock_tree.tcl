@@ -19,12 +19,8 @@ estimate_parasitics -placement
 # One tree from the clk port reaches the flops, the clock gates and
 # the SRAM clock pins. The skew limit keeps the tree from trading skew
 # for slack, because the port registers must stay near the mean.
-clock_tree_synthesis \
-    -root_buf  [setting CLOCK_ROOT_BUFFER] \
-    -buf_list  [setting CLOCK_BUFFERS] \
-    -max_skew  [setting CLOCK_MAX_SKEW] \
-    -max_slew  [setting CLOCK_MAX_SLEW] \
-    -apply_ndr root_only
+build_clock_tree [setting CLOCK_ROOT_BUFFER] [setting CLOCK_BUFFERS] \
+    [setting CLOCK_MAX_SKEW] [setting CLOCK_MAX_SLEW]
 
 set_propagated_clock [all_clocks]
 global_connect

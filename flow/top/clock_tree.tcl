@@ -43,12 +43,8 @@ foreach inst [$block getInsts] {
 # trading skew for slack, since the port registers must stay within
 # 30 ps of the mean arrival. The banks are sinks that carry their own
 # insertion delay from their timing views.
-clock_tree_synthesis \
-    -root_buf  [setting CLOCK_ROOT_BUFFER] \
-    -buf_list  [setting CLOCK_BUFFERS] \
-    -max_skew  [setting CLOCK_MAX_SKEW] \
-    -max_slew  [setting CLOCK_MAX_SLEW] \
-    -apply_ndr root_only
+build_clock_tree [setting CLOCK_ROOT_BUFFER] [setting CLOCK_BUFFERS] \
+    [setting CLOCK_MAX_SKEW] [setting CLOCK_MAX_SLEW]
 
 # ==================================================================
 # Queue macros on the register tree
