@@ -342,6 +342,14 @@ marks the final word. Once the first word of a sequence is on the port, no
 word of another sequence appears until that sequence's last word has been
 transferred.
 
+The slice holds up to six snoop words ahead of the port: four in the merge
+buffer, one in a skid register and one in the port register. The merge
+takes one bank's sequence at a time and chooses the next bank once it has
+taken the last word of the current sequence from its bank, in turn after
+the bank served last, among the banks that then hold a sequence. With
+``snp_ready`` low the choice can therefore be made up to six words ahead of
+the port. After a core reset the turn starts at bank 0.
+
 6.2 Snoop word
 --------------
 
