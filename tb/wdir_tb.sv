@@ -1143,6 +1143,81 @@ module wdir_tb;
       end
   endfunction
 
+  // Victim sequences waiting in several banks leave one whole sequence
+  // at a time, in turn from the bank after the one that sent last. With
+  // snp_ready low, the first bank of a trial makes two sequences of four
+  // words, which the port and the merge cannot take whole. While the
+  // merge still owes words of the second one, one-word sequences are made
+  // in the banks that the pattern names, the first bank included, and the
+  // port is released once all of them are decided. Every one of them is
+  // then waiting when the merge next chooses, so no bank may send a second
+  // sequence while another bank's sequence waits.
+  task automatic snoop_turns();
+    int pattern [2][BANKS] = '{'{1, 2, 2, 0}, '{2, 1, 0, 2}};
+    int tag = 1000;
+
+    // Four sharers in set 200 and one owner in set 201 of every way
+    for (int b = 0; b < BANKS; b++) begin
+      fill_set(b, 200, 1, 4, 51);
+      fill_set(b, 201, 1, 1, 60, 1);
+    end
+
+    keep_sequences = 1;
+    for (int n = 0; n < 2; n++)
+      for (int first = 0; first < BANKS; first++) begin
+        int              left [BANKS];
+        int              expected [$];
+        int              seen [$];
+        int              last = first;
+        int              total = 0;
+        wdir_tb_transfer long_victims [2];
+        wdir_tb_transfer short_victims [$];
+
+        sequences.delete();
+        snp_hold = 1;
+        for (int i = 0; i < 2; i++)
+          long_victims[i] = send(0, word_of(OP_READ, 55, line_of(first, 200, tag++)));
+        foreach (long_victims[i])
+          wait_answer(long_victims[i]);
+        cycles(30);
+
+        for (int b = 0; b < BANKS; b++) begin
+          left[b] = pattern[n][(b - first + BANKS) % BANKS];
+          total += left[b];
+          for (int i = 0; i < left[b]; i++)
+            short_victims.push_back(send(2 * (i % 2), word_of(OP_READ_OWN, 61, line_of(b, 201, tag++))));
+        end
+        foreach (short_victims[i])
+          wait_answer(short_victims[i]);
+        cycles(30);
+        snp_hold = 0;
+        settle();
+
+        // First bank twice, then the next bank in turn with a sequence left
+        expected = '{first, first};
+        for (int k = 0; k < total; k++)
+          for (int step = 1; step <= BANKS; step++)
+            if (left[(last + step) % BANKS] != 0) begin
+              last = (last + step) % BANKS;
+              left[last]--;
+              expected.push_back(last);
+              break;
+            end
+        foreach (sequences[i])
+          seen.push_back(sequences[i].bank);
+        if (seen != expected)
+          fail($sformatf("snoop sequences after the release: banks %p, expected %p", seen, expected));
+
+        // The new lines of set 200 take four sharers again
+        foreach (long_victims[i])
+          for (int r = 56; r <= 58; r++)
+            void'(send(0, word_of(OP_READ, r, long_victims[i].word[REQ_LINE_LSB +: LINE_BITS])));
+        settle();
+      end
+    keep_sequences = 0;
+    sequences.delete();
+  endtask
+
   task automatic test_backpressure();
     int     per_port = BANKS * 32 * ways;
     longint count0;
@@ -1213,6 +1288,7 @@ module wdir_tb;
     sequences.delete();
     if (snp_stalls_done < 2)
       fail("no victim sequence was held on the snoop port");
+    snoop_turns();
 
     // Random ready on all three
     rsp_rate = '{0.6, 0.7};
@@ -1586,38 +1662,60 @@ module wdir_tb;
     wait_answer(t);
   endtask
 
-  // A sticky flip lands in every entry that the bank writes, and the
-  // next transaction to that set corrects it. Two sets take turns, so
-  // that no transaction reads its set through the same-set bypass, and
-  // allocations and evictions alternate from one bit to the next. Every
-  // bit of every way is flipped once in each set, in an order that
-  // differs between the banks.
+  // A sticky flip lands in every entry that the bank writes. Each way in
+  // turn is written, then read by a transfer that changes nothing and so
+  // takes no flip, which corrects the way. That transfer is the only one
+  // with a flag, and the next read of the set finds it clean, so a
+  // correction that flips a wrong bit or none is seen there. Two sets
+  // take turns, so that no transaction reads its set through the same-set
+  // bypass, and each writes its own half of the ways while lines that
+  // stay fill the other half. Allocations and evictions alternate from
+  // one bit to the next, and every bit of every way is flipped once, in
+  // an order that differs between the banks.
   //
   // Ring writes land at random phases of the bank's two-cycle cadence.
   // The corrected count is written again every sixteen bits, so that a
   // count which depends on that phase is seen.
   task automatic sticky_singles(input int bank);
     int              sets [2] = '{140, 141};
+    int              half = ways / 2;
     wdir_tb_transfer last;
     bit [31:0]       value;
+
+    // Resident lines in the upper half of set 140 and the lower of 141
+    for (int i = 0; i < 2; i++)
+      for (int w = 0; w < ways; w++)
+        void'(send(0, word_of(OP_READ, 5, line_of(bank, sets[i], 300 + w))));
+    settle();
+    for (int i = 0; i < 2; i++)
+      for (int w = 0; w < half; w++)
+        void'(send(1, word_of(OP_EVICT, 5, line_of(bank, sets[i], 300 + i * half + w))));
+    settle();
+
     for (int k = 0; k < WORD_BITS; k++) begin
       if (k % 16 == 8) begin
         reg_read(REG_CORRECTED + 4*bank, value);
         reg_write(REG_CORRECTED + 4*bank, 32'h0000_0100 * k);
       end
       reg_write(REG_INJECT, inject_word(bank, (k * 37 + bank * 11) % WORD_BITS, -1, 1));
-      for (int w = 0; w < ways; w++)
-        for (int i = 0; i < 2; i++)
-          if (k % 2)
-            last = send(1, word_of(OP_EVICT, 5, line_of(bank, sets[i], 200 + w)));
-          else
-            last = send(0, word_of(OP_READ, 5, line_of(bank, sets[i], 200 + w)));
+      for (int w = 0; w < half; w++)
+        for (int step = 0; step < 2; step++)
+          for (int i = 0; i < 2; i++) begin
+            bit [41:0] line = line_of(bank, sets[i], 200 + i * half + w);
+            if (k % 2 == 0)
+              last = send(0, word_of(OP_READ, 5, line));
+            else if (step == 0)
+              last = send(1, word_of(OP_EVICT, 5, line));
+            else
+              last = send(1, word_of(OP_EVICT, 5, line_of(bank, sets[i], 199)));
+          end
       wait_answer(last);
     end
     settle();
     reg_write(REG_INJECT, 0);
     for (int i = 0; i < 2; i++)
       access(1, word_of(OP_EVICT, 5, line_of(bank, sets[i], 199)));
+    reg_read(REG_CORRECTED + 4*bank, value);
   endtask
 
   // A sticky double flip makes each allocated way LOST to the next
