@@ -110,3 +110,13 @@ wdir_slice   seed 1        30 of 30          19 of 20 (102)
 wdir_bank    default       30 of 30          19 of 20 (103)
 wdir_bank    seed 1        29 of 30 (28)     19 of 20 (104)
 ============ ============= ================= =================
+
+5 Weaknesses left
+=================
+
+A replay reads its corrected set through the bypass, which the reference
+model takes as clean, so a wrong correction in a way that the replay
+does not use shows only at the next read from the memory. The new test
+relies on that read. The sticky single-bit test starts with the
+corrected count at 0xFFFA, so the count saturates during its first
+eight bits, where only the response flags are checked.
