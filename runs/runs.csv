@@ -34,3 +34,5 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 017,both,mutants and coverage,,,,,,,,017_bench_mutants_coverage.rst
 018,bank,make signoff from a clean checkout (PASS),101.6,0.0,10.4,0,0,3257,22634,018_signoff_clean_checkout.rst
 018,top,make signoff from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,018_signoff_clean_checkout.rst
+020,bank,make signoff at dc1c9c6 from a clean checkout (PASS),101.6,0.0,10.4,0,0,3257,22634,020_signoff_final_head.rst
+020,top,make signoff at dc1c9c6 from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,020_signoff_final_head.rst
