@@ -32,3 +32,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at 54% starting utilization, 158.976 x 140.4 um
+[[goal]]
+figure = "die_area_um2"
+max    = 22321

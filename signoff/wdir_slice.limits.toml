@@ -60,6 +60,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
+# Outline from four banks at 54% starting utilization, the spine and
+# the channels, 343.06 x 293.76 um
+[[goal]]
+figure = "die_area_um2"
+max    = 100778
+
 # Sustained rate of the peak workload
 [[goal]]
 figure = "bench_transactions_per_cycle"
