@@ -167,12 +167,16 @@ ci:
 # the sign-off power tables. One whole sign-off runs at a time.
 SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top signoff-slice checks
 
+# SIGNOFF_FLAGS=--release applies the release bars, under which no
+# item may stand open.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-bank signoff-slice
 signoff-bank:
-	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_bank.toml -j $(SIGNOFF_JOBS)
+	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-slice:
-	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_slice.toml -j $(SIGNOFF_JOBS)
+	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff-steps

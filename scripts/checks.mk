@@ -256,6 +256,23 @@ flat-timing: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
 	done; \
 	[ $$failed -eq 0 ]
 
+# Port slack of each interface, from the top's netlist and parasitics
+# that flat-timing writes, with the banks' timing views. A figure for
+# the integration notes, judged by the top's sign-off.
+.PHONY: port-timing
+port-timing: $(top_DIR)/settings.sh $(top_BANK_SLOW_LIB) $(top_BANK_FAST_LIB)
+	@test -f $(FLAT_CHECK_DIR)/top.spef || { echo "port_timing: FAIL, run make flat-timing first"; exit 1; }
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  (source $(top_DIR)/settings.sh && export PORT_IN=$(FLAT_CHECK_DIR) PORT_MODE=$$mode LEVEL_SDC=$(top_SDC) \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(top_MACRO_LIBS)" \
+	    BANK_SLOW_LIB=$(top_BANK_SLOW_LIB) BANK_FAST_LIB=$(top_BANK_FAST_LIB) && \
+	   $(call layout_check,$(ROOT)/scripts/port_timing.tcl,$(FLAT_CHECK_DIR)/ports_$$mode.log)); status=$$?; \
+	  grep -h "^$$mode \|^mode " $(FLAT_CHECK_DIR)/ports_$$mode.log; \
+	  ( $(call verdict,port_timing,$(FLAT_CHECK_DIR)/ports_$$mode.log,$$status) ) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
 flat-timing-bad: $(top_DIR)/settings.sh
 	@mkdir -p $(FLAT_CHECK_DIR)
 	@$(call flat_time,func,$(CHECK_CASES)/flat_timing,$(CHECK_CASES)/flat_timing/slice.sdc,$(FLAT_CHECK_DIR)/bad.log); \
