@@ -94,6 +94,7 @@ endef
 include flow/bank.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 # ==================================================================
 # Protocol models
