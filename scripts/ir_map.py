@@ -14,6 +14,7 @@ import csv
 import pathlib
 import struct
 import sys
+import textwrap
 import zlib
 
 GRID_UM = 2.0
@@ -86,8 +87,10 @@ def place(orient, box, x, y):
     fail(f"a bank instance placed {orient}, which the maps do not turn")
 
 
-def write_png(path, grid, limit):
-    """White through yellow to red up to the limit, purple over it."""
+def write_png(path, grid, limit, full_scale=None):
+    """White through yellow to red up to the full scale (the limit unless
+    given), purple over the limit."""
+    full_scale = full_scale or limit
     rows = []
     for line in reversed(grid):
         row = bytearray()
@@ -97,7 +100,7 @@ def write_png(path, grid, limit):
             elif value > limit:
                 pixel = (120, 0, 140)
             else:
-                share = value / limit
+                share = min(1.0, value / full_scale)
                 pixel = (255, int(255 if share < 0.5 else 510 * (1 - share)), int(max(0.0, 255 * (1 - 2 * share))))
             row.extend(bytes(pixel) * PIXELS_PER_SQUARE)
         rows.extend([b"\x00" + bytes(row)] * PIXELS_PER_SQUARE)
@@ -121,12 +124,45 @@ def mark(grid, x, y, drop):
         grid[row][column] = drop
 
 
-def save(folder, net, grid, limit):
+def save(folder, net, grid, limit, pictures=None):
     write_png(folder / f"ir_{net}.png", grid, limit)
+    if pictures:
+        worst = max(value for line in grid for value in line if value is not None)
+        write_png(pathlib.Path(f"{pictures}_{net.lower()}.png"), grid, limit, worst)
     with (folder / f"ir_{net}.csv").open("w") as handle:
         handle.write(f"# worst drop in mV of each {GRID_UM} um square, row 0 at the south edge\n")
         for line in grid:
             handle.write(",".join("" if value is None else f"{1000 * value:.3f}" for value in line) + "\n")
+
+
+def write_table(options, rows, bank, top, supply):
+    """The drop of each rail at the top and at each bank instance."""
+    limit_mv = options.limit_pct / 100 * supply * 1000
+    rule = "=" * 5 + " " + "=" * 9 + " " + " ".join(["=" * 10] * 5)
+    text = (f"The static drop below is solved on the final layouts of {options.run} at 1.25 times "
+            f"the peak power of its sign-off power check, {1250 * top['power_w']:.2f} mW for the slice and "
+            f"{1250 * bank['power_w']:.2f} mW in each bank. The top's column gives the worst drop of the "
+            "top's own cells, and at each bank instance the drop where the top feeds it. The bank's "
+            "column is the bank's own worst drop, solved with its pins held at the supply, and the sum "
+            "is the drop at the bank's worst cell in that position. Percentages are of "
+            f"{supply:.2f} V, the typical supply at which the sign-off power and drop checks work, so "
+            f"the limit of {options.limit_pct:g}% is {limit_mv:.1f} mV.")
+    lines = [
+        ".. Written by scripts/ir_map.py (make ir-maps) from the drop maps of",
+        f".. {options.run}. Rerun the target, do not edit.",
+        "",
+        *textwrap.wrap(text, 76, break_on_hyphens=False),
+        "",
+        rule,
+        f"{'Rail':5} {'Where':9} {'Top (mV)':>10} {'Bank (mV)':>10} {'Sum (mV)':>10} {'Sum (%)':>10} {'Limit (%)':>10}",
+        rule,
+    ]
+    for net, where, top_drop, bank_drop, total in rows:
+        bank_text = "" if bank_drop is None else f"{1000 * bank_drop:.2f}"
+        lines.append(f"{net:5} {where:9} {1000 * top_drop:10.2f} {bank_text:>10} {1000 * total:10.2f} "
+                     f"{100 * total / supply:10.3f} {options.limit_pct:10.1f}")
+    lines.append(rule)
+    options.table.write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -135,7 +171,12 @@ def main():
     parser.add_argument("--supply-v", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--bank-only", action="store_true")
+    parser.add_argument("--table", type=pathlib.Path, help="drop table to write, reStructuredText")
+    parser.add_argument("--run", default="", help="run named in the table")
+    parser.add_argument("--pictures", help="stem of the maps for the documents, scaled to each rail's worst drop")
     options = parser.parse_args()
+    if (options.table or options.pictures) and (options.bank_only or not options.run):
+        fail("a table or pictures need --run and both levels")
     folder = options.folder
     supply = options.supply_v
     limit = options.limit_pct / 100 * supply
@@ -147,6 +188,7 @@ def main():
     bank_width, bank_height = bank["die"]
 
     failed = []
+    rows = []
     print(f"{'net':4} {'where':8} {'top mV':>8} {'bank mV':>8} {'total mV':>9} {'total %':>8}")
     for net in NETS:
         level_supply = 0.0 if net == "VSS" else supply
@@ -172,6 +214,7 @@ def main():
         top_worst = max((drop for _, _, _, drop in top_own), default=0.0)
         print(f"{net:4} {'top':8} {1000 * top_worst:8.2f} {'':>8} {1000 * top_worst:9.2f} "
               f"{100 * top_worst / supply:8.3f}")
+        rows.append((net, "top", top_worst, None, top_worst))
         if top_worst > limit:
             failed.append(f"{net} at the top")
         for name, orient, *box in top["instances"]:
@@ -184,10 +227,13 @@ def main():
             total = offset + bank_worst
             print(f"{net:4} {name:8} {1000 * offset:8.2f} {1000 * bank_worst:8.2f} {1000 * total:9.2f} "
                   f"{100 * total / supply:8.3f}")
+            rows.append((net, name, offset, bank_worst, total))
             if total > limit:
                 failed.append(f"{net} in {name}")
-        save(folder, net, grid, limit)
+        save(folder, net, grid, limit, options.pictures)
 
+    if options.table:
+        write_table(options, rows, bank, top, supply)
     print(f"power at 1.25 times the workload: bank {1250 * bank['power_w']:.2f} mW"
           + (f", top with four banks {1250 * top['power_w']:.2f} mW" if top else ""))
     where = "in the bank" if not top else "at the top and in every bank"
