@@ -55,3 +55,23 @@ ir-maps: ir-map
 	    --run "$(RUN_NAME)" --table $(IR_TABLE) --pictures $(IR_PICTURES) > $(IR_CHECK_DIR)/documents.log 2>&1; \
 	  status=$$?; [ -f $(IR_TABLE) ] && sed -n '/^====/,$$p' $(IR_TABLE); \
 	  $(call verdict,ir_map,$(IR_CHECK_DIR)/documents.log,$$status)
+
+# ==================================================================
+# Cells by class
+# ==================================================================
+
+# $(call cell_run,SETTINGS,LEVEL,LAYOUT,POWER)
+define cell_run
+(source $(1) && export CELL_LEVEL=$(2) CELL_LAYOUT=$(3) CELL_POWER=$(4) CELL_OUT=$(REPORTS_DIR)/cells_$(2).rst && \
+ $(call layout_check,$(ROOT)/scripts/cell_classes.tcl,$(REPORTS_DIR)/cells_$(2).log)); status=$$?; \
+[ $$status -eq 0 ] && cat $(REPORTS_DIR)/cells_$(2).rst; \
+$(call written,cell_classes,$(REPORTS_DIR)/cells_$(2).log,$$status)
+endef
+
+.PHONY: cell-tables
+cell-tables: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
+	@mkdir -p $(REPORTS_DIR)
+	@$(call cell_run,$(bank_DIR)/settings.sh,bank,$(bank_CHECK_LAYOUT),$(bank_SIGNOFF_DIR)/power/instances.tsv)
+	@$(call cell_run,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT),$(slice_SIGNOFF_DIR)/power/instances.tsv)
+
+cell-tables: private THREADS := $(REPORT_THREADS)
