@@ -182,14 +182,3 @@ signoff:
 	    echo "PASS $$step"; else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
 	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|^OPEN \|verdict\|: PASS\|: FAIL' $(BUILD)/signoff-steps/$$step.log | sed 's/^/    /' | tail -40; \
 	done; [ $$failed -eq 0 ]
-
-# ==================================================================
-# Layout picture
-# ==================================================================
-
-# The README's picture, written from the slice's final GDS
-.PHONY: picture
-picture: $(top_GDS)
-	@mkdir -p doc/images
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(top_GDS) \
-	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$(ROOT)/doc/images/wdir_slice.png -rd width=600

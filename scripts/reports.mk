@@ -75,3 +75,39 @@ cell-tables: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
 	@$(call cell_run,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT),$(slice_SIGNOFF_DIR)/power/instances.tsv)
 
 cell-tables: private THREADS := $(REPORT_THREADS)
+
+# ==================================================================
+# Layout pictures
+# ==================================================================
+
+# The README's picture of the slice and the plan's picture of the
+# bank, from the final GDS of each level. The SRAMs are empty cells
+# there, so their outlines come from their LEF.
+PICTURE_WIDTH := 600
+
+# $(call picture_run,GDS,LEFS,NAME)
+define picture_run
+klayout -zz -r $(ROOT)/scripts/layout_picture.py -rd gds=$(1) -rd lefs="$(2)" \
+  -rd out=$(ROOT)/doc/images/$(3).png -rd width=$(PICTURE_WIDTH) > $(REPORTS_DIR)/picture_$(3).log 2>&1; \
+status=$$?; $(call written,layout_picture,$(REPORTS_DIR)/picture_$(3).log,$$status)
+endef
+
+.PHONY: picture
+picture:
+	@mkdir -p $(REPORTS_DIR) $(ROOT)/doc/images
+	@$(call picture_run,$(top_GDS),$(bank_MACRO_LEFS) $(top_QUEUE_LEF),wdir_slice)
+	@$(call picture_run,$(bank_GDS),$(bank_MACRO_LEFS),wdir_bank)
+
+# ==================================================================
+# All reports
+# ==================================================================
+
+.PHONY: reports
+reports:
+	@failed=""; \
+	for target in power-table ir-maps cell-tables picture; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
