@@ -11,7 +11,9 @@ against its own share of the limit.
 
 import argparse
 import csv
+import json
 import pathlib
+import re
 import struct
 import sys
 import textwrap
@@ -135,6 +137,27 @@ def save(folder, net, grid, limit, pictures=None):
             handle.write(",".join("" if value is None else f"{1000 * value:.3f}" for value in line) + "\n")
 
 
+def read_signoff(folder, supply):
+    """Worst drop of each rail in volts at the workload's power, as the
+    sign-off drop check reports it, and the supply that it solved at."""
+    try:
+        items = json.loads((folder / "report.json").read_text())["checks"]["ir"]["items"]
+        log = (folder / "ir" / "VDD.log").read_text()
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"no sign-off drop check in {folder}: {error}")
+    found = re.search(r"Supply voltage\s*:\s*([\d.eE+-]+) V", log)
+    if not found or abs(float(found.group(1)) - supply) > 1e-6:
+        fail(f"the sign-off drop check in {folder} solved at another supply than {supply} V")
+    drops = {}
+    for item in items:
+        found = re.match(r"([\d.]+) % \(at most [\d.]+\), [\d.]+ mV at (\S+)", item["text"])
+        if item["name"].startswith("drop/") and found:
+            drops[item["name"][5:]] = (float(found.group(1)) / 100 * supply, found.group(2))
+    if set(drops) != set(NETS):
+        fail(f"the sign-off drop check in {folder} does not give the drop of both rails")
+    return drops
+
+
 def write_table(options, rows, bank, top, supply):
     """The drop of each rail at the top and at each bank instance."""
     limit_mv = options.limit_pct / 100 * supply * 1000
@@ -162,7 +185,29 @@ def write_table(options, rows, bank, top, supply):
         lines.append(f"{net:5} {where:9} {1000 * top_drop:10.2f} {bank_text:>10} {1000 * total:10.2f} "
                      f"{100 * total / supply:10.3f} {options.limit_pct:10.1f}")
     lines.append(rule)
+
+    failed = []
+    if options.signoff:
+        bank_signoff = read_signoff(options.signoff[0], supply)
+        top_signoff = read_signoff(options.signoff[1], supply)
+        text = ("The sign-off drop check solves each level at the workload's power, the top with "
+                "each bank's power at its instance and fed at one point on each strap under a bump, "
+                "where the maps above feed each bump's whole pad. Its worst drops, scaled to 1.25 "
+                "times, are listed below beside their sum.")
+        lines += ["", *textwrap.wrap(text, 76, break_on_hyphens=False), "", rule,
+                  f"{'Rail':5} {'Top at':9} {'Top (mV)':>10} {'Bank (mV)':>10} {'Sum (mV)':>10} {'Sum (%)':>10} "
+                  f"{'Limit (%)':>10}",
+                  rule]
+        for net in NETS:
+            top_drop, where = top_signoff[net]
+            total = 1.25 * (top_drop + bank_signoff[net][0])
+            lines.append(f"{net:5} {where:9} {1250 * top_drop:10.2f} {1250 * bank_signoff[net][0]:10.2f} "
+                         f"{1000 * total:10.2f} {100 * total / supply:10.3f} {options.limit_pct:10.1f}")
+            if total > options.limit_pct / 100 * supply:
+                failed.append(f"{net} by the sign-off check's figures")
+        lines.append(rule)
     options.table.write_text("\n".join(lines) + "\n")
+    return failed
 
 
 def main():
@@ -174,6 +219,8 @@ def main():
     parser.add_argument("--table", type=pathlib.Path, help="drop table to write, reStructuredText")
     parser.add_argument("--run", default="", help="run named in the table")
     parser.add_argument("--pictures", help="stem of the maps for the documents, scaled to each rail's worst drop")
+    parser.add_argument("--signoff", nargs=2, type=pathlib.Path, metavar=("BANK", "SLICE"),
+                        help="sign-off report folders, whose drop the table adds")
     options = parser.parse_args()
     if (options.table or options.pictures) and (options.bank_only or not options.run):
         fail("a table or pictures need --run and both levels")
@@ -233,7 +280,7 @@ def main():
         save(folder, net, grid, limit, options.pictures)
 
     if options.table:
-        write_table(options, rows, bank, top, supply)
+        failed += write_table(options, rows, bank, top, supply)
     print(f"power at 1.25 times the workload: bank {1250 * bank['power_w']:.2f} mW"
           + (f", top with four banks {1250 * top['power_w']:.2f} mW" if top else ""))
     where = "in the bank" if not top else "at the top and in every bank"

@@ -45,14 +45,17 @@ power-table:
 # The drop table and the maps of both rails in the integration notes
 # (doc/ir_drop_table.rst, doc/images/ir_vdd.png and ir_vss.png) are
 # written here from the solution of the ir-map check, each map's
-# colours running from white to red at that rail's worst drop.
+# colours running from white to red at that rail's worst drop. The
+# table adds the sign-off drop check's own figures, scaled, because
+# that check feeds the top at points and reads a larger drop.
 IR_TABLE    := $(ROOT)/doc/ir_drop_table.rst
 IR_PICTURES := $(ROOT)/doc/images/ir
 
 .PHONY: ir-maps
 ir-maps: ir-map
 	@python3 $(ROOT)/scripts/ir_map.py $(IR_CHECK_DIR) --supply-v $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
-	    --run "$(RUN_NAME)" --table $(IR_TABLE) --pictures $(IR_PICTURES) > $(IR_CHECK_DIR)/documents.log 2>&1; \
+	    --run "$(RUN_NAME)" --table $(IR_TABLE) --pictures $(IR_PICTURES) \
+	    --signoff $(bank_SIGNOFF_DIR) $(slice_SIGNOFF_DIR) > $(IR_CHECK_DIR)/documents.log 2>&1; \
 	  status=$$?; [ -f $(IR_TABLE) ] && sed -n '/^====/,$$p' $(IR_TABLE); \
 	  $(call verdict,ir_map,$(IR_CHECK_DIR)/documents.log,$$status)
 
