@@ -32,12 +32,14 @@ def fail(text):
 def read_summary(path):
     if not path.exists():
         fail(f"no {path}; the {path.stem} level was not solved")
-    summary = {"drop": {}, "instances": []}
+    summary = {"drop": {}, "instances": [], "pins": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         try:
             if words[0] == "power_w":
                 summary["power_w"] = float(words[1])
+            elif words[0] == "pins":
+                summary["pins"][words[1]] = int(words[2])
             elif words[0] == "drop":
                 summary["drop"][words[1]] = float(words[2])
             elif words[0] == "instance":
@@ -161,6 +163,9 @@ def read_signoff(folder, supply):
 def write_table(options, rows, bank, top, supply):
     """The drop of each rail at the top and at each bank instance."""
     limit_mv = options.limit_pct / 100 * supply * 1000
+    bumps = top["pins"].get("VDD")
+    if not bumps or top["pins"].get("VSS") != bumps:
+        fail("the top's summary does not give the same number of bumps on both rails")
     rule = "=" * 5 + " " + "=" * 9 + " " + " ".join(["=" * 10] * 5)
     text = (f"The static drop below is solved on the final layouts of {options.run} at 1.25 times "
             f"the peak power of its sign-off power check, {1250 * top['power_w']:.2f} mW for the slice and "
@@ -169,7 +174,11 @@ def write_table(options, rows, bank, top, supply):
             "column is the bank's own worst drop, solved with its pins held at the supply, and the sum "
             "is the drop at the bank's worst cell in that position. Percentages are of "
             f"{supply:.2f} V, the typical supply at which the sign-off power and drop checks work, so "
-            f"the limit of {options.limit_pct:g}% is {limit_mv:.1f} mV.")
+            f"the limit of {options.limit_pct:g}% is {limit_mv:.1f} mV. At that supply the slice draws "
+            f"{1000 * top['power_w'] / supply:.1f} mA on each rail at the peak and "
+            f"{1250 * top['power_w'] / supply:.1f} mA at 1.25 times, "
+            f"{1000 * top['power_w'] / supply / bumps:.2f} and {1250 * top['power_w'] / supply / bumps:.2f} mA "
+            f"from each of the {bumps} bumps of a rail on average.")
     lines = [
         ".. Written by scripts/ir_map.py (make ir-maps) from the drop maps of",
         f".. {options.run}. Rerun the target, do not edit.",

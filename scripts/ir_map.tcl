@@ -167,6 +167,7 @@ foreach net {VDD VSS} voltage [list $supply 0] {
     if {$port eq "NULL" || ![llength [$port getBPins]]} {
         give_up "$net has no pins to feed it"
     }
+    puts $summary "pins $net [llength [$port getBPins]]"
     set_pdnsim_net_voltage -net $net -voltage $voltage
     with_output_to_variable text {
         analyze_power_grid -net $net -voltage_file $out/${level}_$net.csv
