@@ -265,26 +265,41 @@ y (um)    x 21.53  x 71.53  x 121.53 x 171.53 x 221.53 x 271.53 x 321.53
 Each bump feeds the mesh over its whole pad. The drop analysis
 takes a square pad of 16 um until the chip gives its pad size.
 
-8.3 Current and drop
---------------------
+8.3 Power, current and drop
+---------------------------
 
-The figures below are taken from Plan, section 9, at the TT supply of
-0.70 V. The power rests on the bank's measured power (run 012), whose
-SRAMs count at estimates on typical-only models, and on a first estimate
-for the top's logic, so every figure is an estimate.
+The figures below were measured on the final layouts of run 022. They
+rest on the SRAMs' typical-only placeholder views and on the
+specification's estimates of SRAM power, so every figure is an estimate.
+The peak power of each partition and macro is given first.
 
-============================================ =============================
-Item                                         Value
-============================================ =============================
-Peak workload power                          132.6 mW
-Power at 1.25 times the peak                 165.7 mW
-Current of each bump at the peak             9.0 mA
-Current of each bump at 1.25 times the peak  11.3 mA
-Static drop inside the slice, top and bank   3% at 1.25 times the peak
-============================================ =============================
+.. include:: power_table.rst
 
-The drop counts from the bump. Any drop in the package and the bumps comes
-on top of it and is the chip's.
+The specification limits the static drop to 3% on each rail at 1.25 times
+the peak power, at the top and in every bank instance, counted from the
+bump. Any drop in the package and the bumps comes on top of it and is the
+chip's. The drop is given in percent of 0.70 V, the typical supply, at
+which the sign-off power and drop checks compute the current and judge
+the drop and at which Plan, section 9.2, shares the limit between the
+levels. The specification's SS corner at 0.63 V is the supply that
+timing is signed off at, which already allows for the drop. Taken as a
+share of 0.63 V instead, every percentage below would be 1.11 times
+larger.
+
+.. include:: ir_drop_table.rst
+
+The maps below show each rail at 1.25 times the peak, from white at no
+drop to red at the rail's largest sum in the first table. A bank's cells
+carry the top's drop at that bank added to their own. Grey areas hold no
+supply pin, such as the SRAM macros.
+
+.. image:: images/ir_vdd.png
+   :width: 400
+   :alt: Static drop of VDD over the slice at 1.25 times the peak power
+
+.. image:: images/ir_vss.png
+   :width: 400
+   :alt: Static drop of VSS over the slice at 1.25 times the peak power
 
 8.4 Reserved tracks
 -------------------

@@ -635,6 +635,14 @@ between M4 and M6. The bank has 318 signal pins (110 inputs and 208
 outputs). With a pin on every second track of M4 (48 nm pitch) and M6
 (64 nm pitch), those 47.7 um hold about 870 pins.
 
+The final bank of run 022 is drawn below in its own frame, with the entry
+macros in blue, the replacement macro in green and the standard cells in
+grey. It is written from the bank's GDS by ``make picture``.
+
+.. image:: images/wdir_bank.png
+   :width: 400
+   :alt: Final bank, the SRAM row along the south edge and the decide band above it
+
 8.3 Top and die
 ---------------
 
