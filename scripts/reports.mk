@@ -1,0 +1,116 @@
+# ------------------------------------------------------------------
+# reports.mk  Power, drop, cell and picture reports of a build
+# ------------------------------------------------------------------
+
+# Every target reads a finished build, the final layouts and the
+# sign-off reports, and depends on no layout stage, so none of them
+# rebuilds one. Each fails on a missing input. RUN_NAME names the run
+# in the documents that they write.
+RUN_NAME      ?= run 022
+REPORTS_DIR   := $(BUILD)/reports
+REPORT_THREADS := 4
+
+bank_SIGNOFF_DIR  := $(BUILD)/signoff/wdir_bank
+slice_SIGNOFF_DIR := $(BUILD)/signoff/wdir_slice
+
+# $(call written,NAME,LOG,STATUS): a script's last line must say
+# written, and its exit status must be 0
+define written
+line=$$(grep -h '^$(1): ' $(2) | tail -1); \
+if [ -z "$$line" ]; then echo "$(1): FAIL, no verdict in $(2)"; tail -8 $(2); exit 1; fi; \
+echo "$$line"; [[ "$$line" == "$(1): written"* && $(3) -eq 0 ]]
+endef
+
+# ==================================================================
+# Peak power
+# ==================================================================
+
+# The table of the integration notes, from both levels' sign-off
+# power reports
+POWER_TABLE := $(ROOT)/doc/power_table.rst
+
+.PHONY: power-table
+power-table:
+	@mkdir -p $(REPORTS_DIR)
+	@tclsh $(ROOT)/scripts/power_table.tcl "$(RUN_NAME)" $(bank_SIGNOFF_DIR) $(slice_SIGNOFF_DIR) \
+	    $(ROOT)/signoff/wdir_bank.limits.toml $(ROOT)/signoff/wdir_slice.limits.toml $(POWER_TABLE) \
+	    > $(REPORTS_DIR)/power_table.log 2>&1; \
+	  status=$$?; grep -v '^power_table: ' $(REPORTS_DIR)/power_table.log; \
+	  $(call written,power_table,$(REPORTS_DIR)/power_table.log,$$status)
+
+# ==================================================================
+# Static drop at 1.25 times the peak
+# ==================================================================
+
+# The drop table and the maps of both rails in the integration notes
+# (doc/ir_drop_table.rst, doc/images/ir_vdd.png and ir_vss.png) are
+# written here from the solution of the ir-map check, each map's
+# colours running from white to red at that rail's worst drop. The
+# table adds the sign-off drop check's own figures, scaled, because
+# that check feeds the top at points and reads a larger drop.
+IR_TABLE    := $(ROOT)/doc/ir_drop_table.rst
+IR_PICTURES := $(ROOT)/doc/images/ir
+
+.PHONY: ir-maps
+ir-maps: ir-map
+	@python3 $(ROOT)/scripts/ir_map.py $(IR_CHECK_DIR) --supply-v $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
+	    --run "$(RUN_NAME)" --table $(IR_TABLE) --pictures $(IR_PICTURES) \
+	    --signoff $(bank_SIGNOFF_DIR) $(slice_SIGNOFF_DIR) > $(IR_CHECK_DIR)/documents.log 2>&1; \
+	  status=$$?; [ -f $(IR_TABLE) ] && sed -n '/^====/,$$p' $(IR_TABLE); \
+	  $(call verdict,ir_map,$(IR_CHECK_DIR)/documents.log,$$status)
+
+# ==================================================================
+# Cells by class
+# ==================================================================
+
+# $(call cell_run,SETTINGS,LEVEL,LAYOUT,POWER)
+define cell_run
+(source $(1) && export CELL_LEVEL=$(2) CELL_LAYOUT=$(3) CELL_POWER=$(4) CELL_OUT=$(REPORTS_DIR)/cells_$(2).rst && \
+ $(call layout_check,$(ROOT)/scripts/cell_classes.tcl,$(REPORTS_DIR)/cells_$(2).log)); status=$$?; \
+[ $$status -eq 0 ] && cat $(REPORTS_DIR)/cells_$(2).rst; \
+$(call written,cell_classes,$(REPORTS_DIR)/cells_$(2).log,$$status)
+endef
+
+.PHONY: cell-tables
+cell-tables: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
+	@mkdir -p $(REPORTS_DIR)
+	@$(call cell_run,$(bank_DIR)/settings.sh,bank,$(bank_CHECK_LAYOUT),$(bank_SIGNOFF_DIR)/power/instances.tsv)
+	@$(call cell_run,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT),$(slice_SIGNOFF_DIR)/power/instances.tsv)
+
+cell-tables: private THREADS := $(REPORT_THREADS)
+
+# ==================================================================
+# Layout pictures
+# ==================================================================
+
+# The README's picture of the slice and the plan's picture of the
+# bank, from the final GDS of each level. The SRAMs are empty cells
+# there, so their outlines come from their LEF.
+PICTURE_WIDTH := 600
+
+# $(call picture_run,GDS,LEFS,NAME)
+define picture_run
+klayout -zz -r $(ROOT)/scripts/layout_picture.py -rd gds=$(1) -rd lefs="$(2)" \
+  -rd out=$(ROOT)/doc/images/$(3).png -rd width=$(PICTURE_WIDTH) > $(REPORTS_DIR)/picture_$(3).log 2>&1; \
+status=$$?; $(call written,layout_picture,$(REPORTS_DIR)/picture_$(3).log,$$status)
+endef
+
+.PHONY: picture
+picture:
+	@mkdir -p $(REPORTS_DIR) $(ROOT)/doc/images
+	@$(call picture_run,$(top_GDS),$(bank_MACRO_LEFS) $(top_QUEUE_LEF),wdir_slice)
+	@$(call picture_run,$(bank_GDS),$(bank_MACRO_LEFS),wdir_bank)
+
+# ==================================================================
+# All reports
+# ==================================================================
+
+.PHONY: reports
+reports:
+	@failed=""; \
+	for target in power-table ir-maps cell-tables picture; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
