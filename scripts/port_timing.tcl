@@ -22,7 +22,7 @@ proc give_up {text} {
 
 set in   [setting PORT_IN]
 set mode [setting PORT_MODE]
-foreach file [list $in/top.v $in/top.spef [setting BANK_SLOW_LIB] [setting BANK_FAST_LIB]] {
+foreach file [list $in/top.v [setting PORT_SPEF] [setting BANK_SLOW_LIB] [setting BANK_FAST_LIB]] {
     if {![file exists $file]} {
         give_up "no $file"
     }
@@ -42,11 +42,13 @@ foreach lib [concat [setting FAST_LIBS] [setting MACRO_LIBS] [setting BANK_FAST_
 read_verilog $in/top.v
 link_design [setting DESIGN]
 
+# Parasitics come first, because the constraints place the port
+# budgets at the mean clock arrival that they give.
+read_spef [setting PORT_SPEF]
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc [setting LEVEL_SDC]
 set_propagated_clock [all_clocks]
-read_spef $in/top.spef
 
 # ==================================================================
 # Slack by interface
