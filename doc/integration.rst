@@ -27,8 +27,11 @@ Test controller          ``scan_en``, ``test_mode``, ``scan_in``,   east     11
 Supply                   VDD and VSS bumps                          top      none
 ======================== ========================================== ======== ===============
 
-The slice is a hard block of 343.06 x 293.76 um (Plan, section 8.3, from
-run 009). It is delivered as the views of section 9.
+The slice is a hard block of 343.06 x 293.76 um (Plan, section 8.3), an
+area of 100,777.9 um2 that the sign-off of run 022 held to the
+specification's outline of at most 100,778 um2. Each bank is 158.976 x
+140.4 um (22,320.2 um2, at most 22,321 um2). The slice is delivered as the
+views of section 9.
 
 2 Home agents
 =============
@@ -178,10 +181,26 @@ Input          Edge         Requirement
                             Interface, section 10.2
 ============== ============ ================================================
 
-The two resets may overlap in any way. After ``rst_n`` is released the
-banks initialize their sets, and the ready outputs stay low until they have
-finished. In functional mode ``scan_en`` and ``test_mode`` must be held
-at 0.
+The reset lengths and what follows each release are listed below, from
+Interface, section 10.
+
+============== ================================ ==================================
+Reset          Minimum length                   After release
+============== ================================ ==================================
+``rst_n``      64 ``clk`` cycles and 5          Each bank writes its 256 sets
+               ``ring_clk`` cycles, whichever   INVALID in 260 cycles, and every
+               is longer                        ready output of the ``clk`` domain
+                                                stays low until all four are done
+``ring_rst_n`` 8 ``ring_clk`` cycles            ``ring_in_ready`` and
+                                                ``ring_out_valid`` rise at the
+                                                second ``ring_clk`` edge
+============== ================================ ==================================
+
+The two resets may be asserted and released in any order and may overlap
+in any way, so the chip needs no sequence between them. At 900 MHz and
+100 MHz the core reset's bound is set by the ring clock (5 cycles of 10 ns,
+against 64 cycles of 1.111 ns). In functional mode ``scan_en`` and
+``test_mode`` must be held at 0.
 
 The slice builds its own clock tree. At SS the top's registers see
 ``clk`` at a mean of 414 ps after the pin, and the banks' registers at
@@ -201,6 +220,41 @@ delay. The port registers of each group lie within 30 ps of the mean clock
 arrival, and the slice meets hold with zero outside delay at every port.
 ``rst_n`` and ``ring_rst_n`` are timed only in scan shift, where the reset
 synchronizers are bypassed.
+
+The slack that the slice leaves at each interface is listed below, for
+paths from the input ports to their registers and from the registers to
+the output ports, on the final layout of run 022 (``make port-timing``,
+the routed top with the banks' timing views and the top's sign-off
+parasitics). The budgets are those of Interface, section 2.2, so the
+partner may use the whole budget, and the slack is the slice's margin
+inside it. These figures agree with the worst of the top's sign-off in
+that run within 4.1 ps for setup and 0.05 ps for hold (setup +107.2 ps from
+``rreq_valid``, hold +9.7 ps from ``revict_data``).
+
+============ ====== ============ ============== ============ ============== ============
+Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold FF shift
+============ ====== ============ ============== ============ ============== ============
+``lreq``     in     450 ps       176.3 ps       36.0 ps      6,515 ps       36.0 ps
+``lreq``     out    450 ps       180.9 ps       72.2 ps      3,397 ps       72.2 ps
+``levict``   in     450 ps       137.1 ps       25.5 ps      6,476 ps       25.5 ps
+``levict``   out    450 ps       191.3 ps       70.8 ps      3,399 ps       70.8 ps
+``lrsp``     in     450 ps       198.0 ps       37.2 ps      6,537 ps       37.2 ps
+``lrsp``     out    450 ps       200.3 ps       74.0 ps      3,408 ps       74.0 ps
+``rreq``     in     560 ps       103.1 ps       15.6 ps      6,552 ps       15.6 ps
+``rreq``     out    560 ps       196.6 ps       67.4 ps      3,514 ps       67.4 ps
+``revict``   in     560 ps       138.7 ps       9.6 ps       6,588 ps       9.6 ps
+``revict``   out    560 ps       196.5 ps       77.6 ps      3,514 ps       77.6 ps
+``rrsp``     in     560 ps       169.2 ps       17.7 ps      6,618 ps       17.7 ps
+``rrsp``     out    560 ps       119.9 ps       78.7 ps      3,518 ps       78.7 ps
+``snp``      in     560 ps       163.2 ps       10.7 ps      6,612 ps       10.7 ps
+``snp``      out    560 ps       204.6 ps       59.8 ps      3,522 ps       59.8 ps
+``ring``     in     4 ns         974.8 ps       29.0 ps      3,519 ps       26.7 ps
+``ring``     out    4 ns         5,497 ps       90.1 ps      3,519 ps       90.1 ps
+============ ====== ============ ============== ============ ============== ============
+
+In scan shift every port has a budget of 3 ns at a 10 ns clock. The
+hold figures are the same in both modes for the ``clk`` ports, because
+hold does not depend on the period.
 
 The pins lie on the edges below, near the spine or in the channel of their
 edge (Plan, section 8.4). The exact positions are those of the final DEF
@@ -224,10 +278,23 @@ The slice has full scan with 20 chains, assigned as in Interface, section
 3 ns budget. ``test_mode`` bypasses the reset synchronizers, so ``rst_n``
 and ``ring_rst_n`` act directly in test. The SRAMs are not scanned.
 
-Each chain stays within one level and one clock domain. Chains 0 to 15
-hold 845 flops each, chains 16 to 18 hold 1,743, 1,745 and 1,742, and chain
-19 holds 115 (Plan, section 11, and run 013). The order of every chain is
-read from the hand-off netlists. The ASAP7 scan
+Each chain stays within one level and one clock domain. The chains of
+the final netlists are listed below, as the scan shift check of run 022
+traced and shifted them (``make scan-shift-top``). A chain marked inverted
+delivers the complement of the pattern at ``scan_out``.
+
+========= ====================== ======== ============
+Chains    Level and clock        Flops    Output
+========= ====================== ======== ============
+0 to 15   Banks (4b to 4b+3 in   845 each inverted
+          bank b), ``clk``
+16        Top, ``clk``           1,743    inverted
+17        Top, ``clk``           1,745    inverted
+18        Top, ``clk``           1,742    true
+19        Top, ``ring_clk``      115      inverted
+========= ====================== ======== ============
+
+The order of every chain is read from the hand-off netlists. The ASAP7 scan
 flops have only an inverted output, so the data is inverted along parts of
 each chain, and the pattern generator must take the inversions from the
 netlist.
