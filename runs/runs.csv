@@ -36,3 +36,5 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 018,top,make signoff from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,018_signoff_clean_checkout.rst
 020,bank,make signoff at dc1c9c6 from a clean checkout (PASS),101.6,0.0,10.4,0,0,3257,22634,020_signoff_final_head.rst
 020,top,make signoff at dc1c9c6 from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,020_signoff_final_head.rst
+022,bank,make signoff with the outline goals (PASS),101.6,0.0,10.4,0,0,3257,22634,022_outline_goals.rst
+022,top,make signoff with the outline goals (PASS),107.2,0.0,9.7,0,0,3621,23409,022_outline_goals.rst
