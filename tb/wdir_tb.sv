@@ -327,6 +327,7 @@ module wdir_tb;
     if (!core_in_reset && opened_after == 0 && req_ready === 4'b1111)
       opened_after = cycle - release_cycle;
 
+    monitor_banks();
     if (core_started) begin
       if (quiet && (req_ready !== 4'b0000 || rsp_valid !== 2'b00 || snp_valid !== 1'b0))
         fail($sformatf("ready %b, response valid %b, snoop valid %b inside the core reset window",
@@ -482,6 +483,60 @@ module wdir_tb;
       return;
     end
     snp_ack_valid <= 0;
+  endfunction
+
+  // ====================================================================
+  // Bank ports
+  // ====================================================================
+
+  // The latency run can follow each transfer through the ports of its
+  // bank. A monitor bound to every bank instance then reports each
+  // transfer and response that it sees at a falling edge, and the next
+  // rising edge, the one that takes them, handles the reports. The
+  // sign-off's bench may not look inside the slice, so the monitor is
+  // compiled in only by the project's own latency check.
+  function automatic void monitor_banks();
+    while (bank_reports.size() != 0) begin
+      wdir_tb_bank_report seen = bank_reports.pop_front();
+      if (core_in_reset)
+        continue;
+      if (seen.response)
+        bank_response(seen.bank, seen.side, seen.word, cycle);
+      else
+        bank_input(seen.bank, seen.side, seen.port, seen.word, cycle);
+    end
+  endfunction
+
+  // Transfers are told apart by ID, side and port (Wallisite-DIR Slice
+  // Interface, section 8.1), which the bank's input carries beside the
+  // word.
+  function automatic void bank_input(int bank, int side, int port_bit, bit [63:0] word, longint at);
+    int              port = 2 * side + port_bit;
+    int              id   = word[REQ_ID_LSB +: 8];
+    wdir_tb_transfer t    = score.outstanding[port][id];
+    if (t == null) begin
+      fail($sformatf("bank %0d took %s %s with no such transfer outstanding", bank, port_name(port),
+                     request_text(word)));
+      return;
+    end
+    if (t.bank() != bank || t.bank_in_cycle != 0 ||
+        word[REQ_LINE_LSB + LINE_BITS - 1 : 0] !== t.word[REQ_LINE_LSB + LINE_BITS - 1 : 0]) begin
+      fail($sformatf("bank %0d took %s %s, expected %s once (input seen at %0d)", bank, port_name(port),
+                     request_text(word), request_text(t.word), t.bank_in_cycle));
+      return;
+    end
+    t.bank_in_cycle = at;
+  endfunction
+
+  function automatic void bank_response(int bank, int side, bit [63:0] word, longint at);
+    int              port = 2 * side + word[RSP_PORT];
+    wdir_tb_transfer t    = score.outstanding[port][word[RSP_ID_LSB +: 8]];
+    if (t == null || t.bank_in_cycle == 0 || t.bank_out_cycle != 0 || t.bank() != bank || word[RSP_SIDE] != side) begin
+      fail($sformatf("bank %0d %s response %s matches no transfer that entered the bank",
+                     bank, side ? "remote" : "local", response_text(word)));
+      return;
+    end
+    t.bank_out_cycle = at;
   endfunction
 
   // ====================================================================
@@ -892,10 +947,19 @@ module wdir_tb;
   // Latency without contention
   // ------------------------------------------------------------------
 
-  // The bank's latency cannot be seen at the ports. It is the slice
-  // latency less the five cycles that the top adds (three in, two out).
+  // One transfer at a time on each port in turn, after idle gaps of
+  // either parity, so that transfers reach their bank in both phases of
+  // its two-cycle cadence. Where the bank monitor is bound, each transfer
+  // is followed through the ports of its bank, and the top's cycles in
+  // and out and the bank's own are measured apart. Otherwise the bank
+  // figure is the slice latency less the top's five cycles.
   task automatic test_latency();
+    bit watched = (bank_watchers == BANKS);
+    settle();
+    score.clear_latency();
     score.check_latency = 1;
+    score.check_bank_path = watched;
+    bank_watch = watched;
     ack_delay_min = 0;
     ack_delay_max = 2;
     for (int k = 0; k < 160; k++) begin
@@ -911,11 +975,33 @@ module wdir_tb;
         word = random_request(port, bank, set, $urandom_range(ways + 6));
       t = send(port, word);
       wait_answer(t);
-      cycles(4);
+      cycles(4 + $urandom_range(1));
     end
-    $display("FIGURE slice_latency_cycles %0d", score.max_latency);
-    $display("FIGURE bank_latency_cycles %0d", score.max_latency - 5);
     score.check_latency = 0;
+    score.check_bank_path = 0;
+    bank_watch = 0;
+    $display("FIGURE slice_latency_cycles %0d", score.max_latency);
+
+    if (!watched) begin
+      $display("BENCH NOTE bank ports not watched: bank figure is the slice latency less %0d cycles",
+               TOP_IN_CYCLES + TOP_OUT_CYCLES);
+      $display("FIGURE bank_latency_cycles %0d", score.max_latency - TOP_IN_CYCLES - TOP_OUT_CYCLES);
+      return;
+    end
+
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < 2; s++) begin
+        if (score.bank_latency_count[b][s] == 0)
+          fail($sformatf("no %s transfer measured at bank %0d", s ? "remote" : "local", b));
+        $display("BENCH NOTE bank %0d %s: %0d transfers, %0d to %0d cycles from input register to response register",
+                 b, s ? "remote" : "local", score.bank_latency_count[b][s], score.bank_latency_min[b][s],
+                 score.bank_latency_max[b][s]);
+      end
+    $display("BENCH NOTE top: %0d to %0d cycles from port to bank input register, %0d to %0d from bank response register to port",
+             score.top_in_min, score.top_in_max, score.top_out_min, score.top_out_max);
+    $display("FIGURE bank_latency_cycles %0d", score.bank_latency_worst());
+    $display("FIGURE top_in_cycles %0d", score.top_in_max);
+    $display("FIGURE top_out_cycles %0d", score.top_out_max);
   endtask
 
   // ------------------------------------------------------------------

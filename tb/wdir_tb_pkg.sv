@@ -9,6 +9,12 @@ package wdir_tb_pkg;
 
   localparam int PORTS = 4;
 
+  // Latency without contention (Wallisite-DIR Slice Interface, section 8.2)
+  localparam int SLICE_LATENCY_BOUND = 12;
+  localparam int BANK_LATENCY_BOUND  = 6;
+  localparam int TOP_IN_CYCLES       = 3;
+  localparam int TOP_OUT_CYCLES      = 2;
+
   localparam bit [63:0] SNP_SLOT_MASK = 64'd3 << SNP_SLOT_LSB;
 
   // Port numbers: lreq, levict, rreq, revict
@@ -74,6 +80,8 @@ package wdir_tb_pkg;
     longint         accept_cycle = 0;
     longint         valid_cycle = 0;
     longint         response_cycle = 0;
+    longint         bank_in_cycle = 0;
+    longint         bank_out_cycle = 0;
     int             older = 0;
     longint         eligible_start = 0;
     longint         victim_mark = 0;
@@ -89,6 +97,22 @@ package wdir_tb_pkg;
       return response[RSP_OUT_LSB +: 3];
     endfunction
   endclass
+
+  // ====================================================================
+  // Transfer or response seen at a bank's ports
+  // ====================================================================
+
+  class wdir_tb_bank_report;
+    int        bank = 0;
+    bit        response = 0;
+    int        side = 0;
+    int        port = 0;
+    bit [63:0] word = 0;
+  endclass
+
+  int                 bank_watchers = 0;
+  bit                 bank_watch = 0;
+  wdir_tb_bank_report bank_reports [$];
 
   // ====================================================================
   // Ring packet
@@ -249,11 +273,22 @@ package wdir_tb_pkg;
 
     // Latency and wait bound
     bit     check_latency = 0;
+    bit     check_bank_path = 0;
     bit     check_wait = 0;
     int     snoop_backlog = 0;
     longint victim_marks = 0;
     int     max_latency = 0;
     longint eligible [2];
+
+    // Latency at the bank ports, by bank and side
+    int     bank_latency_min   [BANKS][2];
+    int     bank_latency_max   [BANKS][2];
+    int     bank_latency_count [BANKS][2];
+    int     path_count = 0;
+    int     top_in_min = 0;
+    int     top_in_max = 0;
+    int     top_out_min = 0;
+    int     top_out_max = 0;
 
     function new(wdir_ref_model model);
       this.model = model;
@@ -391,8 +426,12 @@ package wdir_tb_pkg;
       latency = valid_cycle - 1 - t.accept_cycle;
       if (latency > max_latency)
         max_latency = latency;
-      if (check_latency && (latency > 12 || latency - 5 > 6))
-        error($sformatf("latency %0d cycles (bank %0d) on %s for %s", latency, latency - 5,
+      if (check_latency && latency > SLICE_LATENCY_BOUND)
+        error($sformatf("latency %0d cycles on %s for %s", latency, port_name(port), request_text(t.word)));
+      if (check_latency && check_bank_path)
+        check_path(t, valid_cycle);
+      else if (check_latency && latency - TOP_IN_CYCLES - TOP_OUT_CYCLES > BANK_LATENCY_BOUND)
+        error($sformatf("latency %0d cycles (bank %0d) on %s for %s", latency, latency - TOP_IN_CYCLES - TOP_OUT_CYCLES,
                         port_name(port), request_text(t.word)));
 
       // Eligible cycles from the accepting edge to the edge after which the
@@ -419,6 +458,81 @@ package wdir_tb_pkg;
       held[b][order] = t;
       held_count++;
       drain(b);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Latency at the bank ports
+    // ------------------------------------------------------------------
+
+    function void clear_latency();
+      max_latency = 0;
+      for (int b = 0; b < BANKS; b++)
+        for (int s = 0; s < 2; s++) begin
+          bank_latency_min[b][s] = 0;
+          bank_latency_max[b][s] = 0;
+          bank_latency_count[b][s] = 0;
+        end
+      path_count = 0;
+      top_in_min = 0;
+      top_in_max = 0;
+      top_out_min = 0;
+      top_out_max = 0;
+    endfunction
+
+    function int bank_latency_worst();
+      int worst = 0;
+      for (int b = 0; b < BANKS; b++)
+        for (int s = 0; s < 2; s++)
+          if (bank_latency_max[b][s] > worst)
+            worst = bank_latency_max[b][s];
+      return worst;
+    endfunction
+
+    // A bank's input register takes the transfer at edge bank_in_cycle,
+    // and its response register at the edge before bank_out_cycle. The
+    // slice's port register takes the response at the edge before
+    // valid_cycle.
+    function void check_path(wdir_tb_transfer t, longint valid_cycle);
+      int b    = t.bank();
+      int side = side_of(t.port);
+      int into;
+      int in_bank;
+      int out;
+      bit first;
+      if (t.bank_in_cycle == 0 || t.bank_out_cycle == 0) begin
+        error($sformatf("%s transfer %s not seen at the ports of bank %0d (input at %0d, response at %0d)",
+                        port_name(t.port), request_text(t.word), b, t.bank_in_cycle, t.bank_out_cycle));
+        return;
+      end
+      into   = t.bank_in_cycle - t.accept_cycle;
+      in_bank = t.bank_out_cycle - 1 - t.bank_in_cycle;
+      out    = valid_cycle - t.bank_out_cycle;
+      first  = (path_count == 0);
+
+      if (bank_latency_count[b][side] == 0 || in_bank < bank_latency_min[b][side])
+        bank_latency_min[b][side] = in_bank;
+      if (bank_latency_count[b][side] == 0 || in_bank > bank_latency_max[b][side])
+        bank_latency_max[b][side] = in_bank;
+      bank_latency_count[b][side]++;
+      if (first || into < top_in_min)
+        top_in_min = into;
+      if (first || into > top_in_max)
+        top_in_max = into;
+      if (first || out < top_out_min)
+        top_out_min = out;
+      if (first || out > top_out_max)
+        top_out_max = out;
+      path_count++;
+
+      if (in_bank > BANK_LATENCY_BOUND)
+        error($sformatf("bank %0d took %0d cycles from its input register to its response register (bound %0d) for %s %s",
+                        b, in_bank, BANK_LATENCY_BOUND, port_name(t.port), request_text(t.word)));
+      if (into != TOP_IN_CYCLES)
+        error($sformatf("%0d cycles from %s to the input register of bank %0d, expected %0d, for %s",
+                        into, port_name(t.port), b, TOP_IN_CYCLES, request_text(t.word)));
+      if (out != TOP_OUT_CYCLES)
+        error($sformatf("%0d cycles from the response register of bank %0d to %s, expected %0d, for %s",
+                        out, b, side ? "rrsp" : "lrsp", TOP_OUT_CYCLES, request_text(t.word)));
     endfunction
 
     function void drain(int b);
