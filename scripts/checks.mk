@@ -164,6 +164,49 @@ reset-x-bad:
 	    "credit_local is unknown" "snp_word_last is unknown" "credit_remote .*known in all" "init_busy .*known in all")
 
 # ==================================================================
+# Bank latency at the bank ports
+# ==================================================================
+
+# The slice testbench's latency run, with a monitor bound to the ports
+# of every bank instance. It times each transfer from its port to the
+# bank's input register, through the bank, and from the bank's response
+# register to the response port. The sign-off's bench may not look
+# inside the slice, so the monitor stays out of its file list.
+LATENCY_CHECK_DIR := $(CHECKS_DIR)/bank_latency
+LATENCY_BENCH     := $(addprefix $(ROOT)/,model/wdir_ref_pkg.sv tb/wdir_tb_pkg.sv tb/wdir_tb_ring.sv \
+                       tb/wdir_tb_bank_watch.sv tb/wdir_tb.sv)
+TOP_SOURCES       := $(filter-out rtl/wdir_bank.sv rtl/wdir_bank_%.sv rtl/wdir_sram_256x%.sv,$(SLICE_SOURCES))
+
+# $(call latency_run,FOLDER,ARGUMENTS): the verdict needs the bench's
+# pass and the figures that only the bound monitor gives
+define latency_run
+mkdir -p $(1) && $(call simulate,$(1),wdir_tb,$(2) $(LATENCY_BENCH) +test=latency); \
+status=$$?; grep -h '^BENCH NOTE bank\|^BENCH NOTE top\|^FIGURE\|^BENCH ERROR' $(1)/sim.log; \
+if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/sim.log && grep -q '^FIGURE top_in_cycles' $(1)/sim.log; \
+then echo 'bank_latency: PASS'; else echo 'bank_latency: FAIL'; fi >> $(1)/sim.log
+endef
+
+.PHONY: bank-latency bank-latency-bad
+bank-latency: $(CHECK_CELLS)
+	@$(call latency_run,$(LATENCY_CHECK_DIR)/rtl,$(addprefix $(ROOT)/,$(SLICE_SOURCES)) $(TOP_MACRO_MODELS) \
+	    -v $(CHECK_GATE_MODEL)); \
+	  printf '%-14s' 'slice RTL'; $(call verdict,bank_latency,$(LATENCY_CHECK_DIR)/rtl/sim.log,$$status)
+	@[ -f $(bank_CHECK_NETLIST) ] || { echo "bank_latency: FAIL, no netlist $(bank_CHECK_NETLIST)"; exit 1; }
+	@$(call latency_run,$(LATENCY_CHECK_DIR)/netlist,$(NETLIST_SIM) $(CHECK_CELLS) $(TOP_MACRO_MODELS) \
+	    $(bank_CHECK_NETLIST) $(addprefix $(ROOT)/,$(TOP_SOURCES))); \
+	  printf '%-14s' 'bank netlist'; $(call verdict,bank_latency,$(LATENCY_CHECK_DIR)/netlist/sim.log,$$status)
+
+# The bad case is the bank's RTL renamed, behind two more registers on
+# its responses
+bank-latency-bad: $(CHECK_CELLS)
+	@mkdir -p $(LATENCY_CHECK_DIR)/bad
+	@sed 's/^module wdir_bank$$/module wdir_bank_core/' $(ROOT)/rtl/wdir_bank.sv > $(LATENCY_CHECK_DIR)/bad/wdir_bank_core.sv
+	@$(call latency_run,$(LATENCY_CHECK_DIR)/bad,$(addprefix $(ROOT)/,$(filter-out rtl/wdir_bank.sv,$(SLICE_SOURCES))) \
+	    wdir_bank_core.sv $(CHECK_CASES)/bank_latency/slow_bank.sv $(TOP_MACRO_MODELS) -v $(CHECK_GATE_MODEL)); \
+	  $(call must_fail,bank_latency,$(LATENCY_CHECK_DIR)/bad/sim.log,$$status,\
+	    "bank 0 took 7 cycles from its input register" "bank 1 took 7 cycles from its input register")
+
+# ==================================================================
 # SLVT share
 # ==================================================================
 
@@ -344,10 +387,10 @@ ir-map-bad: $(bank_DIR)/settings.sh
 # All checks
 # ==================================================================
 
-OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice vt-share-bank vt-share-top \
-                  floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map
-OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad vt-share-bad floorplan-targets-bad flat-timing-bad \
-                  clock-slew-bad ir-map-bad
+OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice bank-latency vt-share-bank \
+                  vt-share-top floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map
+OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad bank-latency-bad vt-share-bad floorplan-targets-bad \
+                  flat-timing-bad clock-slew-bad ir-map-bad
 
 $(OWN_CHECKS) $(OWN_CHECKS_BAD): private THREADS := $(CHECK_THREADS)
 
