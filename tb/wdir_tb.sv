@@ -1748,6 +1748,67 @@ module wdir_tb;
     wait_answer(t);
   endtask
 
+  // ------------------------------------------------------------------
+  // Sets read back from the macro
+  // ------------------------------------------------------------------
+
+  // A replay takes the corrected set through the bypass, so what the
+  // write-back left in the macro is only seen by a later read. Read backs
+  // start this many cycles after the set's last answer, which left its
+  // bank at that transaction's write edge. The first read back then
+  // issues more than ten edges after every write of the set, well outside
+  // the bypass, and reads the macro.
+  localparam int READ_BACK_GAP = 4;
+
+  wdir_tb_transfer read_backs [$];
+
+  function automatic bit [5:0] absent_requester(int bank, int set);
+    for (int who = 63; who > 0; who--) begin
+      bit listed = 0;
+      for (int w = 0; w < ways; w++)
+        if (model.listed(bank, set, w, who))
+          listed = 1;
+      if (!listed)
+        return who;
+    end
+    return 0;
+  endfunction
+
+  // Evictions by a requester that no entry lists change nothing and leave
+  // the replacement word as it is. One names each tag that a valid or LOST
+  // way holds, and one tag zero, which the free ways hold. The first reads
+  // every way's check bits from the macro, and each answer gives the fields
+  // of the entry that it names, all compared with the model.
+  function automatic void probe_set(int bank, int set);
+    bit [5:0]  who = absent_requester(bank, set);
+    bit        named [bit [28:0]];
+    bit [28:0] tags [$];
+    tags.push_back(0);
+    named[0] = 1;
+    for (int w = 0; w < ways; w++)
+      if (model.state[bank][set][w] != ST_INVALID && !named.exists(model.tag[bank][set][w])) begin
+        tags.push_back(model.tag[bank][set][w]);
+        named[model.tag[bank][set][w]] = 1;
+      end
+    foreach (tags[i])
+      read_backs.push_back(send(i % 2 ? 3 : 1, word_of(OP_EVICT, who, line_raw(bank, set, tags[i]))));
+  endfunction
+
+  task automatic wait_read_backs();
+    foreach (read_backs[i]) begin
+      wait_answer(read_backs[i]);
+      if (read_backs[i].result != null && read_backs[i].result.changed)
+        fail($sformatf("read back %s changed an entry", request_text(read_backs[i].word)));
+    end
+    read_backs.delete();
+  endtask
+
+  task automatic read_back(input int bank, input int set);
+    cycles(READ_BACK_GAP);
+    probe_set(bank, set);
+    wait_read_backs();
+  endtask
+
   // A sticky flip lands in every entry that the bank writes. Each way in
   // turn is written, then read by a transfer that changes nothing and so
   // takes no flip, which corrects the way. That transfer is the only one
@@ -1758,6 +1819,11 @@ module wdir_tb;
   // stay fill the other half. Allocations and evictions alternate from
   // one bit to the next, and every bit of every way is flipped once, in
   // an order that differs between the banks.
+  //
+  // Both sets are read back from the macro after each way's correction.
+  // The corrected count, started low by the caller, is read after each
+  // way of the first two bits. It is set near saturation before bit 4 and
+  // read after each way of bits 4 and 5, where it saturates and holds.
   //
   // Ring writes land at random phases of the bank's two-cycle cadence.
   // The corrected count is written again every sixteen bits, so that a
@@ -1779,12 +1845,15 @@ module wdir_tb;
     settle();
 
     for (int k = 0; k < WORD_BITS; k++) begin
+      bit counted = (k < 2 || k == 4 || k == 5);
       if (k % 16 == 8) begin
         reg_read(REG_CORRECTED + 4*bank, value);
         reg_write(REG_CORRECTED + 4*bank, 32'h0000_0100 * k);
       end
+      if (k == 4)
+        reg_write(REG_CORRECTED + 4*bank, 32'h0000_FFFB);
       reg_write(REG_INJECT, inject_word(bank, (k * 37 + bank * 11) % WORD_BITS, -1, 1));
-      for (int w = 0; w < half; w++)
+      for (int w = 0; w < half; w++) begin
         for (int step = 0; step < 2; step++)
           for (int i = 0; i < 2; i++) begin
             bit [41:0] line = line_of(bank, sets[i], 200 + i * half + w);
@@ -1795,7 +1864,14 @@ module wdir_tb;
             else
               last = send(1, word_of(OP_EVICT, 5, line_of(bank, sets[i], 199)));
           end
-      wait_answer(last);
+        wait_answer(last);
+        cycles(READ_BACK_GAP);
+        for (int i = 0; i < 2; i++)
+          probe_set(bank, sets[i]);
+        wait_read_backs();
+        if (counted)
+          reg_read(REG_CORRECTED + 4*bank, value);
+      end
     end
     settle();
     reg_write(REG_INJECT, 0);
@@ -1808,6 +1884,11 @@ module wdir_tb;
   // transaction of its set, until every way is LOST. The tags of one set
   // are nearly all ones and those of the other nearly all zeros, so that
   // the check bits of the LOST entries cover every tag bit.
+  //
+  // The uncorrected count, started low by the caller, is read after each
+  // transfer of the first eight rounds. It is set near saturation before
+  // round 4, so that it saturates and holds there. No LOST way is written
+  // again, so reading both sets back at the end checks every write-back.
   task automatic sticky_doubles(input int bank);
     int        sets [2] = '{142, 143};
     bit [31:0] value;
@@ -1818,11 +1899,20 @@ module wdir_tb;
         reg_read(REG_UNCORRECTED + 4*bank, value);
         reg_write(REG_UNCORRECTED + 4*bank, 32'h0000_0200 * w);
       end
-      void'(send(0, word_of(OP_READ, 6, line_raw(bank, sets[0], 29'(~w)))));
-      void'(send(0, word_of(OP_READ, 6, line_raw(bank, sets[1], 29'(w + 1)))));
+      if (w == 4)
+        reg_write(REG_UNCORRECTED + 4*bank, 32'h0000_FFFD);
+      for (int i = 0; i < 2; i++) begin
+        void'(send(0, word_of(OP_READ, 6, line_raw(bank, sets[i], i ? 29'(w + 1) : 29'(~w)))));
+        if (w < 8) begin
+          settle();
+          reg_read(REG_UNCORRECTED + 4*bank, value);
+        end
+      end
     end
     settle();
     reg_write(REG_INJECT, 0);
+    for (int i = 0; i < 2; i++)
+      read_back(bank, sets[i]);
     access(1, word_of(OP_EVICT, 6, line_of(bank, sets[0], 300)));
     access(2, word_of(OP_READ_OWN, 6, line_of(bank, sets[1], 301)));
     access(0, word_of(OP_READ, 6, line_of(bank, sets[0], 302), 0, 1));
@@ -1843,6 +1933,7 @@ module wdir_tb;
       access(0, word_of(OP_READ, 9, line_of(bank, set, 400 + k)));
     end
     access(0, word_of(OP_READ, 9, line_of(bank, set, 450)));
+    read_back(bank, set);
   endtask
 
   // One arming flips one entry only, even where the bank writes again two
@@ -1855,6 +1946,8 @@ module wdir_tb;
     wait_answer(last);
     for (int set = 147; set < 150; set++)
       access(2, word_of(OP_READ, 2, line_of(bank, set, 1)));
+    for (int set = 147; set < 150; set++)
+      read_back(bank, set);
   endtask
 
   // One corrected and one uncorrectable error in a fresh set
@@ -1863,8 +1956,10 @@ module wdir_tb;
     access(0, word_of(OP_READ, 1, line_of(bank, set, 2)));
     inject_once(inject_word(bank, 40 + bank), word_of(OP_READ, 2, line_of(bank, set, 1)));
     access(2, word_of(OP_READ, 3, line_of(bank, set, 1)));
+    read_back(bank, set);
     inject_once(inject_word(bank, 12, 13 + bank), word_of(OP_READ, 2, line_of(bank, set, 2)));
     access(2, word_of(OP_READ, 3, line_of(bank, set, 2)));
+    read_back(bank, set);
   endtask
 
   // Transfers that leave every entry as it was must leave an armed
@@ -1949,14 +2044,19 @@ module wdir_tb;
     fill_set(0, 10, 1, 1, 1);
     inject_once(inject_word(0, 30), word_of(OP_READ, 2, line_of(0, 10, 3)));
     access(2, word_of(OP_READ, 3, line_of(0, 10, ways + 1)));
+    read_back(0, 10);
+    reg_read(REG_CORRECTED, value);
     access(0, word_of(OP_READ, 3, line_of(0, 10, 3)));
     check_registers();
 
-    // Single flips in state, tag, pointer and check bits, then a hit
+    // Single flips in state, tag, pointer and check bits, then a hit. The
+    // count goes up by one at each.
     fill_set(0, 11, 1, 2, 1);
     foreach (single_bits[i]) begin
       inject_once(inject_word(0, single_bits[i]), word_of(OP_READ, 10 + i, line_of(0, 11, 1 + i)));
       access(2, word_of(OP_READ, 20 + i, line_of(0, 11, 1 + i)));
+      read_back(0, 11);
+      reg_read(REG_CORRECTED, value);
     end
     check_registers();
 
@@ -1964,16 +2064,24 @@ module wdir_tb;
     fill_set(1, 20, 1, 2, 1);
     inject_once(inject_word(1, 33, 45), word_of(OP_READ, 5, line_of(1, 20, 2)));
     access(2, word_of(OP_READ, 6, line_of(1, 20, ways + 1)));
+    read_back(1, 20);
+    reg_read(REG_UNCORRECTED + 4, value);
     access(0, word_of(OP_READ, 7, line_of(1, 20, 2)));
     access(3, word_of(OP_EVICT, 8, line_of(1, 20, 70)));
     access(1, word_of(OP_EVICT, 1, line_of(1, 20, 3)));
     check_registers();
 
-    // Every way LOST
+    // Every way LOST. The uncorrected count goes up by one at each way
+    // from zero, and from half way it is set two below saturation, so
+    // that it saturates and holds.
     fill_set(2, 30, 1, 1, 1);
     for (int w = 0; w < ways; w++) begin
+      if (w == ways / 2)
+        reg_write(REG_UNCORRECTED + 8, 32'h0000_FFFD);
       inject_once(inject_word(2, 0, 1), word_of(OP_READ, 2, line_of(2, 30, 1 + w)));
       access(3, word_of(OP_EVICT, 63, line_of(2, 30, 90)));
+      read_back(2, 30);
+      reg_read(REG_UNCORRECTED + 8, value);
     end
     access(0, word_of(OP_READ, 4, line_of(2, 30, 91)));
     access(2, word_of(OP_READ_OWN, 4, line_of(2, 30, 1)));
@@ -1986,6 +2094,8 @@ module wdir_tb;
     for (int i = 0; i < 3; i++) begin
       inject_once(inject_word(1, 50 + i), word_of(OP_READ, 9, line_of(1, 21, 1 + i)));
       access(2, word_of(OP_READ, 10, line_of(1, 21, 1 + i)));
+      read_back(1, 21);
+      reg_read(REG_CORRECTED + 4, value);
     end
     check_registers();
     reg_write(REG_UNCORRECTED + 4, 0);
@@ -2001,12 +2111,12 @@ module wdir_tb;
     for (int i = 0; i < 8; i++)
       access(i % 2 ? 2 : 0, word_of(OP_READ, 1, line_of(1 + i % 2, 20 + i / 2 * 10, 1 + i)));
 
-    // Every bit of every way in every bank, with the counters taken to
-    // saturation
+    // Every bit of every way in every bank, with the counters taken from
+    // low values to saturation
     for (int b = 0; b < BANKS; b++) begin
       settle();
-      reg_write(REG_CORRECTED + 4*b, 32'h0000_FFFA);
-      reg_write(REG_UNCORRECTED + 4*b, 32'h0000_FFFD);
+      reg_write(REG_CORRECTED + 4*b, 32'h0000_0003 + b);
+      reg_write(REG_UNCORRECTED + 4*b, 32'h0000_0005 + b);
       sticky_singles(b);
       sticky_doubles(b);
       check_bank_registers(b);
@@ -2052,6 +2162,9 @@ module wdir_tb;
         access(3, word_of(OP_EVICT, 63, line_of(3, gen_sets[i] % 256, 1000)));
     settle();
     model.set_relaxed(3, 0);
+    foreach (gen_sets[i])
+      if (gen_sets[i] / 256 == 3)
+        read_back(3, gen_sets[i] % 256);
     check_registers();
     if (model.corrected[3] == 0)
       fail("sticky injection corrected nothing");
@@ -2599,7 +2712,7 @@ module wdir_tb;
       "collide":      return 80000.0;
       "backpressure": return 40000.0;
       "victims":      return 110000.0;
-      "ecc":          return 400000.0;
+      "ecc":          return 800000.0;
       "resets":       return 300000.0;
       "ring":         return 120000.0;
       default:        return 40000.0;
