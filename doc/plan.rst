@@ -281,8 +281,11 @@ issues at the next even edge, which is *e*\ +1 or *e*\ +2 (one cycle of slot
 alignment). Its response leaves the bank at the write edge, three edges
 after issue, which gives 4 or 5 cycles. The budget keeps one cycle of
 margin in the bank and two at the slice, so a single replay still meets the
-slice bound. The latency run measured at most 4 cycles in the bank and 9 at
-the slice (bank sign-off run, ``build/signoff/wdir_bank.full``).
+slice bound. The latency run leaves idle gaps of both parities between its
+transfers, so that both slot alignments occur. With a monitor bound to the
+ports of every bank (``make bank-latency``), it measured 4 to 5 cycles in
+each bank on both sides, 3 cycles into the bank and 2 out of it, and at most
+10 at the slice, on the RTL and on the bank's synthesized netlist.
 
 5 Memories
 ==========
@@ -1024,9 +1027,12 @@ workload        Every set filled, then two reads a cycle on ``lreq`` and   Throu
                 ``rreq`` over all banks, responses always ready. Prints    power
                 ``FIGURE transactions_per_cycle`` over a steady window,
                 and gives the activity for power
-latency         One transfer at a time on each port in turn. Prints        Latency
+latency         One transfer at a time on each port in turn, after idle    Latency
+                gaps of both parities. Prints
                 ``FIGURE bank_latency_cycles`` and
-                ``FIGURE slice_latency_cycles``, the largest seen
+                ``FIGURE slice_latency_cycles``, the largest seen. Under
+                ``make bank-latency`` each transfer is also timed at the
+                ports of its bank
 collide         Transfers from all four ports on one set and one line,     O4, S2,
                 the same ID on the request and eviction ports of a side,   V1
                 four-way contention on each bank in turn, the arbiter's
@@ -1039,7 +1045,10 @@ victims         Full pointer lists and broadcast, 12 queued evictions      O1, O
                 pending victims until the acknowledge, private and
                 read-only requests
 ecc             Single and double errors through ``INJECT``, a state bit   L1, L2, S4
-                of a valid entry, a sticky injection under random traffic
+                of a valid entry, a sticky injection under random traffic.
+                Each corrected set is read back from the macro and
+                compared way by way, and the error counts are read step
+                by step from low values to saturation
 resets          Each reset alone in traffic, an access in the first cycle  L3, L4, L5,
                 after each, both at their minimum lengths alone and        S3, S5
                 together, sweeps over the ring crossing
@@ -1062,16 +1071,22 @@ among those in control logic.
 ------------
 
 The testbench prints the figures below. The sign-off holds the throughput
-to its goal, and the testbench asserts the latency bounds. The measured
-values are those of the bank sign-off run
-(``build/signoff/wdir_bank.full``).
+to its goal, and the testbench asserts the latency bounds. The sign-off's
+bench may not look inside the slice, so there ``bank_latency_cycles`` is
+the slice latency less the top's five cycles. ``make bank-latency`` binds a
+monitor to the ports of every bank, measures the bank's latency there,
+asserts the top's 3 cycles in and 2 out for every transfer, and prints the
+last two figures. The values are those of the bank's bench run and of
+``make bank-latency``.
 
 =================================== ============== ========= ============
 Figure                              Bound          Run       Measured
 =================================== ============== ========= ============
 ``transactions_per_cycle``          at least 2.0   workload  2.0
-``bank_latency_cycles``             at most 6      latency   4
-``slice_latency_cycles``            at most 12     latency   9
+``bank_latency_cycles``             at most 6      latency   5
+``slice_latency_cycles``            at most 12     latency   10
+``top_in_cycles``                   exactly 3      latency   3
+``top_out_cycles``                  exactly 2      latency   2
 =================================== ============== ========= ============
 
 12.5 Sign-off
@@ -1122,6 +1137,11 @@ Reset simulation        ``reset-x-bank``,          A four-state simulation in
                         ``reset-x-slice``          which no control output is
                                                    unknown after reset, on RTL
                                                    and netlists
+Bank latency            ``bank-latency``           The latency run with a
+                                                   monitor bound to the ports
+                                                   of every bank, on the RTL
+                                                   and the bank's final
+                                                   netlist
 Flat timing             ``flat-timing``            Setup and hold across the
                                                    hierarchy, both netlists
                                                    with their parasitics, at
