@@ -327,6 +327,7 @@ module wdir_tb;
     if (!core_in_reset && opened_after == 0 && req_ready === 4'b1111)
       opened_after = cycle - release_cycle;
 
+    monitor_banks();
     if (core_started) begin
       if (quiet && (req_ready !== 4'b0000 || rsp_valid !== 2'b00 || snp_valid !== 1'b0))
         fail($sformatf("ready %b, response valid %b, snoop valid %b inside the core reset window",
@@ -482,6 +483,60 @@ module wdir_tb;
       return;
     end
     snp_ack_valid <= 0;
+  endfunction
+
+  // ====================================================================
+  // Bank ports
+  // ====================================================================
+
+  // The latency run can follow each transfer through the ports of its
+  // bank. A monitor bound to every bank instance then reports each
+  // transfer and response that it sees at a falling edge, and the next
+  // rising edge, the one that takes them, handles the reports. The
+  // sign-off's bench may not look inside the slice, so the monitor is
+  // compiled in only by the project's own latency check.
+  function automatic void monitor_banks();
+    while (bank_reports.size() != 0) begin
+      wdir_tb_bank_report seen = bank_reports.pop_front();
+      if (core_in_reset)
+        continue;
+      if (seen.response)
+        bank_response(seen.bank, seen.side, seen.word, cycle);
+      else
+        bank_input(seen.bank, seen.side, seen.port, seen.word, cycle);
+    end
+  endfunction
+
+  // Transfers are told apart by ID, side and port (Wallisite-DIR Slice
+  // Interface, section 8.1), which the bank's input carries beside the
+  // word.
+  function automatic void bank_input(int bank, int side, int port_bit, bit [63:0] word, longint at);
+    int              port = 2 * side + port_bit;
+    int              id   = word[REQ_ID_LSB +: 8];
+    wdir_tb_transfer t    = score.outstanding[port][id];
+    if (t == null) begin
+      fail($sformatf("bank %0d took %s %s with no such transfer outstanding", bank, port_name(port),
+                     request_text(word)));
+      return;
+    end
+    if (t.bank() != bank || t.bank_in_cycle != 0 ||
+        word[REQ_LINE_LSB + LINE_BITS - 1 : 0] !== t.word[REQ_LINE_LSB + LINE_BITS - 1 : 0]) begin
+      fail($sformatf("bank %0d took %s %s, expected %s once (input seen at %0d)", bank, port_name(port),
+                     request_text(word), request_text(t.word), t.bank_in_cycle));
+      return;
+    end
+    t.bank_in_cycle = at;
+  endfunction
+
+  function automatic void bank_response(int bank, int side, bit [63:0] word, longint at);
+    int              port = 2 * side + word[RSP_PORT];
+    wdir_tb_transfer t    = score.outstanding[port][word[RSP_ID_LSB +: 8]];
+    if (t == null || t.bank_in_cycle == 0 || t.bank_out_cycle != 0 || t.bank() != bank || word[RSP_SIDE] != side) begin
+      fail($sformatf("bank %0d %s response %s matches no transfer that entered the bank",
+                     bank, side ? "remote" : "local", response_text(word)));
+      return;
+    end
+    t.bank_out_cycle = at;
   endfunction
 
   // ====================================================================
@@ -892,10 +947,19 @@ module wdir_tb;
   // Latency without contention
   // ------------------------------------------------------------------
 
-  // The bank's latency cannot be seen at the ports. It is the slice
-  // latency less the five cycles that the top adds (three in, two out).
+  // One transfer at a time on each port in turn, after idle gaps of
+  // either parity, so that transfers reach their bank in both phases of
+  // its two-cycle cadence. Where the bank monitor is bound, each transfer
+  // is followed through the ports of its bank, and the top's cycles in
+  // and out and the bank's own are measured apart. Otherwise the bank
+  // figure is the slice latency less the top's five cycles.
   task automatic test_latency();
+    bit watched = (bank_watchers == BANKS);
+    settle();
+    score.clear_latency();
     score.check_latency = 1;
+    score.check_bank_path = watched;
+    bank_watch = watched;
     ack_delay_min = 0;
     ack_delay_max = 2;
     for (int k = 0; k < 160; k++) begin
@@ -911,11 +975,33 @@ module wdir_tb;
         word = random_request(port, bank, set, $urandom_range(ways + 6));
       t = send(port, word);
       wait_answer(t);
-      cycles(4);
+      cycles(4 + $urandom_range(1));
     end
-    $display("FIGURE slice_latency_cycles %0d", score.max_latency);
-    $display("FIGURE bank_latency_cycles %0d", score.max_latency - 5);
     score.check_latency = 0;
+    score.check_bank_path = 0;
+    bank_watch = 0;
+    $display("FIGURE slice_latency_cycles %0d", score.max_latency);
+
+    if (!watched) begin
+      $display("BENCH NOTE bank ports not watched: bank figure is the slice latency less %0d cycles",
+               TOP_IN_CYCLES + TOP_OUT_CYCLES);
+      $display("FIGURE bank_latency_cycles %0d", score.max_latency - TOP_IN_CYCLES - TOP_OUT_CYCLES);
+      return;
+    end
+
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < 2; s++) begin
+        if (score.bank_latency_count[b][s] == 0)
+          fail($sformatf("no %s transfer measured at bank %0d", s ? "remote" : "local", b));
+        $display("BENCH NOTE bank %0d %s: %0d transfers, %0d to %0d cycles from input register to response register",
+                 b, s ? "remote" : "local", score.bank_latency_count[b][s], score.bank_latency_min[b][s],
+                 score.bank_latency_max[b][s]);
+      end
+    $display("BENCH NOTE top: %0d to %0d cycles from port to bank input register, %0d to %0d from bank response register to port",
+             score.top_in_min, score.top_in_max, score.top_out_min, score.top_out_max);
+    $display("FIGURE bank_latency_cycles %0d", score.bank_latency_worst());
+    $display("FIGURE top_in_cycles %0d", score.top_in_max);
+    $display("FIGURE top_out_cycles %0d", score.top_out_max);
   endtask
 
   // ------------------------------------------------------------------
@@ -1662,6 +1748,67 @@ module wdir_tb;
     wait_answer(t);
   endtask
 
+  // ------------------------------------------------------------------
+  // Sets read back from the macro
+  // ------------------------------------------------------------------
+
+  // A replay takes the corrected set through the bypass, so what the
+  // write-back left in the macro is only seen by a later read. Read backs
+  // start this many cycles after the set's last answer, which left its
+  // bank at that transaction's write edge. The first read back then
+  // issues more than ten edges after every write of the set, well outside
+  // the bypass, and reads the macro.
+  localparam int READ_BACK_GAP = 4;
+
+  wdir_tb_transfer read_backs [$];
+
+  function automatic bit [5:0] absent_requester(int bank, int set);
+    for (int who = 63; who > 0; who--) begin
+      bit listed = 0;
+      for (int w = 0; w < ways; w++)
+        if (model.listed(bank, set, w, who))
+          listed = 1;
+      if (!listed)
+        return who;
+    end
+    return 0;
+  endfunction
+
+  // Evictions by a requester that no entry lists change nothing and leave
+  // the replacement word as it is. One names each tag that a valid or LOST
+  // way holds, and one tag zero, which the free ways hold. The first reads
+  // every way's check bits from the macro, and each answer gives the fields
+  // of the entry that it names, all compared with the model.
+  function automatic void probe_set(int bank, int set);
+    bit [5:0]  who = absent_requester(bank, set);
+    bit        named [bit [28:0]];
+    bit [28:0] tags [$];
+    tags.push_back(0);
+    named[0] = 1;
+    for (int w = 0; w < ways; w++)
+      if (model.state[bank][set][w] != ST_INVALID && !named.exists(model.tag[bank][set][w])) begin
+        tags.push_back(model.tag[bank][set][w]);
+        named[model.tag[bank][set][w]] = 1;
+      end
+    foreach (tags[i])
+      read_backs.push_back(send(i % 2 ? 3 : 1, word_of(OP_EVICT, who, line_raw(bank, set, tags[i]))));
+  endfunction
+
+  task automatic wait_read_backs();
+    foreach (read_backs[i]) begin
+      wait_answer(read_backs[i]);
+      if (read_backs[i].result != null && read_backs[i].result.changed)
+        fail($sformatf("read back %s changed an entry", request_text(read_backs[i].word)));
+    end
+    read_backs.delete();
+  endtask
+
+  task automatic read_back(input int bank, input int set);
+    cycles(READ_BACK_GAP);
+    probe_set(bank, set);
+    wait_read_backs();
+  endtask
+
   // A sticky flip lands in every entry that the bank writes. Each way in
   // turn is written, then read by a transfer that changes nothing and so
   // takes no flip, which corrects the way. That transfer is the only one
@@ -1672,6 +1819,11 @@ module wdir_tb;
   // stay fill the other half. Allocations and evictions alternate from
   // one bit to the next, and every bit of every way is flipped once, in
   // an order that differs between the banks.
+  //
+  // Both sets are read back from the macro after each way's correction.
+  // The corrected count, started low by the caller, is read after each
+  // way of the first two bits. It is set near saturation before bit 4 and
+  // read after each way of bits 4 and 5, where it saturates and holds.
   //
   // Ring writes land at random phases of the bank's two-cycle cadence.
   // The corrected count is written again every sixteen bits, so that a
@@ -1693,12 +1845,15 @@ module wdir_tb;
     settle();
 
     for (int k = 0; k < WORD_BITS; k++) begin
+      bit counted = (k < 2 || k == 4 || k == 5);
       if (k % 16 == 8) begin
         reg_read(REG_CORRECTED + 4*bank, value);
         reg_write(REG_CORRECTED + 4*bank, 32'h0000_0100 * k);
       end
+      if (k == 4)
+        reg_write(REG_CORRECTED + 4*bank, 32'h0000_FFFB);
       reg_write(REG_INJECT, inject_word(bank, (k * 37 + bank * 11) % WORD_BITS, -1, 1));
-      for (int w = 0; w < half; w++)
+      for (int w = 0; w < half; w++) begin
         for (int step = 0; step < 2; step++)
           for (int i = 0; i < 2; i++) begin
             bit [41:0] line = line_of(bank, sets[i], 200 + i * half + w);
@@ -1709,7 +1864,14 @@ module wdir_tb;
             else
               last = send(1, word_of(OP_EVICT, 5, line_of(bank, sets[i], 199)));
           end
-      wait_answer(last);
+        wait_answer(last);
+        cycles(READ_BACK_GAP);
+        for (int i = 0; i < 2; i++)
+          probe_set(bank, sets[i]);
+        wait_read_backs();
+        if (counted)
+          reg_read(REG_CORRECTED + 4*bank, value);
+      end
     end
     settle();
     reg_write(REG_INJECT, 0);
@@ -1722,6 +1884,11 @@ module wdir_tb;
   // transaction of its set, until every way is LOST. The tags of one set
   // are nearly all ones and those of the other nearly all zeros, so that
   // the check bits of the LOST entries cover every tag bit.
+  //
+  // The uncorrected count, started low by the caller, is read after each
+  // transfer of the first eight rounds. It is set near saturation before
+  // round 4, so that it saturates and holds there. No LOST way is written
+  // again, so reading both sets back at the end checks every write-back.
   task automatic sticky_doubles(input int bank);
     int        sets [2] = '{142, 143};
     bit [31:0] value;
@@ -1732,11 +1899,20 @@ module wdir_tb;
         reg_read(REG_UNCORRECTED + 4*bank, value);
         reg_write(REG_UNCORRECTED + 4*bank, 32'h0000_0200 * w);
       end
-      void'(send(0, word_of(OP_READ, 6, line_raw(bank, sets[0], 29'(~w)))));
-      void'(send(0, word_of(OP_READ, 6, line_raw(bank, sets[1], 29'(w + 1)))));
+      if (w == 4)
+        reg_write(REG_UNCORRECTED + 4*bank, 32'h0000_FFFD);
+      for (int i = 0; i < 2; i++) begin
+        void'(send(0, word_of(OP_READ, 6, line_raw(bank, sets[i], i ? 29'(w + 1) : 29'(~w)))));
+        if (w < 8) begin
+          settle();
+          reg_read(REG_UNCORRECTED + 4*bank, value);
+        end
+      end
     end
     settle();
     reg_write(REG_INJECT, 0);
+    for (int i = 0; i < 2; i++)
+      read_back(bank, sets[i]);
     access(1, word_of(OP_EVICT, 6, line_of(bank, sets[0], 300)));
     access(2, word_of(OP_READ_OWN, 6, line_of(bank, sets[1], 301)));
     access(0, word_of(OP_READ, 6, line_of(bank, sets[0], 302), 0, 1));
@@ -1757,6 +1933,7 @@ module wdir_tb;
       access(0, word_of(OP_READ, 9, line_of(bank, set, 400 + k)));
     end
     access(0, word_of(OP_READ, 9, line_of(bank, set, 450)));
+    read_back(bank, set);
   endtask
 
   // One arming flips one entry only, even where the bank writes again two
@@ -1769,6 +1946,8 @@ module wdir_tb;
     wait_answer(last);
     for (int set = 147; set < 150; set++)
       access(2, word_of(OP_READ, 2, line_of(bank, set, 1)));
+    for (int set = 147; set < 150; set++)
+      read_back(bank, set);
   endtask
 
   // One corrected and one uncorrectable error in a fresh set
@@ -1777,8 +1956,10 @@ module wdir_tb;
     access(0, word_of(OP_READ, 1, line_of(bank, set, 2)));
     inject_once(inject_word(bank, 40 + bank), word_of(OP_READ, 2, line_of(bank, set, 1)));
     access(2, word_of(OP_READ, 3, line_of(bank, set, 1)));
+    read_back(bank, set);
     inject_once(inject_word(bank, 12, 13 + bank), word_of(OP_READ, 2, line_of(bank, set, 2)));
     access(2, word_of(OP_READ, 3, line_of(bank, set, 2)));
+    read_back(bank, set);
   endtask
 
   // Transfers that leave every entry as it was must leave an armed
@@ -1863,14 +2044,19 @@ module wdir_tb;
     fill_set(0, 10, 1, 1, 1);
     inject_once(inject_word(0, 30), word_of(OP_READ, 2, line_of(0, 10, 3)));
     access(2, word_of(OP_READ, 3, line_of(0, 10, ways + 1)));
+    read_back(0, 10);
+    reg_read(REG_CORRECTED, value);
     access(0, word_of(OP_READ, 3, line_of(0, 10, 3)));
     check_registers();
 
-    // Single flips in state, tag, pointer and check bits, then a hit
+    // Single flips in state, tag, pointer and check bits, then a hit. The
+    // count goes up by one at each.
     fill_set(0, 11, 1, 2, 1);
     foreach (single_bits[i]) begin
       inject_once(inject_word(0, single_bits[i]), word_of(OP_READ, 10 + i, line_of(0, 11, 1 + i)));
       access(2, word_of(OP_READ, 20 + i, line_of(0, 11, 1 + i)));
+      read_back(0, 11);
+      reg_read(REG_CORRECTED, value);
     end
     check_registers();
 
@@ -1878,16 +2064,24 @@ module wdir_tb;
     fill_set(1, 20, 1, 2, 1);
     inject_once(inject_word(1, 33, 45), word_of(OP_READ, 5, line_of(1, 20, 2)));
     access(2, word_of(OP_READ, 6, line_of(1, 20, ways + 1)));
+    read_back(1, 20);
+    reg_read(REG_UNCORRECTED + 4, value);
     access(0, word_of(OP_READ, 7, line_of(1, 20, 2)));
     access(3, word_of(OP_EVICT, 8, line_of(1, 20, 70)));
     access(1, word_of(OP_EVICT, 1, line_of(1, 20, 3)));
     check_registers();
 
-    // Every way LOST
+    // Every way LOST. The uncorrected count goes up by one at each way
+    // from zero, and from half way it is set two below saturation, so
+    // that it saturates and holds.
     fill_set(2, 30, 1, 1, 1);
     for (int w = 0; w < ways; w++) begin
+      if (w == ways / 2)
+        reg_write(REG_UNCORRECTED + 8, 32'h0000_FFFD);
       inject_once(inject_word(2, 0, 1), word_of(OP_READ, 2, line_of(2, 30, 1 + w)));
       access(3, word_of(OP_EVICT, 63, line_of(2, 30, 90)));
+      read_back(2, 30);
+      reg_read(REG_UNCORRECTED + 8, value);
     end
     access(0, word_of(OP_READ, 4, line_of(2, 30, 91)));
     access(2, word_of(OP_READ_OWN, 4, line_of(2, 30, 1)));
@@ -1900,6 +2094,8 @@ module wdir_tb;
     for (int i = 0; i < 3; i++) begin
       inject_once(inject_word(1, 50 + i), word_of(OP_READ, 9, line_of(1, 21, 1 + i)));
       access(2, word_of(OP_READ, 10, line_of(1, 21, 1 + i)));
+      read_back(1, 21);
+      reg_read(REG_CORRECTED + 4, value);
     end
     check_registers();
     reg_write(REG_UNCORRECTED + 4, 0);
@@ -1915,12 +2111,12 @@ module wdir_tb;
     for (int i = 0; i < 8; i++)
       access(i % 2 ? 2 : 0, word_of(OP_READ, 1, line_of(1 + i % 2, 20 + i / 2 * 10, 1 + i)));
 
-    // Every bit of every way in every bank, with the counters taken to
-    // saturation
+    // Every bit of every way in every bank, with the counters taken from
+    // low values to saturation
     for (int b = 0; b < BANKS; b++) begin
       settle();
-      reg_write(REG_CORRECTED + 4*b, 32'h0000_FFFA);
-      reg_write(REG_UNCORRECTED + 4*b, 32'h0000_FFFD);
+      reg_write(REG_CORRECTED + 4*b, 32'h0000_0003 + b);
+      reg_write(REG_UNCORRECTED + 4*b, 32'h0000_0005 + b);
       sticky_singles(b);
       sticky_doubles(b);
       check_bank_registers(b);
@@ -1966,6 +2162,9 @@ module wdir_tb;
         access(3, word_of(OP_EVICT, 63, line_of(3, gen_sets[i] % 256, 1000)));
     settle();
     model.set_relaxed(3, 0);
+    foreach (gen_sets[i])
+      if (gen_sets[i] / 256 == 3)
+        read_back(3, gen_sets[i] % 256);
     check_registers();
     if (model.corrected[3] == 0)
       fail("sticky injection corrected nothing");
@@ -2513,7 +2712,7 @@ module wdir_tb;
       "collide":      return 80000.0;
       "backpressure": return 40000.0;
       "victims":      return 110000.0;
-      "ecc":          return 400000.0;
+      "ecc":          return 800000.0;
       "resets":       return 300000.0;
       "ring":         return 120000.0;
       default:        return 40000.0;
