@@ -164,6 +164,84 @@ reset-x-bad:
 	    "credit_local is unknown" "snp_word_last is unknown" "credit_remote .*known in all" "init_busy .*known in all")
 
 # ==================================================================
+# Bank invariants in the testbench
+# ==================================================================
+
+# Every run of the testbench is repeated with tb/wdir_tb_checks.sv,
+# whose checkers are bound into the bank's RTL modules. The sign-off
+# command's bench may not reach inside the design, so they run here.
+# Each bad case patches a copy of the sources, and its run must stop at
+# the named check.
+INVARIANT_CHECK_DIR := $(CHECKS_DIR)/bench_invariants
+INVARIANT_CASES     := $(CHECK_CASES)/bench_invariants
+BENCH_PERIOD_NS     := $(shell jq -r '.clocks[0].period_ns' $(ROOT)/design.json)
+
+# The sign-off bench's files and runs, a space in each run written as
+# a comma
+BENCH_SOURCES := $(shell jq -r '.bench.files[]' $(ROOT)/design.json) tb/wdir_tb_checks.sv
+BENCH_RUNS    := $(shell jq -r '.bench.plusargs[] | gsub(" "; ",")' $(ROOT)/design.json)
+
+# $(call invariant_run,SOURCES,FOLDER,RUN): one run of the bench with
+# the checkers, from the rtl, model and tb folders under SOURCES. The
+# run's verdict line is appended to FOLDER/sim.log.
+define invariant_run
+mkdir -p $(2) && ( $(call simulate,$(2),wdir_tb,$(addprefix $(1)/,$(SLICE_SOURCES)) $(TOP_MACRO_MODELS) \
+    -v $(CHECK_GATE_MODEL) $(addprefix $(1)/,$(BENCH_SOURCES)) $$(echo $(3) | tr , ' ') \
+    +period_ns=$(BENCH_PERIOD_NS) +check_counts) ); status=$$?; \
+if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/sim.log; then \
+  echo "bench_invariants: PASS, $$(echo $(3) | tr -d +)"; \
+else \
+  echo "bench_invariants: FAIL, $$(echo $(3) | tr -d +), $$(grep -m1 -h '^ERROR' $(2)/sim.log | sed 's|^ERROR: [^ ]*: ||')"; \
+fi >> $(2)/sim.log
+endef
+
+# $(call invariant_bad,CASE,RUN,PATCHES,PATTERNS)
+define invariant_bad
+rm -rf $(INVARIANT_CHECK_DIR)/bad/$(1) && mkdir -p $(INVARIANT_CHECK_DIR)/bad/$(1)/sources && \
+cp -r $(ROOT)/rtl $(ROOT)/model $(ROOT)/tb $(INVARIANT_CHECK_DIR)/bad/$(1)/sources && \
+for patch in $(3); do patch -s -p1 -d $(INVARIANT_CHECK_DIR)/bad/$(1)/sources < $(INVARIANT_CASES)/$$patch.patch || exit 1; done; \
+$(call invariant_run,$(INVARIANT_CHECK_DIR)/bad/$(1)/sources,$(INVARIANT_CHECK_DIR)/bad/$(1),$(2)); \
+$(call must_fail,bench_invariants,$(INVARIANT_CHECK_DIR)/bad/$(1)/sim.log,$$status,$(4))
+endef
+
+# The verdict follows the totals of what each checker saw in the runs
+.PHONY: bench-invariants bench-invariants-bad
+bench-invariants: $(CHECK_GATE_MODEL)
+	@[ -n "$(BENCH_RUNS)" ] && [ "$(BENCH_SOURCES)" != tb/wdir_tb_checks.sv ] || \
+	  { echo "bench_invariants: FAIL, no bench files or runs read from design.json"; exit 1; }
+	@rm -rf $(INVARIANT_CHECK_DIR)/runs && failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  folder=$(INVARIANT_CHECK_DIR)/runs/$$(echo $$run | tr -d +=,); \
+	  $(call invariant_run,$(ROOT),$$folder,$$run); \
+	  grep -h '^bench_invariants' $$folder/sim.log; \
+	  grep -q '^bench_invariants: PASS' $$folder/sim.log || failed=1; \
+	done; \
+	cat $(INVARIANT_CHECK_DIR)/runs/*/sim.log | awk \
+	  '/^CHECK .* input:/  { full += $$4; taking += $$10 } \
+	   /^CHECK .* update:/ { used += $$4; replays += $$10 } \
+	   /^CHECK .* recent:/ { writes += $$4 } \
+	   /^CHECK .* victim:/ { acks += $$4; words += $$7 } \
+	   END { printf "full input buffers   %9d cycles, %d taking from the buffer\n", full, taking; \
+	         printf "update block used    %9d decisions, %d replays marking a way\n", used, replays; \
+	         printf "entry-only writes    %9d compared with the replacement macro\n", writes; \
+	         printf "acknowledges         %9d, and %d waiting snoop words checked\n", acks, words; \
+	         if (!(full && taking && used && replays && writes && acks && words)) exit 1 }' || \
+	  { echo "bench_invariants: FAIL, a checker found nothing to check"; exit 1; }; \
+	if [ $$failed -eq 0 ]; then echo "bench_invariants: PASS, every run with the checkers in all four banks"; \
+	else echo "bench_invariants: FAIL, see $(INVARIANT_CHECK_DIR)/runs"; exit 1; fi
+
+# The crossbar ignores its credits, an INVALID way hits, the replacement
+# word skips the bypass, and the receiver acknowledges each victim at its
+# grant, last with the slot's queued flag cleared once its last word is
+# at the buffer's head rather than sent
+bench-invariants-bad: $(CHECK_GATE_MODEL)
+	@$(call invariant_bad,credit_loop,+test=collide,credit_loop,"buffer full with 3 entries takes an arrival")
+	@$(call invariant_bad,hit_invalid,+test=victims,hit_invalid,"update result used for an entry in state 0")
+	@$(call invariant_bad,recent_bypass,+test=collide,recent_bypass,"written without its replacement word")
+	@$(call invariant_bad,early_ack,+test=backpressure,early_ack,"acknowledge frees slot")
+	@$(call invariant_bad,drain_at_head,+test=backpressure,early_ack drain_at_head,"names free slot")
+
+# ==================================================================
 # SLVT share
 # ==================================================================
 
@@ -344,10 +422,10 @@ ir-map-bad: $(bank_DIR)/settings.sh
 # All checks
 # ==================================================================
 
-OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice vt-share-bank vt-share-top \
-                  floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map
-OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad vt-share-bad floorplan-targets-bad flat-timing-bad \
-                  clock-slew-bad ir-map-bad
+OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice bench-invariants vt-share-bank \
+                  vt-share-top floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map
+OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad bench-invariants-bad vt-share-bad floorplan-targets-bad \
+                  flat-timing-bad clock-slew-bad ir-map-bad
 
 $(OWN_CHECKS) $(OWN_CHECKS_BAD): private THREADS := $(CHECK_THREADS)
 
