@@ -1122,6 +1122,11 @@ Reset simulation        ``reset-x-bank``,          A four-state simulation in
                         ``reset-x-slice``          which no control output is
                                                    unknown after reset, on RTL
                                                    and netlists
+Bank invariants         ``bench-invariants``       Every testbench run with
+                                                   checkers bound into the
+                                                   bank's RTL: credit loop,
+                                                   update block, replacement
+                                                   word and victim slots
 Flat timing             ``flat-timing``            Setup and hold across the
                                                    hierarchy, both netlists
                                                    with their parasitics, at
