@@ -1150,6 +1150,11 @@ Bank latency            ``bank-latency``           The latency run with a
                                                    of every bank, on the RTL
                                                    and the bank's final
                                                    netlist
+Bank invariants         ``bench-invariants``       Every testbench run with
+                                                   checkers bound into the
+                                                   bank's RTL: credit loop,
+                                                   update block, replacement
+                                                   word and victim slots
 Flat timing             ``flat-timing``            Setup and hold across the
                                                    hierarchy, both netlists
                                                    with their parasitics, at
