@@ -1,6 +1,6 @@
 name,figure,value
-wdir_bank,bench_bank_latency_cycles,4
-wdir_bank,bench_slice_latency_cycles,9
+wdir_bank,bench_bank_latency_cycles,5
+wdir_bank,bench_slice_latency_cycles,10
 wdir_bank,bench_steady_end_ns,9895.7
 wdir_bank,bench_steady_start_ns,7671.7
 wdir_bank,bench_transactions_per_cycle,2
@@ -16,8 +16,8 @@ wdir_bank,setup_slack_ns,0.101615
 wdir_bank,synth_cells,18191
 wdir_bank,timed_endpoints,15656
 wdir_bank,wire_length_um,230193
-wdir_slice,bench_bank_latency_cycles,4
-wdir_slice,bench_slice_latency_cycles,9
+wdir_slice,bench_bank_latency_cycles,5
+wdir_slice,bench_slice_latency_cycles,10
 wdir_slice,bench_steady_end_ns,9895.7
 wdir_slice,bench_steady_start_ns,7671.7
 wdir_slice,bench_transactions_per_cycle,2
