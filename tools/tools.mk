@@ -34,7 +34,10 @@ reference = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
 #             one register inside the bank
 #   DRT-9890  the technology LEF's density rules on M5 and Pad, which
 #             no routing step holds; density is the DRC deck's
-PNR_ALLOW := STA-1140,STA-1122,STA-1556,STA-3793,DRT-9890
+#   LPN-0006  the slice's timing views leave out the bounds between
+#             clk and ring_clk, which name a clock at both ends and
+#             lie on no path from or to a port
+PNR_ALLOW := STA-1140,STA-1122,STA-1556,STA-3793,DRT-9890,LPN-0006
 
 # $(call layout,SCRIPT,LOG): a stage script, which finds the tool's
 # own commands in LAYOUT_HOOKS
