@@ -132,6 +132,14 @@ early-slice: $(top_DIR)/layout/7_detail_place.odb $(top_POWER_DIR)/$(top_QUEUE_C
 checks-bad: $(bank_VIEW_LEF)
 
 # ==================================================================
+# Hand-off views
+# ==================================================================
+
+# Both levels' views, one folder a level under build/handoff
+.PHONY: handoff
+handoff: views-top handoff-views-bank
+
+# ==================================================================
 # Landing checks
 # ==================================================================
 
