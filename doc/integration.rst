@@ -297,53 +297,177 @@ tracks, and no other layer up to M7.
 9 Hand-off views
 ================
 
-The views come from the final databases of both levels, and make rebuilds
-whatever is out of date first. ``make handoff-bank`` builds the bank's
-views below.
+9.1 Building
+------------
 
-=========== ================================= ============================
-View        File                              Contents
-=========== ================================= ============================
-LEF         ``views/wdir_bank.lef``           Outline, pins and
-                                              obstructions, one abstract
-                                              for all four orientations
-Liberty     ``views/wdir_bank.slow.lib``,     One corner each, written
-            ``views/wdir_bank.typical.lib``,  from the final database
-            ``views/wdir_bank.fast.lib``      and its parasitics
-SDC         ``views/wdir_bank.sdc``           The bank's constraints
-                                              without ``set_driving_cell``
-GDS         ``final/wdir_bank.gds``           The bank, with the SRAMs as
-                                              empty cells
-DEF         ``final/wdir_bank.def``           The routed bank
-Netlist     ``final/wdir_bank.v``             The bank with scan, fillers
-                                              left out
-SPEF        ``final/wdir_bank.spef``          Parasitics of the routed
-                                              bank
-=========== ================================= ============================
+``make handoff`` builds the views of both levels from the final
+databases, one folder a level, and make rebuilds whatever is out of
+date first. The slice's views are written to ``build/handoff/wdir_slice/``
+by ``make views-top``. The bank's views are written by ``make
+handoff-bank`` into the bank's own build folders and copied to
+``build/handoff/wdir_bank/`` by ``make handoff-views-bank``. None of
+these files is kept in the repository.
 
-The paths count from ``build/wdir_bank/``. The views' SDC leaves out the
-driving cell, because its driver on the clock port would count into every
-arc. The same target writes the run-time SRAM Liberty copies without
-internal power (``build/wdir_bank/power/``), which the power run reads.
+9.2 Views of the slice
+----------------------
 
-The top's files are built by the targets below, in
-``build/wdir_slice/final/``.
+The table below lists the slice's views in ``build/handoff/wdir_slice/``.
+Each is written by ``make views-top``.
 
-=================== ============================== ============================
-Target              File                           Contents
-=================== ============================== ============================
-``make finish-top`` ``wdir_slice.def``,            The routed top with the
-                    ``wdir_slice.v``               banks as blocks, and its
-                                                   netlist with scan
-``make gds-top``    ``wdir_slice.gds``             The top with the banks'
-                                                   GDS merged, the queue
-                                                   macros as empty cells
-=================== ============================== ============================
+=========== =============================== ==================================
+View        File                            Contents
+=========== =============================== ==================================
+GDS         ``wdir_slice.gds``              The slice with the four banks'
+                                            GDS merged, the SRAMs and queue
+                                            macros as empty cells (``make
+                                            gds-top``)
+DEF         ``wdir_slice.def``              The routed top with the banks as
+                                            blocks
+LEF         ``wdir_slice.lef``              Abstract for placement in R0,
+                                            described in section 9.4
+Liberty     ``wdir_slice.slow.lib``,        Functional mode, one corner each,
+            ``wdir_slice.typical.lib``,     written from the final database
+            ``wdir_slice.fast.lib``         with its SPEF, section 9.5
+SPEF        ``wdir_slice.slow.spef``,       The routed top, extracted with
+            ``wdir_slice.fast.spef``        the platform's rules, the banks
+                                            as blocks
+Netlist     ``wdir_slice.v``                The top with scan and the banks
+                                            as instances, fillers left out,
+                                            from the same database as the
+                                            SPEF
+SDC         ``wdir_slice.func.sdc``,        The constraints of each mode
+            ``wdir_slice.shift.sdc``        with the port budgets, section
+                                            9.6
+=========== =============================== ==================================
 
-The constraints of both modes (``func`` and ``shift``) are
-``constraints/wdir_slice.sdc`` in the checkout. No target yet writes an
-abstract, a timing view or parasitics of the whole slice, so the slice's
-LEF, Liberty and SPEF are still to come.
+The platform's extraction rules hold one RC model, so the slow and fast
+SPEF carry the same values, and the typical Liberty view is written
+with the slow SPEF. The netlist is the layout's own, which the sign-off
+reads with the final DEF. The synthesized netlist has no scan.
+
+9.3 Views of the bank
+---------------------
+
+The bank's views in ``build/handoff/wdir_bank/`` are listed below.
+``make handoff-bank`` writes them, and ``make handoff-views-bank``
+copies them from ``build/wdir_bank/views/`` (LEF, Liberty, SDC) and
+``build/wdir_bank/final/`` (the rest).
+
+=========== =============================== ==================================
+View        File                            Contents
+=========== =============================== ==================================
+GDS         ``wdir_bank.gds``               The bank, with the SRAMs as empty
+                                            cells
+DEF         ``wdir_bank.def``               The routed bank
+LEF         ``wdir_bank.lef``               Outline, pins and obstructions up
+                                            to M6, one abstract for all four
+                                            orientations
+Liberty     ``wdir_bank.slow.lib``,         One corner each, written from the
+            ``wdir_bank.typical.lib``,      final database and its SPEF
+            ``wdir_bank.fast.lib``
+SPEF        ``wdir_bank.spef``              Parasitics of the routed bank
+Netlist     ``wdir_bank.v``                 The bank with scan, fillers left
+                                            out
+SDC         ``wdir_bank.sdc``               The bank's constraints without
+                                            ``set_driving_cell``
+=========== =============================== ==================================
+
+The bank's views are those that the slice's flow reads. Its SDC is the
+source file with the mode switch and still sources the sign-off
+command's ``/opt/signoff/sdc.tcl`` for its port budgets, so it reads
+only where that file is installed. The slice's SDC does not.
+
+9.4 Abstract of the slice
+-------------------------
+
+The abstract has the outline of the final DEF (343.062 x 293.76 um)
+and every signal pin on its edge. The pins are on M5 and M7 on the
+south and north edges and on M4 on the west and east edges. VDD and
+VSS are pins on M9, one port at each of the 42 bump sites of section
+8.2, drawn over the M9 straps under the 16 um pad.
+
+Obstructions cover the whole outline on M1 to M6, M8 and M9. On M7 they
+are strips between the reserved tracks of section 8.4, with a design
+rule width of 0.032 um, so that each of the 1,787 reserved tracks
+(x = 0.016 + 0.192 k um from the slice's origin) is left open for a
+0.032 um wire at the minimum spacing. The abstract gives no symmetry,
+because a mirrored slice would move its reserved tracks off the chip's
+grid and its port edges.
+
+9.5 Timing views of the slice
+-----------------------------
+
+The Liberty views hold the port arcs of functional mode (``scan_en``
+and ``test_mode`` at 0): setup and hold at every input against ``clk``
+or ``ring_clk``, and clock-to-output at every output, with the clock
+tree of the slice inside the arcs. They are written from the
+constraints without ``set_driving_cell``, like the bank's. The
+SRAM and queue paths inside the slice rest on the platform's
+typical-only views of the SRAMs and queue macros, so every arc that
+crosses them is an estimate.
+
+The views must be timed with a propagated clock at the slice's ``clk``
+and ``ring_clk`` pins. The clock pins also carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` (371 and 436 ps at
+SS for ``clk``). With an ideal clock OpenSTA takes this insertion off
+the required times once more, which was seen to make a setup check at
+SS 371 ps too tight and its hold check 436 ps too loose.
+
+Against flat timing of the routed slice the views differ as below
+(Wallisite-DIR Run 023). The setup and hold checks carry the 5% derates
+of the constraints, and the clock-to-output arcs carry none, so the
+chip's own late derate should be applied to them. The clock reaches the port
+registers about 10 ps earlier in the views, which were written with
+the banks as their Liberty views, than in flat timing with the banks'
+netlists. The hold checks at the inputs and the early clock-to-output
+are therefore up to 12 ps optimistic at FF, and the chip should keep
+that margin at the slice's ports.
+
+9.6 Constraints
+---------------
+
+The source of both modes is ``constraints/wdir_slice.sdc``, which selects
+the mode by ``SIGNOFF_MODE`` and places the port budgets at the mean
+clock arrival at the port registers through the sign-off command's
+``/opt/signoff/sdc.tcl``. The delivered files are this source read on
+the routed top with its tree and SPEF, in each mode, and written back
+by the layout tool. Each budget then stands as a plain delay with a
+``-reference_pin`` at the port register nearest the mean, so the
+delivered files need neither the mode switch nor the sign-off command.
+They keep the drivers and loads of Interface, section 2.2, the derates,
+the case analysis of the mode, the crossing bounds and propagated
+clocks. The drivers name their cell without a library, so that the
+files read at every corner.
+
+9.7 Loading the views
+---------------------
+
+``make handoff-check`` loads every view of the slice in the tools that
+a chip team would load it in, and fails when one of them does not
+load. The steps are listed below.
+
+=================================== ============ ===============================
+Step                                Tool         Check
+=================================== ============ ===============================
+Abstract read, placed in a scratch  Layout tool  Outline, pins on edges, supply
+design, supply pins joined                       ports at the bump sites, open
+                                                 M7 tracks against the track
+                                                 grid, other layers closed
+Netlist with the SPEF and the SDC   OpenSTA      Every loaded net annotated,
+of each mode, SS and FF                          worst setup at SS and hold at
+                                                 FF found and met
+Each Liberty view as a cell         OpenSTA      Setup and hold at the inputs
+                                                 and clock-to-output at the
+                                                 outputs of every interface
+=================================== ============ ===============================
+
+``make handoff-check-bad`` runs the same checks on damaged copies (the
+abstract without its M7 strips, a Liberty view cut short, SPEF short of
+one net), each of which must fail. ``make handoff-arcs`` prints the
+comparison of section 9.5.
+
+9.8 Drop maps and power
+-----------------------
 
 ``make ir-map`` writes the static drop maps of both rails at 1.25 times the
 peak, from each level's sign-off power table, because drop is linear in
