@@ -36,3 +36,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 018,top,make signoff from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,018_signoff_clean_checkout.rst
 020,bank,make signoff at dc1c9c6 from a clean checkout (PASS),101.6,0.0,10.4,0,0,3257,22634,020_signoff_final_head.rst
 020,top,make signoff at dc1c9c6 from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,020_signoff_final_head.rst
+023,top,hand-off views of both levels loaded by make handoff-check (PASS),108.1,,12.3,,,,,023_slice_views.rst
