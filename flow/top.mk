@@ -319,3 +319,212 @@ finish-top:       $(top_DIR)/layout/11_finish.odb
 gds-top:          $(top_GDS)
 final-top:        $(top_GDS) $(top_POWER_DIR)/$(top_QUEUE_CELL).lib
 congestion-top:   $(top_DIR)/reports/congestion.txt $(top_DIR)/reports/congestion_routed.txt
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# Each level's views in a folder of its own under build/handoff. The
+# slice's views are written from its final database, each timing view
+# and each mode's constraints in a session of its own. The bank's are
+# copies of the files that its flow and views targets write.
+HANDOFF_DIR      := $(BUILD)/handoff
+top_HANDOFF_DIR  := $(HANDOFF_DIR)/$(top_DESIGN)
+bank_HANDOFF_DIR := $(HANDOFF_DIR)/$(bank_DESIGN)
+$(top_HANDOFF_DIR)/%: private THREADS := 4
+
+top_FINAL_DB     := $(top_FINAL_DIR)/$(top_DESIGN).odb
+top_VIEW_SDC     := $(top_DIR)/views/$(top_DESIGN).sdc
+top_TYPICAL_LIBS := $(strip $(call cell_libs,TT)) $(top_BANK_TYPICAL_LIB)
+top_MODES        := func shift
+
+# ASAP7's extraction rules hold one RC model, so the slow and fast
+# files carry the same values, and the typical view reads the slow one.
+top_EXTRACTION_MODELS := slow 0 fast 0
+
+top_HANDOFF_NETLIST := $(top_HANDOFF_DIR)/$(top_DESIGN).v
+top_HANDOFF_SPEF    := $(foreach corner,slow fast,$(top_HANDOFF_DIR)/$(top_DESIGN).$(corner).spef)
+top_HANDOFF_LIBS    := $(foreach corner,slow typical fast,$(top_HANDOFF_DIR)/$(top_DESIGN).$(corner).lib)
+top_HANDOFF_SDCS    := $(foreach mode,$(top_MODES),$(top_HANDOFF_DIR)/$(top_DESIGN).$(mode).sdc)
+top_HANDOFF_LEF     := $(top_HANDOFF_DIR)/$(top_DESIGN).lef
+top_HANDOFF_FILES   := $(top_HANDOFF_DIR)/$(top_DESIGN).gds $(top_HANDOFF_DIR)/$(top_DESIGN).def \
+                       $(top_HANDOFF_LEF) $(top_HANDOFF_LIBS) $(top_HANDOFF_SPEF) $(top_HANDOFF_NETLIST) \
+                       $(top_HANDOFF_SDCS)
+bank_HANDOFF_FILES  := $(addprefix $(bank_HANDOFF_DIR)/$(bank_DESIGN).,\
+                         gds def lef slow.lib typical.lib fast.lib sdc v spef)
+
+# Constraints of the timing views without the drivers on the inputs,
+# as for the bank
+$(top_VIEW_SDC): $(top_SDC)
+	@mkdir -p $(dir $@)
+	@grep -q '^\s*set_driving_cell\s' $< || { echo "$<: no set_driving_cell to leave out"; exit 1; }
+	@sed '/^\s*set_driving_cell\s/d' $< > $@
+
+# Parasitics of each extraction corner and the netlist, in one session
+$(top_HANDOFF_NETLIST) $(top_HANDOFF_SPEF) &: $(top_DIR)/layout/11_finish.odb $(ROOT)/flow/top/extract.tcl
+	@mkdir -p $(dir $@) $(top_DIR)/logs
+	@echo "top: parasitics and netlist"
+	@source $(top_DIR)/settings.sh && export INPUT=$(top_FINAL_DB) VIEW_DIR=$(top_HANDOFF_DIR) \
+	    EXTRACTION_MODELS="$(top_EXTRACTION_MODELS)" && \
+	  { $(call layout,$(ROOT)/flow/top/extract.tcl,$(top_DIR)/logs/13_extract.log) || \
+	    { tail -20 $(top_DIR)/logs/13_extract.log; exit 1; }; }
+
+# Timing view of one corner
+$(top_HANDOFF_DIR)/$(top_DESIGN).%.lib: $(top_DIR)/layout/11_finish.odb $(top_VIEW_SDC) $(top_HANDOFF_NETLIST) \
+                                       $(ROOT)/flow/top/views.tcl
+	@mkdir -p $(dir $@) $(top_DIR)/logs
+	@echo "top: views, $*"
+	@source $(top_DIR)/settings.sh && export INPUT=$(top_FINAL_DB) VIEW_CORNER=$* VIEW_DIR=$(top_HANDOFF_DIR) \
+	    VIEW_SDC=$(top_VIEW_SDC) VIEW_SPEF=$(top_HANDOFF_DIR)/$(top_DESIGN).$(if $(filter fast,$*),fast,slow).spef \
+	    TYPICAL_LIBS="$(top_TYPICAL_LIBS)" && \
+	  { $(call layout,$(ROOT)/flow/top/views.tcl,$(top_DIR)/logs/14_views_$*.log) || \
+	    { tail -20 $(top_DIR)/logs/14_views_$*.log; exit 1; }; }
+
+$(top_HANDOFF_DIR)/$(top_DESIGN).typical.lib: | $(top_HANDOFF_DIR)/$(top_DESIGN).slow.lib
+$(top_HANDOFF_DIR)/$(top_DESIGN).fast.lib: | $(top_HANDOFF_DIR)/$(top_DESIGN).typical.lib
+
+# Abstract with the reserved M7 tracks open
+$(top_HANDOFF_LEF): $(top_DIR)/layout/11_finish.odb $(ROOT)/flow/top/abstract.tcl
+	@mkdir -p $(dir $@) $(top_DIR)/logs
+	@echo "top: abstract"
+	@source $(top_DIR)/settings.sh && export INPUT=$(top_FINAL_DB) VIEW_DIR=$(top_HANDOFF_DIR) && \
+	  { $(call layout,$(ROOT)/flow/top/abstract.tcl,$(top_DIR)/logs/14_abstract.log) || \
+	    { tail -20 $(top_DIR)/logs/14_abstract.log; exit 1; }; }
+	@grep -h '^abstract:' $(top_DIR)/logs/14_abstract.log
+
+# Constraints of one mode as integration reads them
+$(top_HANDOFF_DIR)/$(top_DESIGN).%.sdc: $(top_DIR)/layout/11_finish.odb $(top_SDC) $(top_HANDOFF_NETLIST) \
+                                       $(ROOT)/flow/top/mode_sdc.tcl
+	@mkdir -p $(dir $@) $(top_DIR)/logs
+	@echo "top: constraints, $*"
+	@source $(top_DIR)/settings.sh && export INPUT=$(top_FINAL_DB) VIEW_MODE=$* VIEW_DIR=$(top_HANDOFF_DIR) && \
+	  { $(call layout,$(ROOT)/flow/top/mode_sdc.tcl,$(top_DIR)/logs/14_sdc_$*.log) || \
+	    { tail -20 $(top_DIR)/logs/14_sdc_$*.log; exit 1; }; }
+
+$(top_HANDOFF_DIR)/$(top_DESIGN).shift.sdc: | $(top_HANDOFF_DIR)/$(top_DESIGN).func.sdc
+
+# $(call handoff_copy,FILE,SOURCE,WRITTEN_BY): FILE is a copy of
+# SOURCE, which the target WRITTEN_BY writes
+define handoff_copy
+$(1): $(3)
+	@mkdir -p $$(dir $$@)
+	@cp $(2) $$@
+endef
+
+$(eval $(call handoff_copy,$(top_HANDOFF_DIR)/$(top_DESIGN).gds,$(top_GDS),$(top_GDS)))
+$(eval $(call handoff_copy,$(top_HANDOFF_DIR)/$(top_DESIGN).def,$(top_FINAL_DIR)/$(top_DESIGN).def,$(top_DIR)/layout/11_finish.odb))
+$(eval $(call handoff_copy,$(bank_HANDOFF_DIR)/$(bank_DESIGN).gds,$(bank_GDS),$(bank_GDS)))
+$(eval $(call handoff_copy,$(bank_HANDOFF_DIR)/$(bank_DESIGN).lef,$(bank_VIEW_LEF),$(bank_VIEW_LEF)))
+$(eval $(call handoff_copy,$(bank_HANDOFF_DIR)/$(bank_DESIGN).sdc,$(bank_VIEW_SDC),$(bank_VIEW_SDC)))
+$(foreach corner,slow typical fast,$(eval $(call handoff_copy,$(bank_HANDOFF_DIR)/$(bank_DESIGN).$(corner).lib,\
+    $(bank_VIEW_DIR)/$(bank_DESIGN).$(corner).lib,$(bank_VIEW_DIR)/$(bank_DESIGN).$(corner).lib)))
+$(foreach kind,def v spef,$(eval $(call handoff_copy,$(bank_HANDOFF_DIR)/$(bank_DESIGN).$(kind),\
+    $(bank_FINAL_DIR)/$(bank_DESIGN).$(kind),$(bank_DIR)/layout/14_final.odb)))
+
+.PHONY: views-top handoff-views-bank
+views-top:          $(top_HANDOFF_FILES)
+handoff-views-bank: $(bank_HANDOFF_FILES)
+
+# ==================================================================
+# Hand-off views as integration loads them
+# ==================================================================
+
+# The abstract is read and placed by the layout tool, and the timing
+# views by OpenSTA: the netlist with each corner's SPEF and each
+# mode's constraints, and each Liberty view as a cell in a stand-in
+# chip that holds one slice.
+STA               ?= sta
+HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff
+top_HANDOFF_CHIP  := $(HANDOFF_CHECK_DIR)/handoff_chip.v
+
+$(top_HANDOFF_CHIP): $(top_HANDOFF_NETLIST) $(ROOT)/scripts/handoff_wrapper.tcl
+	@mkdir -p $(dir $@)
+	@tclsh $(ROOT)/scripts/handoff_wrapper.tcl $< $(top_DESIGN) $@
+
+# $(call handoff_lef_check,LEF,LOG)
+define handoff_lef_check
+(source $(top_DIR)/settings.sh && export CHECK_LEF=$(1) CHECK_DEF=$(top_HANDOFF_DIR)/$(top_DESIGN).def && \
+ $(call layout_check,$(ROOT)/scripts/handoff_lef.tcl,$(2))); status=$$?; grep -h '^handoff_lef' $(2)
+endef
+
+# $(call handoff_netlist_check,LIBS,SPEF,SDC,DELAY,LOG)
+define handoff_netlist_check
+CHECK_STEP=netlist DESIGN=$(top_DESIGN) CHECK_LIBS="$(1)" CHECK_NETLIST=$(top_HANDOFF_NETLIST) CHECK_SPEF=$(2) \
+  CHECK_SDC=$(3) CHECK_DELAY=$(4) $(STA) -no_splash -exit $(ROOT)/scripts/handoff_timing.tcl > $(5) 2>&1; \
+status=$$?; grep -h '^handoff_timing' $(5)
+endef
+
+# $(call handoff_view_check,LIB,LOG)
+define handoff_view_check
+CHECK_STEP=view CHECK_LIB=$(1) CHECK_WRAPPER=$(top_HANDOFF_CHIP) \
+  $(STA) -no_splash -exit $(ROOT)/scripts/handoff_timing.tcl > $(2) 2>&1; \
+status=$$?; grep -h '^handoff_timing' $(2)
+endef
+
+# Every check runs, and the target fails if one of them fails.
+.PHONY: handoff-check handoff-check-bad
+handoff-check: $(top_HANDOFF_FILES) $(bank_HANDOFF_FILES) $(top_HANDOFF_CHIP)
+	@failed=0; \
+	$(call handoff_lef_check,$(top_HANDOFF_LEF),$(HANDOFF_CHECK_DIR)/lef.log); [ $$status -eq 0 ] || failed=1; \
+	for entry in slow:max fast:min; do \
+	  corner=$${entry%%:*}; delay=$${entry#*:}; \
+	  libs="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)') \
+	    $(bank_HANDOFF_DIR)/$(bank_DESIGN).$$corner.lib $(top_QUEUE_LIB)"; \
+	  for mode in $(top_MODES); do \
+	    $(call handoff_netlist_check,$$libs,$(top_HANDOFF_DIR)/$(top_DESIGN).$$corner.spef,$(top_HANDOFF_DIR)/$(top_DESIGN).$$mode.sdc,$$delay,$(HANDOFF_CHECK_DIR)/netlist_$${mode}_$$corner.log); \
+	    [ $$status -eq 0 ] || failed=1; \
+	  done; \
+	done; \
+	for lib in $(top_HANDOFF_LIBS); do \
+	  $(call handoff_view_check,$$lib,$(HANDOFF_CHECK_DIR)/view_$$(basename $$lib .lib).log); \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "handoff-check: every view loads" || { echo "handoff-check: FAIL"; exit 1; }
+
+# Damaged copies: the abstract without its M7 strips, a Liberty view cut
+# short and SPEF short of one net. Each check must fail on its copy.
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+
+handoff-check-bad: $(top_HANDOFF_FILES) $(bank_HANDOFF_FILES) $(top_HANDOFF_CHIP)
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@sed '/^    LAYER $(top_MESH_LAYER) DESIGNRULEWIDTH/,/^    LAYER M8 ;/{/^    LAYER M8 ;/!d}' $(top_HANDOFF_LEF) \
+	  > $(HANDOFF_BAD_DIR)/$(top_DESIGN).lef
+	@head -n 3000 $(top_HANDOFF_DIR)/$(top_DESIGN).slow.lib > $(HANDOFF_BAD_DIR)/$(top_DESIGN).slow.lib
+	@awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	  $(top_HANDOFF_DIR)/$(top_DESIGN).slow.spef > $(HANDOFF_BAD_DIR)/$(top_DESIGN).slow.spef
+	@$(call handoff_lef_check,$(HANDOFF_BAD_DIR)/$(top_DESIGN).lef,$(HANDOFF_BAD_DIR)/lef.log); \
+	  $(call must_fail,handoff_lef,$(HANDOFF_BAD_DIR)/lef.log,$$status,"against the reservation")
+	@$(call handoff_view_check,$(HANDOFF_BAD_DIR)/$(top_DESIGN).slow.lib,$(HANDOFF_BAD_DIR)/view.log); \
+	  $(call must_fail,handoff_timing,$(HANDOFF_BAD_DIR)/view.log,$$status,"does not read")
+	@$(call handoff_netlist_check,$(SLOW_LIBS) $(bank_HANDOFF_DIR)/$(bank_DESIGN).slow.lib $(top_QUEUE_LIB),$(HANDOFF_BAD_DIR)/$(top_DESIGN).slow.spef,$(top_HANDOFF_DIR)/$(top_DESIGN).func.sdc,max,$(HANDOFF_BAD_DIR)/netlist.log); \
+	  $(call must_fail,handoff_timing,$(HANDOFF_BAD_DIR)/netlist.log,$$status,"have no parasitics")
+
+# ==================================================================
+# Port constraints of the timing views against flat timing
+# ==================================================================
+
+# One port of each interface, timed by the slice's views and flat on
+# the routed slice with the banks' netlists, at SS and FF. The flat
+# files are those of the flat timing check.
+ARCS_PORTS := lreq_data[0] levict_valid lrsp_valid rreq_data[63] revict_ready rrsp_data[0] snp_data[0] \
+              ring_in_data[0]
+ARCS_LOG   := $(HANDOFF_CHECK_DIR)/port_arcs.txt
+
+# $(call port_arcs,STEP,CORNER,LIBS,LOG)
+define port_arcs
+ARCS_STEP=$(1) ARCS_CORNER=$(2) ARCS_LIB=$(top_HANDOFF_DIR)/$(top_DESIGN).$(2).lib ARCS_WRAPPER=$(top_HANDOFF_CHIP) \
+  ARCS_FLAT=$(FLAT_CHECK_DIR) ARCS_LIBS="$(3)" ARCS_SDC=$(top_VIEW_SDC) ARCS_PORTS="$(ARCS_PORTS)" DESIGN=$(top_DESIGN) \
+  $(STA) -no_splash -exit $(ROOT)/scripts/port_arcs.tcl > $(4) 2>&1 || { tail -5 $(4); exit 1; }; \
+grep -h '^port_arcs' $(4) >> $(ARCS_LOG)
+endef
+
+.PHONY: handoff-arcs
+handoff-arcs: $(top_HANDOFF_LIBS) $(top_HANDOFF_CHIP) $(top_VIEW_SDC) $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
+	@mkdir -p $(FLAT_CHECK_DIR) && rm -f $(ARCS_LOG)
+	@$(call flat_parasitics,$(bank_DIR)/settings.sh,bank,$(bank_CHECK_LAYOUT))
+	@$(call flat_parasitics,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT))
+	@$(call port_arcs,view,slow,,$(HANDOFF_CHECK_DIR)/arcs_view_slow.log)
+	@$(call port_arcs,flat,slow,$(SLOW_LIBS) $(bank_MACRO_LIBS) $(top_MACRO_LIBS),$(HANDOFF_CHECK_DIR)/arcs_flat_slow.log)
+	@$(call port_arcs,view,fast,,$(HANDOFF_CHECK_DIR)/arcs_view_fast.log)
+	@$(call port_arcs,flat,fast,$(FAST_LIBS) $(bank_MACRO_LIBS) $(top_MACRO_LIBS),$(HANDOFF_CHECK_DIR)/arcs_flat_fast.log)
+	@sort -k4,4 -k3,3 -s $(ARCS_LOG)
