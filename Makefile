@@ -136,9 +136,16 @@ checks-bad: $(bank_VIEW_LEF)
 # Hand-off views
 # ==================================================================
 
-# Both levels' views, one folder a level under build/handoff
+# Both levels' views, one folder a level under build/handoff, with the
+# peak power table and the drop maps at 1.25 times the peak. Those two
+# read the sign-off power reports, so they follow make signoff.
+HANDOFF_REPORTS := doc/power_table.rst doc/ir_drop_table.rst doc/images/ir_vdd.png doc/images/ir_vss.png
+
 .PHONY: handoff
 handoff: views-top handoff-views-bank
+	@$(MAKE) --no-print-directory power-table ir-maps
+	@cp $(addprefix $(ROOT)/,$(HANDOFF_REPORTS)) $(BUILD)/handoff/wdir_slice/
+	@echo "handoff: power table and drop maps copied to $(BUILD)/handoff/wdir_slice"
 
 # ==================================================================
 # Landing checks
@@ -174,7 +181,7 @@ ci:
 # Both levels are rebuilt to GDS, the bank is judged before the top
 # that reads its views, and the own checks then read the layouts and
 # the sign-off power tables. One whole sign-off runs at a time.
-SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top signoff-slice checks
+SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top signoff-slice checks handoff handoff-check reports
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no
 # item may stand open.
