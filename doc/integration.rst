@@ -265,8 +265,8 @@ Edge     Pins                                              Layers
 ======== ================================================= ================
 South    Local ports, ``clk``, ``rst_n``                   M5, M7
 North    Remote ports, snoop ports                         M5, M7
-West     Ring ports, ``ring_clk``, ``ring_rst_n``          M4, M6
-East     Test ports                                        M4, M6
+West     Ring ports, ``ring_clk``, ``ring_rst_n``          M4
+East     Test ports                                        M4
 ======== ================================================= ================
 
 7 Scan

@@ -718,6 +718,10 @@ East     ``scan_en``, ``test_mode``,           42     215 over the channel's
          ``scan_in``, ``scan_out``                    11.88 um (M4, M6)
 ======== ===================================== ====== =========================
 
+The layout places the west and east pins on M4 alone (setting
+``PIN_LAYERS_H``), whose 123 sites at every second track over the channel
+hold each edge's pins.
+
 The bank places its pins on its own M4 and M6 tracks. The north banks are
 mirrored about the x axis, so their pins cannot lie on the same M4 and M6
 tracks as those of the south banks. The top's M4 and M6 tracks are
