@@ -496,7 +496,7 @@ the required times once more, which was seen to make a setup check at
 SS 371 ps too tight and its hold check 436 ps too loose.
 
 Against flat timing of the routed slice the views differ as below
-(Wallisite-DIR Run 023). The setup and hold checks carry the 5% derates
+(run 023). The setup and hold checks carry the 5% derates
 of the constraints, and the clock-to-output arcs carry none, so the
 chip's own late derate should be applied to them. The clock reaches the port
 registers about 10 ps earlier in the views, which were written with
@@ -551,9 +551,45 @@ comparison of section 9.5.
 9.8 Drop maps and power
 -----------------------
 
-``make ir-map`` writes the static drop maps of both rails at 1.25 times the
-peak, from each level's sign-off power table, because drop is linear in
-current. The maps add the top's drop at each bank to the bank's own. Each
-level's sign-off report (``report.json`` in ``build/signoff/``) gives the
-power of each instance, from which the peak power of each partition and
-macro is read.
+``make handoff`` also writes the table of peak power by partition and
+macro (``make power-table``) and the drop table and maps of both rails at
+1.25 times the peak (``make ir-maps``), which section 8.3 shows, and
+copies them beside the slice's views. Both read the sign-off power
+reports of both levels (``report.json`` and ``power/`` in
+``build/signoff/``), so they follow ``make signoff``, which ends with
+them. The drop scales with the current, so the maps are solved at 1.25
+times each instance's measured power, and a bank's cells carry the top's
+drop at that bank added to their own.
+
+10 Estimates
+============
+
+The figures below rest on models or assumptions that the chip team
+should know, with the reason for each.
+
+=================================== ===========================================
+Figure                              Why it is an estimate
+=================================== ===========================================
+SRAM and queue macro timing         The platform's SRAM and register-file
+                                    views are typical-only placeholders, used
+                                    at every corner with a 10% derate, twice
+                                    that of the cells (Plan, sections 5 and
+                                    10.3)
+SRAM and queue macro power          The specification's estimates at full
+                                    rate (4.0 mW a 256x128, 1.5 mW a 256x32
+                                    or 64x64), added to the placeholders'
+                                    leakage and output switching
+Static drop                         Rests on the power above, on a square pad
+                                    of 16 um at each bump, and on a drop of
+                                    zero in the package and the bumps
+Clock-to-output of the slice's      Written without the derates, so the chip
+Liberty views                       applies its own (section 9.5)
+Hold at the slice's inputs in the   Up to 12 ps optimistic at FF against flat
+Liberty views                       timing (section 9.5)
+=================================== ===========================================
+
+Two solvers give different drops at the top. The sign-off drop check,
+which feeds the top at one point of each strap under a bump, reads the
+worst sum at 2.42% of 0.70 V on VSS, and the maps of section 8.3, which
+feed each bump's whole pad, read 1.02%. The sign-off figure is the one
+held against the limit.
