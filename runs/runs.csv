@@ -39,3 +39,5 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 022,bank,make signoff with the outline goals (PASS),101.6,0.0,10.4,0,0,3257,22634,022_outline_goals.rst
 022,top,make signoff with the outline goals (PASS),107.2,0.0,9.7,0,0,3621,23409,022_outline_goals.rst
 023,top,hand-off views of both levels loaded by make handoff-check (PASS),108.1,,12.3,,,,,023_slice_views.rst
+025,bank,make signoff with the release bars from a clean checkout (PASS),101.6,0.0,10.4,0,0,3257,22634,025_release.rst
+025,top,make signoff with the release bars from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,025_release.rst
