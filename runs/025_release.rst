@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 025: Release sign-off from a clean checkout
-==============================================
+===============================================
 
 1 Run
 =====
