@@ -155,13 +155,16 @@ handoff: views-top handoff-views-bank
 CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad equivalence-bank \
             early-bank detail-place-top early-slice checks-bad
 
+# The sign-off command runs eight of its jobs at a time in CI.
+CI_SIGNOFF_JOBS ?= 8
+
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(BUILD)/ci/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
@@ -197,7 +200,9 @@ signoff-slice:
 signoff:
 	@mkdir -p $(BUILD)/signoff-steps
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff-steps/$$step.log 2>&1; then \
-	    echo "PASS $$step"; else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
 	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|^OPEN \|verdict\|: PASS\|: FAIL' $(BUILD)/signoff-steps/$$step.log | sed 's/^/    /' | tail -40; \
 	done; [ $$failed -eq 0 ]

@@ -591,5 +591,5 @@ Liberty views                       timing (section 9.5)
 Two solvers give different drops at the top. The sign-off drop check,
 which feeds the top at one point of each strap under a bump, reads the
 worst sum at 2.42% of 0.70 V on VSS, and the maps of section 8.3, which
-feed each bump's whole pad, read 1.02%. The sign-off figure is the one
-held against the limit.
+feed each bump's whole pad, read 1.03% (VDD at ``u_bank2``). The
+sign-off figure is the one held against the limit.
