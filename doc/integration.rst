@@ -28,7 +28,7 @@ Supply                   VDD and VSS bumps                          top      non
 ======================== ========================================== ======== ===============
 
 The slice is a hard block of 343.06 x 293.76 um (Plan, section 8.3), an
-area of 100,777.9 um2 that the sign-off of run 025 held to the
+area of 100,777.9 um2 that the sign-off of run 026 held to the
 specification's outline of at most 100,778 um2. Each bank is 158.976 x
 140.4 um (22,320.2 um2, at most 22,321 um2). The slice is delivered as the
 views of section 9.
@@ -223,7 +223,7 @@ synchronizers are bypassed.
 
 The slack that the slice leaves at each interface is listed below, for
 paths from the input ports to their registers and from the registers to
-the output ports, on the final layout of run 025 (``make port-timing``,
+the output ports, on the final layout of run 026 (``make port-timing``,
 the routed top with the banks' timing views and the top's sign-off
 parasitics). The budgets are those of Interface, section 2.2, so the
 partner may use the whole budget, and the slack is the slice's margin
@@ -279,7 +279,7 @@ The slice has full scan with 20 chains, assigned as in Interface, section
 and ``ring_rst_n`` act directly in test. The SRAMs are not scanned.
 
 Each chain stays within one level and one clock domain. The chains of
-the final netlists are listed below, as the scan shift check of run 025
+the final netlists are listed below, as the scan shift check of run 026
 traced and shifted them (``make scan-shift-top``). A chain marked inverted
 delivers the complement of the pattern at ``scan_out``.
 
@@ -335,7 +335,7 @@ takes a square pad of 16 um until the chip gives its pad size.
 8.3 Power, current and drop
 ---------------------------
 
-The figures below were measured on the final layouts of run 025. They
+The figures below were measured on the final layouts of run 026. They
 rest on the SRAMs' typical-only placeholder views and on the
 specification's estimates of SRAM power, so every figure is an estimate.
 The peak power of each partition and macro is given first.

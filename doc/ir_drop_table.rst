@@ -1,7 +1,7 @@
 .. Written by scripts/ir_map.py (make ir-maps) from the drop maps of
-.. run 025. Rerun the target, do not edit.
+.. run 026. Rerun the target, do not edit.
 
-The static drop below is solved on the final layouts of run 025 at 1.25
+The static drop below is solved on the final layouts of run 026 at 1.25
 times the peak power of its sign-off power check, 161.93 mW for the slice
 and 37.06 mW in each bank. The top's column gives the worst drop of the
 top's own cells, and at each bank instance the drop where the top feeds it.

@@ -1,7 +1,7 @@
 .. Written by scripts/power_table.tcl (make power-table) from the
-.. sign-off power reports of run 025. Rerun the target, do not edit.
+.. sign-off power reports of run 026. Rerun the target, do not edit.
 
-The peak power below is that of the sign-off power check in run 025
+The peak power below is that of the sign-off power check in run 026
 (test=workload, mode func, corner TT), over the steady window of the peak
 workload. Each SRAM counts with the specification's estimate at full rate,
 which the sign-off command adds to it (4.0 mW a fakeram_256x128, 1.5 mW a

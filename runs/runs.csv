@@ -41,3 +41,5 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 023,top,hand-off views of both levels loaded by make handoff-check (PASS),108.1,,12.3,,,,,023_slice_views.rst
 025,bank,make signoff with the release bars from a clean checkout (PASS),101.6,0.0,10.4,0,0,3257,22634,025_release.rst
 025,top,make signoff with the release bars from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,025_release.rst
+026,bank,release 1.0: make signoff with the release bars from a clean checkout of bbce80d (PASS),101.6,0.0,10.4,0,0,3257,22634,026_release_1_0.rst
+026,top,release 1.0: make signoff with the release bars from a clean checkout of bbce80d (PASS),107.2,0.0,9.7,0,0,3621,23409,026_release_1_0.rst
