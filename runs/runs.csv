@@ -43,3 +43,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 025,top,make signoff with the release bars from a clean checkout (PASS),107.2,0.0,9.7,0,0,3621,23409,025_release.rst
 026,bank,release 1.0: make signoff with the release bars from a clean checkout of bbce80d (PASS),101.6,0.0,10.4,0,0,3257,22634,026_release_1_0.rst
 026,top,release 1.0: make signoff with the release bars from a clean checkout of bbce80d (PASS),107.2,0.0,9.7,0,0,3621,23409,026_release_1_0.rst
+027,top,trace of the 1879 slew repair buffers on the build of run 026 (no layout),,,,,,,,027_top_slew_buffers.rst

@@ -102,6 +102,20 @@ picture:
 	@$(call picture_run,$(bank_GDS),$(bank_MACRO_LEFS),wdir_bank)
 
 # ==================================================================
+# Slew repair buffers at the top
+# ==================================================================
+
+# Where the top's load_slew buffers sit, what they drive and what the
+# global routing stage's repair said of them
+.PHONY: slew-trace
+slew-trace:
+	@mkdir -p $(REPORTS_DIR)
+	@python3 $(ROOT)/scripts/slew_trace.py $(top_DIR)/final/wdir_slice.def $(bank_VIEW_LEF) \
+	  $(top_DIR)/logs/9_global_route.log $(slice_SIGNOFF_DIR)/power/instances.tsv $(CELL_LEFS) \
+	  > $(REPORTS_DIR)/slew_trace.log 2>&1; \
+	status=$$?; sed '$$d' $(REPORTS_DIR)/slew_trace.log; $(call written,slew_trace,$(REPORTS_DIR)/slew_trace.log,$$status)
+
+# ==================================================================
 # All reports
 # ==================================================================
 
