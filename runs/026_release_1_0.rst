@@ -131,7 +131,14 @@ Trial Commit    Beside                       Result            Wall time
                                              failed
 9     bbce80d   this run's first 20 minutes  10 passed, 0      19 min 51 s
                                              failed
+10    d5a2dfa   trial 11 for its last 7      10 passed, 0      20 min 47 s
+                minutes                      failed
+11    a35f89a   trial 10 for its first 7     10 passed, 0      21 min 35 s
+                minutes                      failed
 ===== ========= ============================ ================= ==========
+
+Commits d5a2dfa and a35f89a follow the release: the first records this
+run, the second adds the slew buffer trace of run 027.
 
 Trial 8 ran the sign-off command with four jobs and trial 9 with eight.
 Their bench, coverage and mutant figures at both levels were equal, but
