@@ -95,6 +95,9 @@ include flow/bank.mk
 include flow/top.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include flow/handoff.mk
+include scripts/handoff_check.mk
+include scripts/handoff_arcs.mk
 
 # ==================================================================
 # Protocol models
