@@ -98,6 +98,7 @@ include scripts/reports.mk
 include flow/handoff.mk
 include scripts/handoff_check.mk
 include scripts/handoff_arcs.mk
+include scripts/handoff_route.mk
 
 # ==================================================================
 # Protocol models
