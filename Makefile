@@ -188,7 +188,8 @@ ci:
 # Both levels are rebuilt to GDS, the bank is judged before the top
 # that reads its views, and the own checks then read the layouts and
 # the sign-off power tables. One whole sign-off runs at a time.
-SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top signoff-slice checks handoff handoff-check reports
+SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top signoff-slice checks handoff handoff-check handoff-arcs handoff-route \
+                 reports
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no
 # item may stand open.

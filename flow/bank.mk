@@ -231,6 +231,22 @@ $(bank_VIEW_DIR)/wdir_bank.fast.lib: | $(bank_VIEW_DIR)/wdir_bank.typical.lib
 .PHONY: views-bank
 views-bank: $(bank_VIEW_LIBS) $(bank_VIEW_LEF)
 
+# Each mode's constraints read on the routed bank with its parasitics
+# and written back resolved, as the slice's are
+bank_MODES     := func shift
+bank_MODE_SDCS := $(foreach mode,$(bank_MODES),$(bank_VIEW_DIR)/wdir_bank.$(mode).sdc)
+$(bank_MODE_SDCS): private THREADS := 4
+
+$(bank_VIEW_DIR)/wdir_bank.%.sdc: $(bank_DIR)/layout/14_final.odb $(bank_SDC) $(ROOT)/flow/bank/mode_sdc.tcl
+	@mkdir -p $(bank_VIEW_DIR) $(bank_DIR)/logs
+	@echo "bank: constraints, $*"
+	@source $(bank_DIR)/settings.sh && export INPUT=$(bank_FINAL_DIR)/$(bank_DESIGN).odb VIEW_MODE=$* \
+	    VIEW_DIR=$(bank_VIEW_DIR) && \
+	  { $(call layout,$(ROOT)/flow/bank/mode_sdc.tcl,$(bank_DIR)/logs/16_sdc_$*.log) || \
+	    { tail -20 $(bank_DIR)/logs/16_sdc_$*.log; exit 1; }; }
+
+$(bank_VIEW_DIR)/wdir_bank.shift.sdc: | $(bank_VIEW_DIR)/wdir_bank.func.sdc
+
 # ==================================================================
 # SRAM views for the power run
 # ==================================================================

@@ -1,12 +1,16 @@
 # ------------------------------------------------------------------
-# handoff_timing.tcl  Slice timing views read as integration reads them
+# handoff_timing.tcl  Timing views read as integration reads them
 # ------------------------------------------------------------------
 
-# CHECK_STEP netlist reads the hand-off netlist (CHECK_NETLIST) with
-# the cell, bank and queue Liberty of one corner (CHECK_LIBS), one
-# mode's delivered constraints (CHECK_SDC) and the corner's SPEF
-# (CHECK_SPEF). Every loaded net must be annotated, and the worst
-# CHECK_DELAY path (max or min) must be found and met.
+# CHECK_STEP netlist reads a level's hand-off netlist (CHECK_NETLIST
+# of DESIGN) with the Liberty of one corner (CHECK_LIBS), one mode's
+# delivered constraints (CHECK_SDC) and the corner's SPEF (CHECK_SPEF).
+# The constraints must read without the sign-off command's folder
+# (CHECK_HIDDEN, which make covers) and without any file outside
+# CHECK_FENCE, and must constrain every port, with the case analysis
+# of the mode (CHECK_CASES, pairs of port and value). Every loaded net
+# must be annotated, and the worst CHECK_DELAY path (max or min) must
+# be found and met.
 #
 # CHECK_STEP view reads the slice's timing view (CHECK_LIB) as a cell
 # in the chip stand-in (CHECK_WRAPPER), and every interface must show
@@ -50,6 +54,146 @@ proc worst {arguments} {
     return $slack
 }
 
+# ==================================================================
+# Reading delivered constraints
+# ==================================================================
+
+# While the constraints are read, source, exec and load are refused,
+# and open and every reader take only files inside CHECK_FENCE. A
+# refusal counts even where the file catches its error.
+set refusals {}
+set fenced_commands {source exec load open include read_liberty read_verilog read_spef read_sdc \
+    read_sdf read_saif read_vcd read_power_activities}
+
+proc outside_fence {path} {
+    set fence [file normalize [setting CHECK_FENCE]]
+    expr {![string match $fence/* [file normalize $path]]}
+}
+
+proc refuse {text} {
+    lappend ::refusals $text
+    error "refused: $text"
+}
+
+proc raise_fence {} {
+    foreach command $::fenced_commands {
+        rename ::$command ::unfenced_$command
+    }
+    foreach command {source exec load} {
+        proc ::$command {args} [string map [list @ $command] {refuse "@ $args"}]
+    }
+    proc ::open {path args} {
+        if {[outside_fence $path]} {
+            refuse "open $path"
+        }
+        ::unfenced_open $path {*}$args
+    }
+    foreach command [lrange $::fenced_commands 4 end] {
+        proc ::$command {args} [string map [list @ $command] {
+            if {[outside_fence [lindex $args end]]} {
+                refuse "@ [lindex $args end]"
+            }
+            ::unfenced_@ {*}$args
+        }]
+    }
+}
+
+proc lower_fence {} {
+    foreach command $::fenced_commands {
+        rename ::$command {}
+        rename ::unfenced_$command ::$command
+    }
+}
+
+# What each port gets from the constraints, tallied as they are read:
+# input or output delays by side, drivers, loads, clocks and case
+# analysis values
+set tallied_commands {create_clock set_case_analysis set_input_delay set_output_delay set_load set_driving_cell}
+set port_constraints {}
+
+proc tally {command arguments} {
+    switch $command {
+        create_clock      { set kinds clock }
+        set_case_analysis { set kinds [list "case [lindex $arguments 0]"] }
+        set_load          { set kinds load }
+        set_driving_cell  { set kinds driver }
+        default {
+            set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
+            set sides [lmap side {min max} { expr {"-$side" in $arguments ? $side : [continue]} }]
+            if {![llength $sides]} {
+                set sides {min max}
+            }
+            set kinds [lmap side $sides { string cat $direction " " $side }]
+        }
+    }
+    foreach object [concat {*}[lindex $arguments end]] {
+        if {[catch {get_full_name $object} name]} {
+            set name $object
+        }
+        foreach kind $kinds {
+            dict lappend ::port_constraints $name $kind
+        }
+    }
+}
+
+proc start_tally {} {
+    foreach command $::tallied_commands {
+        rename ::$command ::untallied_$command
+        proc ::$command {args} [string map [list @ $command] {
+            tally @ $args
+            uplevel 1 [list ::untallied_@ {*}$args]
+        }]
+    }
+}
+
+proc stop_tally {} {
+    foreach command $::tallied_commands {
+        rename ::$command {}
+        rename ::untallied_$command ::$command
+    }
+}
+
+# Every input carries a driver and a delay at both sides, or a clock,
+# and every output a load and a delay at both sides. Returns the
+# faults, and prints the count.
+proc port_faults {sdc cases} {
+    set faults {}
+    set clocks {}
+    set complete [dict create input 0 output 0]
+    set count [dict create input 0 output 0]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        set have [expr {[dict exists $::port_constraints $name] ? [dict get $::port_constraints $name] : {}}]
+        if {"clock" in $have} {
+            set needed {clock driver}
+            lappend clocks $name
+        } elseif {$direction eq "input"} {
+            set needed {driver {input min} {input max}}
+        } else {
+            set needed {load {output min} {output max}}
+        }
+        dict incr count $direction
+        set missing [lmap kind $needed { expr {$kind in $have ? [continue] : $kind} }]
+        if {[llength $missing]} {
+            lappend faults "$name has no [join $missing {, no }]"
+        } elseif {"clock" ni $have} {
+            dict incr complete $direction
+        }
+    }
+    foreach {name value} $cases {
+        set have [expr {[dict exists $::port_constraints $name] ? [dict get $::port_constraints $name] : {}}]
+        if {"case $value" ni $have} {
+            lappend faults "$name is not held at $value"
+        }
+    }
+    puts [format "handoff_timing: %s: %d of %d inputs with delays and drivers, %d of %d outputs with delays and loads, clocks %s, %s" \
+        $sdc [dict get $complete input] [expr {[dict get $count input] - [llength $clocks]}] \
+        [dict get $complete output] [dict get $count output] [join $clocks {, }] \
+        [join [lmap {name value} $cases { string cat $name " at " $value }] {, }]]
+    return $faults
+}
+
 set step [setting CHECK_STEP]
 
 # ==================================================================
@@ -64,7 +208,38 @@ if {$step eq "netlist"} {
     if {[catch {link_design [setting DESIGN]} message]} {
         give_up "the netlist does not link: $message"
     }
-    read_checked read_sdc [setting CHECK_SDC]
+
+    # The constraints must stand without the sign-off command and the
+    # mode switch of the source files
+    set hidden [setting CHECK_HIDDEN]
+    if {[llength [glob -nocomplain -directory $hidden *]]} {
+        give_up "$hidden is within reach, so the constraints are not read alone"
+    }
+    unset -nocomplain ::env(SIGNOFF_MODE) ::clock_tree_built
+    set sdc_path [setting CHECK_SDC]
+    set sdc [file tail $sdc_path]
+    if {![file exists $sdc_path]} {
+        give_up "no $sdc_path"
+    }
+    raise_fence
+    start_tally
+    set failed [catch {read_sdc $sdc_path} message]
+    stop_tally
+    lower_fence
+    if {[llength $refusals]} {
+        give_up "$sdc reaches outside [setting CHECK_FENCE]: [join $refusals {; }]"
+    }
+    if {$failed} {
+        give_up "$sdc does not read: $message"
+    }
+    puts "handoff_timing: $sdc read with $hidden hidden, without source or any file outside [setting CHECK_FENCE]"
+
+    set faults [port_faults $sdc [setting CHECK_CASES]]
+    if {[llength $faults]} {
+        puts [join [lrange $faults 0 9] \n]
+        give_up "[llength $faults] ports lack constraints in $sdc"
+    }
+
     read_checked read_spef [setting CHECK_SPEF]
 
     # A driver without parasitics counts only where its net has a load
@@ -118,9 +293,11 @@ if {[catch {link_design handoff_chip} message]} {
     give_up "the stand-in does not link with [file tail [setting CHECK_LIB]]: $message"
 }
 
-# Ring ports on ring_clk, the others on clk, all at the cell's pins
+# Ring ports on ring_clk, the others on clk, all at the cell's pins.
+# The views are read with propagated clocks, as their header says.
 create_clock -name clk      -period 1111  [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_propagated_clock [all_clocks]
 set clocks [get_ports {clk ring_clk}]
 foreach port [get_ports *] {
     if {[lsearch -exact $clocks $port] >= 0} continue

@@ -2,16 +2,17 @@
 # port_arcs.tcl  Port constraints of the slice, view against flat
 # ------------------------------------------------------------------
 
-# ARCS_STEP view times the slice's timing view (ARCS_LIB) as a cell in
-# the chip stand-in (ARCS_WRAPPER), its clocks propagated from the
-# ports. ARCS_STEP flat times the routed slice flat, the banks'
-# netlists under the top's, from the files of the flat timing check
-# (ARCS_FLAT: bank.v, top.v and their SPEF), with the cell and macro
-# Liberty of the corner (ARCS_LIBS) and the functional constraints of
-# the timing views (ARCS_SDC), once with their derates and once
-# without. Each prints, for every port in ARCS_PORTS, the setup and
-# hold constraint of an input to its clock port and the clock-to-output
-# of an output, in ps, without uncertainty and without a driver.
+# ARCS_STEP view times the slice's timing view of mode ARCS_MODE
+# (ARCS_LIB) as a cell in the chip stand-in (ARCS_WRAPPER), its clocks
+# propagated from the ports. ARCS_STEP flat times the routed slice
+# flat, the banks' netlists under the top's, from the files of the
+# flat timing check (ARCS_FLAT: bank.v, top.v and their SPEF), with the
+# cell and macro Liberty of the corner (ARCS_LIBS) and the constraints
+# of the timing views (ARCS_SDC) in mode ARCS_MODE, with their derates.
+# Each prints, for every signal port, the setup and hold constraint of
+# an input to its clock port, and the late and early clock-to-output and
+# through delay from an input of an output, in ps, without uncertainty
+# and without a driver, or "none" where the port has no such path.
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -23,6 +24,8 @@ proc setting {name} {
 
 set step   [setting ARCS_STEP]
 set corner [setting ARCS_CORNER]
+set mode   [setting ARCS_MODE]
+set clocks {clk ring_clk}
 
 if {$step eq "view"} {
     read_liberty [setting ARCS_LIB]
@@ -33,8 +36,9 @@ if {$step eq "view"} {
     set_propagated_clock [all_clocks]
     foreach port [get_ports *] {
         set name [get_name $port]
-        if {$name in {clk ring_clk}} continue
-        set clock [expr {[string match ring_* $name] ? "ring_clk" : "clk"}]
+        if {$name in $clocks} continue
+        set clock [expr {[string match ring_* $name] || $name eq "scan_in\[19\]" || $name eq "scan_out\[19\]" ?
+            "ring_clk" : "clk"}]
         if {[get_property $port direction] eq "input"} {
             set_input_delay 0 -clock $clock $port
         } else {
@@ -50,14 +54,14 @@ if {$step eq "view"} {
     read_verilog $flat/bank.v
     read_verilog $flat/top.v
     link_design [setting DESIGN]
-    set ::env(SIGNOFF_MODE) func
-    set ::clock_tree_built 1
-    read_sdc [setting ARCS_SDC]
-    set_propagated_clock [all_clocks]
     read_spef $flat/top.spef
     foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
         read_spef -path $bank $flat/bank.spef
     }
+    set ::env(SIGNOFF_MODE) $mode
+    set ::clock_tree_built 1
+    read_sdc [setting ARCS_SDC]
+    set_propagated_clock [all_clocks]
     set_clock_uncertainty 0 [all_clocks]
 } else {
     puts "port_arcs: FAIL, ARCS_STEP is $step, not view or flat"
@@ -68,69 +72,72 @@ if {$step eq "view"} {
 # Constraints at the ports
 # ==================================================================
 
-# From the worst path: an input's setup constraint is the period less
-# its slack and its own arrival, its hold constraint its arrival less
-# the hold slack; an output's clock-to-output is the data arrival. A
-# search frees the path ends of the one before, so each figure is read
-# right after its own search.
-proc worst {delay direction port figure} {
-    set ends [find_timing_paths $direction $port -path_delay $delay -group_path_count 1]
-    if {![llength $ends]} {
-        return ""
-    }
-    set end    [lindex $ends 0]
-    set points [get_property $end points]
-    set start  [get_property [lindex $points 0] arrival]
-    set arrival [get_property [lindex $points end] arrival]
-    set slack  [get_property $end slack]
-    switch $figure {
-        setup {
-            set period [get_property [get_property $end endpoint_clock] period]
-            return [expr {$period - $slack - $start}]
-        }
-        hold {
-            return [expr {$start - $slack}]
-        }
-        arrival {
-            return $arrival
-        }
-    }
+# An input's setup constraint is the capture edge less the slack and
+# its own arrival, and its hold constraint its arrival less the hold
+# slack, from the worst path that ends in a check at a register (or in
+# a set_max_delay, whose edge is its bound). An output's clock-to-output
+# is the data arrival of the worst path from a register, and its
+# through delay the delay of the worst path from an input port. The
+# path ends give seconds, and the figures are in ps. The paths' points
+# are not read, since the layout tool lost their arrivals after some
+# hundred searches in one session.
+proc ends {delay direction port} {
+    find_timing_paths $direction $port -path_delay $delay -group_path_count 64 -endpoint_path_count 64 \
+        -unique_paths_to_endpoint
 }
 
-proc report_ports {label} {
-    global corner
-    foreach name [setting ARCS_PORTS] {
-        set port [get_ports $name]
-        if {$port eq ""} {
-            puts "port_arcs: FAIL, no port $name"
-            exit 1
+proc start_arrival {end} {
+    expr {[[[$end path] start_path] arrival] * 1e12}
+}
+
+proc input_figure {delay port} {
+    foreach end [ends $delay -from $port] {
+        if {![$end is_check] && ![$end is_path_delay]} {
+            continue
         }
-        if {[get_property $port direction] eq "input"} {
-            set setup [worst max -from $port setup]
-            set hold  [worst min -from $port hold]
-            if {$setup eq "" || $hold eq ""} {
-                puts "port_arcs: FAIL, $name has no setup or hold check"
-                exit 1
-            }
-            puts [format "port_arcs: %-16s %-5s %-16s setup %7.1f  hold %7.1f" $label $corner $name $setup $hold]
+        set slack [expr {[$end slack] * 1e12}]
+        if {$delay eq "max"} {
+            set value [expr {[$end target_clk_time] * 1e12 - $slack - [start_arrival $end]}]
         } else {
-            set late  [worst max -to $port arrival]
-            set early [worst min -to $port arrival]
-            if {$late eq "" || $early eq ""} {
-                puts "port_arcs: FAIL, $name has no clocked path"
-                exit 1
-            }
-            puts [format "port_arcs: %-16s %-5s %-16s clock-to-output max %7.1f  min %7.1f" $label $corner $name \
-                $late $early]
+            set value [expr {[start_arrival $end] - $slack}]
         }
+        return [format %.1f $value]
     }
+    return none
 }
 
-if {$step eq "view"} {
-    report_ports view
-} else {
-    report_ports flat
-    unset_timing_derate
-    report_ports flat-no-derates
+proc output_figures {delay port} {
+    set clocked none
+    set through none
+    foreach end [ends $delay -to $port] {
+        set arrival [expr {[$end data_arrival_time] * 1e12}]
+        if {[[$end startpoint] is_top_level_port]} {
+            if {$through eq "none"} {
+                set through [format %.1f [expr {$arrival - [start_arrival $end]}]]
+            }
+        } elseif {$clocked eq "none"} {
+            set clocked [format %.1f $arrival]
+        }
+    }
+    list $clocked $through
+}
+
+set ports [lsort [lmap port [get_ports *] {
+    set name [get_name $port]
+    expr {$name in $clocks ? [continue] : $name}
+}]]
+puts "port_arcs: $step $corner $mode [llength $ports] ports"
+foreach name $ports {
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} {
+        set figures [list setup [input_figure max $port] hold [input_figure min $port]]
+    } else {
+        lassign [output_figures max $port] late late_through
+        lassign [output_figures min $port] early early_through
+        set figures [list late $late early $early late_through $late_through early_through $early_through]
+    }
+    foreach {figure value} $figures {
+        puts [format "port_arcs: %-4s %-5s %-5s %-18s %-13s %s" $step $corner $mode $name $figure $value]
+    }
 }
 exit 0

@@ -13,14 +13,16 @@ read_db [setting INPUT]
 set views  [setting VIEW_DIR]
 set design [setting DESIGN]
 set rules  [file join [setting PLATFORM_DIR] rcx_patterns.rules]
-source [file join [setting PLATFORM_DIR] setRC.tcl]
 
 # ==================================================================
 # Parasitics
 # ==================================================================
 
 # One extraction for each corner, with the model of the rules that
-# EXTRACTION_MODELS names for it
+# EXTRACTION_MODELS names for it. The platform's wire estimates
+# (setRC.tcl) are not read here: they overwrite the layers' resistance,
+# which the extractor then takes, and gave 44% less wire resistance
+# than the technology LEF, which the flat timing check reads.
 foreach {corner model} [setting EXTRACTION_MODELS] {
     define_process_corner -ext_model_index $model $corner
     extract_parasitics -ext_model_file $rules
