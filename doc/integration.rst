@@ -408,8 +408,10 @@ DEF         ``wdir_slice.def``              The routed top with the banks as
 LEF         ``wdir_slice.lef``              Abstract for placement in R0,
                                             described in section 9.4
 Liberty     ``wdir_slice.slow.lib``,        Functional mode, one corner each,
-            ``wdir_slice.typical.lib``,     written from the final database
-            ``wdir_slice.fast.lib``         with its SPEF, section 9.5
+            ``wdir_slice.typical.lib``,     written flat from the routed
+            ``wdir_slice.fast.lib``         slice and banks, section 9.5
+Liberty,    ``wdir_slice.shift.slow.lib``,  Scan shift mode, SS and FF,
+shift       ``wdir_slice.shift.fast.lib``   section 9.5
 SPEF        ``wdir_slice.slow.spef``,       The routed top, extracted with
             ``wdir_slice.fast.spef``        the platform's rules, the banks
                                             as blocks
@@ -424,7 +426,10 @@ SDC         ``wdir_slice.func.sdc``,        The constraints of each mode
 
 The platform's extraction rules hold one RC model, so the slow and fast
 SPEF carry the same values, and the typical Liberty view is written
-with the slow SPEF. The netlist is the layout's own, which the sign-off
+with the slow SPEF. The SPEF takes each layer's resistance from the
+technology LEF, as flat timing does. Up to release 1.0 it was extracted
+after the platform's wire estimates had been loaded, which overwrite
+the layers' resistance, and it held 44% less wire resistance (run 028). The netlist is the layout's own, which the sign-off
 reads with the final DEF. The synthesized netlist has no scan.
 
 9.3 Views of the bank
@@ -450,14 +455,16 @@ Liberty     ``wdir_bank.slow.lib``,         One corner each, written from the
 SPEF        ``wdir_bank.spef``              Parasitics of the routed bank
 Netlist     ``wdir_bank.v``                 The bank with scan, fillers left
                                             out
-SDC         ``wdir_bank.sdc``               The bank's constraints without
-                                            ``set_driving_cell``
+SDC         ``wdir_bank.func.sdc``,         The constraints of each mode,
+            ``wdir_bank.shift.sdc``         resolved as the slice's are
 =========== =============================== ==================================
 
-The bank's views are those that the slice's flow reads. Its SDC is the
-source file with the mode switch and still sources the sign-off
-command's ``/opt/signoff/sdc.tcl`` for its port budgets, so it reads
-only where that file is installed. The slice's SDC does not.
+The bank's Liberty views and abstract are those that the slice's flow
+reads. Its SDC files are written like the slice's (section 9.6): the
+source file is read on the routed bank with its SPEF in each mode and
+written back with each port budget as a plain delay from the port
+register nearest the mean clock arrival, so they need neither the mode
+switch nor the sign-off command's procedures.
 
 9.4 Abstract of the slice
 -------------------------
@@ -479,53 +486,100 @@ grid and its port edges.
 9.5 Timing views of the slice
 -----------------------------
 
-The Liberty views hold the port arcs of functional mode (``scan_en``
-and ``test_mode`` at 0): setup and hold at every input against ``clk``
-or ``ring_clk``, and clock-to-output at every output, with the clock
-tree of the slice inside the arcs. They are written from the
-constraints without ``set_driving_cell``, like the bank's. The
-SRAM and queue paths inside the slice rest on the platform's
-typical-only views of the SRAMs and queue macros, so every arc that
-crosses them is an estimate.
+The Liberty views hold the port arcs of one mode at one corner: setup
+and hold at every input against ``clk`` or ``ring_clk``,
+clock-to-output at every output, and in shift mode the through arcs from
+the reset ports, which ``test_mode`` routes straight to the registers'
+resets. Functional mode holds ``scan_en`` and ``test_mode`` at 0 and
+shift mode at 1, so these two ports carry no arc in either view, and
+the chip must hold them as the constraints do. Each view is written in
+a session of its own, from the slice's routed netlist and SPEF with the
+four banks as their routed netlists and SPEF, under the constraints
+without ``set_driving_cell``. The SRAM and queue paths rest on the
+platform's typical-only views, so every arc that crosses them is an
+estimate.
 
-The views must be timed with a propagated clock at the slice's ``clk``
-and ``ring_clk`` pins. The clock pins also carry
-``min_clock_tree_path`` and ``max_clock_tree_path`` (371 and 436 ps at
-SS for ``clk``). With an ideal clock OpenSTA takes this insertion off
-the required times once more, which was seen to make a setup check at
-SS 371 ps too tight and its hold check 436 ps too loose.
+The view writer derates the setup and hold checks but writes the
+clock-to-output, through and clock tree delays without the derates of
+the constraints. Each late table is therefore scaled by 1.05 and each
+early one by 0.95 after writing, and every arc is moved 1 ps further to
+the safe side, for the tables' interpolation between their slew and
+load points. The reset ports ``rst_n`` and ``ring_rst_n`` are bounded in
+functional mode by ``set_max_delay -ignore_clock_latency``, which a
+Liberty arc cannot state; their setup arcs are raised to that bound's
+own figure (data delay and the synchronizer's setup time), and the chip
+must also apply the bound from the delivered SDC.
 
-Against flat timing of the routed slice the views differ as below
-(run 023). The setup and hold checks carry the 5% derates
-of the constraints, and the clock-to-output arcs carry none, so the
-chip's own late derate should be applied to them. The clock reaches the port
-registers about 10 ps earlier in the views, which were written with
-the banks as their Liberty views, than in flat timing with the banks'
-netlists. The hold checks at the inputs and the early clock-to-output
-are therefore up to 12 ps optimistic at FF, and the chip should keep
-that margin at the slice's ports.
+The views are read with propagated clocks at ``clk`` and ``ring_clk``,
+as their header says. Their arcs count from those pins and contain the
+slice's own clock tree, whose insertion the clock pins carry as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (356 and 469 ps at
+SS for ``clk``, run 028). With an ideal clock OpenSTA takes the clock to
+reach the slice's registers at the ideal edge, as it does the chip's
+own registers, and therefore moves every arc by that insertion once
+more: a setup check at SS by 356 ps and a hold check by 469 ps (run
+028). That reading is right only for a chip whose own tree will
+deliver the clock to the slice's pins earlier by exactly that
+insertion. A chip timed before its own tree should read the views with
+propagated clocks and the planned arrival at the slice's pins.
+
+``make handoff-arcs`` compares every port figure of the SS and FF views
+of both modes with flat timing of the routed slice under the same
+constraints, without uncertainty and without drivers, and fails on any
+figure that is optimistic or more than 10 ps pessimistic. In run 028
+all 4,368 figures lay between 0.9 and 4.2 ps on the safe side. The
+table below gives, for the functional views, the figure of each
+interface with the least margin.
+
+=========== ==================== ======== ==================== ========
+Interface   SS, least margin     ps       FF, least margin     ps
+=========== ==================== ======== ==================== ========
+lreq        ``lreq_data[2]``     +0.9     ``lreq_data[32]``    +0.9
+            hold                          hold
+levict      ``levict_data[3]``   +0.9     ``levict_data[20]``  +0.9
+            setup                         setup
+lrsp        ``lrsp_ready`` setup +1.0     ``lrsp_ready`` setup +1.0
+rreq        ``rreq_data[27]``    +0.9     ``rreq_data[27]``    +0.9
+            hold                          setup
+revict      ``revict_data[24]``  +0.9     ``revict_data[26]``  +0.9
+            setup                         hold
+rrsp        ``rrsp_ready`` setup +1.0     ``rrsp_ready`` setup +1.0
+snp         ``snp_ack_data[0]``  +0.9     ``snp_ack_data[9]``  +0.9
+            setup                         hold
+ring        ``ring_in_data[0]``  +1.0     ``ring_rst_n`` setup +0.9
+            setup
+scan        ``scan_in[0]`` setup +1.0     ``scan_in[11]``      +0.9
+                                          setup
+reset       ``rst_n`` setup      +1.0     ``rst_n`` setup      +1.0
+=========== ==================== ======== ==================== ========
+
+The shift views give the same least margins within 0.1 ps, and their
+largest margin is 4.2 ps (``rreq_valid`` hold at FF).
 
 9.6 Constraints
 ---------------
 
-The source of both modes is ``constraints/wdir_slice.sdc``, which selects
-the mode by ``SIGNOFF_MODE`` and places the port budgets at the mean
-clock arrival at the port registers through the sign-off command's
-``/opt/signoff/sdc.tcl``. The delivered files are this source read on
-the routed top with its tree and SPEF, in each mode, and written back
+The source of both modes is ``constraints/wdir_slice.sdc`` for the
+slice and ``constraints/wdir_bank.sdc`` for the bank. Each selects the
+mode by ``SIGNOFF_MODE`` and places the port budgets at the mean clock
+arrival at the port registers through the sign-off command's
+``/opt/signoff/sdc.tcl``. The delivered files are the source read on
+the routed level with its tree and SPEF, in each mode, and written back
 by the layout tool. Each budget then stands as a plain delay with a
 ``-reference_pin`` at the port register nearest the mean, so the
 delivered files need neither the mode switch nor the sign-off command.
 They keep the drivers and loads of Interface, section 2.2, the derates,
-the case analysis of the mode, the crossing bounds and propagated
-clocks. The drivers name their cell without a library, so that the
-files read at every corner.
+the case analysis of the mode, the crossing and reset bounds and
+propagated clocks. The drivers name their cell without a library, so
+that the files read at every corner. In the bank's files the derates
+of cells and nets, given apart in the source, are written as one pair
+of the same values, and each port has a line of its own.
 
 9.7 Loading the views
 ---------------------
 
-``make handoff-check`` loads every view of the slice in the tools that
-a chip team would load it in, and fails when one of them does not
+``make handoff-check`` loads every view of both levels in the tools
+that a chip team would load it in, and fails when one of them does not
 load. The steps are listed below.
 
 =================================== ============ ===============================
@@ -535,18 +589,36 @@ Abstract read, placed in a scratch  Layout tool  Outline, pins on edges, supply
 design, supply pins joined                       ports at the bump sites, open
                                                  M7 tracks against the track
                                                  grid, other layers closed
-Netlist with the SPEF and the SDC   OpenSTA      Every loaded net annotated,
-of each mode, SS and FF                          worst setup at SS and hold at
-                                                 FF found and met
-Each Liberty view as a cell         OpenSTA      Setup and hold at the inputs
-                                                 and clock-to-output at the
+Netlist of each level with the      OpenSTA      Every loaded net annotated,
+SPEF and the SDC of each mode, SS                every port constrained, worst
+and FF                                           setup at SS and hold at FF
+                                                 found and met
+Each Liberty view of the slice as a OpenSTA      Setup and hold at the inputs
+cell, clocks propagated                          and clock-to-output at the
                                                  outputs of every interface
 =================================== ============ ===============================
 
-``make handoff-check-bad`` runs the same checks on damaged copies (the
-abstract without its M7 strips, a Liberty view cut short, SPEF short of
-one net), each of which must fail. ``make handoff-arcs`` prints the
-comparison of section 9.5.
+Each SDC is read in a mount namespace in which an empty file system
+covers the sign-off command's folder, and the timer refuses ``source``
+and any file read outside the folder that holds the SDC, so that a
+delivered SDC that reaches beyond the hand-off fails.
+
+``make handoff-route`` places the abstract in a scratch chip, puts one
+net on each of the 1,787 reserved M7 tracks from beyond the slice's
+south edge to beyond its north edge, and routes them with M7 the only
+layer allowed over the slice. In run 028 the router routed all 1,787
+nets, each straight across on its own track, with no violation.
+``make handoff-arcs`` makes the comparison of section 9.5.
+
+``make handoff-check-bad``, ``make handoff-route-bad`` and ``make
+handoff-arcs-bad`` run the same checks on damaged copies, each of which
+must fail: the abstract without its M7 strips, a Liberty view cut short,
+SPEF short of one net, the bank SDC of release 1.0 that sources the
+sign-off command's procedures, resolved bank SDCs that read a file
+outside the hand-off or leave one input open, the constraints read with
+the sign-off command's folder in reach, the abstract with one reserved
+track closed, and a Liberty view whose ``lrsp_valid`` arcs are 20 ps
+fast.
 
 9.8 Drop maps and power
 -----------------------

@@ -240,8 +240,8 @@ while {[set begin [string first "timing() \{" $text $done]] >= 0} {
 append out [string range $text $done end]
 
 # How the view is read, in its header
-set reading "Time with propagated clocks at clk and ring_clk. The arcs count from those pins and hold the\
-    slice's clock tree; with an ideal clock the timer moves each check by the clock tree path once more."
+set reading "Read with propagated clocks at clk and ring_clk. The arcs count from those pins and include the\
+    slice's clock tree; with ideal clocks the timer moves every arc by the clock tree path once more."
 if {[regsub {comment : "[^"]*";} $out "comment : \"$reading\";" out] != 1} {
     give_up "no comment attribute in [file tail $path]"
 }
