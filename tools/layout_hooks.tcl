@@ -34,3 +34,24 @@ proc build_clock_tree {root_buf buf_list max_skew max_slew} {
         -max_slew  $max_slew \
         -apply_ndr root_only
 }
+
+# Hold repair aimed at the margin alone, with the delay cells in
+# DELAY_CELLS freed for it and the cells in KEPT_CELLS left as they
+# are. By default laypnr keeps more in hand at ends that already meet
+# the margin, whatever the margin is: on the top's paths out of the
+# banks it padded to about 60 ps at a margin of 15 ps or of 0.
+proc repair_hold {margin delay_cells kept_cells} {
+    unset_dont_use $delay_cells
+    set_dont_touch $kept_cells
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    unset_dont_touch $kept_cells
+    set_dont_use $delay_cells
+}
+
+# Slew repair by the limits of the Liberty views and the constraints
+# alone. laypnr otherwise sharpens edges on nets into and among
+# hardened blocks to a limit of its own (RSZ-9972, RSZ-9976). The
+# setting stays in the database; it also steers the clock tree builder.
+proc repair_edges_by_limits {} {
+    set_signoff_parts -noise_cures 0
+}
