@@ -146,9 +146,15 @@ top_CLOCK_MAX_SLEW     := 50
 top_QUEUE_CLOCK_PINS   := rclk wclk
 top_QUEUE_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 
-# Repair margins in ps
-top_SETUP_MARGIN := 0
+# Repair margins in ps. Global routes read setup 20 to 30 ps worse than
+# sign-off, and the ports' paths into the banks' scan inputs came to
+# 51 ps there once the slew repair kept to the views' limits.
+top_SETUP_MARGIN := 50
 top_HOLD_MARGIN  := 15
+
+# Delay cells for hold repair alone, which the platform's *xp* pattern
+# bars: each adds 30 to 40 ps at FF, where a BUFx2 adds 12 ps.
+top_HOLD_CELLS := HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global routing capacity kept back on every signal layer, filler
 # cells of the rows, and the hand-off folder
@@ -172,7 +178,7 @@ top_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP \
     SCAN_ENABLE RING_CLOCK SCAN_CHAINS SYNC_FIRST_STAGES TEST_MODE RESET_BYPASSES RESET_BYPASS_CELL SCAN_LANE_HEIGHT SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER \
     SCAN_OUTPUT_BUFFER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW \
-    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR
+    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR
 
 $(top_DIR)/settings.sh: FORCE
 	$(call settings_file,$@,top,$(top_SETTINGS))

@@ -151,7 +151,12 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+
+# Hold is repaired to the margin and no further, with delay cells. The
+# port buffers keep their size: sized up into a weak delay cell, a port
+# buffer's delay follows a wire that the estimates overstate, and one
+# port path read 14 ps better on global routes than at sign-off.
+repair_hold [setting HOLD_MARGIN] [setting HOLD_CELLS] [get_cells {input* output*}]
 detailed_placement
 check_placement -verbose
 

@@ -31,10 +31,13 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
 # Repair on the routes
 # ==================================================================
 
+# Slew and load are repaired by the limits of the Liberty views and the
+# constraints alone, and hold to the margin as in the clock tree stage.
 global_route -start_incremental
+repair_edges_by_limits
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold [setting HOLD_MARGIN] [setting HOLD_CELLS] [get_cells {input* output*}]
 global_connect
 detailed_placement
 check_placement -verbose

@@ -22,7 +22,7 @@ report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $rep
 set before [worst_slack -min]
 
 global_route -start_incremental
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold [setting HOLD_MARGIN] [setting HOLD_CELLS] [get_cells {input* output*}]
 global_connect
 detailed_placement
 check_placement -verbose
