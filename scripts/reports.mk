@@ -80,6 +80,36 @@ cell-tables: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
 cell-tables: private THREADS := $(REPORT_THREADS)
 
 # ==================================================================
+# Repair buffers of a stage
+# ==================================================================
+
+# The top's buffers by class, and its hold buffers by the path they
+# stand on, on the database of BUFFER_STAGE, so that the flow's repairs
+# can be judged at global route before routing. The bad case is the
+# floorplan, which holds no placed cell.
+BUFFER_STAGE ?= 9_1_shift_hold
+
+# $(call buffer_run,LAYOUT,OUT,LOG)
+define buffer_run
+(source $(top_DIR)/settings.sh && export BUFFER_LAYOUT=$(1) BUFFER_OUT=$(2) && \
+ $(call layout_check,$(ROOT)/scripts/buffer_classes.tcl,$(3))); status=$$?
+endef
+
+.PHONY: buffer-classes buffer-classes-bad
+buffer-classes: $(top_DIR)/settings.sh
+	@mkdir -p $(REPORTS_DIR)
+	@$(call buffer_run,$(top_DIR)/layout/$(BUFFER_STAGE).odb,$(REPORTS_DIR)/buffers_$(BUFFER_STAGE).rst,$(REPORTS_DIR)/buffers_$(BUFFER_STAGE).log); \
+	  [ $$status -eq 0 ] && cat $(REPORTS_DIR)/buffers_$(BUFFER_STAGE).rst; \
+	  $(call written,buffer_classes,$(REPORTS_DIR)/buffers_$(BUFFER_STAGE).log,$$status)
+
+buffer-classes-bad: $(top_DIR)/settings.sh
+	@mkdir -p $(REPORTS_DIR)/bad
+	@$(call buffer_run,$(top_DIR)/layout/2_floorplan.odb,$(REPORTS_DIR)/bad/buffers.rst,$(REPORTS_DIR)/bad/buffers.log); \
+	  $(call must_fail,buffer_classes,$(REPORTS_DIR)/bad/buffers.log,$$status,"holds no placed cells")
+
+buffer-classes buffer-classes-bad: private THREADS := $(REPORT_THREADS)
+
+# ==================================================================
 # Layout pictures
 # ==================================================================
 
