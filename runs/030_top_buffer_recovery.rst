@@ -55,13 +55,13 @@ HB3xp67 (25 to 32 ps at FF) and HB4xp67 (34 to 36 ps).
 The paths out of a bank need delay by construction. The tree is
 balanced at SS: on the clock tree stage's estimate the top's registers
 sit 238 ps after the bank pins, about one maximum clock tree path of
-the bank's slow view (219 to 252 ps). At FF
-on the extracted final layout the registers' mean clock arrival is
-262 ps against 115 ps at the bank pins, and the bank's own minimum
-path is 115 to 129 ps, so the top's registers catch a bank output 20
-to 30 ps after the bank's registers launch it. The repair does not use
-the views' min/max_clock_tree_path: with both groups taken out of a
-copy of the views it inserted 3,588 buffers instead of 3,593.
+the bank's slow view (219 to 252 ps). At FF on the extracted final
+layout the registers' mean clock arrival is 262 ps against 115 ps at
+the bank pins, and the bank's own minimum path is 115 to 129 ps, so the
+top's registers catch a bank output 20 to 30 ps after the bank's
+registers launch it. The repair does not use the views'
+min/max_clock_tree_path: with both groups taken out of a copy of the
+views it inserted 3,588 buffers instead of 3,593.
 
 The estimate on global routes is pessimistic on these paths alone.
 Compared with the sign-off timing of the release layout, end by end at
@@ -79,10 +79,10 @@ Between registers            4,303        -0.2         -6.9         +5.7
 It puts the deep clock branches late (mean register arrival 284 ps at
 FF against 262 ps extracted). On the sample path the flow sees the
 clock at ``u_bank1/clk`` at 119.0 ps and at the register at 307.3 ps,
-sign-off at 111.4 ps and 283.0 ps. The extraction rules would cure the clock
-but read the bank and port paths 5 ps optimistic, and a flow session
-with only the fast corner loaded read worse in some databases and
-better in others, so the estimate was left as it is.
+sign-off at 111.4 ps and 283.0 ps. The extraction rules would cure the
+clock but read the bank and port paths 5 ps optimistic, and a flow
+session with only the fast corner loaded read worse in some databases
+and better in others, so the estimate was left as it is.
 
 The stage and the order of setup and hold repair were no cause. The
 placement estimate at the clock tree stage reads scan paths within
