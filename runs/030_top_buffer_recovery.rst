@@ -156,12 +156,13 @@ Release 1.0                    6,360   3,340   1,480   1,026   18      496    1,
              setup 50 ps
 ============ ================= ======= ======= ======= ======= ======= ====== ======== ======== =============
 
-Attempt 1 missed the hold buffer target and setup. Attempts 2 and 3
-were routed to see their hold at sign-off, +3.6 ps and +7.4 ps at FF,
-both on port paths, and attempt 4 reached +8.7 ps. Two variants of
-attempt 3, with a 50 ps setup margin (3,062 hold buffers) and without a
-setup margin at the clock tree stage (3,085), were not routed. The hold
-buffers move by up to 60 between such runs.
+Every attempt left 15.0 ps of hold at FF on global routes, the margin.
+Attempt 1 missed the hold buffer target and left 51.2 ps of setup
+there. Attempts 2 and 3 were routed to see their hold at sign-off, +3.6
+ps and +7.4 ps at FF, both on port paths, and attempt 4 reached +8.7
+ps. Two variants of attempt 3, with a 50 ps setup margin (3,062 hold
+buffers) and without a setup margin at the clock tree stage (3,085),
+were not routed. The hold buffers move by up to 60 between such runs.
 
 6 Results
 =========
@@ -255,15 +256,16 @@ grid and bumps are unchanged and the top draws less, and
 ``floorplan-targets-top`` finds the channel and the free M7 tracks as
 before. The clocks check, which judges the port registers' skew, was
 not run. The tree is built as in 1.0 (606 buffers), but the registers'
-placement moved. Equivalence, DRC, LVS and the rest of the sign-off
-are left to the next whole run. The router reported no violation, but
-the DRC deck has not seen the delay cells, which the GDS holds for the
-first time. Coupling noise on
-the spine and channels, against which the layout tool's rule sharpened
-edges, is judged by no check of the project.
+placement moved. Equivalence, DRC, LVS and the rest of the sign-off are
+left to the next whole run. The router reported no violation, but the
+DRC deck has not seen the delay cells, which the GDS holds for the
+first time. Coupling noise on the spine and channels, against which the
+layout tool's rule sharpened edges, is judged by no check of the
+project.
 
-``make slew-trace`` (run 027) fails on this build, because the global routing stage's log no longer holds the lines of
-the edge rule that it reads:
+``make slew-trace`` (run 027) fails on this build, because the global
+routing stage's log no longer holds the lines of the edge rule that it
+reads:
 
 ::
 
