@@ -1,5 +1,5 @@
 ===================================================
-Run 029: The top's hold and slew buffers recovered
+Run 030: The top's hold and slew buffers recovered
 ===================================================
 
 1 Run
