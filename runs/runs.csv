@@ -45,4 +45,6 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 026,top,release 1.0: make signoff with the release bars from a clean checkout of bbce80d (PASS),107.2,0.0,9.7,0,0,3621,23409,026_release_1_0.rst
 027,top,trace of the 1879 slew repair buffers on the build of run 026 (no layout),,,,,,,,027_top_slew_buffers.rst
 028,top,slice hand-off views rewritten on a rebuild of release 1.0; handoff-arcs 4368 port figures 0.9 to 4.2 ps on the safe side; no sign-off run,,,,,,,,028_views_1_0_1.rst
+029,bank,release 1.0.1: make signoff with the release bars from a clean checkout of 4dc6efe (PASS),101.6,0.0,10.4,0,0,3257,22634,029_release_1_0_1.rst
+029,top,release 1.0.1: make signoff with the release bars from a clean checkout of 4dc6efe (PASS),107.2,0.0,9.7,0,0,3621,23409,029_release_1_0_1.rst
 030,top,hold repair to its margin with delay cells and slew repair by the views' limits; routed and timed by the sign-off slack and electrical checks alone (PASS),141.1,0.0,8.7,0,0,3218,18329,030_top_buffer_recovery.rst
