@@ -21,16 +21,16 @@ wdir_slice,bench_slice_latency_cycles,10
 wdir_slice,bench_steady_end_ns,9895.7
 wdir_slice,bench_steady_start_ns,7671.7
 wdir_slice,bench_transactions_per_cycle,2
-wdir_slice,cell_area_um2,3621.16
+wdir_slice,cell_area_um2,3218.02
 wdir_slice,core_area_um2,100091
 wdir_slice,die_area_um2,100778
 wdir_slice,excepted_endpoints,924
 wdir_slice,exceptions,10
-wdir_slice,hold_slack_ns,0.009668
+wdir_slice,hold_slack_ns,0.008722
 wdir_slice,max_delays_ns,1.111
 wdir_slice,period_ns,1.111
 wdir_slice,power_mw,129.568
-wdir_slice,setup_slack_ns,0.107202
+wdir_slice,setup_slack_ns,0.141064
 wdir_slice,synth_cells,12899
 wdir_slice,timed_endpoints,23386
-wdir_slice,wire_length_um,219260
+wdir_slice,wire_length_um,211001
