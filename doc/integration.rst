@@ -28,7 +28,7 @@ Supply                   VDD and VSS bumps                          top      non
 ======================== ========================================== ======== ===============
 
 The slice is a hard block of 343.06 x 293.76 um (Plan, section 8.3), an
-area of 100,777.9 um2 that the sign-off of run 026 held to the
+area of 100,777.9 um2 that the sign-off of run 031 held to the
 specification's outline of at most 100,778 um2. Each bank is 158.976 x
 140.4 um (22,320.2 um2, at most 22,321 um2). The slice is delivered as the
 views of section 9.
@@ -223,33 +223,33 @@ synchronizers are bypassed.
 
 The slack that the slice leaves at each interface is listed below, for
 paths from the input ports to their registers and from the registers to
-the output ports, on the final layout of run 026 (``make port-timing``,
+the output ports, on the final layout of run 031 (``make port-timing``,
 the routed top with the banks' timing views and the top's sign-off
 parasitics). The budgets are those of Interface, section 2.2, so the
 partner may use the whole budget, and the slack is the slice's margin
 inside it. These figures agree with the worst of the top's sign-off in
-that run within 4.1 ps for setup and 0.05 ps for hold (setup +107.2 ps from
-``rreq_valid``, hold +9.7 ps from ``revict_data``).
+that run within 2.2 ps for setup and 0.4 ps for hold (setup +141.1 ps from
+``rreq_valid``, hold +8.7 ps from ``levict_data``).
 
 ============ ====== ============ ============== ============ ============== ============
 Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold FF shift
 ============ ====== ============ ============== ============ ============== ============
-``lreq``     in     450 ps       176.3 ps       36.0 ps      6,515 ps       36.0 ps
-``lreq``     out    450 ps       180.9 ps       72.2 ps      3,397 ps       72.2 ps
-``levict``   in     450 ps       137.1 ps       25.5 ps      6,476 ps       25.5 ps
-``levict``   out    450 ps       191.3 ps       70.8 ps      3,399 ps       70.8 ps
-``lrsp``     in     450 ps       198.0 ps       37.2 ps      6,537 ps       37.2 ps
-``lrsp``     out    450 ps       200.3 ps       74.0 ps      3,408 ps       74.0 ps
-``rreq``     in     560 ps       103.1 ps       15.6 ps      6,552 ps       15.6 ps
-``rreq``     out    560 ps       196.6 ps       67.4 ps      3,514 ps       67.4 ps
-``revict``   in     560 ps       138.7 ps       9.6 ps       6,588 ps       9.6 ps
-``revict``   out    560 ps       196.5 ps       77.6 ps      3,514 ps       77.6 ps
-``rrsp``     in     560 ps       169.2 ps       17.7 ps      6,618 ps       17.7 ps
-``rrsp``     out    560 ps       119.9 ps       78.7 ps      3,518 ps       78.7 ps
-``snp``      in     560 ps       163.2 ps       10.7 ps      6,612 ps       10.7 ps
-``snp``      out    560 ps       204.6 ps       59.8 ps      3,522 ps       59.8 ps
-``ring``     in     4 ns         974.8 ps       29.0 ps      3,519 ps       26.7 ps
-``ring``     out    4 ns         5,497 ps       90.1 ps      3,519 ps       90.1 ps
+``lreq``     in     450 ps       195.3 ps       12.8 ps      6,534 ps       12.8 ps
+``lreq``     out    450 ps       253.9 ps       76.5 ps      3,478 ps       76.5 ps
+``levict``   in     450 ps       205.3 ps       8.3 ps       6,544 ps       8.3 ps
+``levict``   out    450 ps       232.6 ps       73.4 ps      3,453 ps       73.4 ps
+``lrsp``     in     450 ps       245.1 ps       19.4 ps      6,584 ps       19.4 ps
+``lrsp``     out    450 ps       265.9 ps       78.2 ps      3,488 ps       78.2 ps
+``rreq``     in     560 ps       138.9 ps       14.1 ps      6,588 ps       14.1 ps
+``rreq``     out    560 ps       215.6 ps       65.6 ps      3,544 ps       65.6 ps
+``revict``   in     560 ps       170.8 ps       9.3 ps       6,620 ps       9.3 ps
+``revict``   out    560 ps       215.1 ps       58.6 ps      3,543 ps       58.6 ps
+``rrsp``     in     560 ps       196.7 ps       12.7 ps      6,646 ps       12.7 ps
+``rrsp``     out    560 ps       161.0 ps       69.2 ps      3,528 ps       69.2 ps
+``snp``      in     560 ps       186.0 ps       9.3 ps       6,635 ps       9.3 ps
+``snp``      out    560 ps       196.0 ps       57.0 ps      3,526 ps       57.0 ps
+``ring``     in     4 ns         977.3 ps       30.0 ps      3,533 ps       25.5 ps
+``ring``     out    4 ns         5,509 ps       83.5 ps      3,533 ps       83.5 ps
 ============ ====== ============ ============== ============ ============== ============
 
 In scan shift every port has a budget of 3 ns at a 10 ns clock. The
@@ -279,7 +279,7 @@ The slice has full scan with 20 chains, assigned as in Interface, section
 and ``ring_rst_n`` act directly in test. The SRAMs are not scanned.
 
 Each chain stays within one level and one clock domain. The chains of
-the final netlists are listed below, as the scan shift check of run 026
+the final netlists are listed below, as the scan shift check of run 031
 traced and shifted them (``make scan-shift-top``). A chain marked inverted
 delivers the complement of the pattern at ``scan_out``.
 
@@ -335,7 +335,7 @@ takes a square pad of 16 um until the chip gives its pad size.
 8.3 Power, current and drop
 ---------------------------
 
-The figures below were measured on the final layouts of run 026. They
+The figures below were measured on the final layouts of run 031. They
 rest on the SRAMs' typical-only placeholder views and on the
 specification's estimates of SRAM power, so every figure is an estimate.
 The peak power of each partition and macro is given first.

@@ -244,7 +244,7 @@ The peak workload is the testbench's sustained run of two reads a cycle
 (one on ``lreq`` and one on ``rreq``), spread over all banks, each read
 adding a sharer to a resident line, with every set full. It sets the power
 of section 9. The workload run measured 2.0 transactions a cycle over its
-steady window from 7,671.7 to 9,895.7 ns (run 026).
+steady window from 7,671.7 to 9,895.7 ns (run 031).
 
 The snoop port carries one word a cycle within a victim sequence, and a
 change of bank costs the handover of section 7.2. A pull is answered three
@@ -284,7 +284,7 @@ slice bound. The latency run leaves idle gaps of both parities between its
 transfers, so that both slot alignments occur. With a monitor bound to the
 ports of every bank (``make bank-latency``), it measured 4 to 5 cycles in
 each bank on both sides, 3 cycles into the bank and 2 out of it, and at most
-10 at the slice, on the RTL and on the bank's final netlist (run 026).
+10 at the slice, on the RTL and on the bank's final netlist (run 031).
 
 5 Memories
 ==========
@@ -748,8 +748,8 @@ Top logic (first estimate, run 007)                     7.96
 Total                                                   132.6
 =================================== ======= =========== ===========
 
-The slice's own sign-off power run later measured 129.55 mW, with 4.45 mW
-in the top's cells and 6.52 mW in the queue macros (run 026). Wallisite-DIR
+The slice's own sign-off power run later measured 129.39 mW, with 4.29 mW
+in the top's cells and 6.52 mW in the queue macros (run 031). Wallisite-DIR
 Integration Notes, section 8.3, gives that measurement by partition and
 macro. The estimate above gives 1.32 W/mm2 over the die. A bank takes 29.65 mW, of which
 25.5 mW are the SRAM estimates (six ``fakeram_256x128`` at 4.0 mW and the
@@ -820,8 +820,8 @@ Current of each bump                         9.0 mA
 Current of each bump at 1.25 times the peak  11.3 mA
 ============================================ =============================
 
-At the measured 129.55 mW the rails carry 185.1 mA each, 8.8 mA a bump,
-and 11.0 mA a bump at 1.25 times the peak (run 026).
+At the measured 129.39 mW the rails carry 184.8 mA each, 8.8 mA a bump,
+and 11.0 mA a bump at 1.25 times the peak (run 031).
 
 The top carries the mesh on M8 and M9 and joins each bank's grid, whose
 highest layer is M6. The via stacks from M8 down to M6 keep clear of the

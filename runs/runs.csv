@@ -48,3 +48,5 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 029,bank,release 1.0.1: make signoff with the release bars from a clean checkout of 4dc6efe (PASS),101.6,0.0,10.4,0,0,3257,22634,029_release_1_0_1.rst
 029,top,release 1.0.1: make signoff with the release bars from a clean checkout of 4dc6efe (PASS),107.2,0.0,9.7,0,0,3621,23409,029_release_1_0_1.rst
 030,top,hold repair to its margin with delay cells and slew repair by the views' limits; routed and timed by the sign-off slack and electrical checks alone (PASS),141.1,0.0,8.7,0,0,3218,18329,030_top_buffer_recovery.rst
+031,bank,release 1.1: make signoff with the release bars from a clean checkout of 3d181fd (PASS),101.6,0.0,10.4,0,0,3257,22634,031_release_1_1.rst
+031,top,release 1.1: make signoff with the release bars from a clean checkout of 3d181fd (PASS),141.1,0.0,8.7,0,0,3218,18329,031_release_1_1.rst
