@@ -533,8 +533,9 @@ gives the same result.
 ======= ================ ====== ========== ========================================
 Address Register         Access Reset      Function
 ======= ================ ====== ========== ========================================
-0x00    ``ID``           R      0x5744WW01 Identity, WW is ``WAYS`` in binary
-                                           (0x0C)
+0x00    ``ID``           R      0x5744WW02 Identity, WW is ``WAYS`` in binary
+                                           (0x0C). The low byte is the
+                                           revision, below
 0x04    ``AGE_LIMIT``    RW     32         Bits 7:0, cycles a staging slot waits
                                            before it is served first. 0 gives plain
                                            round robin
@@ -550,12 +551,31 @@ Address Register         Access Reset      Function
                                            0, saturating. 0x24, 0x28, 0x2C for
                                            banks 1 to 3
 0x30    ``INJECT``       RW     0          Error injection, below
+0x34    ``RETRY_LOCAL``  RW     0          Bits 15:0, responses with outcome
+                                           ``RETRY`` handed over on ``lrsp``,
+                                           saturating. From release 1.2
+0x38    ``RETRY_REMOTE`` RW     0          Bits 15:0, the same on ``rrsp``. From
+                                           release 1.2
 ======= ================ ====== ========== ========================================
 
 Writing a counter sets its value, and a write wins over an error counted
 in the same cycle. An address not in the table, or not a multiple of 4,
 reads zero, ignores writes, and is answered with status 1. Writes to ``ID`` and
-``STATUS`` are ignored and answered with status 1.
+``STATUS`` are ignored and answered with status 1. Bits 31:16 of every
+counter read zero.
+
+A retry counter counts one for each response with outcome ``RETRY`` that
+is handed over on its port, that is, in each ``clk`` cycle in which valid,
+ready and that outcome are seen together. The count lands at the end of
+the cycle after the handover, so a read served in that next cycle still
+returns the old value. A write that the core applies at the same edge as a
+count sets the written value, and that count is lost. Counts stop at
+0xFFFF. A core reset clears both counters, and a ring reset alone leaves
+them and their counting unchanged.
+
+The low byte of ``ID`` is the revision of the register map. Release 1.2
+added ``RETRY_LOCAL`` and ``RETRY_REMOTE`` and reads 0x02. Earlier
+releases read 0x01 and answer status 1 at 0x34 and 0x38.
 
 The ``INJECT`` register flips bits of the next entry that a chosen bank
 writes for a transaction. Its fields are below.
