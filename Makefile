@@ -44,6 +44,12 @@ SDC_HELPER_DIR := /opt/signoff
 
 include tools/tools.mk
 
+# Where the RTL, reference model and testbench are read: the checkout,
+# or with ECO=1 the patched copy of the ECO level
+ECO          ?=
+SOURCE_ROOT  := $(if $(ECO),$(BUILD)/wdir_slice_eco/src,$(ROOT))
+slice_CONFIG := $(if $(ECO),wdir_slice_eco,wdir_slice)
+
 # ==================================================================
 # Content stamps
 # ==================================================================
@@ -125,6 +131,15 @@ function-bank:
 function-slice:
 	$(SIGNOFF) run signoff/wdir_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/wdir_slice.function
 
+# The ECO level's locked limits, its patched sources and their bench
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function-slice-eco
+function-slice-eco:
+	@$(MAKE) --no-print-directory ECO=1 eco-sources
+	$(SIGNOFF) run signoff/wdir_slice_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/wdir_slice_eco.function
+
 # Constraints and taps of each level on its placed layout
 .PHONY: early-bank early-slice
 early-bank: $(bank_DIR)/layout/8_detail_place.odb $(bank_POWER_LIBS)
@@ -155,27 +170,34 @@ handoff: views-top handoff-views-bank
 # Landing checks
 # ==================================================================
 
-# Every step runs even after one fails, and the last line counts them.
-CI_STEPS ?= function-bank function-slice place-bank check-bank check-bank-bad equivalence-bank \
-            early-bank detail-place-top early-slice checks-bad
+# Two lanes run side by side, each step after the one before it, and
+# every step runs even after one fails. The verdicts are printed in
+# the lanes' order, and the last line counts them.
+CI_LANE_SOURCES ?= function-slice function-slice-eco
+CI_LANE_LAYOUT  ?= function-bank place-bank check-bank check-bank-bad equivalence-bank \
+                   early-bank detail-place-top early-slice checks-bad
 
 # The sign-off command runs eight of its jobs at a time in CI.
 CI_SIGNOFF_JOBS ?= 8
 
 .PHONY: ci
 ci:
-	@mkdir -p $(BUILD)/ci
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@for lane in "$(CI_LANE_SOURCES)" "$(CI_LANE_LAYOUT)"; do \
+	  ( for step in $$lane; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(BUILD)/ci/$$step.log 2>&1; then \
+	        verdict=PASS; else verdict=FAIL; fi; \
+	      echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)" > $(BUILD)/ci/$$step.verdict; \
+	    done ) & \
+	done; wait
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(BUILD)/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
-	  fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	for step in $(CI_LANE_SOURCES) $(CI_LANE_LAYOUT); do \
+	  if [ -f $(BUILD)/ci/$$step.verdict ]; then cat $(BUILD)/ci/$$step.verdict; \
+	  else echo "FAIL $$step (no verdict)"; fi; \
 	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|FIGURE\|^check_floorplan\|Verdict' $(BUILD)/ci/$$step.log | sed 's/^/    /' | tail -30; \
-	  if [ $$verdict = FAIL ]; then tail -15 $(BUILD)/ci/$$step.log | sed 's/^/    | /'; fi; \
+	  if grep -q '^PASS' $(BUILD)/ci/$$step.verdict 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; tail -15 $(BUILD)/ci/$$step.log | sed 's/^/    | /'; fi; \
 	done; \
 	echo "failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -185,11 +207,14 @@ ci:
 # Sign-off of every level
 # ==================================================================
 
-# Both levels are rebuilt to GDS, the bank is judged before the top
-# that reads its views, and the own checks then read the layouts and
-# the sign-off power tables. One whole sign-off runs at a time.
-SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top signoff-slice checks handoff handoff-check handoff-arcs handoff-route \
-                 reports
+# Both levels of the release are rebuilt to GDS and the ECO is applied
+# to the released top. The bank is judged before the top that reads
+# its views. Steps marked eco: run with ECO=1, on the top after the
+# ECO, whose own checks then read its layout and sign-off power tables.
+# The released top itself is not signed off again, only shown to be
+# the release's layout. One whole sign-off runs at a time.
+SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top eco:eco-start-check eco:final-top eco:signoff-slice eco:checks \
+                 eco:handoff eco:handoff-check eco:handoff-arcs eco:handoff-route eco:reports
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no
 # item may stand open.
@@ -200,13 +225,14 @@ signoff-bank:
 	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-slice:
-	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/$(slice_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff-steps
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff-steps/$$step.log 2>&1; then \
+	  case $$step in eco:*) level=ECO=1;; *) level=ECO=;; esac; \
+	  if $(MAKE) --no-print-directory $$level $${step#eco:} > $(BUILD)/signoff-steps/$$step.log 2>&1; then \
 	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
 	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|^OPEN \|verdict\|: PASS\|: FAIL' $(BUILD)/signoff-steps/$$step.log | sed 's/^/    /' | tail -40; \

@@ -2,7 +2,11 @@
 # top.mk  Settings and stages of the slice top level
 # ------------------------------------------------------------------
 
-top_DIR    := $(BUILD)/wdir_slice
+# With ECO=1 the level is the released top after the ECO of
+# flow/eco.mk, in a folder of its own. Every rule below the synthesis
+# and layout stages then reads and writes that folder.
+top_RELEASE_DIR := $(BUILD)/wdir_slice
+top_DIR    := $(if $(ECO),$(BUILD)/wdir_slice_eco,$(top_RELEASE_DIR))
 top_SDC    := $(ROOT)/constraints/wdir_slice.sdc
 top_DESIGN := wdir_slice
 
@@ -43,7 +47,7 @@ top_BANK_GDS         := $(bank_GDS)
 
 top_SYNTH_TOP        := $(top_DESIGN)
 top_SYNTH_OUT        := $(top_DIR)/synth
-top_SYNTH_SOURCES    := $(TOP_SOURCES) $(top_BOX)
+top_SYNTH_SOURCES    := $(if $(ECO),$(addprefix $(SOURCE_ROOT)/,$(TOP_SOURCES)),$(TOP_SOURCES)) $(top_BOX)
 top_SYNTH_SDC        := $(top_SDC)
 top_SYNTH_LIBS       := $(SLOW_LIBS) $(top_BANK_SLOW_LIB) $(top_QUEUE_LIB)
 top_SYNTH_PARAMETERS :=
@@ -195,6 +199,10 @@ $(top_BOX): rtl/wdir_bank.sv
 	   echo 'endmodule'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Synthesis and layout of the released top. The ECO level has its own
+# in flow/eco.mk, which ends in the same final database.
+ifeq ($(ECO),)
+
 $(top_DIR)/stamps/1_synth.sum: FORCE $(top_DIR)/settings.sh $(top_BOX) $(top_BANK_SLOW_LIB)
 	$(call stamp,$@,$(TOP_SOURCES) $(top_BOX) $(top_BANK_SLOW_LIB) $(ROOT)/tools/synth.tcl $(top_SDC),$(top_DIR)/settings.sh,$(ROOT)/tools/synth.tcl)
 
@@ -238,6 +246,10 @@ $(eval $(call layout_stage,top,9_global_route,$(top_DIR)/layout/8_clock_tree.odb
 $(eval $(call layout_stage,top,9_1_shift_hold,$(top_DIR)/layout/9_global_route.odb,shift_hold))
 $(eval $(call layout_stage,top,10_detail_route,$(top_DIR)/layout/9_1_shift_hold.odb,detail_route))
 $(eval $(call layout_stage,top,11_finish,$(top_DIR)/layout/10_detail_route.odb,finish))
+
+else
+include flow/eco.mk
+endif
 
 # ==================================================================
 # GDS

@@ -149,7 +149,7 @@ reset-x-bank: $(CHECK_CELLS)
 
 # The slice netlist takes the banks' final netlist
 reset-x-slice: $(CHECK_CELLS)
-	@$(call reset_run,$(RESET_CHECK_DIR)/slice_rtl,-DRESET_SLICE $(addprefix $(ROOT)/,$(SLICE_SOURCES)) \
+	@$(call reset_run,$(RESET_CHECK_DIR)/slice_rtl,-DRESET_SLICE $(addprefix $(SOURCE_ROOT)/,$(SLICE_SOURCES)) \
 	    $(TOP_MACRO_MODELS) -v $(CHECK_GATE_MODEL),slice RTL)
 	@for netlist in $(top_CHECK_NETLIST) $(bank_CHECK_NETLIST); do \
 	  [ -f $$netlist ] || { echo "reset_x: FAIL, no netlist $$netlist"; exit 1; }; \
@@ -173,7 +173,7 @@ reset-x-bad:
 # register to the response port. The sign-off's bench may not look
 # inside the slice, so the monitor stays out of its file list.
 LATENCY_CHECK_DIR := $(CHECKS_DIR)/bank_latency
-LATENCY_BENCH     := $(addprefix $(ROOT)/,model/wdir_ref_pkg.sv tb/wdir_tb_pkg.sv tb/wdir_tb_ring.sv \
+LATENCY_BENCH     := $(addprefix $(SOURCE_ROOT)/,model/wdir_ref_pkg.sv tb/wdir_tb_pkg.sv tb/wdir_tb_ring.sv \
                        tb/wdir_tb_bank_watch.sv tb/wdir_tb.sv)
 TOP_SOURCES       := $(filter-out rtl/wdir_bank.sv rtl/wdir_bank_%.sv rtl/wdir_sram_256x%.sv,$(SLICE_SOURCES))
 
@@ -188,12 +188,12 @@ endef
 
 .PHONY: bank-latency bank-latency-bad
 bank-latency: $(CHECK_CELLS)
-	@$(call latency_run,$(LATENCY_CHECK_DIR)/rtl,$(addprefix $(ROOT)/,$(SLICE_SOURCES)) $(TOP_MACRO_MODELS) \
+	@$(call latency_run,$(LATENCY_CHECK_DIR)/rtl,$(addprefix $(SOURCE_ROOT)/,$(SLICE_SOURCES)) $(TOP_MACRO_MODELS) \
 	    -v $(CHECK_GATE_MODEL)); \
 	  printf '%-14s' 'slice RTL'; $(call verdict,bank_latency,$(LATENCY_CHECK_DIR)/rtl/sim.log,$$status)
 	@[ -f $(bank_CHECK_NETLIST) ] || { echo "bank_latency: FAIL, no netlist $(bank_CHECK_NETLIST)"; exit 1; }
 	@$(call latency_run,$(LATENCY_CHECK_DIR)/netlist,$(NETLIST_SIM) $(CHECK_CELLS) $(TOP_MACRO_MODELS) \
-	    $(bank_CHECK_NETLIST) $(addprefix $(ROOT)/,$(TOP_SOURCES))); \
+	    $(bank_CHECK_NETLIST) $(addprefix $(SOURCE_ROOT)/,$(TOP_SOURCES))); \
 	  printf '%-14s' 'bank netlist'; $(call verdict,bank_latency,$(LATENCY_CHECK_DIR)/netlist/sim.log,$$status)
 
 # The bad case is the bank's RTL renamed, behind two more registers on
@@ -201,7 +201,7 @@ bank-latency: $(CHECK_CELLS)
 bank-latency-bad: $(CHECK_CELLS)
 	@mkdir -p $(LATENCY_CHECK_DIR)/bad
 	@sed 's/^module wdir_bank$$/module wdir_bank_core/' $(ROOT)/rtl/wdir_bank.sv > $(LATENCY_CHECK_DIR)/bad/wdir_bank_core.sv
-	@$(call latency_run,$(LATENCY_CHECK_DIR)/bad,$(addprefix $(ROOT)/,$(filter-out rtl/wdir_bank.sv,$(SLICE_SOURCES))) \
+	@$(call latency_run,$(LATENCY_CHECK_DIR)/bad,$(addprefix $(SOURCE_ROOT)/,$(filter-out rtl/wdir_bank.sv,$(SLICE_SOURCES))) \
 	    wdir_bank_core.sv $(CHECK_CASES)/bank_latency/slow_bank.sv $(TOP_MACRO_MODELS) -v $(CHECK_GATE_MODEL)); \
 	  $(call must_fail,bank_latency,$(LATENCY_CHECK_DIR)/bad/sim.log,$$status,\
 	    "bank 0 took 7 cycles from its input register" "bank 1 took 7 cycles from its input register")
@@ -217,12 +217,13 @@ bank-latency-bad: $(CHECK_CELLS)
 # the named check.
 INVARIANT_CHECK_DIR := $(CHECKS_DIR)/bench_invariants
 INVARIANT_CASES     := $(CHECK_CASES)/bench_invariants
-BENCH_PERIOD_NS     := $(shell jq -r '.clocks[0].period_ns' $(ROOT)/design.json)
+BENCH_DESIGN        := $(if $(ECO),$(SOURCE_ROOT)/design.patched.json,$(ROOT)/design.json)
+BENCH_PERIOD_NS     := $(if $(wildcard $(BENCH_DESIGN)),$(shell jq -r '.clocks[0].period_ns' $(BENCH_DESIGN)))
 
 # The sign-off bench's files and runs, a space in each run written as
 # a comma
-BENCH_SOURCES := $(shell jq -r '.bench.files[]' $(ROOT)/design.json) tb/wdir_tb_checks.sv
-BENCH_RUNS    := $(shell jq -r '.bench.plusargs[] | gsub(" "; ",")' $(ROOT)/design.json)
+BENCH_SOURCES := $(if $(wildcard $(BENCH_DESIGN)),$(shell jq -r '.bench.files[]' $(BENCH_DESIGN))) tb/wdir_tb_checks.sv
+BENCH_RUNS    := $(if $(wildcard $(BENCH_DESIGN)),$(shell jq -r '.bench.plusargs[] | gsub(" "; ",")' $(BENCH_DESIGN)))
 
 # $(call invariant_run,SOURCES,FOLDER,RUN): one run of the bench with
 # the checkers, from the rtl, model and tb folders under SOURCES. The
@@ -255,7 +256,7 @@ bench-invariants: $(CHECK_GATE_MODEL)
 	@rm -rf $(INVARIANT_CHECK_DIR)/runs && failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  folder=$(INVARIANT_CHECK_DIR)/runs/$$(echo $$run | tr -d +=,); \
-	  $(call invariant_run,$(ROOT),$$folder,$$run); \
+	  $(call invariant_run,$(SOURCE_ROOT),$$folder,$$run); \
 	  grep -h '^bench_invariants' $$folder/sim.log; \
 	  grep -q '^bench_invariants: PASS' $$folder/sim.log || failed=1; \
 	done; \

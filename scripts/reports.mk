@@ -11,7 +11,7 @@ REPORTS_DIR   := $(BUILD)/reports
 REPORT_THREADS := 4
 
 bank_SIGNOFF_DIR  := $(BUILD)/signoff/wdir_bank
-slice_SIGNOFF_DIR := $(BUILD)/signoff/wdir_slice
+slice_SIGNOFF_DIR := $(BUILD)/signoff/$(slice_CONFIG)
 
 # $(call written,NAME,LOG,STATUS): a script's last line must say
 # written, and its exit status must be 0
