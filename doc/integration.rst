@@ -102,6 +102,27 @@ full. It ends when the snoop receiver acknowledges a sequence of that bank.
 A retried request takes a bank slot like any other, so the home agent
 should wait a few cycles before it sends the request again.
 
+From release 1.2 the slice counts the ``RETRY`` responses that it hands
+over on each response port, for tuning that wait. The registers are
+listed below (Interface, section 9.3). Software tells release 1.2 by the
+revision byte of ``ID``, and must not read the counters of an earlier
+release, which answers status 1 at their addresses.
+
+======= ================ ====== ==============================================
+Address Register         Access Content
+======= ================ ====== ==============================================
+0x00    ``ID``           R      0x57440C02 from release 1.2 (0x57440C01
+                                before)
+0x34    ``RETRY_LOCAL``  RW     Bits 15:0, ``RETRY`` responses on ``lrsp``,
+                                saturating at 0xFFFF, cleared by the core
+                                reset
+0x38    ``RETRY_REMOTE`` RW     Bits 15:0, the same on ``rrsp``
+======= ================ ====== ==============================================
+
+A count appears one cycle after its handover. To measure a window,
+software writes a counter to zero, waits, and reads it. A count that falls
+on the edge of the write is lost.
+
 Where a response has ``sharers_unknown`` set, the line may be held by any
 requester. The home agent must recall it from every requester by broadcast
 before the grant is used. ``ecc_uncorrectable`` reports that a way of the
@@ -279,8 +300,10 @@ The slice has full scan with 20 chains, assigned as in Interface, section
 and ``ring_rst_n`` act directly in test. The SRAMs are not scanned.
 
 Each chain stays within one level and one clock domain. The chains of
-the final netlists are listed below, as the scan shift check of run 031
-traced and shifted them (``make scan-shift-top``). A chain marked inverted
+the final netlists of release 1.2 are listed below, as the scan shift
+check of run 033 traced and shifted them (``make ECO=1 scan-shift-top``).
+The ECO of release 1.2 added 36 registers to chains 16 to 18, which held
+1,743, 1,745 and 1,742 flops in release 1.1. A chain marked inverted
 delivers the complement of the pattern at ``scan_out``.
 
 ========= ====================== ======== ============
@@ -288,9 +311,9 @@ Chains    Level and clock        Flops    Output
 ========= ====================== ======== ============
 0 to 15   Banks (4b to 4b+3 in   845 each inverted
           bank b), ``clk``
-16        Top, ``clk``           1,743    inverted
-17        Top, ``clk``           1,745    inverted
-18        Top, ``clk``           1,742    true
+16        Top, ``clk``           1,744    inverted
+17        Top, ``clk``           1,779    inverted
+18        Top, ``clk``           1,743    true
 19        Top, ``ring_clk``      115      inverted
 ========= ====================== ======== ============
 

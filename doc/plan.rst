@@ -85,9 +85,10 @@ Unit                 Count Function
 ``wdir_snoop_merge`` 1     Grants the snoop path to one bank for a whole
                            victim sequence and drives the snoop port
 ``wdir_ring_node``   1     Ring packet node in the ``ring_clk`` domain
-``wdir_regs``        1     Registers and error counters in the ``clk`` domain,
-                           and the request and acknowledge handshake with the
-                           ring node
+``wdir_regs``        1     Registers, error counters and, from release 1.2,
+                           retry counters in the ``clk`` domain, and the
+                           request and acknowledge handshake with the ring
+                           node
 ==================== ===== ==================================================
 
 An arbiter serves its four staging slots round robin, with one turn between
@@ -944,6 +945,9 @@ Chains        Level        Clock        Flops            Length
 19            Top          ``ring_clk`` 115              115
 ============= ============ ============ ================ ====================
 
+Release 1.2 adds 36 registers to the top's ``clk`` chains (section 13),
+which then hold 5,266 flops in chains of 1,744, 1,779 and 1,743.
+
 The scan shift check shifts a random pattern through each chain of the
 bank's final netlist and of the slice's, and finds these lengths. The
 longest chain sets the shift time, 17.45 us for each pattern at 100 MHz.
@@ -1193,3 +1197,86 @@ single make target yet rebuilds every level from a clean checkout and runs
 both sign-offs and the scripts in one pass. The design is signed off when
 one such run gives SIGNOFF PASS at every level and the scripts pass. Until
 then each miss stands in ``signoff/pending`` with its figure.
+
+13 Retry-counter ECO
+====================
+
+13.1 Change
+-----------
+
+Release 1.2 adds the retry counters ``RETRY_LOCAL`` and ``RETRY_REMOTE``
+to ``wdir_regs`` (Wallisite-DIR Slice Interface, section 9.3) and moves
+the revision byte of ``ID`` to 0x02. The top registers each port's
+``RETRY`` handover for one cycle in ``retry_pulse`` and counts it in the
+next, as the error counters do with their bank pulses. The port's ready
+input then meets only that register, which stands near the port, and the
+16-bit increment starts from a register. The change adds 36 registers:
+two 16-bit counters, their two saturation flags and the two event
+registers. The banks do not change.
+
+13.2 Method
+-----------
+
+The change is made as a functional ECO on the routed top of release 1.1,
+so that the release's layout, timing and hand-off views carry over
+wherever the change does not reach. The RTL, the reference model, the
+testbench and the flow of release 1.1 stay as they are. The change to
+the sources is a patch in ``eco/``, which make applies to a copy, and
+``make ECO=1`` builds the top after the ECO in a folder of its own.
+
+=================== ============================================================
+Step                Action
+=================== ============================================================
+Sources             Copy of ``rtl/``, ``model/``, ``tb/`` and ``design.json``
+                    with ``eco/rtl.patch`` and ``eco/bench.patch`` applied
+Synthesis           The top's synthesis script and settings on the copy
+Cones               ``flow/eco/cones.py`` walks the patched netlist back from
+                    each new register and each listed changed register to
+                    registers, ports, macro pins and the kept reset
+                    synchronizers
+Cells               ``flow/eco/cells.tcl`` cuts the changed registers' data
+                    pins, removes every cell left driving nothing, adds the
+                    new registers as scan flops and the cone cells, places
+                    them beside the pins that they connect to and legalizes
+                    them with every start cell locked
+Clock and scan      Each new register takes the nearest leaf of the free
+                    ``clk`` tree that has taken fewer than three of them, and
+                    joins the chain of the nearest ``clk`` register after it
+Route               ``flow/eco/route.tcl`` reroutes the changed nets
+                    globally, repairs slew, setup and hold on them with
+                    every start cell and unchanged net held, and runs the
+                    detailed router on the routed database
+Finish              The top's own finish stage: fill, chain trace and the
+                    final database, from which the GDS and views follow
+=================== ============================================================
+
+The changed registers are the ring read-data register ``access_rdata``
+and ``access_bad_address``, listed in ``flow/eco.mk``. The other control
+registers keep their old cones, since their function does not change.
+The equivalence check of the sign-off command proves the result against
+the patched netlist and the patched RTL.
+
+The hold repair of the ECO aims at 25 ps rather than the flow's 15 ps.
+On the new port event register the global routes read hold about 10 ps
+better than the routed wires did, and that register sits on a later leaf
+than the port's reference register.
+
+13.3 Sign-off
+-------------
+
+The top after the ECO has its own configuration,
+``signoff/wdir_slice_eco.toml``, with the slice's limits, the patched
+sources and a ``[frozen]`` table whose start is release 1.1's routed
+top. Ports, pins, pin order, outline, placement and clock tree are kept.
+The new registers stand in its exception list as new clock sinks, and
+the cells removed from the changed cones as removed cells, a list that
+``make ECO=1 eco-except`` prints from the cells stage's record. ``make
+eco-start-check`` holds the rebuilt start to release 1.1's final DEFs.
+
+Release 1.1 holds no spare cells, so the ECO places new cells and
+changes base layers. A metal-only change would need spare gates and
+flops spread over the top after global placement, with inputs tied and
+held from repair, in the kinds and numbers that a change asks for
+(here 36 flops and about 450 gates, mostly AND-OR cells), and the
+``[frozen]`` check would then keep ``base_layers``.
+
