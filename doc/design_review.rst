@@ -12,7 +12,7 @@ A second reading of the fixed plan found five further cases (S1 to S5). The
 plan was fixed for every fault, and the fixes are now part of Wallisite-DIR
 Slice Interface (cited as Interface) and Wallisite-DIR Slice Plan (cited as
 Plan). Verification later found two more faults (V1 and V2), which section
-6 lists.
+6 lists. The ECO of release 1.2 had its own review, in section 7.
 
 Each case is now covered by what has run. The protocol models pass, and
 each of their switches makes its run fail on its named check
@@ -312,3 +312,56 @@ plan had been fixed. Both fixes are now part of the Interface.
        ownership or to downgrade an owner (Interface, section 7).
      - Models, ``HOME_SNOOP_RULE``, which fails on sharers tracked. The
        rule binds the home agents, so no testbench run can show it
+
+7 Retry-counter ECO
+===================
+
+The change of release 1.2 (Plan, section 13) was reviewed in the same way
+by a reviewer who had no part in it, with the Interface, the Plan, the RTL
+patch, the constraints and the ECO scripts. The reviewer worked through
+the count's timing, the write against a count, saturation, each reset
+alone and a handover while the core reset asserts, the ring crossing into
+the new registers, the new port paths at SS, and the sweep, boundary,
+clock and chain steps of the ECO, and found no fault in the RTL, its
+crossings or its timing. The faults found in the method are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The ECO's sources name the testbench patch, which did not yet
+       exist, so the patched sources could not be built and nothing
+       simulated the counters against the Interface.
+     - High
+     - The testbench patch was written from the Interface by an engineer
+       who wrote no RTL (``eco/bench.patch``).
+     - The sign-off bench of the ECO level, on the patched RTL and on
+       the ECO's final netlist (runs 032 and 033); the patched bench
+       fails on release 1.1's RTL at the first ``ID`` read
+   * - E2
+     - The reset synchronizer's output was found in the database as the
+       last net with a load outside the module. Two nets qualify there:
+       the reset itself and the synchronizer's inverted stage, which
+       feeds a chain buffer. With the other order the new registers'
+       reset would be the inverted level, and the counters would never
+       leave zero.
+     - Medium
+     - The cones take the output's net name from the released netlist,
+       and the cells stage stops unless a cell of the module drives
+       that net.
+     - The ECO's equivalence with the patched netlist and RTL in the
+       sign-off (runs 032 and 033)
+   * - E3
+     - The scan shift result on record came from an earlier ECO attempt
+       (chains of 1,743, 1,781 and 1,742 flops), not from the final
+       layout, whose chains hold 1,744, 1,779 and 1,743.
+     - Low
+     - The shift check runs on the ECO's final database in every
+       release run.
+     - ``make ECO=1 scan-shift-top`` in run 033

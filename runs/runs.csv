@@ -50,3 +50,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 030,top,hold repair to its margin with delay cells and slew repair by the views' limits; routed and timed by the sign-off slack and electrical checks alone (PASS),141.1,0.0,8.7,0,0,3218,18329,030_top_buffer_recovery.rst
 031,bank,release 1.1: make signoff with the release bars from a clean checkout of 3d181fd (PASS),101.6,0.0,10.4,0,0,3257,22634,031_release_1_1.rst
 031,top,release 1.1: make signoff with the release bars from a clean checkout of 3d181fd (PASS),141.1,0.0,8.7,0,0,3218,18329,031_release_1_1.rst
+032,top,retry-counter ECO on release 1.1 routed top; whole sign-off with --record (PASS),139.4,0.0,8.3,0,0,3266,18750,032_eco_retry_counters.rst
