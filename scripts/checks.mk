@@ -382,7 +382,7 @@ flat-timing: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
 # flat-timing writes and the parasitics of the top's sign-off run, with
 # the banks' timing views. A figure for the integration notes, judged
 # by the top's sign-off.
-PORT_SPEF ?= $(BUILD)/signoff/wdir_slice/parasitics/SS.spef
+PORT_SPEF ?= $(BUILD)/signoff/$(slice_CONFIG)/parasitics/SS.spef
 .PHONY: port-timing
 port-timing: $(top_DIR)/settings.sh $(top_BANK_SLOW_LIB) $(top_BANK_FAST_LIB)
 	@test -f $(FLAT_CHECK_DIR)/top.spef || { echo "port_timing: FAIL, run make flat-timing first"; exit 1; }
@@ -450,7 +450,7 @@ clock-slew-bad: $(bank_DIR)/settings.sh
 # maps add the top's drop at each bank to the bank's own.
 IR_CHECK_DIR      := $(CHECKS_DIR)/ir_map
 bank_POWER_TABLE  ?= $(BUILD)/signoff/wdir_bank/power/instances.tsv
-top_POWER_TABLE   ?= $(BUILD)/signoff/wdir_slice/power/instances.tsv
+top_POWER_TABLE   ?= $(BUILD)/signoff/$(slice_CONFIG)/power/instances.tsv
 IR_SUPPLY_V       := 0.7
 IR_LIMIT_PCT      := 3.0
 bank_IR_SHARE_PCT := 0.625
