@@ -1,16 +1,16 @@
 .. Written by scripts/ir_map.py (make ir-maps) from the drop maps of
-.. run 031. Rerun the target, do not edit.
+.. run 033. Rerun the target, do not edit.
 
-The static drop below is solved on the final layouts of run 031 at 1.25
-times the peak power of its sign-off power check, 161.73 mW for the slice
+The static drop below is solved on the final layouts of run 033 at 1.25
+times the peak power of its sign-off power check, 161.81 mW for the slice
 and 37.06 mW in each bank. The top's column gives the worst drop of the
 top's own cells, and at each bank instance the drop where the top feeds it.
 The bank's column is the bank's own worst drop, solved with its pins held at
 the supply, and the sum is the drop at the bank's worst cell in that
 position. Percentages are of 0.70 V, the typical supply at which the
 sign-off power and drop checks work, so the limit of 3% is 21.0 mV. At that
-supply the slice draws 184.8 mA on each rail at the peak and 231.0 mA at
-1.25 times, 8.80 and 11.00 mA from each of the 21 bumps of a rail on
+supply the slice draws 184.9 mA on each rail at the peak and 231.2 mA at
+1.25 times, 8.81 and 11.01 mA from each of the 21 bumps of a rail on
 average.
 
 ===== ========= ========== ========== ========== ========== ==========
@@ -36,6 +36,6 @@ drops, scaled to 1.25 times, are listed below beside their sum.
 ===== ========= ========== ========== ========== ========== ==========
 Rail  Top at      Top (mV)  Bank (mV)   Sum (mV)    Sum (%)  Limit (%)
 ===== ========= ========== ========== ========== ========== ==========
-VDD   u_bank0        10.31       3.40      13.71      1.958        3.0
-VSS   u_bank2        14.04       2.91      16.95      2.422        3.0
+VDD   u_bank0        10.32       3.40      13.71      1.959        3.0
+VSS   u_bank2        14.05       2.91      16.96      2.422        3.0
 ===== ========= ========== ========== ========== ========== ==========

@@ -950,7 +950,8 @@ which then hold 5,266 flops in chains of 1,744, 1,779 and 1,743.
 
 The scan shift check shifts a random pattern through each chain of the
 bank's final netlist and of the slice's, and finds these lengths. The
-longest chain sets the shift time, 17.45 us for each pattern at 100 MHz.
+longest chain sets the shift time, 17.45 us for each pattern at 100 MHz
+(17.79 us from release 1.2).
 
 The flops are swapped to scan flops after the floorplan and stitched by
 placement after the first global placement, at each level separately. No
@@ -1187,8 +1188,9 @@ Drop maps               ``ir-map``                 Static drop of both levels
                                                    measured power
 ======================= ========================== ============================
 
-CI (``make ci``) runs on every change to the main branch. It runs lock,
-design, bench, coverage and mutants of both levels, the bank's flow
+CI (``make ci``) runs on every change to the main branch, in two lanes
+side by side. It runs lock, design, bench, coverage and mutants of both
+levels, lock, design and bench of the top after the ECO (section 13), the bank's flow
 through detailed placement with its floorplan and scan check, the bad cases
 of every script, the equivalence of the placed bank with the RTL,
 ``signoff run --early`` on the placed layout of each level, and the top's

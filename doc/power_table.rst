@@ -1,7 +1,7 @@
 .. Written by scripts/power_table.tcl (make power-table) from the
-.. sign-off power reports of run 031. Rerun the target, do not edit.
+.. sign-off power reports of run 033. Rerun the target, do not edit.
 
-The peak power below is that of the sign-off power check in run 031
+The peak power below is that of the sign-off power check in run 033
 (test=workload, mode func, corner TT), over the steady window of the peak
 workload. Each SRAM counts with the specification's estimate at full rate,
 which the sign-off command adds to it (4.0 mW a fakeram_256x128, 1.5 mW a
@@ -22,10 +22,10 @@ Each bank, fakeram_256x128               6      24.83            31.04
 Each bank, fakeram7_256x32               1       1.63             2.04
 Each bank, total                                29.65            37.06
 Banks u_bank0 to u_bank3                 4     118.58           148.23
-Top, clock tree                                  1.50             1.87
-Top, registers                                   1.94             2.42
+Top, clock tree                                  1.51             1.89
+Top, registers                                   1.98             2.47
 Top, other logic                                 0.85             1.07
 fakeregfile_64x64                        4       6.52             8.14
-Slice, total                                   129.39           161.73
+Slice, total                                   129.45           161.81
 ================================ ========= ========== ================
 

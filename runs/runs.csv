@@ -51,3 +51,5 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 031,bank,release 1.1: make signoff with the release bars from a clean checkout of 3d181fd (PASS),101.6,0.0,10.4,0,0,3257,22634,031_release_1_1.rst
 031,top,release 1.1: make signoff with the release bars from a clean checkout of 3d181fd (PASS),141.1,0.0,8.7,0,0,3218,18329,031_release_1_1.rst
 032,top,retry-counter ECO on release 1.1 routed top; whole sign-off with --record (PASS),139.4,0.0,8.3,0,0,3266,18750,032_eco_retry_counters.rst
+033,bank,release 1.2: make signoff with the release bars from a clean checkout of 6b203a0 (PASS),101.6,0.0,10.4,0,0,3257,22634,033_release_1_2.rst
+033,top,release 1.2: make signoff with the release bars from a clean checkout of 6b203a0; top after the ECO (PASS),139.4,0.0,8.3,0,0,3266,18750,033_release_1_2.rst
