@@ -44,11 +44,16 @@ SDC_HELPER_DIR := /opt/signoff
 
 include tools/tools.mk
 
-# Where the RTL, reference model and testbench are read: the checkout,
-# or with ECO=1 the patched copy of the ECO level
-ECO          ?=
-SOURCE_ROOT  := $(if $(ECO),$(BUILD)/wdir_slice_eco/src,$(ROOT))
-slice_CONFIG := $(if $(ECO),wdir_slice_eco,wdir_slice)
+# The RTL, reference model and testbench of the top are read from a
+# patched copy in the top's folder. The base carries release 1.2's
+# retry counters, and ECO=1 adds the FREEZE bit of the metal-only ECO
+# on the base's routed top.
+ECO            ?=
+BASE_PATCHES   := eco/retry/rtl.patch eco/retry/bench.patch
+ECO_PATCHES    := $(BASE_PATCHES) eco/freeze/rtl.patch eco/freeze/bench.patch
+SOURCE_PATCHES := $(if $(ECO),$(ECO_PATCHES),$(BASE_PATCHES))
+SOURCE_ROOT    := $(BUILD)/$(if $(ECO),wdir_slice_eco,wdir_slice)/src
+slice_CONFIG   := $(if $(ECO),wdir_slice_eco,wdir_slice)
 
 # ==================================================================
 # Content stamps
@@ -81,12 +86,13 @@ endef
 # Layout stages
 # ==================================================================
 
-# $(call layout_stage,LEVEL,STAGE,INPUT,SCRIPT): the rule of one stage,
-# which runs flow/LEVEL/SCRIPT.tcl on INPUT and writes STAGE.odb, .def
-# and .figures in the level's layout folder.
+# $(call layout_stage,LEVEL,STAGE,INPUT,SCRIPT[,SOURCED]): the rule of
+# one stage, which runs flow/LEVEL/SCRIPT.tcl on INPUT and writes
+# STAGE.odb, .def and .figures in the level's layout folder. SOURCED
+# names further scripts of flow/common that the stage reads.
 define layout_stage
 $$($(1)_DIR)/stamps/$(2).sum: FORCE $$($(1)_DIR)/settings.sh | $(3)
-	$$(call stamp,$$@,$(3) $$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl $$(LAYOUT_HOOKS) $$($(1)_SDC),$$($(1)_DIR)/settings.sh,$$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl)
+	$$(call stamp,$$@,$(3) $$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl $(addprefix $$(ROOT)/flow/common/,$(5)) $$(LAYOUT_HOOKS) $$($(1)_SDC),$$($(1)_DIR)/settings.sh,$$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl $(addprefix $$(ROOT)/flow/common/,$(5)))
 
 $$($(1)_DIR)/layout/$(2).odb: $$($(1)_DIR)/stamps/$(2).sum
 	@mkdir -p $$(dir $$@) $$($(1)_DIR)/logs
@@ -129,6 +135,7 @@ function-bank:
 	$(SIGNOFF) run signoff/wdir_bank.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/wdir_bank.function
 
 function-slice:
+	@$(MAKE) --no-print-directory ECO= sources
 	$(SIGNOFF) run signoff/wdir_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/wdir_slice.function
 
 # The ECO level's locked limits, its patched sources and their bench
@@ -136,7 +143,7 @@ ECO_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: function-slice-eco
 function-slice-eco:
-	@$(MAKE) --no-print-directory ECO=1 eco-sources
+	@$(MAKE) --no-print-directory ECO=1 sources
 	$(SIGNOFF) run signoff/wdir_slice_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/wdir_slice_eco.function
 
@@ -207,12 +214,12 @@ ci:
 # Sign-off of every level
 # ==================================================================
 
-# Both levels of the release are rebuilt to GDS and the ECO is applied
-# to the released top. The bank is judged before the top that reads
+# Both levels of the base are rebuilt to GDS and the metal-only ECO is
+# applied to the base top. The bank is judged before the top that reads
 # its views. Steps marked eco: run with ECO=1, on the top after the
 # ECO, whose own checks then read its layout and sign-off power tables.
-# The released top itself is not signed off again, only shown to be
-# the release's layout. One whole sign-off runs at a time.
+# The base top itself is not signed off again, only shown to be the
+# signed-off layout. One whole sign-off runs at a time.
 SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top eco:eco-start-check eco:final-top eco:signoff-slice eco:checks \
                  eco:handoff eco:handoff-check eco:handoff-arcs eco:handoff-route eco:reports
 

@@ -57,7 +57,12 @@ bank_SCAN_CLOCK        := clk
 bank_SCAN_CHAINS       := 4
 bank_SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
 bank_PLACE_DENSITY     := 0.60
-bank_SETUP_MARGIN      := 0
+# Setup is repaired with a margin, since the tree balances gated
+# branches against the spares' free one only coarsely (36 ps between
+# two gated branches, 73 ps of slack without it). A margin of 100 ps
+# took the bank to 166 ps but its input pins' setup needs 19 ps later
+# on average, which crowded the top's spine.
+bank_SETUP_MARGIN      := 40
 bank_MAX_SLVT_SHARE    := 0.32
 
 # Clock tree: LVT buffers, trunks priced on M5, skew well inside the
@@ -71,6 +76,23 @@ bank_CLOCK_MAX_SLEW    := 50
 
 # Hold margin at both corners, in ps
 bank_HOLD_MARGIN       := 10
+
+# Spare islands: one over the logic in each square of 40 um, more
+# until every logic cell is within 30 um of one, each with the mix
+# below (count after each cell) and a tie cell for every 12 spares.
+# The kit has no 2:1 multiplexer: AO22x1 with a spare inverter on the
+# select takes its place.
+bank_SPARE_PITCH         := 40
+bank_SPARE_REACH         := 30
+bank_SPARE_MIN_CELLS     := 100
+bank_SPARE_TIE           := TIELOx1_ASAP7_75t_R
+bank_SPARE_CELLS_PER_TIE := 12
+bank_SPARE_ROW_WIDTH     := 6
+SPARE_MIX := SDFHx1_ASAP7_75t_R 2  INVx1_ASAP7_75t_R 3  INVx3_ASAP7_75t_R 1  BUFx2_ASAP7_75t_R 1 \
+             BUFx4_ASAP7_75t_R 1  NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2  AND2x2_ASAP7_75t_R 1 \
+             OR2x2_ASAP7_75t_R 1  AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1  AOI22x1_ASAP7_75t_R 1 \
+             OAI22x1_ASAP7_75t_R 1  AO32x1_ASAP7_75t_R 1  AO22x1_ASAP7_75t_R 2  XOR2x1_ASAP7_75t_R 1 \
+             XNOR2x1_ASAP7_75t_R 1  HB3xp67_ASAP7_75t_R 2
 
 # Global routing capacity kept back on every signal layer
 bank_ROUTE_ADJUSTMENT  := 0.25
@@ -86,7 +108,8 @@ bank_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     SIGNAL_LAYERS CLOCK_LAYERS TAP_CELL TAP_DISTANCE SUPPLY_NETS SCAN_ENABLE \
     SCAN_CLOCK SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY SETUP_MARGIN MAX_SLVT_SHARE \
     CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW HOLD_MARGIN \
-    ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR
+    ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \
+    SPARE_PITCH SPARE_REACH SPARE_MIN_CELLS SPARE_TIE SPARE_CELLS_PER_TIE SPARE_ROW_WIDTH SPARE_MIX
 
 $(bank_DIR)/settings.sh: FORCE
 	$(call settings_file,$@,bank,$(bank_SETTINGS))
@@ -113,7 +136,8 @@ $(eval $(call layout_stage,bank,2_floorplan,$(bank_DIR)/synth/wdir_bank.v,floorp
 $(eval $(call layout_stage,bank,3_scan_swap,$(bank_DIR)/layout/2_floorplan.odb,scan_swap))
 $(eval $(call layout_stage,bank,4_power_grid,$(bank_DIR)/layout/3_scan_swap.odb,power_grid))
 $(eval $(call layout_stage,bank,5_global_place,$(bank_DIR)/layout/4_power_grid.odb,global_place))
-$(eval $(call layout_stage,bank,6_scan_stitch,$(bank_DIR)/layout/5_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,bank,5_1_spares,$(bank_DIR)/layout/5_global_place.odb,spares,spares.tcl))
+$(eval $(call layout_stage,bank,6_scan_stitch,$(bank_DIR)/layout/5_1_spares.odb,scan_stitch))
 $(eval $(call layout_stage,bank,7_repair,$(bank_DIR)/layout/6_scan_stitch.odb,repair))
 $(eval $(call layout_stage,bank,8_detail_place,$(bank_DIR)/layout/7_repair.odb,detail_place))
 $(eval $(call layout_stage,bank,9_clock_tree,$(bank_DIR)/layout/8_detail_place.odb,clock_tree))
@@ -152,7 +176,7 @@ $(bank_GDS): $(bank_DIR)/layout/14_final.odb $(bank_GDS_TECH)
 	    { tail -20 $(bank_DIR)/logs/15_gds.log; exit 1; }; } && \
 	  echo "seconds      $$(( $$(date +%s) - start ))" > $(bank_DIR)/layout/15_gds.figures
 
-.PHONY: synth-bank floorplan-bank scan-swap-bank power-grid-bank global-place-bank scan-stitch-bank \
+.PHONY: synth-bank floorplan-bank scan-swap-bank power-grid-bank global-place-bank spares-bank scan-stitch-bank \
         repair-bank place-bank clock-tree-bank clock-repair-bank \
         global-route-bank detail-route-bank fill-bank final-bank gds-bank
 synth-bank:        $(bank_DIR)/synth/wdir_bank.v
@@ -160,6 +184,7 @@ floorplan-bank:    $(bank_DIR)/layout/2_floorplan.odb
 scan-swap-bank:    $(bank_DIR)/layout/3_scan_swap.odb
 power-grid-bank:   $(bank_DIR)/layout/4_power_grid.odb
 global-place-bank: $(bank_DIR)/layout/5_global_place.odb
+spares-bank:       $(bank_DIR)/layout/5_1_spares.odb
 scan-stitch-bank:  $(bank_DIR)/layout/6_scan_stitch.odb
 repair-bank:       $(bank_DIR)/layout/7_repair.odb
 place-bank:        $(bank_DIR)/layout/8_detail_place.odb

@@ -2,11 +2,11 @@
 # top.mk  Settings and stages of the slice top level
 # ------------------------------------------------------------------
 
-# With ECO=1 the level is the released top after the ECO of
+# With ECO=1 the level is the base top after the metal-only ECO of
 # flow/eco.mk, in a folder of its own. Every rule below the synthesis
 # and layout stages then reads and writes that folder.
-top_RELEASE_DIR := $(BUILD)/wdir_slice
-top_DIR    := $(if $(ECO),$(BUILD)/wdir_slice_eco,$(top_RELEASE_DIR))
+top_BASE_DIR := $(BUILD)/wdir_slice
+top_DIR      := $(if $(ECO),$(BUILD)/wdir_slice_eco,$(top_BASE_DIR))
 top_SDC    := $(ROOT)/constraints/wdir_slice.sdc
 top_DESIGN := wdir_slice
 
@@ -28,6 +28,34 @@ top_BOX := $(top_DIR)/synth/wdir_bank_box.sv
 top_QUEUE_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
 top_QUEUE_LEF := $(LEF_DIR)/fakeregfile_64x64.lef
 
+# The checkout's RTL, reference model and testbench with the patches
+# applied in order. Paths in the copy's design.json count from the
+# project's root, as the sign-off configuration reads it there. The own
+# checks read the bench's runs from design.patched.json, whose paths
+# count from the copy.
+top_SOURCE_FILES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv)) design.json
+
+$(top_DIR)/stamps/0_sources.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(SOURCE_PATCHES) $(top_SOURCE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: 0_sources.sum"; fi
+
+$(SOURCE_ROOT)/design.json: $(top_DIR)/stamps/0_sources.sum
+	@echo "top: patched sources"
+	@rm -rf $(SOURCE_ROOT) && mkdir -p $(SOURCE_ROOT)
+	@cp -r $(ROOT)/rtl $(ROOT)/model $(ROOT)/tb $(SOURCE_ROOT)/
+	@cp $(ROOT)/design.json $(SOURCE_ROOT)/design.json
+	@for patch in $(SOURCE_PATCHES); do \
+	  patch -s -p1 -d $(SOURCE_ROOT) --no-backup-if-mismatch < $(ROOT)/$$patch || { echo "top: $$patch does not apply"; exit 1; }; \
+	done
+	@cp $(SOURCE_ROOT)/design.json $(SOURCE_ROOT)/design.patched.json
+	@prefix=$(patsubst $(ROOT)/%,%,$(SOURCE_ROOT)) && \
+	  jq --arg p "$$prefix/" '(.files, .bench.files) |= map(if test("^(rtl|model|tb)/") then $$p + . else . end) | .model = $$p + .model' \
+	    $(SOURCE_ROOT)/design.json > $(SOURCE_ROOT)/design.json.new && mv $(SOURCE_ROOT)/design.json.new $(SOURCE_ROOT)/design.json
+
+.PHONY: sources
+sources: $(SOURCE_ROOT)/design.json
+
 # ==================================================================
 # Bank views
 # ==================================================================
@@ -47,7 +75,7 @@ top_BANK_GDS         := $(bank_GDS)
 
 top_SYNTH_TOP        := $(top_DESIGN)
 top_SYNTH_OUT        := $(top_DIR)/synth
-top_SYNTH_SOURCES    := $(if $(ECO),$(addprefix $(SOURCE_ROOT)/,$(TOP_SOURCES)),$(TOP_SOURCES)) $(top_BOX)
+top_SYNTH_SOURCES    := $(addprefix $(SOURCE_ROOT)/,$(TOP_SOURCES)) $(top_BOX)
 top_SYNTH_SDC        := $(top_SDC)
 top_SYNTH_LIBS       := $(SLOW_LIBS) $(top_BANK_SLOW_LIB) $(top_QUEUE_LIB)
 top_SYNTH_PARAMETERS :=
@@ -157,8 +185,34 @@ top_SETUP_MARGIN := 50
 top_HOLD_MARGIN  := 15
 
 # Delay cells for hold repair alone, which the platform's *xp* pattern
-# bars: each adds 30 to 40 ps at FF, where a BUFx2 adds 12 ps.
-top_HOLD_CELLS := HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# bars: HB3 and HB4 add 30 to 40 ps at FF, where a BUFx2 adds 12 ps.
+# HB1 and HB2 give the input ports finer steps, where an HB3 took 76 ps
+# of a port path's setup at SS.
+top_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Spare islands as in the bank, over the top's logic, in squares of
+# 55 um, since the logic lies in strips of 12 to 24 um. The ring
+# node's cells tell which island takes ring_clk flops.
+top_SCAN_CLOCK            := clk
+top_SPARE_PITCH           := 55
+top_SPARE_CROSSING_MARGIN := 12
+# The top's repair and clock buffers join after the islands are placed,
+# so the islands are placed for a reach of 25 um to keep every final
+# cell within 30 um.
+top_SPARE_REACH         := 25
+top_SPARE_MIN_CELLS     := 100
+top_SPARE_TIE           := TIELOx1_ASAP7_75t_R
+top_SPARE_CELLS_PER_TIE := 12
+top_SPARE_ROW_WIDTH     := 6
+top_SPARE_RING_LOGIC    := u_ring_node.*
+
+# The top's islands are more and smaller than the bank's, with one of
+# each kind and two delay cells and flops, so that spares stay near 2%
+# of its cells.
+top_SPARE_MIX := SDFHx1_ASAP7_75t_R 2  INVx1_ASAP7_75t_R 2  INVx3_ASAP7_75t_R 1  BUFx2_ASAP7_75t_R 1 \
+                 BUFx4_ASAP7_75t_R 1  NAND2x1_ASAP7_75t_R 1  NOR2x1_ASAP7_75t_R 1  AND2x2_ASAP7_75t_R 1 \
+                 OR2x2_ASAP7_75t_R 1  AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1  AOI22x1_ASAP7_75t_R 1 \
+                 AO22x1_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1  HB3xp67_ASAP7_75t_R 2
 
 # Global routing capacity kept back on every signal layer, filler
 # cells of the rows, and the hand-off folder
@@ -182,7 +236,8 @@ top_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP \
     SCAN_ENABLE RING_CLOCK SCAN_CHAINS SYNC_FIRST_STAGES TEST_MODE RESET_BYPASSES RESET_BYPASS_CELL SCAN_LANE_HEIGHT SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER \
     SCAN_OUTPUT_BUFFER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW \
-    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR
+    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \
+    SCAN_CLOCK SPARE_PITCH SPARE_CROSSING_MARGIN SPARE_REACH SPARE_MIN_CELLS SPARE_TIE SPARE_CELLS_PER_TIE SPARE_ROW_WIDTH SPARE_MIX SPARE_RING_LOGIC
 
 $(top_DIR)/settings.sh: FORCE
 	$(call settings_file,$@,top,$(top_SETTINGS))
@@ -199,12 +254,10 @@ $(top_BOX): rtl/wdir_bank.sv
 	   echo 'endmodule'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Synthesis and layout of the released top. The ECO level has its own
-# in flow/eco.mk, which ends in the same final database.
-ifeq ($(ECO),)
-
-$(top_DIR)/stamps/1_synth.sum: FORCE $(top_DIR)/settings.sh $(top_BOX) $(top_BANK_SLOW_LIB)
-	$(call stamp,$@,$(TOP_SOURCES) $(top_BOX) $(top_BANK_SLOW_LIB) $(ROOT)/tools/synth.tcl $(top_SDC),$(top_DIR)/settings.sh,$(ROOT)/tools/synth.tcl)
+# Synthesis of the patched copy, at both levels: the base's netlist, or
+# with ECO=1 the reference of the ECO's equivalence and its spare map
+$(top_DIR)/stamps/1_synth.sum: FORCE $(top_DIR)/settings.sh $(top_BOX) $(top_BANK_SLOW_LIB) $(SOURCE_ROOT)/design.json
+	$(call stamp,$@,$(addprefix $(SOURCE_ROOT)/,$(TOP_SOURCES)) $(top_BOX) $(top_BANK_SLOW_LIB) $(ROOT)/tools/synth.tcl $(top_SDC),$(top_DIR)/settings.sh,$(ROOT)/tools/synth.tcl)
 
 $(top_DIR)/synth/wdir_slice.v: $(top_DIR)/stamps/1_synth.sum
 	@mkdir -p $(dir $@) $(top_DIR)/logs
@@ -212,6 +265,10 @@ $(top_DIR)/synth/wdir_slice.v: $(top_DIR)/stamps/1_synth.sum
 	@source $(top_DIR)/settings.sh && start=$$(date +%s) && \
 	  { $(call synthesize,$(top_DIR)/logs/1_synth.log) || { tail -20 $(top_DIR)/logs/1_synth.log; exit 1; }; } && \
 	  echo "seconds      $$(( $$(date +%s) - start ))" > $(top_DIR)/synth/figures
+
+# Layout of the base top. The ECO level has its own stages in
+# flow/eco.mk, which end in the same final database.
+ifeq ($(ECO),)
 
 # ==================================================================
 # Layout
@@ -239,8 +296,9 @@ $(eval $(call layout_stage,top,3_macros,$(top_DIR)/layout/2_1_scan_swap.odb,macr
 $(eval $(call layout_stage,top,4_power_grid,$(top_DIR)/layout/3_macros.odb,power_grid))
 $(eval $(call layout_stage,top,5_pins,$(top_DIR)/layout/4_power_grid.odb,pins))
 $(eval $(call layout_stage,top,6_global_place,$(top_DIR)/layout/5_pins.odb,global_place))
-$(eval $(call layout_stage,top,6_1_scan_stitch,$(top_DIR)/layout/6_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,top,7_detail_place,$(top_DIR)/layout/6_1_scan_stitch.odb,detail_place))
+$(eval $(call layout_stage,top,6_1_spares,$(top_DIR)/layout/6_global_place.odb,spares,spares.tcl))
+$(eval $(call layout_stage,top,6_2_scan_stitch,$(top_DIR)/layout/6_1_spares.odb,scan_stitch))
+$(eval $(call layout_stage,top,7_detail_place,$(top_DIR)/layout/6_2_scan_stitch.odb,detail_place))
 $(eval $(call layout_stage,top,8_clock_tree,$(top_DIR)/layout/7_detail_place.odb,clock_tree))
 $(eval $(call layout_stage,top,9_global_route,$(top_DIR)/layout/8_clock_tree.odb,global_route))
 $(eval $(call layout_stage,top,9_1_shift_hold,$(top_DIR)/layout/9_global_route.odb,shift_hold))

@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------
 
 include = "signoff/wdir_slice.limits.toml"
-design  = "design.json"
+# The base's sources: the checkout's RTL and bench with release 1.2's
+# retry counters applied, in the copy that make writes
+design  = "build/wdir_slice/src/design.json"
 
 [files]
 synth = "build/wdir_slice/synth/wdir_slice.v"

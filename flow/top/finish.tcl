@@ -95,6 +95,26 @@ if {$chained != $flops} {
 }
 
 # ==================================================================
+# Names
+# ==================================================================
+
+# A Verilog reader refuses a wire and a cell of one name, which each
+# spare island's tie cells and their nets share; such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+        error "finish: net $name shares its name with an instance and cannot be renamed"
+    }
+    incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances"
+
+# ==================================================================
 # Final views
 # ==================================================================
 

@@ -383,5 +383,5 @@ puts "scan stitch: scan_en drives [llength $loads] loads through $count buffers 
 check_supplies scan_stitch
 check_constraints scan_stitch
 estimate_parasitics -placement
-save_stage 6_1_scan_stitch
-write_figures 6_1_scan_stitch
+save_stage 6_2_scan_stitch
+write_figures 6_2_scan_stitch
