@@ -217,7 +217,7 @@ bank-latency-bad: $(CHECK_CELLS)
 # the named check.
 INVARIANT_CHECK_DIR := $(CHECKS_DIR)/bench_invariants
 INVARIANT_CASES     := $(CHECK_CASES)/bench_invariants
-BENCH_DESIGN        := $(if $(ECO),$(SOURCE_ROOT)/design.patched.json,$(ROOT)/design.json)
+BENCH_DESIGN        := $(SOURCE_ROOT)/design.patched.json
 BENCH_PERIOD_NS     := $(if $(wildcard $(BENCH_DESIGN)),$(shell jq -r '.clocks[0].period_ns' $(BENCH_DESIGN)))
 
 # The sign-off bench's files and runs, a space in each run written as
@@ -350,6 +350,11 @@ floorplan-targets-bad: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
 FLAT_CHECK_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_MODES     := func shift
 
+# The specification's targets in ps: setup at SS between registers, and
+# hold at FF on every path
+FLAT_SETUP_TARGET_PS := 95
+FLAT_HOLD_TARGET_PS  := 8
+
 # $(call flat_parasitics,SETTINGS,LEVEL,LAYOUT)
 define flat_parasitics
 source $(1) && export FLAT_STEP=parasitics FLAT_OUT=$(FLAT_CHECK_DIR) FLAT_LEVEL=$(2) FLAT_LAYOUT=$(3) && \
@@ -361,6 +366,7 @@ endef
 # out, so each bank links to its netlist.
 define flat_time
 (source $(top_DIR)/settings.sh && export FLAT_STEP=time FLAT_OUT=$(FLAT_CHECK_DIR) FLAT_IN=$(2) FLAT_MODE=$(1) \
+  FLAT_SETUP_TARGET_PS=$(FLAT_SETUP_TARGET_PS) FLAT_HOLD_TARGET_PS=$(FLAT_HOLD_TARGET_PS) \
   LEVEL_SDC=$(3) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(bank_MACRO_LIBS) $(top_MACRO_LIBS)" && \
  $(call layout_check,$(ROOT)/scripts/flat_timing.tcl,$(4))); status=$$?; \
 grep -h "^$(1) " $(4)
@@ -400,7 +406,7 @@ port-timing: $(top_DIR)/settings.sh $(top_BANK_SLOW_LIB) $(top_BANK_FAST_LIB)
 flat-timing-bad: $(top_DIR)/settings.sh
 	@mkdir -p $(FLAT_CHECK_DIR)
 	@$(call flat_time,func,$(CHECK_CASES)/flat_timing,$(CHECK_CASES)/flat_timing/slice.sdc,$(FLAT_CHECK_DIR)/bad.log); \
-	  $(call must_fail,flat_timing,$(FLAT_CHECK_DIR)/bad.log,$$status,"misses setup slow between" "across the banks' pins *-")
+	  $(call must_fail,flat_timing,$(FLAT_CHECK_DIR)/bad.log,$$status,"misses setup slow between" "across the banks' pins *-" "below the target")
 
 # ==================================================================
 # Clock-path slew
@@ -482,13 +488,71 @@ ir-map-bad: $(bank_DIR)/settings.sh
 	  $(call must_fail,ir_map,$(IR_CHECK_DIR)/bad/map.log,$$status,"VDD in the bank" "VSS in the bank")
 
 # ==================================================================
+# Spare islands
+# ==================================================================
+
+# Used spares of a metal-only ECO are listed in a map, one instance
+# at the start of each line. The base levels use none.
+SPARE_CHECK_DIR := $(CHECKS_DIR)/spare_check
+SPARE_SHARE_MIN := 1.5
+SPARE_SHARE_MAX := 2.5
+
+# Every logic cell of the final layout lies within this many um of an
+# island. The flow places islands for a reach of its own, on the
+# global placement.
+SPARE_REACH_LIMIT := 30
+bank_SPARE_MAP  ?=
+top_SPARE_MAP   ?= $(if $(ECO),$(top_ECO_MAP))
+
+# $(call spare_run,SETTINGS,LAYOUT,MAP,LOG,BAD): BAD names a change
+# that the script makes in memory before it checks. The log is removed
+# first, so that a run that cannot start leaves no old verdict behind.
+define spare_run
+mkdir -p $(SPARE_CHECK_DIR) && rm -f $(4) && (source $(1) && export SPARE_LAYOUT=$(2) SPARE_MAP="$(strip $(3))" SPARE_BAD="$(strip $(5))" \
+  SPARE_SHARE_MIN=$(SPARE_SHARE_MIN) SPARE_SHARE_MAX=$(SPARE_SHARE_MAX) SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) && \
+ $(call layout_check,$(ROOT)/scripts/spare_check.tcl,$(4))); status=$$?; \
+grep -h '^island\|^[0-9][0-9] \|^flops\|^farthest\|^share\|^bad case$(if $(strip $(5)),,\|^FAIL)' $(4)
+endef
+
+.PHONY: spare-check-bank spare-check-top spare-check-bad
+spare-check-bank: $(bank_DIR)/settings.sh
+	@$(call spare_run,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),$(bank_SPARE_MAP),$(SPARE_CHECK_DIR)/bank.log,); \
+	  $(call verdict,spare_check,$(SPARE_CHECK_DIR)/bank.log,$$status)
+
+spare-check-top: $(top_DIR)/settings.sh
+	@$(call spare_run,$(top_DIR)/settings.sh,$(top_CHECK_LAYOUT),$(top_SPARE_MAP),$(SPARE_CHECK_DIR)/top.log,); \
+	  $(call verdict,spare_check,$(SPARE_CHECK_DIR)/top.log,$$status)
+
+# The bank's layout with a tied input moved to a logic net, an open
+# output given a load, island 02 deleted, and a map that names a
+# missing instance and a macro. The map also names the loaded spare,
+# whose output may then drive logic.
+spare-check-bad: $(bank_DIR)/settings.sh
+	@$(call spare_run,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),,$(SPARE_CHECK_DIR)/bad_tie.log,tie spare_03_NAND2x1_1); \
+	  $(call must_fail,spare_check,$(SPARE_CHECK_DIR)/bad_tie.log,$$status,\
+	    "FAIL tie: input spare_03_NAND2x1_1/A is on .* not a tie net of island 03")
+	@$(call spare_run,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),,$(SPARE_CHECK_DIR)/bad_load.log,load spare_03_INVx1_0); \
+	  $(call must_fail,spare_check,$(SPARE_CHECK_DIR)/bad_load.log,$$status,\
+	    "FAIL load: output spare_03_INVx1_0/Y drives 1 load on")
+	@$(call spare_run,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),,$(SPARE_CHECK_DIR)/bad_island.log,island 02); \
+	  $(call must_fail,spare_check,$(SPARE_CHECK_DIR)/bad_island.log,$$status,\
+	    "FAIL mix: island 02 has no cells" "FAIL reach: .* um from island")
+	@$(call spare_run,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),$(CHECK_CASES)/spare_check/bad_map.txt,\
+	    $(SPARE_CHECK_DIR)/bad_map.log,load spare_03_INVx1_0); \
+	  $(call must_fail,spare_check,$(SPARE_CHECK_DIR)/bad_map.log,$$status,\
+	    "FAIL map: spare_99_INVx1_0 is in the map but not in the layout" "FAIL map: .*u_recent_sram.u_macro .*is not a spare"); \
+	  if grep -q 'FAIL load: output spare_03_INVx1_0' $(SPARE_CHECK_DIR)/bad_map.log; then \
+	    echo "spare_check: the used spare_03_INVx1_0 was not exempt"; exit 1; fi
+
+# ==================================================================
 # All checks
 # ==================================================================
 
 OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice bank-latency bench-invariants \
-                  vt-share-bank vt-share-top floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map
+                  vt-share-bank vt-share-top floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map \
+                  spare-check-bank spare-check-top
 OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad bank-latency-bad bench-invariants-bad vt-share-bad \
-                  floorplan-targets-bad flat-timing-bad clock-slew-bad ir-map-bad
+                  floorplan-targets-bad flat-timing-bad clock-slew-bad ir-map-bad spare-check-bad
 
 $(OWN_CHECKS) $(OWN_CHECKS_BAD): private THREADS := $(CHECK_THREADS)
 

@@ -225,23 +225,41 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format full_clo
 set registers [all_registers]
 set boundary  [get_pins -of_objects [get_cells $banks]]
 set failed {}
+set short {}
 foreach {check delay corner} {"setup slow" max slow "hold slow" min slow "hold fast" min fast} {
     set inside [worst $delay $corner [list -from $registers -to $registers]]
     set across [worst $delay $corner [list -through $boundary]]
     set all    [worst $delay $corner {}]
     puts [format "%-6s %-11s registers %9s ps  across the banks' pins %9s ps  all paths %9s ps" \
         $mode $check $inside $across $all]
-    if {$inside eq ""} {
+    if {$inside eq "" || $all eq ""} {
         give_up "$mode has no $check path between registers"
     }
     if {$inside < 0} {
         lappend failed $check
     }
+
+    # The specification's targets: setup at SS between registers, and
+    # hold at FF on every path, the input ports' included
+    if {$check eq "setup slow" && $inside < [setting FLAT_SETUP_TARGET_PS]} {
+        lappend short "setup slow between registers $inside ps"
+    }
+    if {$check eq "hold fast" && $all < [setting FLAT_HOLD_TARGET_PS]} {
+        lappend short "hold fast on all paths $all ps"
+    }
+}
+if {[llength $short]} {
+    puts "flat_timing: $mode below the target: [join $short {, }] (targets [setting FLAT_SETUP_TARGET_PS] and\
+        [setting FLAT_HOLD_TARGET_PS] ps)"
 }
 
 set kind [expr {$extracted ? "extracted" : "estimated"}]
 if {[llength $failed]} {
     puts "flat_timing: FAIL, $mode misses [join $failed {, }] between registers on $kind parasitics"
+    exit 1
+}
+if {[llength $short]} {
+    puts "flat_timing: FAIL, $mode is below the target on $kind parasitics"
     exit 1
 }
 if {!$extracted || !$trees} {
@@ -250,5 +268,5 @@ if {!$extracted || !$trees} {
         not a sign-off figure"
     exit 1
 }
-puts "flat_timing: PASS, $mode meets setup at SS and hold at SS and FF between registers on extracted parasitics"
+puts "flat_timing: PASS, $mode meets the setup target at SS and the hold target at FF on extracted parasitics"
 exit 0
