@@ -533,7 +533,7 @@ gives the same result.
 ======= ================ ====== ========== ========================================
 Address Register         Access Reset      Function
 ======= ================ ====== ========== ========================================
-0x00    ``ID``           R      0x5744WW02 Identity, WW is ``WAYS`` in binary
+0x00    ``ID``           R      0x5744WW03 Identity, WW is ``WAYS`` in binary
                                            (0x0C). The low byte is the
                                            revision, below
 0x04    ``AGE_LIMIT``    RW     32         Bits 7:0, cycles a staging slot waits
@@ -553,7 +553,8 @@ Address Register         Access Reset      Function
 0x30    ``INJECT``       RW     0          Error injection, below
 0x34    ``RETRY_LOCAL``  RW     0          Bits 15:0, responses with outcome
                                            ``RETRY`` handed over on ``lrsp``,
-                                           saturating. From release 1.2
+                                           saturating. From release 1.2.
+                                           Bit 31, ``FREEZE``, from release 1.3
 0x38    ``RETRY_REMOTE`` RW     0          Bits 15:0, the same on ``rrsp``. From
                                            release 1.2
 ======= ================ ====== ========== ========================================
@@ -562,7 +563,7 @@ Writing a counter sets its value, and a write wins over an error counted
 in the same cycle. An address not in the table, or not a multiple of 4,
 reads zero, ignores writes, and is answered with status 1. Writes to ``ID`` and
 ``STATUS`` are ignored and answered with status 1. Bits 31:16 of every
-counter read zero.
+counter read zero, except bit 31 of ``RETRY_LOCAL``.
 
 A retry counter counts one for each response with outcome ``RETRY`` that
 is handed over on its port, that is, in each ``clk`` cycle in which valid,
@@ -573,9 +574,21 @@ count sets the written value, and that count is lost. Counts stop at
 0xFFFF. A core reset clears both counters, and a ring reset alone leaves
 them and their counting unchanged.
 
-The low byte of ``ID`` is the revision of the register map. Release 1.2
-added ``RETRY_LOCAL`` and ``RETRY_REMOTE`` and reads 0x02. Earlier
-releases read 0x01 and answer status 1 at 0x34 and 0x38.
+Bit 31 of ``RETRY_LOCAL`` is ``FREEZE``. While it is 1, neither retry
+counter counts. The count of a handover is dropped, and never made up
+later, when ``FREEZE`` reads 1 in the cycle after the handover, in which
+the count would land. A handover in the cycle that ends with the write
+setting ``FREEZE`` is therefore not counted, and one in the cycle that ends
+with the write clearing it is counted. A write to ``RETRY_LOCAL`` sets bits 15:0 and ``FREEZE``
+together from the written value, and a read returns both, with bits 30:16
+zero. A ring write sets either counter while ``FREEZE`` is 1, and the
+counter then holds the written value. A core reset clears ``FREEZE``. A
+ring reset alone leaves it unchanged.
+
+The low byte of ``ID`` is the revision of the register map. Release 1.3
+added ``FREEZE`` and reads 0x03. Release 1.2 added ``RETRY_LOCAL`` and
+``RETRY_REMOTE`` and reads 0x02, and its bit 31 of ``RETRY_LOCAL`` reads
+zero. Earlier releases read 0x01 and answer status 1 at 0x34 and 0x38.
 
 The ``INJECT`` register flips bits of the next entry that a chosen bank
 writes for a transaction. Its fields are below.
