@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# route.tcl  ECO repair and incremental route
+# route.tcl  Incremental route of the nets that the ECO touched
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common flow.tcl]
@@ -12,129 +12,76 @@ set_false_path -setup -from [get_ports [setting SCAN_ENABLE]] -to [get_clocks [s
 
 set block   [ord::get_db_block]
 set reports [setting LEVEL_DIR]
-set list    [open $reports/eco_1_cells.nets]
+
+set list    [open $reports/eco_1_spares.nets]
 set changed [split [string trim [read $list]] \n]
+close $list
+set list    [open $reports/eco_1_spares.cut]
+set cut     [split [string trim [read $list]] \n]
 close $list
 
 # ==================================================================
-# Changed nets opened for the router
+# Global route
 # ==================================================================
 
-# Each changed net loses its old wires, and each of its pins is
-# connected again inside the incremental window, so that the global
-# router routes it anew and leaves every other net on its guides.
-set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting ROUTE_ADJUSTMENT]
+# Only the touched nets get new guides, on the lower layers alone, so
+# that the masks above stay as they were. A net that lost a pin loses
+# its wires, which would otherwise still reach that pin. A net that
+# only gained pins keeps them, and the router adds the branches. Each
+# pin of a touched net is joined again, so that the router sees the
+# net as changed.
+set_routing_layers -signal [setting ECO_ROUTE_LAYERS] -clock [setting CLOCK_LAYERS]
+set_global_routing_layer_adjustment [setting ECO_ROUTE_LAYERS] [setting ROUTE_ADJUSTMENT]
 global_route -start_incremental
-set nets {}
 foreach name $changed {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "eco route: net $name is not in the database"
     }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && $name in $cut} {
         odb::dbWire_destroy $wire
     }
     foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $inst setDoNotTouch $inst_held
     }
-    lappend nets $net
+    $net setDoNotTouch $held
 }
 global_route -end_incremental
-estimate_parasitics -global_routing
-
-report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/eco_2_route.setup_before.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/eco_2_route.hold_before.rpt
-set setup_before [worst_slack -max]
-set hold_before  [worst_slack -min]
-
-# ==================================================================
-# Repair of what changed
-# ==================================================================
-
-# Every start cell and every unchanged net is held, so that repair can
-# only size the ECO's own cells and buffer the changed nets. Start
-# cells are locked through repair and legalization, which otherwise
-# shift neighbours of a new buffer by a few sites.
-set start_cells [$block getInsts]
-set start_status {}
-foreach inst $start_cells {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
-set list [open $reports/eco_1_cells.cells]
-set eco_cells {}
-foreach name [split [string trim [read $list]] \n] {
-    dict set eco_cells $name 1
-}
-close $list
-set held_cells {}
-foreach inst $start_cells {
-    if {![dict exists $eco_cells [$inst getName]]} {
-        lappend held_cells $inst
-    }
-}
-set open_nets {}
-foreach net $nets {
-    dict set open_nets [$net getName] 1
-}
-set held_nets {}
-foreach net [$block getNets] {
-    set type [$net getSigType]
-    if {$type ni {POWER GROUND} && ($type ne "SIGNAL" || ![dict exists $open_nets [$net getName]])} {
-        lappend held_nets $net
-    }
-}
-foreach inst $held_cells {
-    $inst setDoNotTouch 1
-}
-foreach net $held_nets {
-    $net setDoNotTouch 1
-}
-
-foreach inst $start_cells {
-    if {![dict exists $eco_cells [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-global_route -start_incremental
-repair_edges_by_limits
-repair_design
-repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_hold [setting ECO_HOLD_MARGIN] [setting HOLD_CELLS] {}
-global_connect
-detailed_placement
-foreach inst $start_cells {
-    $inst setPlacementStatus [dict get $start_status [$inst getName]]
-}
-check_placement -verbose
-global_route -end_incremental
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-estimate_parasitics -global_routing
-
-set added [expr {[llength [$block getInsts]] - [llength $start_cells]}]
-puts "eco route: repair added $added cells"
 
 # ==================================================================
 # Detailed route
 # ==================================================================
 
-lassign [split [setting SIGNAL_LAYERS] -] bottom top
+# Every other net is held as a special net while the router runs, so
+# that its wires stand as they are and are neither moved nor routed
+# anew. The touched nets keep to the lower layers.
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getName] in $changed || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $net setSpecial
+    lappend held $net
+}
+puts "eco route: [llength $held] nets held"
+lassign [split [setting ECO_ROUTE_LAYERS] -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $reports/eco_2_route.drc.rpt -verbose 1
+foreach net $held {
+    $net clearSpecial
+}
 
 check_macros eco_2_route
 check_supplies eco_2_route 1
 save_stage eco_2_route
-
-# ==================================================================
-# Reports
-# ==================================================================
 
 extract_parasitics -for_timing -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
 check_constraints eco_2_route
@@ -142,5 +89,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
     -fields {slew capacitance fanout} -digits 1 > $reports/eco_2_route.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
     -digits 1 > $reports/eco_2_route.hold.rpt
-write_figures eco_2_route [list setup_before [format %.1f $setup_before] hold_before [format %.1f $hold_before] \
-    repair_cells $added]
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 \
+    -through [get_nets $changed] > $reports/eco_2_route.touched_hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 \
+    -through [get_nets $changed] > $reports/eco_2_route.touched_setup.rpt
+write_figures eco_2_route [list nets_touched [llength $changed]]
