@@ -103,25 +103,33 @@ A retried request takes a bank slot like any other, so the home agent
 should wait a few cycles before it sends the request again.
 
 From release 1.2 the slice counts the ``RETRY`` responses that it hands
-over on each response port, for tuning that wait. The registers are
-listed below (Interface, section 9.3). Software tells release 1.2 by the
-revision byte of ``ID``, and must not read the counters of an earlier
-release, which answers status 1 at their addresses.
+over on each response port, for tuning that wait, and from release 1.3
+``FREEZE`` stops both counts at once, so that software can read the two
+counters of one window. The registers are listed below (Interface,
+section 9.3). Software tells the releases apart by the revision byte of
+``ID``, and must not read the counters of a release before 1.2, which
+answers status 1 at their addresses.
 
 ======= ================ ====== ==============================================
 Address Register         Access Content
 ======= ================ ====== ==============================================
-0x00    ``ID``           R      0x57440C02 from release 1.2 (0x57440C01
-                                before)
+0x00    ``ID``           R      0x57440C03 from release 1.3 (0x57440C02 in
+                                release 1.2, 0x57440C01 before)
 0x34    ``RETRY_LOCAL``  RW     Bits 15:0, ``RETRY`` responses on ``lrsp``,
                                 saturating at 0xFFFF, cleared by the core
-                                reset
+                                reset. Bit 31, ``FREEZE``: while 1 neither
+                                counter counts. Cleared by the core reset
+                                only
 0x38    ``RETRY_REMOTE`` RW     Bits 15:0, the same on ``rrsp``
 ======= ================ ====== ==============================================
 
 A count appears one cycle after its handover. To measure a window,
-software writes a counter to zero, waits, and reads it. A count that falls
-on the edge of the write is lost.
+software writes both counters to zero, waits, sets ``FREEZE`` and reads
+both counters, which then hold still. A write to ``RETRY_LOCAL`` sets its
+count and ``FREEZE`` together, so the write that sets ``FREEZE`` carries
+the local count read just before it, and the counts that fall between
+that read and the write are lost. A count that falls on the edge of a
+write to its counter is lost as well.
 
 Where a response has ``sharers_unknown`` set, the line may be held by any
 requester. The home agent must recall it from every requester by broadcast
@@ -301,21 +309,20 @@ The slice has full scan with 20 chains, assigned as in Interface, section
 and ``ring_rst_n`` act directly in test. The SRAMs are not scanned.
 
 Each chain stays within one level and one clock domain. The chains of
-the final netlists of release 1.2 are listed below, as the scan shift
-check of run 033 traced and shifted them (``make ECO=1 scan-shift-top``).
-The ECO of release 1.2 added 36 registers to chains 16 to 18, which held
-1,743, 1,745 and 1,742 flops in release 1.1. A chain marked inverted
-delivers the complement of the pattern at ``scan_out``.
+the final netlists of release 1.3 are listed below, as the scan shift
+check traced and shifted them (run 034). They include the spare flops, two in each island
+(section 11). A chain marked inverted delivers the complement of the
+pattern at ``scan_out``.
 
 ========= ====================== ======== ============
 Chains    Level and clock        Flops    Output
 ========= ====================== ======== ============
-0 to 15   Banks (4b to 4b+3 in   845 each inverted
+0 to 15   Banks (4b to 4b+3 in   852 each true
           bank b), ``clk``
-16        Top, ``clk``           1,744    inverted
-17        Top, ``clk``           1,779    inverted
-18        Top, ``clk``           1,743    true
-19        Top, ``ring_clk``      115      inverted
+16        Top, ``clk``           1,771    inverted
+17        Top, ``clk``           1,771    inverted
+18        Top, ``clk``           1,768    true
+19        Top, ``ring_clk``      117      inverted
 ========= ====================== ======== ============
 
 The order of every chain is read from the hand-off netlists. The ASAP7 scan
@@ -689,3 +696,83 @@ which feeds the top at one point of each strap under a bump, reads the
 worst sum at 2.42% of 0.70 V on VSS, and the maps of section 8.3, which
 feed each bump's whole pad, read 1.03% (VDD at ``u_bank2``). The
 sign-off figure is the one held against the limit.
+
+11 Spare cells
+==============
+
+Both levels carry spare islands for later metal-only ECOs (Plan, section
+13.2). Every spare is named ``spare_II_KIND_N`` after its island ``II``,
+its cell kind and its index, and every tie cell ``spare_II_tie_N``. All
+inputs of an unused spare sit on a tie cell of its island (``TIELOx1``,
+low), and its outputs are open. The two flops of each island are scan
+flops (``SDFHx1``, inverted output) on the scan chains and on leaves of
+the clock tree, with D tied low. A bank island holds 26 spares and 2 tie
+cells, a top island 18 spares and 2 tie cells, in the mix of Plan,
+section 13.2. The kit has no 2:1 multiplexer, so an AO22 with a spare
+inverter on the select serves as one, and an AOI21 or OAI21 with one
+input left on its tie serves as a NAND2.
+
+The bank's islands are listed below, in the bank's own coordinates,
+each at the mean of its cells (run 034). Every island's flops are on
+``clk``. Each of the four bank instances holds all fourteen, under the
+instance's name.
+
+====== ======== ======== =====================================
+Island x um     y um     Over
+====== ======== ======== =====================================
+00     33.8     39.2     Channel between entry SRAMs 0 and 1
+01     31.8     62.1     Channel between entry SRAMs 0 and 1
+02     27.7     104.5    Logic above the SRAMs
+03     21.9     126.1    Logic above the SRAMs
+04     79.7     37.2     Channel between entry SRAMs 2 and 3
+05     80.2     62.0     Channel between entry SRAMs 2 and 3
+06     64.8     99.3     Logic above the SRAMs
+07     85.6     37.0     Channel between entry SRAMs 2 and 3
+08     85.7     60.4     Channel between entry SRAMs 2 and 3
+09     102.5    93.9     Logic above the SRAMs
+10     134.0    62.3     Channel between entry SRAMs 4 and 5
+11     133.7    88.6     Logic above the SRAMs
+12     145.8    136.4    Beside the replacement SRAM
+13     103.2    128.0    Logic above the SRAMs
+====== ======== ======== =====================================
+
+The top's islands are listed below, in the slice's coordinates (run
+034). Island 00 holds ``ring_clk`` flops, the others ``clk`` flops. The
+release 1.3 ECO used the spares named in the last column, which are no
+longer free (``eco/freeze/spares.map``).
+
+====== ======== ======== ============================== ==========================
+Island x um     y um     Over                           Used by release 1.3
+====== ======== ======== ============================== ==========================
+00     93.5     146.9    West channel, ring node        AND2, AO22, AOI21, NOR2,
+                                                        OAI21, OR2
+01     166.5    94.7     Spine, south
+02     150.3    144.8    West channel, by the crossing
+03     166.3    187.1    Spine, north
+04     173.9    32.3     Spine, south ports
+05     175.8    88.1     Spine, south                   OR2
+06     182.0    128.8    Spine, below the crossing
+07     176.9    191.9    Spine, north
+08     176.3    240.9    Spine, north
+09     173.3    280.7    Spine, north ports
+10     228.1    146.5    East channel
+11     66.4     147.7    West channel
+12     170.5    5.4      Spine, south edge, local ports
+13     10.1     146.0    West channel, ring ports
+14     122.3    146.6    West channel, registers        SDFHx1 (FREEZE), AND2,
+                                                        AO22, INVx1, OR2
+15     176.2    165.3    Spine, above the crossing
+16     200.8    150.1    East channel, by the crossing
+17     175.0    59.6     Spine, south
+18     181.8    216.5    Spine, north
+19     310.3    142.8    East channel
+20     333.6    144.4    East channel, test ports
+21     281.5    142.2    East channel
+22     252.7    142.2    East channel
+====== ======== ======== ============================== ==========================
+
+A later ECO maps its change onto free spares of the islands nearest the
+cells that it drives, in a map of its own, and follows the route of
+release 1.3, which held every untouched net and changed only M1 to M4
+and V1 to V3 (Plan, section 13.3).
+

@@ -1200,85 +1200,166 @@ both sign-offs and the scripts in one pass. The design is signed off when
 one such run gives SIGNOFF PASS at every level and the scripts pass. Until
 then each miss stands in ``signoff/pending`` with its figure.
 
-13 Retry-counter ECO
-====================
+13 Spare cells and metal-only ECOs
+==================================
 
-13.1 Change
------------
+13.1 Function of the base
+-------------------------
 
-Release 1.2 adds the retry counters ``RETRY_LOCAL`` and ``RETRY_REMOTE``
-to ``wdir_regs`` (Wallisite-DIR Slice Interface, section 9.3) and moves
-the revision byte of ``ID`` to 0x02. The top registers each port's
-``RETRY`` handover for one cycle in ``retry_pulse`` and counts it in the
-next, as the error counters do with their bank pulses. The port's ready
-input then meets only that register, which stands near the port, and the
-16-bit increment starts from a register. The change adds 36 registers:
-two 16-bit counters, their two saturation flags and the two event
-registers. The banks do not change.
+Release 1.2 added the retry counters ``RETRY_LOCAL`` and ``RETRY_REMOTE``
+to ``wdir_regs`` (Wallisite-DIR Slice Interface, section 9.3) as a
+functional ECO on release 1.1's routed top. Release 1.3 lays both levels
+out again with spare cells and carries that function in its base. The
+top registers each port's ``RETRY`` handover for one cycle in
+``retry_pulse`` and counts it in the next, as the error counters do with
+their bank pulses. The change adds 36 registers to the top, and the
+banks do not change.
 
-13.2 Method
------------
+The base is built from a patched copy. ``rtl/``, ``model/`` and ``tb/``
+stay release 1.1's, and release 1.2's change stays the pair of patches
+``eco/retry/rtl.patch`` and ``eco/retry/bench.patch``, which make applies
+to a copy in the top's build folder. The testbench and the reference
+model are locked at release 1.1, so a checkout whose ``rtl/`` took the
+change would no longer pass its own bench. With the copy, ``rtl/`` and
+``tb/`` remain a matching pair, each later function is one more pair of
+patches in ``eco/``, and the base synthesizes the same sources that
+release 1.2 signed off. The bank's modules take no part in either patch
+(the retry patch adds two constants to ``wdir_pkg``), so the bank is
+built from ``rtl/`` itself.
 
-The change is made as a functional ECO on the routed top of release 1.1,
-so that the release's layout, timing and hand-off views carry over
-wherever the change does not reach. The RTL, the reference model, the
-testbench and the flow of release 1.1 stay as they are. The change to
-the sources is a patch in ``eco/``, which make applies to a copy, and
-``make ECO=1`` builds the top after the ECO in a folder of its own.
+13.2 Spare islands
+------------------
+
+A spare island is a small block of unused cells placed among the logic,
+so that a fix found after the base layers are made can be wired as a
+metal-only change. Each level places its islands in a stage of its own
+(``flow/bank/spares.tcl``, ``flow/top/spares.tcl``, procedures in
+``flow/common/spares.tcl``) after global placement and before the scan
+stitch and the clock tree.
+
+The sites follow the globally placed logic. The core is cut into squares
+of ``SPARE_PITCH``, and each square that holds at least 100 logic cells
+gets one island at the logic cell nearest the centre of its cells. Any
+cell still farther than ``SPARE_REACH`` from every island then gets an
+island in the middle of the far cells around it, until every cell is
+covered. Cells that global placement left over a macro are not counted,
+and at the top no island stands where the spine crosses the channel or
+within 12 um of it, since that is the most crowded spot of the top's
+routing. The top places for a reach of 25 um, because its repair and
+clock buffers join after the islands, so that every final cell stays
+within 30 um. The island nearest the ring node holds ``ring_clk`` flops,
+and every other island's flops are on ``clk``.
+
+Each island's mix follows what release 1.2's cones used (inverters,
+AND and OR terms, AND-OR cells and scan flops) and what a metal-only fix
+needs. The kit has no 2:1 multiplexer, so an AO22 with a spare inverter
+on the select takes its place. The bank's islands are larger, since its
+logic lies in one wide band. The mix is given below.
+
+=================== ====== ===== =========================================
+Cell                Bank   Top   Use
+=================== ====== ===== =========================================
+SDFHx1 (scan flop)  2      2     New state, on a chain and a clock leaf
+INVx1, INVx3        3, 1   2, 1  Inversion, two drives
+BUFx2, BUFx4        1, 1   1, 1  Buffering, two drives
+NAND2x1, NOR2x1     2, 2   1, 1  Gates
+AND2x2, OR2x2       1, 1   1, 1  Gates, as release 1.2's cones used
+AOI21x1, OAI21x1    1, 1   1, 1  Gates, or a NAND2 with one input tied
+AOI22x1, OAI22x1    1, 1   1, 0  AND-OR terms
+AO32x1              1      0     AND-OR term, as release 1.2's cones used
+AO22x1              2      1     2:1 multiplexer
+XOR2x1, XNOR2x1     1, 1   1, 0  Parity, compare
+HB3xp67             2      2     Delay for hold
+TIELOx1             3      2     One for every 12 spares
+=================== ====== ===== =========================================
+
+Every spare input sits on a tie cell of its own island, every output is
+open, and every spare except the flops is held from repair. Spare flops
+stay free, because the tree builder stops on a flop that may not be
+touched, so repair may size them. The flops are scan flops on the
+chains and sinks of the clock tree from the start, with D on the tie.
+A flop that an ECO uses is then already on its chain and its leaf, the
+ECO leaves the tree and the chain order as they are, and the shift
+paths through it were timed and repaired with the base. The cost is
+their clock load (28 flops in each bank and 46 at the top).
+
+The counts are below, from run 034. The share counts the spares, tie
+cells included, against all logic cells of the final layout.
+
+=========== ======== ============ ========= ===============================
+Level       Islands  Spare cells  Share     Farthest logic cell
+=========== ======== ============ ========= ===============================
+Bank        14       392          1.70 %    29.7 um
+Top         23       460          2.41 %    25.7 um
+=========== ======== ============ ========= ===============================
+
+``make spare-check-bank`` and ``make spare-check-top`` hold each level's
+final layout to these rules: every spare's inputs on a tie of its island
+(flops: clock, scan enable and chain excepted), outputs unloaded or on
+the chain alone, the mix of every island, every logic cell within 30 um
+of an island, and the share within 1.5 to 2.5 %. With ``ECO=1`` the
+check reads the ECO's map and exempts the spares that it names from the
+tie and output rules. ``make spare-check-bad`` shows the check failing
+on a moved tie, a loaded output, a deleted island and a map that names
+a missing cell. The islands and their contents are listed in
+Wallisite-DIR Slice Integration Notes, section 11.
+
+13.3 FREEZE as a metal-only ECO
+-------------------------------
+
+Release 1.3 proves the spares with a small change, ``FREEZE`` in bit 31
+of ``RETRY_LOCAL`` and the ``ID`` revision 0x03 (Wallisite-DIR Slice
+Interface, section 9.3). Its RTL and bench changes are
+``eco/freeze/rtl.patch`` and ``eco/freeze/bench.patch``, applied after
+the retry patches, and ``make ECO=1`` builds the top after the ECO in
+a folder of its own.
+
+No tool computes a functional patch. ``eco/freeze/spares.map`` maps the
+change onto named spares by hand, from the base's final netlist, each
+function on the island nearest the cells that it drives. It uses 12
+spares on three islands (00, 05 and 14) and one spare flop for
+``FREEZE``. The counters stop by an OR of ``FREEZE`` into the inverted
+event of the local side and into the full flag of the remote side,
+each where the counter's logic reads it. Bit 31 of the read data and
+bit 0 of ``ID`` each take one AND-OR term. Where the base offered
+several nets with one function, the map takes one wired on M1 to M4
+alone, so that the route leaves the masks above them as they were.
 
 =================== ============================================================
-Step                Action
+Stage               Action
 =================== ============================================================
-Sources             Copy of ``rtl/``, ``model/``, ``tb/`` and ``design.json``
-                    with ``eco/rtl.patch`` and ``eco/bench.patch`` applied
-Synthesis           The top's synthesis script and settings on the copy
-Cones               ``flow/eco/cones.py`` walks the patched netlist back from
-                    each new register and each listed changed register to
-                    registers, ports, macro pins and the kept reset
-                    synchronizers
-Cells               ``flow/eco/cells.tcl`` cuts the changed registers' data
-                    pins, removes every cell left driving nothing, adds the
-                    new registers as scan flops and the cone cells, places
-                    them beside the pins that they connect to and legalizes
-                    them with every start cell locked
-Clock and scan      Each new register takes the nearest leaf of the free
-                    ``clk`` tree that has taken fewer than three of them, and
-                    joins the chain of the nearest ``clk`` register after it
-Route               ``flow/eco/route.tcl`` reroutes the changed nets
-                    globally, repairs slew, setup and hold on them with
-                    every start cell and unchanged net held, and runs the
-                    detailed router on the routed database
-Finish              The top's own finish stage: fill, chain trace and the
-                    final database, from which the GDS and views follow
+Start               The base top's final database, checked against
+                    ``eco/freeze/start.sha256`` by ``make eco-start-check``
+Spares              ``flow/eco/spares.tcl`` moves each mapped spare pin from
+                    its tie net to its net and each listed base pin onto the
+                    spare's output. It adds, removes, moves and resizes no
+                    cell
+Route               ``flow/eco/route.tcl`` gives the touched nets guides on M2
+                    to M4 and takes the wires off those that lost a pin. Every
+                    other net is held as a special net while the detailed
+                    router runs on M2 to M4 alone
+Finish              The top's own finish stage: the chain trace and the final
+                    database, from which the GDS and views follow
 =================== ============================================================
 
-The changed registers are the ring read-data register ``access_rdata``
-and ``access_bad_address``, listed in ``flow/eco.mk``. The other control
-registers keep their old cones, since their function does not change.
-The equivalence check of the sign-off command proves the result against
-the patched netlist and the patched RTL.
+Timing is repaired with spares alone, and the route needed none: the
+touched paths kept 21 ps of hold at FF and 190 ps of setup at SS in
+the flow's extraction (run 035). The ECO changes the masks M1, V1, M2,
+V2, M3, V3 and M4, and leaves V4 to V9, M5 to M9 and Pad as they were.
 
-The hold repair of the ECO aims at 25 ps rather than the flow's 15 ps.
-On the new port event register the global routes read hold about 10 ps
-better than the routed wires did, and that register sits on a later leaf
-than the port's reference register.
-
-13.3 Sign-off
--------------
+13.4 Sign-off of the ECO
+------------------------
 
 The top after the ECO has its own configuration,
-``signoff/wdir_slice_eco.toml``, with the slice's limits, the patched
-sources and a ``[frozen]`` table whose start is release 1.1's routed
-top. Ports, pins, pin order, outline, placement and clock tree are kept.
-The new registers stand in its exception list as new clock sinks, and
-the cells removed from the changed cones as removed cells, a list that
-``make ECO=1 eco-except`` prints from the cells stage's record. ``make
-eco-start-check`` holds the rebuilt start to release 1.1's final DEFs.
+``signoff/wdir_slice_eco.toml``, with the slice's locked limits, the
+sources patched for ``FREEZE`` and a ``[frozen]`` table whose start is
+the base top's routed layout. It keeps ports, pins, pin order, outline,
+base layers and clock tree, and names in ``layers`` every metal and via
+layer that the ECO leaves as it was. Nothing needs an exception, since
+the flop that the ECO uses was a clock sink from the start. Equivalence
+compares the final netlist with the synthesized patched RTL, and the RTL
+check compares it with the patched RTL.
 
-Release 1.1 holds no spare cells, so the ECO places new cells and
-changes base layers. A metal-only change would need spare gates and
-flops spread over the top after global placement, with inputs tied and
-held from repair, in the kinds and numbers that a change asks for
-(here 36 flops and about 450 gates, mostly AND-OR cells), and the
-``[frozen]`` check would then keep ``base_layers``.
-
+Release 1.2's functional ECO, on a release without spares, placed 548
+new cells and changed every base layer. Its scripts stand in release
+1.2's commit.
