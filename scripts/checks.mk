@@ -527,7 +527,7 @@ spare-check-top: $(top_DIR)/settings.sh
 # output given a load, island 02 deleted, and a map that names a
 # missing instance and a macro. The map also names the loaded spare,
 # whose output may then drive logic.
-spare-check-bad: $(bank_DIR)/settings.sh
+spare-check-bad: $(bank_DIR)/settings.sh $(bank_CHECK_LAYOUT)
 	@$(call spare_run,$(bank_DIR)/settings.sh,$(bank_CHECK_LAYOUT),,$(SPARE_CHECK_DIR)/bad_tie.log,tie spare_03_NAND2x1_1); \
 	  $(call must_fail,spare_check,$(SPARE_CHECK_DIR)/bad_tie.log,$$status,\
 	    "FAIL tie: input spare_03_NAND2x1_1/A is on .* not a tie net of island 03")

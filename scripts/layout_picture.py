@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # klayout -zz -r scripts/layout_picture.py -rd gds=LAYOUT.gds
-#   -rd lefs="MACRO.lef ..." -rd out=PICTURE.png -rd width=600
+#   -rd lefs="MACRO.lef ..." -rd def_file=LAYOUT.def -rd out=PICTURE.png -rd width=600
 
 import re
 import sys
@@ -15,6 +15,8 @@ TOP_CELLS = 0xE08A1E
 BANK_CELLS = 0xB9C4D4
 BANK_OUTLINE = 0x14263F
 RAIL_COLORS = {"VDD": 0xD62728, "VSS": 0x111111}
+SPARE_COLOR = 0x2CA02C
+SPARE_MARK_UM = 5.0
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SKIPPED_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
@@ -110,6 +112,30 @@ if top.name != "wdir_bank":
     if len(pads) == 0:
         fail(f"{gds} has no bump sites")
 
+# Spare islands: the GDS keeps no instance names, so the spares'
+# places come from the level's DEF, one mark over each island's cells,
+# at least SPARE_MARK_UM wide so that it shows at the picture's scale
+try:
+    text = open(def_file).read()
+except OSError as error:
+    fail(f"cannot read {def_file}: {error}")
+units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+if not units:
+    fail(f"{def_file} gives no units")
+scale = dbu * int(units.group(1))
+islands = {}
+for island, x, y in re.findall(r"^\s*- spare_(\d\d)_\S+ \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M):
+    point = pya.Point(round(int(x) / scale), round(int(y) / scale))
+    islands.setdefault(island, pya.Box(point, point))
+    islands[island] += point
+if not islands:
+    fail(f"{def_file} places no spare cell")
+mark = round(SPARE_MARK_UM / dbu)
+for box in islands.values():
+    grow_x = max(0, (mark - box.width()) // 2)
+    grow_y = max(0, (mark - box.height()) // 2)
+    canvas.shapes(layer("spare islands")).insert(box.enlarged(grow_x, grow_y))
+
 # ==================================================================
 # Drawing
 # ==================================================================
@@ -125,7 +151,7 @@ view.clear_layers()
 
 styles = [("bank cells", BANK_CELLS, True), ("top cells", TOP_CELLS, True)]
 styles += [(name, color, True) for name, color in MACRO_COLORS.items()]
-styles += [("bank outline", BANK_OUTLINE, False)]
+styles += [("bank outline", BANK_OUTLINE, False), ("spare islands", SPARE_COLOR, True)]
 styles += [(name, color, False) for name, color in RAIL_COLORS.items()]
 for name, color, filled in styles:
     if name not in layers:

@@ -118,9 +118,9 @@ buffer-classes buffer-classes-bad: private THREADS := $(REPORT_THREADS)
 # there, so their outlines come from their LEF.
 PICTURE_WIDTH := 600
 
-# $(call picture_run,GDS,LEFS,NAME)
+# $(call picture_run,GDS,LEFS,NAME,DEF): the DEF gives the spare islands
 define picture_run
-klayout -zz -r $(ROOT)/scripts/layout_picture.py -rd gds=$(1) -rd lefs="$(2)" \
+klayout -zz -r $(ROOT)/scripts/layout_picture.py -rd gds=$(1) -rd lefs="$(2)" -rd def_file=$(4) \
   -rd out=$(ROOT)/doc/images/$(3).png -rd width=$(PICTURE_WIDTH) > $(REPORTS_DIR)/picture_$(3).log 2>&1; \
 status=$$?; $(call written,layout_picture,$(REPORTS_DIR)/picture_$(3).log,$$status)
 endef
@@ -128,8 +128,8 @@ endef
 .PHONY: picture
 picture:
 	@mkdir -p $(REPORTS_DIR) $(ROOT)/doc/images
-	@$(call picture_run,$(top_GDS),$(bank_MACRO_LEFS) $(top_QUEUE_LEF),wdir_slice)
-	@$(call picture_run,$(bank_GDS),$(bank_MACRO_LEFS),wdir_bank)
+	@$(call picture_run,$(top_GDS),$(bank_MACRO_LEFS) $(top_QUEUE_LEF),wdir_slice,$(top_FINAL_DIR)/wdir_slice.def)
+	@$(call picture_run,$(bank_GDS),$(bank_MACRO_LEFS),wdir_bank,$(bank_FINAL_DIR)/wdir_bank.def)
 
 # ==================================================================
 # Slew repair buffers at the top
