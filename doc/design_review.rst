@@ -365,3 +365,75 @@ crossings or its timing. The faults found in the method are listed below.
      - The shift check runs on the ECO's final database in every
        release run.
      - ``make ECO=1 scan-shift-top`` in run 033
+
+8 Spare cells and the FREEZE ECO
+================================
+
+The change of release 1.3 (Plan, section 13) was reviewed by a reviewer
+who had no part in it, with the requirements, the Plan, the Interface's
+register section and the ECO's map, and read-only access to the built
+layouts. The reviewer checked the spare mix and the island counts, the
+map's logic against the Interface cycle by cycle on 30,000 random
+states of the touched registers (reset, the write against a count, the
+edges that set and clear ``FREEZE``, bits 31 and 0 of the read data),
+the spare flops on the chains and clock leaves, and the masks that the
+route keeps, and found no fault in the logic. The faults found are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - One INVx1 on island 14 drove the upright ``FREEZE`` to islands
+       14, 00 and 05, 155 um of wire, and five pins saw up to 498 ps of
+       slew against the library's 320 ps. The ECO's route stage did not
+       look at limits, and the trial sign-off ran only the frozen and
+       equivalence checks.
+     - High
+     - The island's INVx3 drives the net, and its BUFx4 drives the
+       branch to island 05. The route stage now stops on any slew,
+       capacitance or fanout over its limit.
+     - ``eco_2_route.limits.rpt`` with no violation (run 035); the
+       electrical check of the whole sign-off of the top after the ECO
+   * - S2
+     - ``eco/freeze/start.sha256``, which the start check reads, did
+       not exist, so ``make signoff`` would stop at the ECO's start.
+     - Medium
+     - The sums of the base top's and the bank's final DEFs were
+       committed once the base top was signed off whole.
+     - ``make eco-start-check`` in run 036
+   * - S3
+     - The plan named no scan, reset or flat timing check for the top
+       after the ECO, and neither equivalence (scan held off) nor the
+       frozen check would see a chain broken by a map row.
+     - Medium
+     - ``make signoff`` already runs every own check with ``ECO=1`` on
+       the top after the ECO, the spare check with the map among them.
+       The plan now says so.
+     - ``make ECO=1 checks`` in runs 035 and 036
+   * - S4
+     - The plan counted the spares used as 12 and a flop, and bit 31 as
+       one AND-OR term, where it takes five cells.
+     - Low
+     - Corrected, with the map changed for S1 (13 spares).
+     - Plan, section 13.3
+   * - S5
+     - The reach is a straight line between cell centres (the bank's
+       farthest cell lies 29.7 um away, 37.7 um in x plus y), and the
+       bank is placed for the same 30 um that it is checked against.
+     - Low
+     - The plan states the straight-line measure. The bank is left at
+       30 um, since its final cells stay within it, and a later layout
+       that moves past it fails the spare check.
+     - ``make spare-check-bank`` in every release run
+   * - S6
+     - The plan cited run 035, which had no record yet.
+     - Low
+     - Runs 034 and 035 are recorded.
+     - ``runs/``

@@ -1242,7 +1242,8 @@ of ``SPARE_PITCH``, and each square that holds at least 100 logic cells
 gets one island at the logic cell nearest the centre of its cells. Any
 cell still farther than ``SPARE_REACH`` from every island then gets an
 island in the middle of the far cells around it, until every cell is
-covered. Cells that global placement left over a macro are not counted,
+covered, distance being the straight line between cell centres. Cells
+that global placement left over a macro are not counted,
 and at the top no island stands where the spine crosses the channel or
 within 12 um of it, since that is the most crowded spot of the top's
 routing. The top places for a reach of 25 um, because its repair and
@@ -1316,12 +1317,15 @@ a folder of its own.
 
 No tool computes a functional patch. ``eco/freeze/spares.map`` maps the
 change onto named spares by hand, from the base's final netlist, each
-function on the island nearest the cells that it drives. It uses 12
-spares on three islands (00, 05 and 14) and one spare flop for
-``FREEZE``. The counters stop by an OR of ``FREEZE`` into the inverted
-event of the local side and into the full flag of the remote side,
-each where the counter's logic reads it. Bit 31 of the read data and
-bit 0 of ``ID`` each take one AND-OR term. Where the base offered
+function on the island nearest the cells that it drives. It uses 13
+spares on three islands (00, 05 and 14), the flop for ``FREEZE`` among
+them. The counters stop by an OR of ``FREEZE`` into the inverted event
+of the local side and into the full flag of the remote side, each where
+the counter's logic reads it. Bit 31 of the read data takes five cells,
+since the base's decode of address 0x34 is wired up to M6 and is built
+again from its inputs, and bit 0 of ``ID`` one OR. The upright
+``FREEZE`` runs 155 um to three islands, so an INVx3 drives it and a
+BUFx4 the branch to island 05. Where the base offered
 several nets with one function, the map takes one wired on M1 to M4
 alone, so that the route leaves the masks above them as they were.
 
@@ -1342,9 +1346,11 @@ Finish              The top's own finish stage: the chain trace and the final
                     database, from which the GDS and views follow
 =================== ============================================================
 
-Timing is repaired with spares alone, and the route needed none: the
-touched paths kept 21 ps of hold at FF and 190 ps of setup at SS in
-the flow's extraction (run 035). The ECO changes the masks M1, V1, M2,
+Timing is repaired with spares alone. The route stage stops on any
+slew, capacitance or fanout over its limit on the routed wires, which
+first caught the ``FREEZE`` net driven by one INVx1 (498 ps of slew),
+and with the stronger drive the touched paths kept 25 ps of hold at FF
+and 190 ps of setup at SS in the flow's extraction (run 035). The ECO changes the masks M1, V1, M2,
 V2, M3, V3 and M4, and leaves V4 to V9, M5 to M9 and Pad as they were.
 
 13.4 Sign-off of the ECO
@@ -1358,7 +1364,10 @@ base layers and clock tree, and names in ``layers`` every metal and via
 layer that the ECO leaves as it was. Nothing needs an exception, since
 the flop that the ECO uses was a clock sink from the start. Equivalence
 compares the final netlist with the synthesized patched RTL, and the RTL
-check compares it with the patched RTL.
+check compares it with the patched RTL. ``make signoff`` then runs every
+own check with ``ECO=1`` on the top after the ECO: the scan shift
+through every chain, the reset simulation, flat timing, the clock slew
+and the spare check with the map, which exempts the used spares.
 
 Release 1.2's functional ECO, on a release without spares, placed 548
 new cells and changed every base layer. Its scripts stand in release

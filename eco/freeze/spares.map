@@ -34,9 +34,14 @@ spare_14_AO22x1_0   Y    eco_freeze_next
 spare_14_SDFHx1_0   D    eco_freeze_next
 
 # The flop keeps its place on its chain and its leaf of the clk tree.
-# Its inverted output, which also feeds the chain, is turned upright.
-spare_14_INVx1_0    A    spare_14_SDFHx1_0_loop
-spare_14_INVx1_0    Y    eco_freeze
+# Its inverted output, which also feeds the chain, is turned upright by
+# the island's strong inverter, and a buffer drives the 110 um branch
+# to island 05. Driven by one INVx1, the whole net (155 um) reached a
+# slew of 498 ps against the library's 320 ps.
+spare_14_INVx3_0    A    spare_14_SDFHx1_0_loop
+spare_14_INVx3_0    Y    eco_freeze
+spare_14_BUFx4_0    A    eco_freeze
+spare_14_BUFx4_0    Y    eco_freeze_south
 
 # ==================================================================
 # Counters stopped
@@ -50,7 +55,7 @@ spare_14_INVx1_0    Y    eco_freeze
 # (_08246_) together in two OR terms among the counters, so the full
 # flag OR FREEZE stands in for the flag there (island 14).
 spare_05_OR2x2_0    A    _05178_
-spare_05_OR2x2_0    B    eco_freeze
+spare_05_OR2x2_0    B    eco_freeze_south
 spare_05_OR2x2_0    Y    eco_retry_local_n    _16025_/A
 spare_14_OR2x2_0    A    _08246_
 spare_14_OR2x2_0    B    eco_freeze

@@ -93,4 +93,17 @@ report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 \
     -through [get_nets $changed] > $reports/eco_2_route.touched_hold.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 \
     -through [get_nets $changed] > $reports/eco_2_route.touched_setup.rpt
+
+# The spares drive wires that the base never planned, so the stage
+# stops on any slew, capacitance or fanout over its limit.
+set limits $reports/eco_2_route.limits.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+set file [open $limits]
+set text [read $file]
+close $file
+if {[string first VIOLATED $text] >= 0} {
+    puts $text
+    error "eco route: a limit is broken, see $limits"
+}
+
 write_figures eco_2_route [list nets_touched [llength $changed]]
