@@ -706,7 +706,7 @@ its cell kind and its index, and every tie cell ``spare_II_tie_N``. All
 inputs of an unused spare sit on a tie cell of its island (``TIELOx1``,
 low), and its outputs are open. The two flops of each island are scan
 flops (``SDFHx1``, inverted output) on the scan chains and on leaves of
-the clock tree, with D tied low. A bank island holds 26 spares and 2 tie
+the clock tree, with D tied low. A bank island holds 25 spares and 3 tie
 cells, a top island 18 spares and 2 tie cells, in the mix of Plan,
 section 13.2. The kit has no 2:1 multiplexer, so an AO22 with a spare
 inverter on the select serves as one, and an AOI21 or OAI21 with one

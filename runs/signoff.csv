@@ -4,36 +4,36 @@ wdir_bank,bench_slice_latency_cycles,10
 wdir_bank,bench_steady_end_ns,9895.7
 wdir_bank,bench_steady_start_ns,7671.7
 wdir_bank,bench_transactions_per_cycle,2
-wdir_bank,cell_area_um2,3257.14
+wdir_bank,cell_area_um2,3298.61
 wdir_bank,core_area_um2,21045.6
 wdir_bank,die_area_um2,22320.2
 wdir_bank,excepted_endpoints,0
 wdir_bank,exceptions,4
-wdir_bank,hold_slack_ns,0.010432
+wdir_bank,hold_slack_ns,0.010153
 wdir_bank,period_ns,1.111
-wdir_bank,power_mw,29.65
-wdir_bank,setup_slack_ns,0.101615
+wdir_bank,power_mw,29.8687
+wdir_bank,setup_slack_ns,0.119142
 wdir_bank,synth_cells,18191
-wdir_bank,timed_endpoints,15656
-wdir_bank,wire_length_um,230193
+wdir_bank,timed_endpoints,15712
+wdir_bank,wire_length_um,232948
 wdir_slice,bench_bank_latency_cycles,5
 wdir_slice,bench_slice_latency_cycles,10
 wdir_slice,bench_steady_end_ns,9895.7
 wdir_slice,bench_steady_start_ns,7671.7
 wdir_slice,bench_transactions_per_cycle,2
-wdir_slice,cell_area_um2,3218.02
+wdir_slice,cell_area_um2,3283.71
 wdir_slice,core_area_um2,100091
 wdir_slice,die_area_um2,100778
-wdir_slice,excepted_endpoints,924
+wdir_slice,excepted_endpoints,1060
 wdir_slice,exceptions,10
-wdir_slice,hold_slack_ns,0.008722
+wdir_slice,hold_slack_ns,0.008318
 wdir_slice,max_delays_ns,1.111
 wdir_slice,period_ns,1.111
-wdir_slice,power_mw,129.568
-wdir_slice,setup_slack_ns,0.141064
-wdir_slice,synth_cells,12899
-wdir_slice,timed_endpoints,23386
-wdir_slice,wire_length_um,211001
+wdir_slice,power_mw,130.658
+wdir_slice,setup_slack_ns,0.123923
+wdir_slice,synth_cells,13145
+wdir_slice,timed_endpoints,23622
+wdir_slice,wire_length_um,220492
 wdir_slice_eco,bench_bank_latency_cycles,5
 wdir_slice_eco,bench_slice_latency_cycles,10
 wdir_slice_eco,bench_steady_end_ns,9895.7
