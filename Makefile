@@ -231,7 +231,7 @@ SIGNOFF_FLAGS ?=
 signoff-bank:
 	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-slice:
+signoff-slice: $(SOURCE_ROOT)/design.json $(top_DIR)/synth/wdir_slice.v
 	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/$(slice_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:

@@ -103,3 +103,7 @@ eco-start-check-bad: eco-start
 	status=$$?; cat $(CHECKS_DIR)/eco_start/bad.log; \
 	if [ $$status -ne 0 ] && grep -q '^eco_start: FAIL' $(CHECKS_DIR)/eco_start/bad.log; then \
 	  echo "eco_start_bad: PASS, the shifted cell is caught"; else echo "eco_start_bad: FAIL"; exit 1; fi
+
+# The patched sources and their synthesis belong to the ECO's final
+# files: the sign-off reads its bench, model and reference netlist there.
+final-top: $(top_DIR)/synth/wdir_slice.v

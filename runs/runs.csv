@@ -53,3 +53,15 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 032,top,retry-counter ECO on release 1.1 routed top; whole sign-off with --record (PASS),139.4,0.0,8.3,0,0,3266,18750,032_eco_retry_counters.rst
 033,bank,release 1.2: make signoff with the release bars from a clean checkout of 6b203a0 (PASS),101.6,0.0,10.4,0,0,3257,22634,033_release_1_2.rst
 033,top,release 1.2: make signoff with the release bars from a clean checkout of 6b203a0; top after the ECO (PASS),139.4,0.0,8.3,0,0,3266,18750,033_release_1_2.rst
+034,bank,base 1.3 with spares; bank setup margin 0 (centroid islands),97.8,0.0,8.4,,0,3304,23056,034_base_with_spares.rst
+034,bank,base 1.3 with spares; islands on logic cells; setup margin 0,73.1,0.0,9.4,,0,3281,22758,034_base_with_spares.rst
+034,bank,base 1.3; setup margin 100,165.6,0.0,10.1,,0,3271,22787,034_base_with_spares.rst
+034,bank,base 1.3; setup margin 40; whole sign-off with --record (PASS),119.1,0.0,10.2,8,0,3299,23019,034_base_with_spares.rst
+034,top,base 1.3; squares of 40 um; bank margin 0,154.0,0.0,9.4,1215,0,3298,19074,034_base_with_spares.rst
+034,top,base 1.3; attempt A: bank margin 100 and top hold margin 20 (stopped at global route),75.4,0.0,20.0,1913,,3406,20216,034_base_with_spares.rst
+034,top,base 1.3; attempt B: as A without spares (global route),134.7,0.0,15.9,1796,,3358,19704,034_base_with_spares.rst
+034,top,base 1.3; attempt 3: input hold 8 ps over margin (stopped in detailed route),57.3,0.0,13.4,1896,811,3344,19513,034_base_with_spares.rst
+034,top,base 1.3; attempt 4: bank margin 40; input hold +3 ps; HB1 and HB2,144.2,0.0,11.7,659,0,3208,18224,034_base_with_spares.rst
+034,top,base 1.3; attempt 5: input hold +10 ps; reach 25 um,95.3,0.0,10.2,724,0,3298,19296,034_base_with_spares.rst
+034,top,base 1.3; attempt 6: no input hold margin; whole sign-off with --record (PASS),123.9,0.0,8.3,716,0,3284,19125,034_base_with_spares.rst
+034,top,base 1.3; attempt 7: input hold +3 ps (not kept),119.6,0.0,10.6,739,0,3273,19048,034_base_with_spares.rst
