@@ -65,3 +65,6 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 034,top,base 1.3; attempt 5: input hold +10 ps; reach 25 um,95.3,0.0,10.2,724,0,3298,19296,034_base_with_spares.rst
 034,top,base 1.3; attempt 6: no input hold margin; whole sign-off with --record (PASS),123.9,0.0,8.3,716,0,3284,19125,034_base_with_spares.rst
 034,top,base 1.3; attempt 7: input hold +3 ps (not kept),119.6,0.0,10.6,739,0,3273,19048,034_base_with_spares.rst
+035,top,FREEZE metal-only ECO; route with every layer (M1 to M7 changed),126.5,0.0,10.0,,0,3284,19125,035_eco_freeze.rst
+035,top,FREEZE ECO; untouched nets held; map avoiding upper-layer nets (M1 to M4 changed; FREEZE slew 498 ps),126.6,0.0,10.0,,0,3284,19125,035_eco_freeze.rst
+035,top,FREEZE ECO; INVx3 and BUFx4 on FREEZE; whole sign-off with --record (PASS),125.4,0.0,8.3,,0,3284,19125,035_eco_freeze.rst
