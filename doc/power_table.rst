@@ -1,7 +1,7 @@
 .. Written by scripts/power_table.tcl (make power-table) from the
-.. sign-off power reports of run 033. Rerun the target, do not edit.
+.. sign-off power reports of run 035. Rerun the target, do not edit.
 
-The peak power below is that of the sign-off power check in run 033
+The peak power below is that of the sign-off power check in run 035
 (test=workload, mode func, corner TT), over the steady window of the peak
 workload. Each SRAM counts with the specification's estimate at full rate,
 which the sign-off command adds to it (4.0 mW a fakeram_256x128, 1.5 mW a
@@ -15,17 +15,17 @@ placeholders, so every figure is an estimate.
 ================================ ========= ========== ================
 Item                             Instances  Peak (mW) 1.25 x peak (mW)
 ================================ ========= ========== ================
-Each bank, clock tree                            0.98             1.23
-Each bank, registers                             1.59             1.99
-Each bank, other logic                           0.61             0.77
+Each bank, clock tree                            1.16             1.45
+Each bank, registers                             1.62             2.03
+Each bank, other logic                           0.62             0.78
 Each bank, fakeram_256x128               6      24.83            31.04
 Each bank, fakeram7_256x32               1       1.63             2.04
-Each bank, total                                29.65            37.06
-Banks u_bank0 to u_bank3                 4     118.58           148.23
-Top, clock tree                                  1.51             1.89
-Top, registers                                   1.98             2.47
-Top, other logic                                 0.85             1.07
+Each bank, total                                29.87            37.34
+Banks u_bank0 to u_bank3                 4     119.47           149.34
+Top, clock tree                                  1.78             2.22
+Top, registers                                   2.01             2.51
+Top, other logic                                 0.89             1.11
 fakeregfile_64x64                        4       6.52             8.14
-Slice, total                                   129.45           161.81
+Slice, total                                   130.66           163.32
 ================================ ========= ========== ================
 
