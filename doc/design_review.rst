@@ -407,7 +407,7 @@ listed below.
      - Medium
      - The sums of the base top's and the bank's final DEFs were
        committed once the base top was signed off whole.
-     - ``make eco-start-check`` in run 036
+     - ``make eco-start-check`` on a clean checkout (run 035)
    * - S3
      - The plan named no scan, reset or flat timing check for the top
        after the ECO, and neither equivalence (scan held off) nor the
@@ -416,7 +416,7 @@ listed below.
      - ``make signoff`` already runs every own check with ``ECO=1`` on
        the top after the ECO, the spare check with the map among them.
        The plan now says so.
-     - ``make ECO=1 checks`` in runs 035 and 036
+     - The own checks with ``ECO=1`` in run 035
    * - S4
      - The plan counted the spares used as 12 and a flop, and bit 31 as
        one AND-OR term, where it takes five cells.
@@ -431,7 +431,7 @@ listed below.
      - The plan states the straight-line measure. The bank is left at
        30 um, since its final cells stay within it, and a later layout
        that moves past it fails the spare check.
-     - ``make spare-check-bank`` in every release run
+     - ``make spare-check-bank`` in ``make checks`` (run 034)
    * - S6
      - The plan cited run 035, which had no record yet.
      - Low

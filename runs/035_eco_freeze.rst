@@ -126,6 +126,16 @@ run 034): scan shift through all 20 chains, the reset simulation, clock
 slew, SLVT (0.4%) and the spare check with the map (13 spares used, 401
 free).
 
+A clean checkout of f9dc717 with an empty build folder then ran the
+first four steps of ``make signoff`` (the bank and its views, the base
+top, the start check and the ECO) in 8 minutes. Both rebuilt base DEFs
+equalled the signed-off ones and the rebuilt ECO's DEF equalled this
+run's (SHA-256 3594b97900b32d57)::
+
+    eco_start: wdir_slice.def equals the signed-off one (7f8049e349063867)
+    eco_start: wdir_bank.def equals the signed-off one (3288f97dbdb533ac)
+    eco_start: PASS
+
 5 Not checked
 =============
 
