@@ -946,12 +946,14 @@ Chains        Level        Clock        Flops            Length
 ============= ============ ============ ================ ====================
 
 Release 1.2 adds 36 registers to the top's ``clk`` chains (section 13),
-which then hold 5,266 flops in chains of 1,744, 1,779 and 1,743.
+and release 1.3 the spare flops, two in each island (section 13.2). The
+chains of release 1.3 hold 852 flops in each bank chain, and 1,771,
+1,771, 1,768 and 117 at the top (run 034).
 
 The scan shift check shifts a random pattern through each chain of the
 bank's final netlist and of the slice's, and finds these lengths. The
-longest chain sets the shift time, 17.45 us for each pattern at 100 MHz
-(17.79 us from release 1.2).
+longest chain sets the shift time, 17.71 us for each pattern at 100 MHz
+in release 1.3.
 
 The flops are swapped to scan flops after the floorplan and stitched by
 placement after the first global placement, at each level separately. No
@@ -1190,7 +1192,7 @@ Drop maps               ``ir-map``                 Static drop of both levels
 
 CI (``make ci``) runs on every change to the main branch, in two lanes
 side by side. It runs lock, design, bench, coverage and mutants of both
-levels, lock, design and bench of the top after the ECO (section 13), the bank's flow
+levels (the top's on the copy patched for the base), lock, design and bench of the top after the FREEZE ECO (section 13), the bank's flow
 through detailed placement with its floorplan and scan check, the bad cases
 of every script, the equivalence of the placed bank with the RTL,
 ``signoff run --early`` on the placed layout of each level, and the top's
