@@ -28,7 +28,7 @@ Supply                   VDD and VSS bumps                          top      non
 ======================== ========================================== ======== ===============
 
 The slice is a hard block of 343.06 x 293.76 um (Plan, section 8.3), an
-area of 100,777.9 um2 that the sign-off of run 033 held to the
+area of 100,777.9 um2 that the sign-off of run 035 held to the
 specification's outline of at most 100,778 um2. Each bank is 158.976 x
 140.4 um (22,320.2 um2, at most 22,321 um2). The slice is delivered as the
 views of section 9.
@@ -252,34 +252,36 @@ synchronizers are bypassed.
 
 The slack that the slice leaves at each interface is listed below, for
 paths from the input ports to their registers and from the registers to
-the output ports, on the final layout of run 033 after the ECO (``make
-ECO=1 port-timing``, the routed top with the banks' timing views and the
-top's sign-off parasitics). The budgets are those of Interface, section
-2.2, so the partner may use the whole budget, and the slack is the
-slice's margin inside it. The worst setup here, +140.5 ps into ``rreq``,
-is 1.1 ps from the top's sign-off setup of that run (+139.4 ps), and the
-worst hold, +9.5 ps into ``revict``, lies 1.2 ps above the top's
-sign-off hold (+8.3 ps).
+the output ports, on the final layout of run 035 after the FREEZE ECO
+(``make ECO=1 port-timing``, the routed top with the banks' timing
+views and the top's sign-off parasitics). The budgets are those of
+Interface, section 2.2, so the partner may use the whole budget, and the
+slack is the slice's margin inside it. The worst setup here, +125.4 ps
+into ``rreq``, equals the top's sign-off setup of that run, and the
+worst hold, +11.3 ps into ``revict``, lies 3.0 ps above the top's
+sign-off hold (+8.3 ps, at a queue macro's input). Against the mean
+clock arrival over all of the slice's registers, banks included, the
+input ports read about 20 ps less hold (release note, section 5).
 
 ============ ====== ============ ============== ============ ============== ============
 Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold FF shift
 ============ ====== ============ ============== ============ ============== ============
-``lreq``     in     450 ps       197.6 ps       13.9 ps      6,537 ps       13.9 ps
-``lreq``     out    450 ps       236.3 ps       77.8 ps      3,454 ps       77.8 ps
-``levict``   in     450 ps       207.7 ps       9.6 ps       6,547 ps       9.6 ps
-``levict``   out    450 ps       214.5 ps       74.8 ps      3,428 ps       74.8 ps
-``lrsp``     in     450 ps       245.6 ps       21.4 ps      6,585 ps       21.4 ps
-``lrsp``     out    450 ps       250.1 ps       81.8 ps      3,463 ps       81.8 ps
-``rreq``     in     560 ps       140.5 ps       15.4 ps      6,589 ps       15.4 ps
-``rreq``     out    560 ps       195.3 ps       66.8 ps      3,517 ps       66.8 ps
-``revict``   in     560 ps       172.3 ps       9.5 ps       6,621 ps       9.5 ps
-``revict``   out    560 ps       194.8 ps       59.5 ps      3,516 ps       59.5 ps
-``rrsp``     in     560 ps       148.1 ps       27.4 ps      6,597 ps       27.4 ps
-``rrsp``     out    560 ps       163.6 ps       74.2 ps      3,506 ps       74.2 ps
-``snp``      in     560 ps       187.6 ps       10.9 ps      6,637 ps       10.9 ps
-``snp``      out    560 ps       179.8 ps       57.9 ps      3,504 ps       57.9 ps
-``ring``     in     4 ns         977.3 ps       29.9 ps      3,533 ps       25.6 ps
-``ring``     out    4 ns         5,509 ps       83.5 ps      3,533 ps       83.5 ps
+``lreq``     in     450 ps       147.0 ps       18.4 ps      6,486 ps       18.4 ps
+``lreq``     out    450 ps       196.1 ps       75.1 ps      3,510 ps       75.1 ps
+``levict``   in     450 ps       139.6 ps       15.4 ps      6,479 ps       15.4 ps
+``levict``   out    450 ps       197.4 ps       68.4 ps      3,511 ps       68.4 ps
+``lrsp``     in     450 ps       264.5 ps       29.8 ps      6,603 ps       29.8 ps
+``lrsp``     out    450 ps       262.6 ps       72.7 ps      3,579 ps       72.7 ps
+``rreq``     in     560 ps       125.4 ps       18.5 ps      6,574 ps       18.5 ps
+``rreq``     out    560 ps       189.1 ps       51.3 ps      3,612 ps       51.3 ps
+``revict``   in     560 ps       166.9 ps       11.3 ps      6,616 ps       11.3 ps
+``revict``   out    560 ps       185.6 ps       74.8 ps      3,612 ps       74.8 ps
+``rrsp``     in     560 ps       167.8 ps       26.0 ps      6,617 ps       26.0 ps
+``rrsp``     out    560 ps       166.2 ps       64.0 ps      3,612 ps       64.0 ps
+``snp``      in     560 ps       170.0 ps       12.5 ps      6,619 ps       12.5 ps
+``snp``      out    560 ps       189.3 ps       49.9 ps      3,616 ps       49.9 ps
+``ring``     in     4 ns         967.4 ps       27.4 ps      3,542 ps       27.4 ps
+``ring``     out    4 ns         5,530 ps       76.4 ps      3,542 ps       76.4 ps
 ============ ====== ============ ============== ============ ============== ============
 
 In scan shift every port has a budget of 3 ns at a 10 ns clock. The
@@ -366,7 +368,7 @@ takes a square pad of 16 um until the chip gives its pad size.
 8.3 Power, current and drop
 ---------------------------
 
-The figures below were measured on the final layouts of run 033. They
+The figures below were measured on the final layouts of run 035. They
 rest on the SRAMs' typical-only placeholder views and on the
 specification's estimates of SRAM power, so every figure is an estimate.
 The peak power of each partition and macro is given first.
