@@ -1289,12 +1289,12 @@ their clock load (28 flops in each bank and 46 at the top).
 The counts are below, from run 034. The share counts the spares, tie
 cells included, against all logic cells of the final layout.
 
-=========== ======== ============ ========= ===============================
-Level       Islands  Spare cells  Share     Farthest logic cell
-=========== ======== ============ ========= ===============================
-Bank        14       392          1.70 %    29.7 um
-Top         23       460          2.41 %    25.7 um
-=========== ======== ============ ========= ===============================
+=========== ======== ============ ========= ============================ =====================
+Level       Islands  Spare cells  Share     Area                         Farthest logic cell
+=========== ======== ============ ========= ============================ =====================
+Bank        14       392          1.70 %    44.7 um2, 1.36% of cell area 29.7 um
+Top         23       460          2.41 %    54.4 um2, 1.66% of cell area 25.7 um
+=========== ======== ============ ========= ============================ =====================
 
 ``make spare-check-bank`` and ``make spare-check-top`` hold each level's
 final layout to these rules: every spare's inputs on a tie of its island
