@@ -740,38 +740,39 @@ Island x um     y um     Over
 
 The top's islands are listed below, in the slice's coordinates (run
 034). Island 00 holds ``ring_clk`` flops, the others ``clk`` flops. The
-release 1.3 ECO used the spares named in the last column, which are no
-longer free (``eco/freeze/spares.map``).
+release 1.3 ECO used the spares named in the fifth column, which are no
+longer free (``eco/freeze/spares.map``), and the last column counts the
+spares left on each island, tie cells left out.
 
-====== ======== ======== ============================== ==========================
-Island x um     y um     Over                           Used by release 1.3
-====== ======== ======== ============================== ==========================
-00     93.5     146.9    West channel, ring node        AND2, AO22, AOI21, NOR2,
+====== ======== ======== ============================== ========================== =====
+Island x um     y um     Over                           Used by release 1.3        Free
+====== ======== ======== ============================== ========================== =====
+00     93.5     146.9    West channel, ring node        AND2, AO22, AOI21, NOR2,   12
                                                         OAI21, OR2
-01     166.5    94.7     Spine, south
-02     150.3    144.8    West channel, by the crossing
-03     166.3    187.1    Spine, north
-04     173.9    32.3     Spine, south ports
-05     175.8    88.1     Spine, south                   OR2
-06     182.0    128.8    Spine, below the crossing
-07     176.9    191.9    Spine, north
-08     176.3    240.9    Spine, north
-09     173.3    280.7    Spine, north ports
-10     228.1    146.5    East channel
-11     66.4     147.7    West channel
-12     170.5    5.4      Spine, south edge, local ports
-13     10.1     146.0    West channel, ring ports
-14     122.3    146.6    West channel, registers        SDFHx1 (FREEZE), AND2,
-                                                        AO22, INVx1, OR2
-15     176.2    165.3    Spine, above the crossing
-16     200.8    150.1    East channel, by the crossing
-17     175.0    59.6     Spine, south
-18     181.8    216.5    Spine, north
-19     310.3    142.8    East channel
-20     333.6    144.4    East channel, test ports
-21     281.5    142.2    East channel
-22     252.7    142.2    East channel
-====== ======== ======== ============================== ==========================
+01     166.5    94.7     Spine, south                                              18
+02     150.3    144.8    West channel, by the crossing                             18
+03     166.3    187.1    Spine, north                                              18
+04     173.9    32.3     Spine, south ports                                        18
+05     175.8    88.1     Spine, south                   OR2                        17
+06     182.0    128.8    Spine, below the crossing                                 18
+07     176.9    191.9    Spine, north                                              18
+08     176.3    240.9    Spine, north                                              18
+09     173.3    280.7    Spine, north ports                                        18
+10     228.1    146.5    East channel                                              18
+11     66.4     147.7    West channel                                              18
+12     170.5    5.4      Spine, south edge, local ports                            18
+13     10.1     146.0    West channel, ring ports                                  18
+14     122.3    146.6    West channel, registers        SDFHx1 (FREEZE), AND2,     12
+                                                        AO22, BUFx4, INVx3, OR2
+15     176.2    165.3    Spine, above the crossing                                 18
+16     200.8    150.1    East channel, by the crossing                             18
+17     175.0    59.6     Spine, south                                              18
+18     181.8    216.5    Spine, north                                              18
+19     310.3    142.8    East channel                                              18
+20     333.6    144.4    East channel, test ports                                  18
+21     281.5    142.2    East channel                                              18
+22     252.7    142.2    East channel                                              18
+====== ======== ======== ============================== ========================== =====
 
 A later ECO maps its change onto free spares of the islands nearest the
 cells that it drives, in a map of its own, and follows the route of
