@@ -86,13 +86,14 @@ endef
 # Layout stages
 # ==================================================================
 
-# $(call layout_stage,LEVEL,STAGE,INPUT,SCRIPT[,SOURCED]): the rule of
-# one stage, which runs flow/LEVEL/SCRIPT.tcl on INPUT and writes
-# STAGE.odb, .def and .figures in the level's layout folder. SOURCED
-# names further scripts of flow/common that the stage reads.
+# $(call layout_stage,LEVEL,STAGE,INPUT,SCRIPT[,SOURCED[,MORE]]): the
+# rule of one stage, which runs flow/LEVEL/SCRIPT.tcl on INPUT and
+# writes STAGE.odb, .def and .figures in the level's layout folder.
+# SOURCED names further scripts of flow/common that the stage reads,
+# and MORE further files, by their full paths, that it reads.
 define layout_stage
-$$($(1)_DIR)/stamps/$(2).sum: FORCE $$($(1)_DIR)/settings.sh | $(3)
-	$$(call stamp,$$@,$(3) $$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl $(addprefix $$(ROOT)/flow/common/,$(5)) $$(LAYOUT_HOOKS) $$($(1)_SDC),$$($(1)_DIR)/settings.sh,$$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl $(addprefix $$(ROOT)/flow/common/,$(5)))
+$$($(1)_DIR)/stamps/$(2).sum: FORCE $$($(1)_DIR)/settings.sh | $(3) $(6)
+	$$(call stamp,$$@,$(3) $$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl $(addprefix $$(ROOT)/flow/common/,$(5)) $(6) $$(LAYOUT_HOOKS) $$($(1)_SDC),$$($(1)_DIR)/settings.sh,$$(ROOT)/flow/$(1)/$(4).tcl $$(ROOT)/flow/common/flow.tcl $(addprefix $$(ROOT)/flow/common/,$(5)) $(filter %.tcl,$(6)))
 
 $$($(1)_DIR)/layout/$(2).odb: $$($(1)_DIR)/stamps/$(2).sum
 	@mkdir -p $$(dir $$@) $$($(1)_DIR)/logs

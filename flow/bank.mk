@@ -253,8 +253,23 @@ $(bank_VIEW_LEF): $(bank_VIEW_DIR)/wdir_bank.slow.lib
 $(bank_VIEW_DIR)/wdir_bank.typical.lib: | $(bank_VIEW_DIR)/wdir_bank.slow.lib
 $(bank_VIEW_DIR)/wdir_bank.fast.lib: | $(bank_VIEW_DIR)/wdir_bank.typical.lib
 
+# The registers' mean clock latency from the clk pin at the slow and
+# fast corners, at a few slews on the pin, for the top's tree stage
+bank_LATENCY_SLEWS := 0 10 20 40 80
+bank_LATENCY_FILES := $(foreach corner,slow fast,$(bank_VIEW_DIR)/wdir_bank.$(corner).latency)
+
+$(bank_VIEW_DIR)/wdir_bank.%.latency: $(bank_DIR)/layout/14_final.odb $(bank_VIEW_SDC) $(ROOT)/flow/bank/latency.tcl
+	@mkdir -p $(bank_VIEW_DIR) $(bank_DIR)/logs
+	@echo "bank: clock latency, $*"
+	@source $(bank_DIR)/settings.sh && export INPUT=$(bank_FINAL_DIR)/$(bank_DESIGN).odb VIEW_CORNER=$* \
+	    VIEW_DIR=$(bank_VIEW_DIR) VIEW_SDC=$(bank_VIEW_SDC) LATENCY_SLEWS="$(bank_LATENCY_SLEWS)" && \
+	  { $(call layout,$(ROOT)/flow/bank/latency.tcl,$(bank_DIR)/logs/16_latency_$*.log) || \
+	    { tail -20 $(bank_DIR)/logs/16_latency_$*.log; exit 1; }; }
+
+$(bank_VIEW_DIR)/wdir_bank.fast.latency: | $(bank_VIEW_DIR)/wdir_bank.slow.latency
+
 .PHONY: views-bank
-views-bank: $(bank_VIEW_LIBS) $(bank_VIEW_LEF)
+views-bank: $(bank_VIEW_LIBS) $(bank_VIEW_LEF) $(bank_LATENCY_FILES)
 
 # Each mode's constraints read on the routed bank with its parasitics
 # and written back resolved, as the slice's are

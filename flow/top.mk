@@ -178,6 +178,14 @@ top_CLOCK_MAX_SLEW     := 50
 top_QUEUE_CLOCK_PINS   := rclk wclk
 top_QUEUE_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 
+# The banks' clock arrival (plan, section 14): a delay cell on a bank's
+# clk pin while its registers clock more than half a step (the cell's
+# delay at FF, about 17 ps) before the top's, for at most three rounds
+top_BANK_LATENCY_DIR := $(bank_VIEW_DIR)
+top_BANK_CLOCK_CELL  := BUFx2_ASAP7_75t_R
+top_BANK_CLOCK_STEP  := 17
+top_BANK_CLOCK_ROUNDS := 3
+
 # Repair margins in ps. Global routes read setup 20 to 30 ps worse than
 # sign-off, and the ports' paths into the banks' scan inputs came to
 # 51 ps there once the slew repair kept to the views' limits.
@@ -236,7 +244,7 @@ top_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP \
     SCAN_ENABLE RING_CLOCK SCAN_CHAINS SYNC_FIRST_STAGES TEST_MODE RESET_BYPASSES RESET_BYPASS_CELL SCAN_LANE_HEIGHT SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER \
     SCAN_OUTPUT_BUFFER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW \
-    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \
+    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER BANK_LATENCY_DIR BANK_CLOCK_CELL BANK_CLOCK_STEP BANK_CLOCK_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \
     SCAN_CLOCK SPARE_PITCH SPARE_CROSSING_MARGIN SPARE_REACH SPARE_MIN_CELLS SPARE_TIE SPARE_CELLS_PER_TIE SPARE_ROW_WIDTH SPARE_MIX SPARE_RING_LOGIC
 
 $(top_DIR)/settings.sh: FORCE
@@ -299,7 +307,7 @@ $(eval $(call layout_stage,top,6_global_place,$(top_DIR)/layout/5_pins.odb,globa
 $(eval $(call layout_stage,top,6_1_spares,$(top_DIR)/layout/6_global_place.odb,spares,spares.tcl))
 $(eval $(call layout_stage,top,6_2_scan_stitch,$(top_DIR)/layout/6_1_spares.odb,scan_stitch))
 $(eval $(call layout_stage,top,7_detail_place,$(top_DIR)/layout/6_2_scan_stitch.odb,detail_place))
-$(eval $(call layout_stage,top,8_clock_tree,$(top_DIR)/layout/7_detail_place.odb,clock_tree))
+$(eval $(call layout_stage,top,8_clock_tree,$(top_DIR)/layout/7_detail_place.odb,clock_tree,,$(ROOT)/flow/top/bank_clock.tcl $(bank_LATENCY_FILES)))
 $(eval $(call layout_stage,top,9_global_route,$(top_DIR)/layout/8_clock_tree.odb,global_route))
 $(eval $(call layout_stage,top,9_1_shift_hold,$(top_DIR)/layout/9_global_route.odb,shift_hold))
 $(eval $(call layout_stage,top,10_detail_route,$(top_DIR)/layout/9_1_shift_hold.odb,detail_route))

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join [file dirname [info script]] bank_clock.tcl]
 run_checks {timed power_grid placement clocked}
 
 open_stage [setting INPUT]
@@ -149,6 +150,54 @@ set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
 set_false_path -setup -from [get_ports [setting SCAN_ENABLE]] -to [get_clocks [setting RING_CLOCK]]
 estimate_parasitics -placement
 
+# ==================================================================
+# Banks' clock arrival
+# ==================================================================
+
+# The tree builder balances a bank's clk pin by the max_clock_tree_path
+# of the view read first, the slow one: the latest of the bank's
+# registers with the late derate in, about 30 ps over the mean latency
+# of its registers at SS. It times the tree at that corner alone. So
+# the banks' registers clocked before the top's, by 30 ps at SS and 15
+# at FF on the estimates here, and by 42 and 20 once routed (plan,
+# section 14). A delay cell on each bank's clk pin, sized by the bank's
+# own mean latency, brings the two means together: one cell while the
+# banks' registers clock more than half a cell's delay early at FF.
+set balance_report [setting LEVEL_DIR]/8_clock_tree.banks.rpt
+set gaps [bank_clock_gaps]
+set report [list [format_bank_clock_gaps $gaps "Built tree, before the delay cells"]]
+set added {}
+for {set round 1} {$round <= [setting BANK_CLOCK_ROUNDS]} {incr round} {
+    set more 0
+    foreach bank [bank_instances] {
+        if {[dict get $gaps fast $bank gap] <= [setting BANK_CLOCK_STEP] / 2.0} continue
+        set cell [insert_buffer -buffer_cell [setting BANK_CLOCK_CELL] -load_pins [get_pins $bank/clk] \
+            -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay]
+        set_dont_touch $cell
+        dict lappend added $bank [get_full_name $cell]
+        incr more
+    }
+    if {!$more} break
+    detailed_placement
+    estimate_parasitics -placement
+    set gaps [bank_clock_gaps]
+    lappend report [format_bank_clock_gaps $gaps "After round $round of delay cells"]
+}
+dict for {bank cells} $added {
+    puts "bank clock: $bank clk behind [llength $cells] [setting BANK_CLOCK_CELL]: [join $cells {, }]"
+    lappend report "$bank: [join $cells {, }]"
+}
+set channel [open $balance_report w]
+puts $channel [join $report \n\n]
+close $channel
+puts [join $report \n\n]
+set bank_gap_slow [format %.1f [mean_bank_gap $gaps slow]]
+set bank_gap_fast [format %.1f [mean_bank_gap $gaps fast]]
+if {abs($bank_gap_fast) > [setting BANK_CLOCK_STEP]} {
+    error "bank clock: the banks' registers clock $bank_gap_fast ps before the top's at FF after\
+        [setting BANK_CLOCK_ROUNDS] rounds"
+}
+
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 
@@ -179,4 +228,10 @@ report_checks -path_delay min -corner fast -group_path_count 20 -format full_clo
     -digits 1 > $reports/8_clock_tree.hold.rpt
 report_checks -path_delay min -corner slow -group_path_count 10 -digits 1 >> $reports/8_clock_tree.hold.rpt
 save_stage 8_clock_tree
-write_figures 8_clock_tree
+set gaps [bank_clock_gaps]
+set channel [open $balance_report a]
+puts $channel \n[format_bank_clock_gaps $gaps "End of the stage, after repair"]
+close $channel
+write_figures 8_clock_tree [list bank_gap_ss [format %.1f [mean_bank_gap $gaps slow]] \
+    bank_gap_ff [format %.1f [mean_bank_gap $gaps fast]] \
+    bank_delays [tcl::mathop::+ 0 {*}[lmap {bank cells} $added { llength $cells }]]]
