@@ -77,7 +77,12 @@ foreach row $rows {
     if {![string match spare_* $spare]} {
         error "eco spares: $spare is no spare cell"
     }
+    # Nets named eco_* are new; any other must stand in the base, or
+    # the spare would join an empty net of that name
     set net [$block findNet $net_name]
+    if {$net eq "NULL" && ![string match eco_* $net_name]} {
+        error "eco spares: the base has no net $net_name"
+    }
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $net_name]
     }
