@@ -192,6 +192,68 @@ if {$extracted && [llength $unannotated]} {
 }
 
 # ==================================================================
+# Clock arrival
+# ==================================================================
+
+# The mean, spread and range of the clk arrival, midway between early
+# and late as the port budgets count it, at the banks' registers, the
+# top's registers and the top's port registers (those that an
+# interface port reaches or is reached from). Figures for the plan;
+# they judge nothing.
+set interface {lreq_* levict_* lrsp_* rreq_* revict_* rrsp_* snp_*}
+set interface_ports [get_ports -quiet -filter "direction == input || direction == output" $interface]
+if {!$trees || ![llength $interface_ports]} {
+    puts "$mode   arrival not reported: [expr {$trees ? "the design has no interface ports" : "no clock tree"}]"
+} else {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        source [file join [setting SDC_HELPER_DIR] sdc.tcl]
+    }
+    set port_registers {}
+    foreach cell [get_fanout -from [get_ports -filter "direction == input" $interface] -endpoints_only -only_cells] {
+        dict set port_registers [get_full_name $cell] 1
+    }
+    foreach pin [get_fanin -to [get_ports -filter "direction == output" $interface] -startpoints_only] {
+        set name [get_full_name $pin]
+        if {[string first / $name] > 0} {
+            dict set port_registers [string range $name 0 [string last / $name]-1] 1
+        }
+    }
+    set arrivals {}
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        dict for {pin time} $pins {
+            set name [get_full_name $pin]
+            set cell [string range $name 0 [string last / $name]-1]
+            if {[lsearch -exact $banks [lindex [split $cell /] 0]] >= 0} {
+                dict lappend arrivals $corner,banks $time
+            } else {
+                dict lappend arrivals $corner,top $time
+                if {[dict exists $port_registers $cell]} {
+                    dict lappend arrivals $corner,ports $time
+                }
+            }
+        }
+    }
+    foreach corner {slow fast} {
+        foreach {group label} {banks "banks' registers" top "top's registers" ports "top's port registers"} {
+            if {![dict exists $arrivals $corner,$group]} {
+                give_up "no clk arrivals at the $label at $corner"
+            }
+            set times [dict get $arrivals $corner,$group]
+            set count [llength $times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+            set square 0.0
+            foreach time $times {
+                set square [expr {$square + ($time - $mean) ** 2}]
+            }
+            puts [format "%-6s arrival %-4s %-21s %5d  mean %7.1f ps  sd %5.1f ps  from %7.1f to %7.1f ps" $mode $corner \
+                $label $count $mean [expr {sqrt($square / $count)}] [tcl::mathfunc::min {*}$times] \
+                [tcl::mathfunc::max {*}$times]]
+        }
+        puts [format "%-6s arrival %-4s mean over all registers %7.1f ps" $mode $corner [mean_clock_arrival clk $corner]]
+    }
+}
+
+# ==================================================================
 # Slack
 # ==================================================================
 

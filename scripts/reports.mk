@@ -146,6 +146,21 @@ slew-trace:
 	status=$$?; sed '$$d' $(REPORTS_DIR)/slew_trace.log; $(call written,slew_trace,$(REPORTS_DIR)/slew_trace.log,$$status)
 
 # ==================================================================
+# Hold cells where the spine crosses the channel
+# ==================================================================
+
+# The top's hold cells counted where they stand, from its final DEF
+# (plan, section 14.3); a figure, judged by nothing
+CROSSING_MARGIN_UM ?= 0
+
+.PHONY: crossing-holds
+crossing-holds:
+	@mkdir -p $(REPORTS_DIR)
+	@python3 $(ROOT)/scripts/crossing_holds.py $(top_FINAL_DIR)/wdir_slice.def $(bank_VIEW_LEF) $(CROSSING_MARGIN_UM) \
+	  > $(REPORTS_DIR)/crossing_holds.log 2>&1; \
+	status=$$?; sed '$$d' $(REPORTS_DIR)/crossing_holds.log; $(call written,crossing_holds,$(REPORTS_DIR)/crossing_holds.log,$$status)
+
+# ==================================================================
 # All reports
 # ==================================================================
 
