@@ -231,12 +231,26 @@ in any way, so the chip needs no sequence between them. At 900 MHz and
 against 64 cycles of 1.111 ns). In functional mode ``scan_en`` and
 ``test_mode`` must be held at 0.
 
-The slice builds its own clock tree. At SS the top's registers see
-``clk`` at a mean of 414 ps after the pin, and the banks' registers at
-about 184 ps at their pins plus about 235 ps inside the banks (run 015).
-The chip's tree must deliver ``clk`` to the pin early by the delay to the
-port registers, so that the slice's port registers and the partners'
-registers are clocked together.
+The slice builds its own clock tree, and the banks' registers and the
+top's are clocked together (Plan, section 14). In flat timing of the
+routed slice (run 036), midway between early and late:
+
+================================= ============ ============
+Mean ``clk`` arrival after the pin SS           FF
+================================= ============ ============
+Top's registers (5,314)           419.9 ps     248.3 ps
+Top's port registers (523)        420.0 ps     250.8 ps
+Banks' registers (13,660)         409.9 ps     243.1 ps
+Of which at the banks' ``clk``    190.5 ps     113.7 ps
+pins
+All registers                     412.7 ps     244.6 ps
+================================= ============ ============
+
+The registers of each group spread by 2 to 5 ps (standard deviation).
+The chip's tree must deliver ``clk`` to the pin early by the mean
+arrival at the registers, so that the slice's registers and the
+partners' are clocked together. The slice's Liberty views carry that
+insertion in their clock tree tables (section 9.5).
 
 6 Port timing
 =============

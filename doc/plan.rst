@@ -1374,3 +1374,123 @@ and the spare check with the map, which exempts the used spares.
 Release 1.2's functional ECO, on a release without spares, placed 548
 new cells and changed every base layer. Its scripts stand in release
 1.2's commit.
+
+14 Clock arrival of the banks and the top
+=========================================
+
+14.1 Cause
+----------
+
+The port budgets count from the mean clock arrival over the slice's
+registers (section 10.1), and a chip's tree balances the slice's ``clk``
+pin on that mean too. The banks hold 13,660 of the slice's 18,974
+registers. In the base of run 034 the banks' registers clocked 20.1 ps
+before the top's at FF and 41.8 ps at SS (flat timing), so the mean fell
+15 ps before the top's port registers at FF, and flat timing read the
+input ports' hold at -9.20 ps against the top's own +8.3 ps.
+
+The top's tree builder takes each bank's ``clk`` pin as a sink and
+balances it by the insertion delay of the bank's view, its
+``max_clock_tree_path``: the latest of the bank's registers, with the
+late derate of 5% in. It reads that figure from the view read first,
+the slow one, and builds the tree at that corner. On the estimates of
+the tree stage it hung the banks' pins 247 ps before the top's mean at
+SS, where the slow view's figure at the pin's slew is 234 to 238 ps and
+the mean latency of the bank's registers 217 ps (midway between early
+and late). Built again with the fast view read first, the same tree
+hung them 137 ps before the top's mean at FF, the fast view's own
+figure (run 036, section 2). So the banks' registers clocked 30 ps
+early at SS. At FF the same tree gives 15 ps: the path to a bank's pin
+has more wire and fewer cells than the paths to the top's registers,
+and its delay falls by 1.61 times from SS to FF where theirs falls by
+1.69. Routing added 11 ps at SS and 5 at FF, since the top's tree has
+the longer wires. The flow's hold margin at the ports, the lever of run
+034, moves neither mean.
+
+14.2 Fix at the top
+-------------------
+
+The fix is made at the top, after the tree is built and before any
+repair (``flow/top/clock_tree.tcl``, procedures in
+``flow/top/bank_clock.tcl``). A change in the bank would move its own
+latency, and the top's builder would take it in with the same error.
+
+- The bank's hand-off gains ``wdir_bank.slow.latency`` and
+  ``wdir_bank.fast.latency`` (``flow/bank/latency.tcl``, one corner a
+  session, as the views): the count, mean, least and greatest clock
+  latency of its 3,415 registers from the ``clk`` pin, midway between
+  early and late, at slews of 0, 10, 20, 40 and 80 ps on the pin.
+- The tree stage reads, at each corner, the mean arrival at the top's
+  registers and, for each bank, the arrival at its ``clk`` pin plus the
+  bank's mean latency at the pin's slew. While the banks' registers
+  clock more than half a step (8.5 ps) before the top's at FF, each
+  bank's ``clk`` pin gets one more ``BUFx2_ASAP7_75t_R`` in front of it,
+  held from repair, for at most three rounds. The stage stops with an
+  error if the gap at FF is still over 17 ps. Its report is
+  ``8_clock_tree.banks.rpt``.
+
+One cell a bank was enough: the estimates read the gap at 30.1 ps (SS)
+and 14.7 ps (FF) before and at -4.4 and -0.9 ps after. The cell's delay
+is about 17 ps at FF and 31 ps at SS. In a trial on the same tree, one
+LVT clock buffer (``BUFx4_ASAP7_75t_L``) on each pin left +4.2 ps at SS
+and one ``BUFx2_ASAP7_75t_R`` -0.9 ps, both about 0 at FF (run 036,
+section 2). The RVT cell was taken, since routing then adds about 11 ps
+at SS and 5 at FF to the top's side. The four cells add 0.29 um2 to a
+tree of 623 buffers.
+
+14.3 Effect
+-----------
+
+Flat timing of the routed slice, before (run 034's top) and after (run
+036), on the same bank:
+
+=========================================== ============ ============
+Flat timing, ``func``                       Run 034      Run 036
+=========================================== ============ ============
+Banks' registers, mean arrival, FF          227.3 ps     243.1 ps
+Top's registers, mean arrival, FF           247.4 ps     248.3 ps
+Top's port registers, mean arrival, FF      250.1 ps     250.8 ps
+All registers, mean arrival, FF             232.9 ps     244.6 ps
+Banks' registers, mean arrival, SS          375.6 ps     409.9 ps
+Top's registers, mean arrival, SS           417.4 ps     419.9 ps
+Top's port registers, mean arrival, SS      417.8 ps     420.0 ps
+Gap, top's mean less banks' mean, FF / SS   20.1 / 41.8  5.2 / 10.0
+Spread (sd) at FF: banks, top, ports        2.2, 3.3,    2.2, 3.1,
+                                            2.5 ps       2.6 ps
+Setup at SS, between registers              +108.2 ps    +108.2 ps
+Hold at FF, between registers               +10.0 ps     +10.3 ps
+Hold at FF, all paths (input ports)         -9.20 ps     +10.33 ps
+Hold at FF, input ports alone               -9.20 ps     +13.12 ps
+Bank to top: setup SS / hold FF             +131.4 /     +187.8 /
+                                            +20.6 ps     +21.1 ps
+Top to bank: setup SS / hold FF             +224.9 /     +214.7 /
+                                            +71.4 ps     +54.3 ps
+=========================================== ============ ============
+
+The banks now clock 5.2 ps before the top at FF and 10.0 ps at SS,
+within the aim of about 10 ps at FF. Paths out of the banks lost the
+hold padding that the early launch had asked for and gained 56 ps of
+setup; paths into the banks, whose capture moved later, gave up 17 ps
+of their wide hold margin and 10 ps of setup.
+
+=========================================== ============ ============
+Top                                         Run 034      Run 036
+=========================================== ============ ============
+Hold cells, all                             3,091        2,683
+Hold cells where spine and channel cross    149          133
+Global route, tracks over the adjusted      716          717
+capacity after the first route
+Same, at the end of the stage               779          789
+Placed cells                                19,125       18,712
+SLVT share                                  0.4%         2.5%
+=========================================== ============ ============
+
+The hold cells are counted by ``scripts/crossing_holds.py`` on each
+final DEF, the crossing being the box between the four banks' inner
+edges. The balance took 408 hold cells out, 16 of them at the
+crossing, but left the global route's overflow where it was, so the
+skew did not drive it. The overflow stands where the spine crosses the
+channel beside the east banks' input pins, with free tracks on every
+edge, and detailed routing ends clean; it follows the wiring demand of
+the crossing's logic, which run 034 traced to the bank view's port
+timing (its section 3).

@@ -21,19 +21,19 @@ wdir_slice,bench_slice_latency_cycles,10
 wdir_slice,bench_steady_end_ns,9895.7
 wdir_slice,bench_steady_start_ns,7671.7
 wdir_slice,bench_transactions_per_cycle,2
-wdir_slice,cell_area_um2,3283.71
+wdir_slice,cell_area_um2,3281.59
 wdir_slice,core_area_um2,100091
 wdir_slice,die_area_um2,100778
 wdir_slice,excepted_endpoints,1060
 wdir_slice,exceptions,10
-wdir_slice,hold_slack_ns,0.008318
+wdir_slice,hold_slack_ns,0.008563
 wdir_slice,max_delays_ns,1.111
 wdir_slice,period_ns,1.111
-wdir_slice,power_mw,130.658
-wdir_slice,setup_slack_ns,0.123923
+wdir_slice,power_mw,130.77
+wdir_slice,setup_slack_ns,0.128192
 wdir_slice,synth_cells,13145
 wdir_slice,timed_endpoints,23622
-wdir_slice,wire_length_um,220492
+wdir_slice,wire_length_um,221272
 wdir_slice_eco,bench_bank_latency_cycles,5
 wdir_slice_eco,bench_slice_latency_cycles,10
 wdir_slice_eco,bench_steady_end_ns,9895.7
