@@ -235,16 +235,15 @@ The slice builds its own clock tree, and the banks' registers and the
 top's are clocked together (Plan, section 14). In flat timing of the
 routed slice (run 036), midway between early and late:
 
-================================= ============ ============
-Mean ``clk`` arrival after the pin SS           FF
-================================= ============ ============
-Top's registers (5,314)           419.9 ps     248.3 ps
-Top's port registers (523)        420.0 ps     250.8 ps
-Banks' registers (13,660)         409.9 ps     243.1 ps
-Of which at the banks' ``clk``    190.5 ps     113.7 ps
-pins
-All registers                     412.7 ps     244.6 ps
-================================= ============ ============
+=================================== ============ ============
+Mean ``clk`` arrival after the pin  SS           FF
+=================================== ============ ============
+Top's registers (5,314)             419.9 ps     248.3 ps
+Top's port registers (523)          420.0 ps     250.8 ps
+Banks' registers (13,660)           409.9 ps     243.1 ps
+Of which at the banks' ``clk`` pins 190.5 ps     113.7 ps
+All registers                       412.7 ps     244.6 ps
+=================================== ============ ============
 
 The registers of each group spread by 2 to 5 ps (standard deviation).
 The chip's tree must deliver ``clk`` to the pin early by the mean

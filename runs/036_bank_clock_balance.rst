@@ -144,7 +144,8 @@ Top's port registers, mean, SS / FF         417.8 /      420.0 /
                                             250.1 ps     250.8 ps
 All registers, mean, SS / FF                387.3 /      412.7 /
                                             232.9 ps     244.6 ps
-Gap, top's mean less banks', SS / FF        41.8 / 20.1 10.0 / 5.2
+Gap, top's mean less banks', SS / FF        41.8 /       10.0 /
+                                            20.1 ps      5.2 ps
 Setup SS, between registers                 +108.2 ps    +108.2 ps
 Hold FF, between registers                  +10.0 ps     +10.3 ps
 Hold FF, all paths                          -9.20 ps     +10.33 ps
