@@ -752,7 +752,7 @@ Island x um     y um     Over
 ====== ======== ======== =====================================
 
 The top's islands are listed below, in the slice's coordinates (run
-034). Island 00 holds ``ring_clk`` flops, the others ``clk`` flops. The
+034; the islands stand where they were in the base of run 036). Island 00 holds ``ring_clk`` flops, the others ``clk`` flops. The
 release 1.3 ECO used the spares named in the fifth column, which are no
 longer free (``eco/freeze/spares.map``), and the last column counts the
 spares left on each island, tie cells left out.
@@ -775,7 +775,7 @@ Island x um     y um     Over                           Used by release 1.3     
 11     66.4     147.7    West channel                                              18
 12     170.5    5.4      Spine, south edge, local ports                            18
 13     10.1     146.0    West channel, ring ports                                  18
-14     122.3    146.6    West channel, registers        SDFHx1 (FREEZE), AND2,     12
+14     122.3    146.6    West channel, registers        SDFHx1 (FREEZE), NOR2,     12
                                                         AO22, BUFx4, INVx3, OR2
 15     176.2    165.3    Spine, above the crossing                                 18
 16     200.8    150.1    East channel, by the crossing                             18

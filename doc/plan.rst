@@ -1386,7 +1386,7 @@ registers (section 10.1), and a chip's tree balances the slice's ``clk``
 pin on that mean too. The banks hold 13,660 of the slice's 18,974
 registers. In the base of run 034 the banks' registers clocked 20.1 ps
 before the top's at FF and 41.8 ps at SS (flat timing), so the mean fell
-15 ps before the top's port registers at FF, and flat timing read the
+17 ps before the top's port registers at FF, and flat timing read the
 input ports' hold at -9.20 ps against the top's own +8.3 ps.
 
 The top's tree builder takes each bank's ``clk`` pin as a sink and

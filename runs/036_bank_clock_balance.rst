@@ -172,7 +172,7 @@ map was checked against the new base's final DEF, net by net: every
 base net that it names stands in the new base with the same pins,
 except ``_05178_``, whose hold cell off the net is now named
 ``hold4523`` (``hold4522`` before), and every base pin that it moves
-lies on the same net. The map stands unchanged. ``flow/eco/spares.tcl``
+lies on the same net, so the map first stood unchanged. ``flow/eco/spares.tcl``
 had created a named base net that the base lacked as an empty net; it
 now stops, and failed as it must on a copy of the map with
 ``_05178_`` renamed::
@@ -180,9 +180,26 @@ now stops, and failed as it must on a copy of the map with
     Error: spares.tcl, 103 eco spares: the base has no net _99999_
 
 The ECO again used 13 spares, touched 34 nets and left the cell count
-at 18,712, and its route stage found no broken limit.
-``eco/freeze/start.sha256`` holds the new base top's final DEF sum;
-the bank's is unchanged.
+at 18,712, and its route stage found no broken limit. Its first whole
+sign-off with ``--record`` failed on the frozen check alone, in 56
+minutes::
+
+    FAIL  frozen       17 of 19 items passed, 132 s
+            fail layer/V4: 1 changes: _07206_ (VIA45 gone from 146.124 144.84)
+            fail layer/M5: 1 changes: _07206_ (VIA45 gone from 146.124 144.84)
+    SIGNOFF FAIL wdir_slice_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, faults, record
+
+The map's copy of the core reset, ``_07206_``, was wired on M1 to M4 in
+run 034's base, but the new base wires it up to M5, and the ECO's route,
+which runs on M2 to M4, took that part off. No copy of the upright
+reset is wired below M5 in the new base; its inverse ``_07207_`` is
+(M1 to M3), as is the inverted output of ``access_wdata[31]``
+(``_00094_``). The freeze's next state now takes the island's NOR2 of
+those two in place of the AND2 of ``_07206_`` and the upright bit, the
+same function, and the map says why. The route then changed 34 nets on
+M1 to M4 alone and vias VIA12, VIA23 and VIA34 alone, by a comparison of
+the two final DEFs. ``eco/freeze/start.sha256`` holds the new base top's
+final DEF sum; the bank's is unchanged.
 
 6 Sign-off
 ==========

@@ -21,11 +21,15 @@
 
 # Next state: 0 in reset, bit 31 of the ring's write data on a write to
 # RETRY_LOCAL, else held. _08323_ is (write and address 0x34) or reset,
-# _08329_ its inverse, _07206_ the core reset (active low) and _07969_
-# access_wdata[31].
-spare_14_AND2x2_0   A    _07969_
-spare_14_AND2x2_0   B    _07206_
-spare_14_AND2x2_0   Y    eco_freeze_written
+# _08329_ its inverse, _07207_ the core reset (active high, the inverse
+# of the local copy _07206_) and _00094_ the inverted output of
+# access_wdata[31], so that the NOR gives bit 31 out of reset. In the
+# base of run 034 an AND2 took _07206_ and the upright bit; the base of
+# run 036 wires _07206_ up to M5, where the ECO's route would change
+# it, and both nets taken now are wired on M1 to M3.
+spare_14_NOR2x1_0   A    _00094_
+spare_14_NOR2x1_0   B    _07207_
+spare_14_NOR2x1_0   Y    eco_freeze_written
 spare_14_AO22x1_0   A1   _08323_
 spare_14_AO22x1_0   A2   eco_freeze_written
 spare_14_AO22x1_0   B1   _08329_
