@@ -39,16 +39,16 @@ wdir_slice_eco,bench_slice_latency_cycles,10
 wdir_slice_eco,bench_steady_end_ns,9895.7
 wdir_slice_eco,bench_steady_start_ns,7671.7
 wdir_slice_eco,bench_transactions_per_cycle,2
-wdir_slice_eco,cell_area_um2,3283.71
+wdir_slice_eco,cell_area_um2,3281.59
 wdir_slice_eco,core_area_um2,100091
 wdir_slice_eco,die_area_um2,100778
 wdir_slice_eco,excepted_endpoints,1068
 wdir_slice_eco,exceptions,10
-wdir_slice_eco,hold_slack_ns,0.008318
+wdir_slice_eco,hold_slack_ns,0.008563
 wdir_slice_eco,max_delays_ns,1.111
 wdir_slice_eco,period_ns,1.111
-wdir_slice_eco,power_mw,130.659
-wdir_slice_eco,setup_slack_ns,0.125379
+wdir_slice_eco,power_mw,130.771
+wdir_slice_eco,setup_slack_ns,0.12814
 wdir_slice_eco,synth_cells,13079
 wdir_slice_eco,timed_endpoints,23624
-wdir_slice_eco,wire_length_um,220862
+wdir_slice_eco,wire_length_um,221656
