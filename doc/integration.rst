@@ -265,41 +265,43 @@ synchronizers are bypassed.
 
 The slack that the slice leaves at each interface is listed below, for
 paths from the input ports to their registers and from the registers to
-the output ports, on the final layout of run 035 after the FREEZE ECO
+the output ports, on the final layout of run 036 after the FREEZE ECO
 (``make ECO=1 port-timing``, the routed top with the banks' timing
 views and the top's sign-off parasitics). The budgets are those of
 Interface, section 2.2, so the partner may use the whole budget, and the
-slack is the slice's margin inside it. The worst setup here, +125.4 ps
-into ``rreq``, equals the top's sign-off setup of that run, and the
-worst hold, +11.3 ps into ``revict``, lies 3.0 ps above the top's
-sign-off hold (+8.3 ps, at a queue macro's input). Against the mean
-clock arrival over all of the slice's registers, banks included, the
-input ports read about 20 ps less hold (release note, section 5).
+slack is the slice's margin inside it. The worst setup here, +127.2 ps
+into ``rreq``, lies 1.0 ps below the top's sign-off setup of that run
+(+128.1 ps, at ``rreq_data[20]``), and the worst hold, +14.9 ps into
+``revict``, lies 6.3 ps above the top's sign-off hold (+8.6 ps, at a
+queue macro's input). Flat timing, which counts the budgets from the
+mean over all of the slice's registers, banks included, reads +13.1 ps
+of hold at FF from the input ports (Plan, section 14.3).
 
 ============ ====== ============ ============== ============ ============== ============
 Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold FF shift
 ============ ====== ============ ============== ============ ============== ============
-``lreq``     in     450 ps       147.0 ps       18.4 ps      6,486 ps       18.4 ps
-``lreq``     out    450 ps       196.1 ps       75.1 ps      3,510 ps       75.1 ps
-``levict``   in     450 ps       139.6 ps       15.4 ps      6,479 ps       15.4 ps
-``levict``   out    450 ps       197.4 ps       68.4 ps      3,511 ps       68.4 ps
-``lrsp``     in     450 ps       264.5 ps       29.8 ps      6,603 ps       29.8 ps
-``lrsp``     out    450 ps       262.6 ps       72.7 ps      3,579 ps       72.7 ps
-``rreq``     in     560 ps       125.4 ps       18.5 ps      6,574 ps       18.5 ps
-``rreq``     out    560 ps       189.1 ps       51.3 ps      3,612 ps       51.3 ps
-``revict``   in     560 ps       166.9 ps       11.3 ps      6,616 ps       11.3 ps
-``revict``   out    560 ps       185.6 ps       74.8 ps      3,612 ps       74.8 ps
-``rrsp``     in     560 ps       167.8 ps       26.0 ps      6,617 ps       26.0 ps
-``rrsp``     out    560 ps       166.2 ps       64.0 ps      3,612 ps       64.0 ps
-``snp``      in     560 ps       170.0 ps       12.5 ps      6,619 ps       12.5 ps
-``snp``      out    560 ps       189.3 ps       49.9 ps      3,616 ps       49.9 ps
-``ring``     in     4 ns         967.4 ps       27.4 ps      3,542 ps       27.4 ps
-``ring``     out    4 ns         5,530 ps       76.4 ps      3,542 ps       76.4 ps
+``lreq``     in     450 ps       170.2 ps       15.9 ps      6,509 ps       15.9 ps
+``lreq``     out    450 ps       279.5 ps       64.3 ps      3,591 ps       64.3 ps
+``levict``   in     450 ps       164.1 ps       18.0 ps      6,503 ps       18.0 ps
+``levict``   out    450 ps       207.0 ps       67.5 ps      3,518 ps       67.5 ps
+``lrsp``     in     450 ps       249.7 ps       23.6 ps      6,589 ps       23.6 ps
+``lrsp``     out    450 ps       212.2 ps       68.1 ps      3,526 ps       68.1 ps
+``rreq``     in     560 ps       127.2 ps       15.4 ps      6,576 ps       15.4 ps
+``rreq``     out    560 ps       186.9 ps       58.6 ps      3,608 ps       58.6 ps
+``revict``   in     560 ps       132.7 ps       14.9 ps      6,582 ps       14.9 ps
+``revict``   out    560 ps       198.7 ps       67.9 ps      3,622 ps       67.9 ps
+``rrsp``     in     560 ps       180.1 ps       19.6 ps      6,629 ps       19.6 ps
+``rrsp``     out    560 ps       182.9 ps       69.8 ps      3,622 ps       69.8 ps
+``snp``      in     560 ps       160.2 ps       16.0 ps      6,609 ps       16.0 ps
+``snp``      out    560 ps       191.4 ps       52.4 ps      3,614 ps       52.4 ps
+``ring``     in     4 ns         967.4 ps       29.5 ps      3,538 ps       28.1 ps
+``ring``     out    4 ns         5,525 ps       76.1 ps      3,538 ps       76.1 ps
 ============ ====== ============ ============== ============ ============== ============
 
 In scan shift every port has a budget of 3 ns at a 10 ns clock. The
 hold figures are the same in both modes for the ``clk`` ports, because
-hold does not depend on the period.
+hold does not depend on the period. The ring inputs' differs, since
+``ring_rst_n``, one of them, is timed in scan shift alone.
 
 The pins lie on the edges below, near the spine or in the channel of their
 edge (Plan, section 8.4). The exact positions are those of the final DEF

@@ -233,6 +233,42 @@ at the top), the floorplan targets, the drop maps (1.04%, VSS of
 spares, 2.46%, farthest logic cell 25.7 um). ``eco/freeze/start.sha256``
 now holds this top's final DEF sum (e10f9007f26bd94a).
 
+The ECO on the new base, with the corrected map (section 5), was
+signed off whole with ``--record`` (``make ECO=1 signoff-slice
+SIGNOFF_FLAGS=--record``), which renewed the 18 lines of
+``wdir_slice_eco`` in ``runs/signoff.csv``, in 63 minutes::
+
+    SIGNOFF PASS wdir_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    frozen ports, pins, pin_order, outline, base_layers, clock_tree: 0 changes
+    frozen layer/V0, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad: 0 changes
+    equiv registers 5412 of 5412 registers' next states proved equal to the synthesised netlist
+
+=========================== ================ ================
+Top after the ECO           Run 035          Run 036
+=========================== ================ ================
+Setup, SS                   +125.4 ps        +128.1 ps
+Hold, FF                    +8.3 ps          +8.6 ps
+Shift setup, SS             +213.0 ps        +203.2 ps
+Port registers from mean    15.5 ps at SS    16.7 ps at SS
+Cells added, removed        0, 0             0, 0
+Cells moved, resized        0, 0             0, 0
+Nets rerouted               34               34
+Wire                        220,862 um       221,660 um
+Power                       130.66 mW        130.77 mW
+Drop of the top's grid      1.62% VSS        1.62% VSS
+Mutants, all and control    96.7%, 100%      96.7%, 100%
+Line and branch coverage    907, 425 (100%)  907, 425 (100%)
+=========================== ================ ================
+
+With ``ECO=1`` every own check passed on the top after the ECO (``make
+ECO=1 checks``, the drop maps after the sign-off's power run): scan
+shift through all 20 chains, the reset simulation, flat timing in both
+modes (the figures of section 4 to 0.01 ps), clock slew, SLVT (2.5%),
+the floorplan targets, the drop maps (1.04%) and the spare check with
+the map (13 spares used). ``make ECO=1 port-timing`` gave the port
+slack table of the integration notes, section 6, and ``make ECO=1
+reports RUN_NAME="run 036"`` the power and drop tables and maps.
+
 7 Not checked
 =============
 

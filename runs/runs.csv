@@ -70,3 +70,5 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 035,top,FREEZE ECO; INVx3 and BUFx4 on FREEZE; whole sign-off with --record (PASS),125.4,0.0,8.3,,0,3284,19125,035_eco_freeze.rst
 036,top,tree stage trials from run 034's placement: no delay cell / BUFx4 LVT / BUFx2 RVT on each bank clk pin (estimates only),,,,,,,,036_bank_clock_balance.rst
 036,top,base: BUFx2 RVT on each bank clk pin; banks 5.2 ps (FF) before the top; flat hold +10.33 ps; whole sign-off with --record (PASS),128.2,0.0,8.6,789,0,3282,18712,036_bank_clock_balance.rst
+036,top,FREEZE ECO on the new base with the run 034 map: sign-off FAIL (frozen: V4 and M5 of _07206_),128.1,0.0,8.6,,0,3282,18712,036_bank_clock_balance.rst
+036,top,FREEZE ECO on the new base; NOR2 of _00094_ and _07207_ for the next state; whole sign-off with --record (PASS),128.1,0.0,8.6,,0,3282,18712,036_bank_clock_balance.rst
