@@ -263,7 +263,8 @@ Line and branch coverage    907, 425 (100%)  907, 425 (100%)
 With ``ECO=1`` every own check passed on the top after the ECO (``make
 ECO=1 checks``, the drop maps after the sign-off's power run): scan
 shift through all 20 chains, the reset simulation, flat timing in both
-modes (the figures of section 4 to 0.01 ps), clock slew, SLVT (2.5%),
+modes (``func`` as in section 4 within 0.02 ps; ``shift`` setup +175.5
+ps against the base's +194.9 ps), clock slew, SLVT (2.5%),
 the floorplan targets, the drop maps (1.04%) and the spare check with
 the map (13 spares used). ``make ECO=1 port-timing`` gave the port
 slack table of the integration notes, section 6, and ``make ECO=1
