@@ -1330,6 +1330,12 @@ again from its inputs, and bit 0 of ``ID`` one OR. The upright
 BUFx4 the branch to island 05. Where the base offered
 several nets with one function, the map takes one wired on M1 to M4
 alone, so that the route leaves the masks above them as they were.
+That choice follows the base: on the base of run 036 the reset copy
+that the freeze's next state had read is wired up to M5, so it reads
+the reset's inverse and the write data's inverted bit through a NOR2
+instead (run 036, section 5). A map is checked against each new base
+that way, and ``flow/eco/spares.tcl`` stops on a base net that the base
+lacks.
 
 =================== ============================================================
 Stage               Action
