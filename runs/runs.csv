@@ -72,3 +72,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 036,top,base: BUFx2 RVT on each bank clk pin; banks 5.2 ps (FF) before the top; flat hold +10.33 ps; whole sign-off with --record (PASS),128.2,0.0,8.6,789,0,3282,18712,036_bank_clock_balance.rst
 036,top,FREEZE ECO on the new base with the run 034 map: sign-off FAIL (frozen: V4 and M5 of _07206_),128.1,0.0,8.6,,0,3282,18712,036_bank_clock_balance.rst
 036,top,FREEZE ECO on the new base; NOR2 of _00094_ and _07207_ for the next state; whole sign-off with --record (PASS),128.1,0.0,8.6,,0,3282,18712,036_bank_clock_balance.rst
+037,slice,release 1.3 (ce22bf1): make signoff --release from a clean checkout (PASS at both levels; 1 h 52 m),128.1,0.0,8.6,,0,3282,18712,037_release_1_3.rst
