@@ -44,16 +44,33 @@ SDC_HELPER_DIR := /opt/signoff
 
 include tools/tools.mk
 
+# Speed grades: GRADE empty builds the specification's 900 MHz grade
+# (release 1.3), GRADE=1g the 1 GHz grade (release 1.4), in folders and
+# sign-off configurations of their own. The constraints read the grade
+# from WDIR_GRADE, which every tool of the flow inherits.
+GRADE ?=
+ifneq ($(filter-out 1g,$(GRADE)),)
+$(error GRADE is empty for 900 MHz or 1g for 1 GHz, not '$(GRADE)')
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+export WDIR_GRADE := $(if $(GRADE),$(GRADE),900m)
+CORE_PERIOD_NS := $(if $(GRADE),1.0,1.111)
+
 # The RTL, reference model and testbench of the top are read from a
 # patched copy in the top's folder. The base carries release 1.2's
 # retry counters, and ECO=1 adds the FREEZE bit of the metal-only ECO
-# on the base's routed top.
+# on the base's routed top. The 1 GHz grade is laid out anew, with
+# both patches synthesized into its base.
 ECO            ?=
+ifneq ($(and $(GRADE),$(ECO)),)
+$(error ECO=1 applies to the 900 MHz grade only)
+endif
 BASE_PATCHES   := eco/retry/rtl.patch eco/retry/bench.patch
 ECO_PATCHES    := $(BASE_PATCHES) eco/freeze/rtl.patch eco/freeze/bench.patch
-SOURCE_PATCHES := $(if $(ECO),$(ECO_PATCHES),$(BASE_PATCHES))
-SOURCE_ROOT    := $(BUILD)/$(if $(ECO),wdir_slice_eco,wdir_slice)/src
-slice_CONFIG   := $(if $(ECO),wdir_slice_eco,wdir_slice)
+SOURCE_PATCHES := $(if $(ECO)$(GRADE),$(ECO_PATCHES),$(BASE_PATCHES))
+bank_CONFIG    := wdir_bank$(GRADE_SUFFIX)
+slice_CONFIG   := $(if $(ECO),wdir_slice_eco,wdir_slice$(GRADE_SUFFIX))
+SOURCE_ROOT    := $(BUILD)/$(slice_CONFIG)/src
 
 # ==================================================================
 # Content stamps
@@ -133,11 +150,12 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function-bank function-slice
 function-bank:
-	$(SIGNOFF) run signoff/wdir_bank.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/wdir_bank.function
+	@$(if $(GRADE),$(MAKE) --no-print-directory sources,true)
+	$(SIGNOFF) run signoff/$(bank_CONFIG).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(bank_CONFIG).function
 
 function-slice:
 	@$(MAKE) --no-print-directory ECO= sources
-	$(SIGNOFF) run signoff/wdir_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/wdir_slice.function
+	$(SIGNOFF) run signoff/$(slice_CONFIG).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(slice_CONFIG).function
 
 # The ECO level's locked limits, its patched sources and their bench
 ECO_FUNCTION_CHECKS ?= lock,design,bench
@@ -151,10 +169,10 @@ function-slice-eco:
 # Constraints and taps of each level on its placed layout
 .PHONY: early-bank early-slice
 early-bank: $(bank_DIR)/layout/8_detail_place.odb $(bank_POWER_LIBS)
-	$(SIGNOFF) run signoff/wdir_bank.toml --early $(bank_DIR)/layout/8_detail_place.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(bank_CONFIG).toml --early $(bank_DIR)/layout/8_detail_place.def -j $(SIGNOFF_JOBS)
 
 early-slice: $(top_DIR)/layout/7_detail_place.odb $(top_POWER_DIR)/$(top_QUEUE_CELL).lib
-	$(SIGNOFF) run signoff/wdir_slice.toml --early $(top_DIR)/layout/7_detail_place.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(slice_CONFIG).toml --early $(top_DIR)/layout/7_detail_place.def -j $(SIGNOFF_JOBS)
 
 # The top's bad floorplan case is read with the bank's abstract
 checks-bad: $(bank_VIEW_LEF)
@@ -166,7 +184,8 @@ checks-bad: $(bank_VIEW_LEF)
 # Both levels' views, one folder a level under build/handoff, with the
 # peak power table and the drop maps at 1.25 times the peak. Those two
 # read the sign-off power reports, so they follow make signoff.
-HANDOFF_REPORTS := doc/power_table.rst doc/ir_drop_table.rst doc/images/ir_vdd.png doc/images/ir_vss.png
+HANDOFF_REPORTS := doc/power_table$(GRADE_SUFFIX).rst doc/ir_drop_table$(GRADE_SUFFIX).rst \
+                   $(foreach rail,vdd vss,doc/images/ir$(GRADE_SUFFIX)_$(rail).png)
 
 .PHONY: handoff
 handoff: views-top handoff-views-bank
@@ -230,7 +249,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-bank signoff-slice
 signoff-bank:
-	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/wdir_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/$(bank_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-slice: $(SOURCE_ROOT)/design.json $(top_DIR)/synth/wdir_slice.v
 	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/$(slice_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

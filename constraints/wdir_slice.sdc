@@ -20,7 +20,21 @@ set functional [expr {$mode ne "shift"}]
 # Clocks
 # ==================================================================
 
-set core_period [expr {$functional ? 1111 : 10000}]
+# Speed grade: 900m, the specification's 900 MHz, or 1g, the 1 GHz
+# grade. The flow and the 1 GHz grade's sign-off set WDIR_GRADE. Port
+# delays and uncertainty are the same in both.
+if {[info exists ::env(WDIR_GRADE)]} {
+    set grade $::env(WDIR_GRADE)
+} else {
+    set grade 900m
+}
+switch -- $grade {
+    900m    { set grade_period 1111 }
+    1g      { set grade_period 1000 }
+    default { error "wdir_slice.sdc: unknown grade $grade" }
+}
+
+set core_period [expr {$functional ? $grade_period : 10000}]
 set ring_period 10000
 
 create_clock -name clk      -period $core_period [get_ports clk]
@@ -157,7 +171,7 @@ if {$functional} {
     # its clock in place of a budget, and has no hold check.
     set_input_delay 0 -clock clk      [get_ports rst_n]
     set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-    set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n ring_rst_n}]
+    set_max_delay -ignore_clock_latency $grade_period -from [get_ports {rst_n ring_rst_n}]
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 }
 
@@ -169,7 +183,7 @@ if {$functional} {
 # and the data registers hold still while the request is up. Every path
 # between the two clocks is therefore bounded to one core period, skew
 # included, and has no hold check.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $grade_period -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $grade_period -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -2,7 +2,7 @@
 # bank.mk  Settings and stages of the bank partition
 # ------------------------------------------------------------------
 
-bank_DIR    := $(BUILD)/wdir_bank
+bank_DIR    := $(BUILD)/$(bank_CONFIG)
 bank_SDC    := $(ROOT)/constraints/wdir_bank.sdc
 bank_DESIGN := wdir_bank
 
@@ -10,12 +10,16 @@ bank_DESIGN := wdir_bank
 # Sources
 # ==================================================================
 
-BANK_SOURCES ?= rtl/wdir_pkg.sv \
+# The 900 MHz grade reads the checkout's RTL, the 1 GHz grade the
+# top's patched copy, so that both levels see one package.
+BANK_SOURCE_ROOT := $(if $(GRADE),$(patsubst $(ROOT)/%,%,$(SOURCE_ROOT))/)
+BANK_SOURCES ?= $(addprefix $(BANK_SOURCE_ROOT),\
+                rtl/wdir_pkg.sv \
                 rtl/wdir_bank_pkg.sv \
                 $(filter-out rtl/wdir_bank_pkg.sv,$(sort $(wildcard rtl/wdir_bank*.sv))) \
                 rtl/wdir_sram_256x128.sv \
                 rtl/wdir_sram_256x32.sv \
-                rtl/wdir_clock_gate.sv
+                rtl/wdir_clock_gate.sv)
 
 bank_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 bank_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
@@ -41,6 +45,8 @@ bank_LEVEL_DIR         := $(bank_DIR)/layout
 bank_LEVEL_SDC         := $(bank_SDC)
 bank_MACRO_LIBS        := $(bank_MACRO_LIBS)
 bank_UTILIZATION       := 0.54
+# The 1 GHz grade keeps release 1.3's core, which 54% gave there
+bank_CORE_SIZE         := $(if $(GRADE),154.656 136.08,auto)
 bank_MAX_UTILIZATION   := 0.70
 bank_MACRO_HALO        := 2.0
 bank_ENTRY_MACRO       := fakeram_256x128
@@ -104,7 +110,7 @@ bank_FINAL_DIR         := $(bank_DIR)/final
 bank_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS SYNTH_DONT_USE PNR_DONT_USE DESIGN \
     SYNTH_TOP SYNTH_OUT SYNTH_SOURCES SYNTH_SDC SYNTH_LIBS SYNTH_PARAMETERS SYNTH_KEEP \
-    SYNTH_RESETS LEVEL_DIR LEVEL_SDC UTILIZATION MAX_UTILIZATION MACRO_HALO ENTRY_MACRO ENTRY_MACRO_COUNT REPLACEMENT_MACRO PIN_LAYERS \
+    SYNTH_RESETS LEVEL_DIR LEVEL_SDC UTILIZATION CORE_SIZE MAX_UTILIZATION MACRO_HALO ENTRY_MACRO ENTRY_MACRO_COUNT REPLACEMENT_MACRO PIN_LAYERS \
     SIGNAL_LAYERS CLOCK_LAYERS TAP_CELL TAP_DISTANCE SUPPLY_NETS SCAN_ENABLE \
     SCAN_CLOCK SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY SETUP_MARGIN MAX_SLVT_SHARE \
     CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW HOLD_MARGIN \
@@ -118,7 +124,7 @@ $(bank_DIR)/settings.sh: FORCE
 # Synthesis
 # ==================================================================
 
-$(bank_DIR)/stamps/1_synth.sum: FORCE $(bank_DIR)/settings.sh
+$(bank_DIR)/stamps/1_synth.sum: FORCE $(bank_DIR)/settings.sh $(if $(GRADE),$(SOURCE_ROOT)/design.json)
 	$(call stamp,$@,$(BANK_SOURCES) $(ROOT)/tools/synth.tcl $(bank_SDC),$(bank_DIR)/settings.sh,$(ROOT)/tools/synth.tcl)
 
 $(bank_DIR)/synth/wdir_bank.v: $(bank_DIR)/stamps/1_synth.sum

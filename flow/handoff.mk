@@ -10,7 +10,7 @@
 # slice's views are written from its final database, each timing view
 # and each mode's constraints in a session of its own. The bank's are
 # copies of the files that its flow and views targets write.
-HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_DIR      := $(BUILD)/handoff$(GRADE_SUFFIX)
 top_HANDOFF_DIR  := $(HANDOFF_DIR)/$(top_DESIGN)
 bank_HANDOFF_DIR := $(HANDOFF_DIR)/$(bank_DESIGN)
 $(top_HANDOFF_DIR)/%: private THREADS := 4

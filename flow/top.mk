@@ -5,7 +5,7 @@
 # With ECO=1 the level is the base top after the metal-only ECO of
 # flow/eco.mk, in a folder of its own. Every rule below the synthesis
 # and layout stages then reads and writes that folder.
-top_BASE_DIR := $(BUILD)/wdir_slice
+top_BASE_DIR := $(BUILD)/wdir_slice$(GRADE_SUFFIX)
 top_DIR      := $(if $(ECO),$(BUILD)/wdir_slice_eco,$(top_BASE_DIR))
 top_SDC    := $(ROOT)/constraints/wdir_slice.sdc
 top_DESIGN := wdir_slice
@@ -37,7 +37,7 @@ top_SOURCE_FILES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv)) design.json
 
 $(top_DIR)/stamps/0_sources.sum: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(SOURCE_PATCHES) $(top_SOURCE_FILES) > $@.new
+	@{ sha256sum $(SOURCE_PATCHES) $(top_SOURCE_FILES) designs/wdir_bank.json; echo "period $(CORE_PERIOD_NS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: 0_sources.sum"; fi
 
 $(SOURCE_ROOT)/design.json: $(top_DIR)/stamps/0_sources.sum
@@ -52,6 +52,18 @@ $(SOURCE_ROOT)/design.json: $(top_DIR)/stamps/0_sources.sum
 	@prefix=$(patsubst $(ROOT)/%,%,$(SOURCE_ROOT)) && \
 	  jq --arg p "$$prefix/" '(.files, .bench.files) |= map(if test("^(rtl|model|tb)/") then $$p + . else . end) | .model = $$p + .model' \
 	    $(SOURCE_ROOT)/design.json > $(SOURCE_ROOT)/design.json.new && mv $(SOURCE_ROOT)/design.json.new $(SOURCE_ROOT)/design.json
+# The 1 GHz grade: the core clock's period in both copies, and the
+# bank's description on the same patched sources
+ifneq ($(GRADE),)
+	@for json in design.json design.patched.json; do \
+	  jq --argjson t $(CORE_PERIOD_NS) '(.clocks[] | select(.port == "clk")) |= (.period_ns = $$t | .target_ns = $$t)' \
+	    $(SOURCE_ROOT)/$$json > $(SOURCE_ROOT)/$$json.new && mv $(SOURCE_ROOT)/$$json.new $(SOURCE_ROOT)/$$json || exit 1; \
+	done
+	@prefix=$(patsubst $(ROOT)/%,%,$(SOURCE_ROOT)) && \
+	  jq --arg p "$$prefix/" --argjson t $(CORE_PERIOD_NS) \
+	    '(.clocks[] | select(.port == "clk")) |= (.period_ns = $$t | .target_ns = $$t) | (.files, .bench.files) |= map(if test("^(rtl|model|tb)/") then $$p + . else . end) | if .model then .model |= $$p + . else . end' \
+	    $(ROOT)/designs/wdir_bank.json > $(SOURCE_ROOT)/wdir_bank.json
+endif
 
 .PHONY: sources
 sources: $(SOURCE_ROOT)/design.json

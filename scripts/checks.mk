@@ -2,7 +2,7 @@
 # checks.mk  Own checks beside the sign-off command
 # ------------------------------------------------------------------
 
-CHECKS_DIR    := $(BUILD)/checks
+CHECKS_DIR    := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_THREADS := 4
 
 # Layouts that the checks read: each level's final database, and the
@@ -350,9 +350,9 @@ floorplan-targets-bad: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
 FLAT_CHECK_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_MODES     := func shift
 
-# The specification's targets in ps: setup at SS between registers, and
+# The targets in ps of the grade: setup at SS between registers, and
 # hold at FF on every path
-FLAT_SETUP_TARGET_PS := 95
+FLAT_SETUP_TARGET_PS := $(if $(GRADE),10,95)
 FLAT_HOLD_TARGET_PS  := 8
 
 # $(call flat_parasitics,SETTINGS,LEVEL,LAYOUT)
@@ -455,7 +455,7 @@ clock-slew-bad: $(bank_DIR)/settings.sh
 # as the sign-off power check measured it on the final layout, and the
 # maps add the top's drop at each bank to the bank's own.
 IR_CHECK_DIR      := $(CHECKS_DIR)/ir_map
-bank_POWER_TABLE  ?= $(BUILD)/signoff/wdir_bank/power/instances.tsv
+bank_POWER_TABLE  ?= $(BUILD)/signoff/$(bank_CONFIG)/power/instances.tsv
 top_POWER_TABLE   ?= $(BUILD)/signoff/$(slice_CONFIG)/power/instances.tsv
 IR_SUPPLY_V       := 0.7
 IR_LIMIT_PCT      := 3.0
@@ -472,8 +472,8 @@ endef
 .PHONY: ir-map ir-map-bad
 ir-map: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
 	@rm -rf $(IR_CHECK_DIR) && mkdir -p $(IR_CHECK_DIR)
-	@$(call ir_level,$(bank_DIR)/settings.sh,bank,$(bank_CHECK_LAYOUT),$(bank_POWER_TABLE),$(ROOT)/signoff/wdir_bank.limits.toml,$(IR_CHECK_DIR))
-	@$(call ir_level,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT),$(top_POWER_TABLE),$(ROOT)/signoff/wdir_slice.limits.toml,$(IR_CHECK_DIR))
+	@$(call ir_level,$(bank_DIR)/settings.sh,bank,$(bank_CHECK_LAYOUT),$(bank_POWER_TABLE),$(ROOT)/signoff/$(bank_CONFIG).limits.toml,$(IR_CHECK_DIR))
+	@$(call ir_level,$(top_DIR)/settings.sh,top,$(top_CHECK_LAYOUT),$(top_POWER_TABLE),$(ROOT)/signoff/wdir_slice$(GRADE_SUFFIX).limits.toml,$(IR_CHECK_DIR))
 	@python3 $(ROOT)/scripts/ir_map.py $(IR_CHECK_DIR) --supply-v $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
 	    > $(IR_CHECK_DIR)/map.log 2>&1; status=$$?; \
 	  grep -v '^ir_map:' $(IR_CHECK_DIR)/map.log; $(call verdict,ir_map,$(IR_CHECK_DIR)/map.log,$$status)

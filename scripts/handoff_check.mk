@@ -11,7 +11,7 @@
 # each mode's constraints, and each Liberty view of the slice as a
 # cell in a stand-in chip that holds one slice.
 STA               ?= sta
-HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff
+HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff
 top_HANDOFF_CHIP  := $(HANDOFF_CHECK_DIR)/handoff_chip.v
 
 $(top_HANDOFF_CHIP): $(top_HANDOFF_NETLIST) $(ROOT)/scripts/handoff_wrapper.tcl

@@ -2,6 +2,16 @@
 # handoff_timing.tcl  Timing views read as integration reads them
 # ------------------------------------------------------------------
 
+# The core period of the speed grade that the flow builds (WDIR_GRADE)
+proc grade_period {} {
+    set grade [expr {[info exists ::env(WDIR_GRADE)] ? $::env(WDIR_GRADE) : "900m"}]
+    switch -- $grade {
+        900m    { return 1111 }
+        1g      { return 1000 }
+        default { error "unknown grade $grade" }
+    }
+}
+
 # CHECK_STEP netlist reads a level's hand-off netlist (CHECK_NETLIST
 # of DESIGN) with the Liberty of one corner (CHECK_LIBS), one mode's
 # delivered constraints (CHECK_SDC) and the corner's SPEF (CHECK_SPEF).
@@ -295,7 +305,7 @@ if {[catch {link_design handoff_chip} message]} {
 
 # Ring ports on ring_clk, the others on clk, all at the cell's pins.
 # The views are read with propagated clocks, as their header says.
-create_clock -name clk      -period 1111  [get_ports clk]
+create_clock -name clk      -period [grade_period] [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set clocks [get_ports {clk ring_clk}]

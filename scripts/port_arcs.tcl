@@ -2,6 +2,16 @@
 # port_arcs.tcl  Port constraints of the slice, view against flat
 # ------------------------------------------------------------------
 
+# The core period of the speed grade that the flow builds (WDIR_GRADE)
+proc grade_period {} {
+    set grade [expr {[info exists ::env(WDIR_GRADE)] ? $::env(WDIR_GRADE) : "900m"}]
+    switch -- $grade {
+        900m    { return 1111 }
+        1g      { return 1000 }
+        default { error "unknown grade $grade" }
+    }
+}
+
 # ARCS_STEP view times the slice's timing view of mode ARCS_MODE
 # (ARCS_LIB) as a cell in the chip stand-in (ARCS_WRAPPER), its clocks
 # propagated from the ports. ARCS_STEP flat times the routed slice
@@ -31,7 +41,7 @@ if {$step eq "view"} {
     read_liberty [setting ARCS_LIB]
     read_verilog [setting ARCS_WRAPPER]
     link_design handoff_chip
-    create_clock -name clk      -period 1111  [get_ports clk]
+    create_clock -name clk      -period [grade_period] [get_ports clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
     set_propagated_clock [all_clocks]
     foreach port [get_ports *] {

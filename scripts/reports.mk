@@ -7,10 +7,10 @@
 # rebuilds one. Each fails on a missing input. RUN_NAME names the run
 # in the documents that they write.
 RUN_NAME      ?= run 022
-REPORTS_DIR   := $(BUILD)/reports
+REPORTS_DIR   := $(BUILD)/reports$(GRADE_SUFFIX)
 REPORT_THREADS := 4
 
-bank_SIGNOFF_DIR  := $(BUILD)/signoff/wdir_bank
+bank_SIGNOFF_DIR  := $(BUILD)/signoff/$(bank_CONFIG)
 slice_SIGNOFF_DIR := $(BUILD)/signoff/$(slice_CONFIG)
 
 # $(call written,NAME,LOG,STATUS): a script's last line must say
@@ -27,13 +27,13 @@ endef
 
 # The table of the integration notes, from both levels' sign-off
 # power reports
-POWER_TABLE := $(ROOT)/doc/power_table.rst
+POWER_TABLE := $(ROOT)/doc/power_table$(GRADE_SUFFIX).rst
 
 .PHONY: power-table
 power-table:
 	@mkdir -p $(REPORTS_DIR)
 	@tclsh $(ROOT)/scripts/power_table.tcl "$(RUN_NAME)" $(bank_SIGNOFF_DIR) $(slice_SIGNOFF_DIR) \
-	    $(ROOT)/signoff/wdir_bank.limits.toml $(ROOT)/signoff/wdir_slice.limits.toml $(POWER_TABLE) \
+	    $(ROOT)/signoff/$(bank_CONFIG).limits.toml $(ROOT)/signoff/wdir_slice$(GRADE_SUFFIX).limits.toml $(POWER_TABLE) \
 	    > $(REPORTS_DIR)/power_table.log 2>&1; \
 	  status=$$?; grep -v '^power_table: ' $(REPORTS_DIR)/power_table.log; \
 	  $(call written,power_table,$(REPORTS_DIR)/power_table.log,$$status)
@@ -48,8 +48,8 @@ power-table:
 # colours running from white to red at that rail's worst drop. The
 # table adds the sign-off drop check's own figures, scaled, because
 # that check feeds the top at points and reads a larger drop.
-IR_TABLE    := $(ROOT)/doc/ir_drop_table.rst
-IR_PICTURES := $(ROOT)/doc/images/ir
+IR_TABLE    := $(ROOT)/doc/ir_drop_table$(GRADE_SUFFIX).rst
+IR_PICTURES := $(ROOT)/doc/images/ir$(GRADE_SUFFIX)
 
 .PHONY: ir-maps
 ir-maps: ir-map
@@ -128,8 +128,8 @@ endef
 .PHONY: picture
 picture:
 	@mkdir -p $(REPORTS_DIR) $(ROOT)/doc/images
-	@$(call picture_run,$(top_GDS),$(bank_MACRO_LEFS) $(top_QUEUE_LEF),wdir_slice,$(top_FINAL_DIR)/wdir_slice.def)
-	@$(call picture_run,$(bank_GDS),$(bank_MACRO_LEFS),wdir_bank,$(bank_FINAL_DIR)/wdir_bank.def)
+	@$(call picture_run,$(top_GDS),$(bank_MACRO_LEFS) $(top_QUEUE_LEF),wdir_slice$(GRADE_SUFFIX),$(top_FINAL_DIR)/wdir_slice.def)
+	@$(call picture_run,$(bank_GDS),$(bank_MACRO_LEFS),wdir_bank$(GRADE_SUFFIX),$(bank_FINAL_DIR)/wdir_bank.def)
 
 # ==================================================================
 # Slew repair buffers at the top

@@ -91,6 +91,11 @@ set core_width  [expr {max($row_width, $core_area / $core_height)}]
 set core_width  [expr {ceil($core_width / $column_step) * $column_step}]
 set margin      $row_step
 
+# A grade that keeps an earlier release's outline gives its core size
+if {[setting CORE_SIZE] ne "auto"} {
+    lassign [setting CORE_SIZE] core_width core_height
+}
+
 initialize_floorplan -site [setting SITE] \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
