@@ -55,3 +55,28 @@ proc repair_hold {margin delay_cells kept_cells} {
 proc repair_edges_by_limits {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Hold repair on the routed layout's extracted wires: laypnr repairs,
+# routes the changed nets and extracts again, for a few rounds, and
+# takes back a round that loses. Setup is held at zero, so that only
+# hold moves. DELAY_CELLS and KEPT_CELLS as for repair_hold; an empty
+# DELAY_CELLS frees none.
+proc repair_routed_hold {margin delay_cells kept_cells rules signal_layers} {
+    lassign [split $signal_layers -] bottom top
+    if {[llength $delay_cells]} {
+        unset_dont_use $delay_cells
+    }
+    if {[llength $kept_cells]} {
+        set_dont_touch $kept_cells
+    }
+    repair_routed_timing -hold_margin $margin -skip_layers -skip_antennas \
+        -extract_args [list -ext_model_file $rules] \
+        -hold_args {-hold_missed_only} \
+        -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+    if {[llength $kept_cells]} {
+        unset_dont_touch $kept_cells
+    }
+    if {[llength $delay_cells]} {
+        set_dont_use $delay_cells
+    }
+}

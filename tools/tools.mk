@@ -37,7 +37,10 @@ reference = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
 #   LPN-0006  the slice's timing views leave out the bounds between
 #             clk and ring_clk, which name a clock at both ends and
 #             lie on no path from or to a port
-PNR_ALLOW := STA-1140,STA-1122,STA-1556,STA-3793,DRT-9890,LPN-0006
+#   ANT-9700  the kit's LEF gives no antenna rule, so the count of
+#             antenna faults that repair_routed_timing takes first
+#             finds nothing to count
+PNR_ALLOW := STA-1140,STA-1122,STA-1556,STA-3793,DRT-9890,LPN-0006,ANT-9700
 
 # $(call layout,SCRIPT,LOG): a stage script, which finds the tool's
 # own commands in LAYOUT_HOOKS
