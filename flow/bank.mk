@@ -80,8 +80,10 @@ bank_CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 bank_CLOCK_MAX_SKEW    := 20
 bank_CLOCK_MAX_SLEW    := 50
 
-# Hold margin at both corners, in ps
+# Hold margin at both corners, in ps, and the margin of the repair on
+# the routed bank's extracted wires
 bank_HOLD_MARGIN       := 10
+bank_HOLD_ECO_MARGIN   := 12
 
 # Spare islands: one over the logic in each square of 40 um, more
 # until every logic cell is within 30 um of one, each with the mix
@@ -107,13 +109,13 @@ bank_ROUTE_ADJUSTMENT  := 0.25
 bank_FILL_CELLS        := $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 bank_FINAL_DIR         := $(bank_DIR)/final
 
-bank_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
+bank_SETTINGS := THREADS WDIR_GRADE PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS SYNTH_DONT_USE PNR_DONT_USE DESIGN \
     SYNTH_TOP SYNTH_OUT SYNTH_SOURCES SYNTH_SDC SYNTH_LIBS SYNTH_PARAMETERS SYNTH_KEEP \
     SYNTH_RESETS LEVEL_DIR LEVEL_SDC UTILIZATION CORE_SIZE MAX_UTILIZATION MACRO_HALO ENTRY_MACRO ENTRY_MACRO_COUNT REPLACEMENT_MACRO PIN_LAYERS \
     SIGNAL_LAYERS CLOCK_LAYERS TAP_CELL TAP_DISTANCE SUPPLY_NETS SCAN_ENABLE \
     SCAN_CLOCK SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY SETUP_MARGIN MAX_SLVT_SHARE \
-    CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW HOLD_MARGIN \
+    CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW HOLD_MARGIN HOLD_ECO_MARGIN \
     ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \
     SPARE_PITCH SPARE_REACH SPARE_MIN_CELLS SPARE_TIE SPARE_CELLS_PER_TIE SPARE_ROW_WIDTH SPARE_MIX
 
@@ -150,7 +152,10 @@ $(eval $(call layout_stage,bank,9_clock_tree,$(bank_DIR)/layout/8_detail_place.o
 $(eval $(call layout_stage,bank,10_clock_repair,$(bank_DIR)/layout/9_clock_tree.odb,clock_repair))
 $(eval $(call layout_stage,bank,11_global_route,$(bank_DIR)/layout/10_clock_repair.odb,global_route))
 $(eval $(call layout_stage,bank,12_detail_route,$(bank_DIR)/layout/11_global_route.odb,detail_route))
-$(eval $(call layout_stage,bank,13_fill,$(bank_DIR)/layout/12_detail_route.odb,fill))
+# The 1 GHz grade mends its last hold misses on the routed bank.
+bank_ROUTED := $(bank_DIR)/layout/$(if $(GRADE),12_1_hold_eco,12_detail_route).odb
+$(eval $(call layout_stage,bank,12_1_hold_eco,$(bank_DIR)/layout/12_detail_route.odb,hold_eco,,$(ROOT)/flow/bank/route_check.tcl))
+$(eval $(call layout_stage,bank,13_fill,$(bank_ROUTED),fill))
 $(eval $(call layout_stage,bank,14_final,$(bank_DIR)/layout/13_fill.odb,final))
 
 # ==================================================================
@@ -184,7 +189,7 @@ $(bank_GDS): $(bank_DIR)/layout/14_final.odb $(bank_GDS_TECH)
 
 .PHONY: synth-bank floorplan-bank scan-swap-bank power-grid-bank global-place-bank spares-bank scan-stitch-bank \
         repair-bank place-bank clock-tree-bank clock-repair-bank \
-        global-route-bank detail-route-bank fill-bank final-bank gds-bank
+        global-route-bank detail-route-bank hold-eco-bank fill-bank final-bank gds-bank
 synth-bank:        $(bank_DIR)/synth/wdir_bank.v
 floorplan-bank:    $(bank_DIR)/layout/2_floorplan.odb
 scan-swap-bank:    $(bank_DIR)/layout/3_scan_swap.odb
@@ -198,6 +203,7 @@ clock-tree-bank:   $(bank_DIR)/layout/9_clock_tree.odb
 clock-repair-bank: $(bank_DIR)/layout/10_clock_repair.odb
 global-route-bank: $(bank_DIR)/layout/11_global_route.odb
 detail-route-bank: $(bank_DIR)/layout/12_detail_route.odb
+hold-eco-bank:     $(bank_DIR)/layout/12_1_hold_eco.odb
 fill-bank:         $(bank_DIR)/layout/13_fill.odb
 final-bank:        $(bank_DIR)/layout/14_final.odb
 gds-bank:          $(bank_GDS)

@@ -148,11 +148,12 @@ top_BUMP_PAD   := 16
 # bank and 14,000 at the top: a bank 17.5 + 13.09 mW, a queue macro
 # 1.5 mW, the top's logic 7.64 mW. The top grid's share of the drop
 # limit is 1.9% of the typical supply.
+# The 1 GHz grade scales all three by 1.111.
 top_IR_SUPPLY_V        := 0.7
 top_IR_LIMIT_PCT       := 1.9
-top_BANK_POWER_MW      := 30.59
-top_QUEUE_POWER_MW     := 1.5
-top_TOP_LOGIC_POWER_MW := 7.64
+top_BANK_POWER_MW      := $(if $(GRADE),33.99,30.59)
+top_QUEUE_POWER_MW     := $(if $(GRADE),1.67,1.5)
+top_TOP_LOGIC_POWER_MW := $(if $(GRADE),8.49,7.64)
 
 # Ports: local ports, clock and reset at the south end of the spine,
 # remote ports at the north end, ring west and test ports east
@@ -203,6 +204,7 @@ top_BANK_CLOCK_ROUNDS := 3
 # 51 ps there once the slew repair kept to the views' limits.
 top_SETUP_MARGIN := 50
 top_HOLD_MARGIN  := 15
+top_HOLD_ECO_MARGIN := 12
 
 # Delay cells for hold repair alone, which the platform's *xp* pattern
 # bars: HB3 and HB4 add 30 to 40 ps at FF, where a BUFx2 adds 12 ps.
@@ -244,7 +246,7 @@ top_FINAL_DIR        := $(top_DIR)/final
 top_CONGESTION_LAYERS := M3 M5 M7
 top_CONGESTION_STEP   := 5
 
-top_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
+top_SETTINGS := THREADS WDIR_GRADE PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS SYNTH_DONT_USE PNR_DONT_USE DESIGN \
     SYNTH_TOP SYNTH_OUT SYNTH_SOURCES SYNTH_SDC SYNTH_LIBS SYNTH_PARAMETERS SYNTH_KEEP \
     LEVEL_DIR LEVEL_SDC SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_NETS \
@@ -256,7 +258,7 @@ top_SETTINGS := THREADS PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CELL_LEFS \
     PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP \
     SCAN_ENABLE RING_CLOCK SCAN_CHAINS SYNC_FIRST_STAGES TEST_MODE RESET_BYPASSES RESET_BYPASS_CELL SCAN_LANE_HEIGHT SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER \
     SCAN_OUTPUT_BUFFER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW \
-    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER BANK_LATENCY_DIR BANK_CLOCK_CELL BANK_CLOCK_STEP BANK_CLOCK_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \
+    QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER BANK_LATENCY_DIR BANK_CLOCK_CELL BANK_CLOCK_STEP BANK_CLOCK_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_ECO_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \
     SCAN_CLOCK SPARE_PITCH SPARE_CROSSING_MARGIN SPARE_REACH SPARE_MIN_CELLS SPARE_TIE SPARE_CELLS_PER_TIE SPARE_ROW_WIDTH SPARE_MIX SPARE_RING_LOGIC
 
 $(top_DIR)/settings.sh: FORCE
@@ -323,7 +325,10 @@ $(eval $(call layout_stage,top,8_clock_tree,$(top_DIR)/layout/7_detail_place.odb
 $(eval $(call layout_stage,top,9_global_route,$(top_DIR)/layout/8_clock_tree.odb,global_route))
 $(eval $(call layout_stage,top,9_1_shift_hold,$(top_DIR)/layout/9_global_route.odb,shift_hold))
 $(eval $(call layout_stage,top,10_detail_route,$(top_DIR)/layout/9_1_shift_hold.odb,detail_route))
-$(eval $(call layout_stage,top,11_finish,$(top_DIR)/layout/10_detail_route.odb,finish))
+# The 1 GHz grade mends its last hold misses on the routed top.
+top_ROUTED := $(top_DIR)/layout/$(if $(GRADE),10_1_hold_eco,10_detail_route).odb
+$(eval $(call layout_stage,top,10_1_hold_eco,$(top_DIR)/layout/10_detail_route.odb,hold_eco))
+$(eval $(call layout_stage,top,11_finish,$(top_ROUTED),finish))
 
 else
 include flow/eco.mk
@@ -399,7 +404,7 @@ power-sources-top: $(top_DIR)/layout/11_finish.odb
 
 .PHONY: synth-top floorplan-top macros-top power-grid-top ir-early-top \
         pins-top global-place-top detail-place-top congestion-top clock-tree-top \
-        global-route-top detail-route-top finish-top gds-top final-top
+        global-route-top detail-route-top hold-eco-top finish-top gds-top final-top
 synth-top:        $(top_DIR)/synth/wdir_slice.v
 floorplan-top:    $(top_DIR)/layout/2_floorplan.odb
 macros-top:       $(top_DIR)/layout/3_macros.odb
@@ -411,6 +416,7 @@ detail-place-top: $(top_DIR)/layout/7_detail_place.odb
 clock-tree-top:   $(top_DIR)/layout/8_clock_tree.odb
 global-route-top: $(top_DIR)/layout/9_global_route.odb
 detail-route-top: $(top_DIR)/layout/10_detail_route.odb
+hold-eco-top:     $(top_DIR)/layout/10_1_hold_eco.odb
 finish-top:       $(top_DIR)/layout/11_finish.odb
 gds-top:          $(top_GDS)
 final-top:        $(top_GDS) $(top_POWER_DIR)/$(top_QUEUE_CELL).lib
