@@ -161,13 +161,60 @@ crossing-holds:
 	status=$$?; sed '$$d' $(REPORTS_DIR)/crossing_holds.log; $(call written,crossing_holds,$(REPORTS_DIR)/crossing_holds.log,$$status)
 
 # ==================================================================
+# Endpoints by path class
+# ==================================================================
+
+# The bank alone, the top alone with the banks' timing views and the
+# flat slice, in both modes, on the netlists and parasitics that
+# flat-timing writes. Every endpoint is classed by its worst path, and
+# those below zero setup slack at SS or below the hold target at FF
+# are counted. An endpoint that no class rule takes fails the target.
+# The bad case is a top with a register outside every unit.
+CLASS_DIR    ?= $(REPORTS_DIR)/path_classes
+CLASS_IN     ?= $(FLAT_CHECK_DIR)
+CLASS_LEVELS := bank top flat
+CLASS_MODES  := func shift
+
+# $(call class_run,LEVEL,MODE,IN,SDC,STEM)
+define class_run
+(source $(top_DIR)/settings.sh && export $(TIME_GRADE_ENV) CLASS_LEVEL=$(1) CLASS_MODE=$(2) CLASS_IN=$(3) LEVEL_SDC=$(4) \
+  CLASS_OUT=$(5).rpt CLASS_HOLD_TARGET_PS=$(FLAT_HOLD_TARGET_PS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  MACRO_LIBS="$(bank_MACRO_LIBS) $(top_MACRO_LIBS)" BANK_SLOW_LIB=$(top_BANK_SLOW_LIB) BANK_FAST_LIB=$(top_BANK_FAST_LIB) && \
+ $(call layout_check,$(ROOT)/scripts/path_classes.tcl,$(5).log)); status=$$?
+endef
+
+.PHONY: path-classes path-classes-bad
+path-classes: $(top_DIR)/settings.sh
+	@for file in $(addprefix $(CLASS_IN)/,bank.v bank.spef top.v top.spef) $(top_BANK_SLOW_LIB) $(top_BANK_FAST_LIB); do \
+	  test -f $$file || { echo "path_classes: FAIL, no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CLASS_DIR)
+	@failed=0; \
+	for level in $(CLASS_LEVELS); do \
+	  for mode in $(CLASS_MODES); do \
+	    sdc=$(top_SDC); [ $$level = bank ] && sdc=$(bank_SDC); \
+	    $(call class_run,$$level,$$mode,$(CLASS_IN),$$sdc,$(CLASS_DIR)/$${level}_$$mode); \
+	    echo "== $$level $$mode"; [ -f $(CLASS_DIR)/$${level}_$$mode.rpt ] && cat $(CLASS_DIR)/$${level}_$$mode.rpt; \
+	    ( $(call written,path_classes,$(CLASS_DIR)/$${level}_$$mode.log,$$status) ) || failed=1; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+path-classes-bad: $(top_DIR)/settings.sh
+	@mkdir -p $(CLASS_DIR)/bad
+	@$(call class_run,top,func,$(CHECK_CASES)/path_classes,$(CHECK_CASES)/path_classes/slice.sdc,$(CLASS_DIR)/bad/top_func); \
+	  $(call must_fail,path_classes,$(CLASS_DIR)/bad/top_func.log,$$status,"^unclassified " "u_stray.held/D" "match no class rule")
+
+path-classes path-classes-bad: private THREADS := $(REPORT_THREADS)
+
+# ==================================================================
 # All reports
 # ==================================================================
 
 .PHONY: reports
 reports:
 	@failed=""; \
-	for target in power-table ir-maps cell-tables picture; do \
+	for target in power-table ir-maps cell-tables picture path-classes; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
