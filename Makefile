@@ -53,7 +53,16 @@ ifneq ($(filter-out 1g,$(GRADE)),)
 $(error GRADE is empty for 900 MHz or 1g for 1 GHz, not '$(GRADE)')
 endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifeq ($(origin WDIR_GRADE),command line)
+$(error WDIR_GRADE follows GRADE; give GRADE, or TIME_GRADE to time a build at another grade)
+endif
 export WDIR_GRADE := $(if $(GRADE),$(GRADE),900m)
+
+# TIME_GRADE=1g times a finished build of the 900 MHz grade by the
+# 1 GHz constraints, in flat-timing and path-classes alone (Plan,
+# section 15.2). Nothing is laid out by it.
+TIME_GRADE     ?=
+TIME_GRADE_ENV := $(if $(TIME_GRADE),WDIR_GRADE=$(TIME_GRADE))
 CORE_PERIOD_NS := $(if $(GRADE),1.0,1.111)
 
 # The RTL, reference model and testbench of the top are read from a
@@ -129,6 +138,7 @@ include flow/handoff.mk
 include scripts/handoff_check.mk
 include scripts/handoff_arcs.mk
 include scripts/handoff_route.mk
+include scripts/lef_pins.mk
 
 # ==================================================================
 # Protocol models
@@ -156,6 +166,11 @@ function-bank:
 function-slice:
 	@$(MAKE) --no-print-directory ECO= sources
 	$(SIGNOFF) run signoff/$(slice_CONFIG).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(slice_CONFIG).function
+
+# The locked testbench on the level's sources alone
+.PHONY: bench-slice
+bench-slice:
+	@$(MAKE) --no-print-directory function-slice FUNCTION_CHECKS=lock,design,bench
 
 # The ECO level's locked limits, its patched sources and their bench
 ECO_FUNCTION_CHECKS ?= lock,design,bench
@@ -190,19 +205,21 @@ HANDOFF_REPORTS := doc/power_table$(GRADE_SUFFIX).rst doc/ir_drop_table$(GRADE_S
 .PHONY: handoff
 handoff: views-top handoff-views-bank
 	@$(MAKE) --no-print-directory power-table ir-maps
-	@cp $(addprefix $(ROOT)/,$(HANDOFF_REPORTS)) $(BUILD)/handoff/wdir_slice/
-	@echo "handoff: power table and drop maps copied to $(BUILD)/handoff/wdir_slice"
+	@cp $(addprefix $(ROOT)/,$(HANDOFF_REPORTS)) $(top_HANDOFF_DIR)/
+	@echo "handoff: power table and drop maps copied to $(top_HANDOFF_DIR)"
 
 # ==================================================================
 # Landing checks
 # ==================================================================
 
-# Two lanes run side by side, each step after the one before it, and
+# Three lanes run side by side, each step after the one before it, and
 # every step runs even after one fails. The verdicts are printed in
-# the lanes' order, and the last line counts them.
+# the lanes' order, and the last line counts them. A step marked 1g:
+# runs on the 1 GHz grade.
 CI_LANE_SOURCES ?= function-slice function-slice-eco
 CI_LANE_LAYOUT  ?= function-bank place-bank check-bank check-bank-bad equivalence-bank \
                    early-bank detail-place-top early-slice checks-bad
+CI_LANE_GRADE   ?= 1g:bench-slice 1g:place-bank 1g:early-bank
 
 # The sign-off command runs eight of its jobs at a time in CI.
 CI_SIGNOFF_JOBS ?= 8
@@ -210,16 +227,17 @@ CI_SIGNOFF_JOBS ?= 8
 .PHONY: ci
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
-	@for lane in "$(CI_LANE_SOURCES)" "$(CI_LANE_LAYOUT)"; do \
+	@for lane in "$(CI_LANE_SOURCES)" "$(CI_LANE_LAYOUT)" "$(CI_LANE_GRADE)"; do \
 	  ( for step in $$lane; do \
 	      start=$$(date +%s); \
-	      if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(BUILD)/ci/$$step.log 2>&1; then \
+	      case $$step in 1g:*) grade=GRADE=1g;; *) grade=GRADE=;; esac; \
+	      if $(MAKE) --no-print-directory $$grade $${step#1g:} SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(BUILD)/ci/$$step.log 2>&1; then \
 	        verdict=PASS; else verdict=FAIL; fi; \
 	      echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)" > $(BUILD)/ci/$$step.verdict; \
 	    done ) & \
 	done; wait
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_LANE_SOURCES) $(CI_LANE_LAYOUT); do \
+	for step in $(CI_LANE_SOURCES) $(CI_LANE_LAYOUT) $(CI_LANE_GRADE); do \
 	  if [ -f $(BUILD)/ci/$$step.verdict ]; then cat $(BUILD)/ci/$$step.verdict; \
 	  else echo "FAIL $$step (no verdict)"; fi; \
 	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|FIGURE\|^check_floorplan\|Verdict' $(BUILD)/ci/$$step.log | sed 's/^/    /' | tail -30; \
@@ -240,8 +258,13 @@ ci:
 # ECO, whose own checks then read its layout and sign-off power tables.
 # The base top itself is not signed off again, only shown to be the
 # signed-off layout. One whole sign-off runs at a time.
-SIGNOFF_STEPS ?= handoff-bank signoff-bank final-top eco:eco-start-check eco:final-top eco:signoff-slice eco:checks \
-                 eco:handoff eco:handoff-check eco:handoff-arcs eco:handoff-route eco:reports
+# The 1 GHz grade has no ECO: its top is laid out with FREEZE in and
+# signed off itself.
+SIGNOFF_STEPS_900M := handoff-bank signoff-bank final-top eco:eco-start-check eco:final-top eco:signoff-slice eco:checks \
+                      eco:handoff eco:handoff-check eco:handoff-arcs eco:handoff-route eco:reports
+SIGNOFF_STEPS_1G   := handoff-bank signoff-bank final-top signoff-slice checks \
+                      handoff handoff-check handoff-arcs handoff-route lef-pins reports
+SIGNOFF_STEPS ?= $(if $(GRADE),$(SIGNOFF_STEPS_1G),$(SIGNOFF_STEPS_900M))
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no
 # item may stand open.
@@ -255,12 +278,12 @@ signoff-slice: $(SOURCE_ROOT)/design.json $(top_DIR)/synth/wdir_slice.v
 	flock /tmp/wdir-signoff.lock $(SIGNOFF) run signoff/$(slice_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
-	@mkdir -p $(BUILD)/signoff-steps
+	@mkdir -p $(BUILD)/signoff-steps$(GRADE_SUFFIX)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
 	  case $$step in eco:*) level=ECO=1;; *) level=ECO=;; esac; \
-	  if $(MAKE) --no-print-directory $$level $${step#eco:} > $(BUILD)/signoff-steps/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$level $${step#eco:} > $(BUILD)/signoff-steps$(GRADE_SUFFIX)/$$step.log 2>&1; then \
 	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|^OPEN \|verdict\|: PASS\|: FAIL' $(BUILD)/signoff-steps/$$step.log | sed 's/^/    /' | tail -40; \
+	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|^OPEN \|verdict\|: PASS\|: FAIL' $(BUILD)/signoff-steps$(GRADE_SUFFIX)/$$step.log | sed 's/^/    /' | tail -40; \
 	done; [ $$failed -eq 0 ]

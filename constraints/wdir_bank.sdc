@@ -16,12 +16,11 @@ if {$mode ni {func shift flow}} {
 }
 
 # Speed grade: 900m, the specification's 900 MHz, or 1g, the 1 GHz
-# grade. The flow and the 1 GHz grade's sign-off set WDIR_GRADE.
-if {[info exists ::env(WDIR_GRADE)]} {
-    set grade $::env(WDIR_GRADE)
-} else {
-    set grade 900m
+# grade. The flow and every sign-off configuration set WDIR_GRADE.
+if {![info exists ::env(WDIR_GRADE)]} {
+    error "wdir_bank.sdc: WDIR_GRADE is not set"
 }
+set grade $::env(WDIR_GRADE)
 
 # The core period and the functional port budgets of each grade
 switch -- $grade {

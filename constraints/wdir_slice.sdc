@@ -21,13 +21,12 @@ set functional [expr {$mode ne "shift"}]
 # ==================================================================
 
 # Speed grade: 900m, the specification's 900 MHz, or 1g, the 1 GHz
-# grade. The flow and the 1 GHz grade's sign-off set WDIR_GRADE. Port
+# grade. The flow and every sign-off configuration set WDIR_GRADE. Port
 # delays and uncertainty are the same in both.
-if {[info exists ::env(WDIR_GRADE)]} {
-    set grade $::env(WDIR_GRADE)
-} else {
-    set grade 900m
+if {![info exists ::env(WDIR_GRADE)]} {
+    error "wdir_slice.sdc: WDIR_GRADE is not set"
 }
+set grade $::env(WDIR_GRADE)
 switch -- $grade {
     900m    { set grade_period 1111 }
     1g      { set grade_period 1000 }

@@ -135,7 +135,7 @@ SLICE_SOURCES   := rtl/wdir_pkg.sv rtl/wdir_bank_pkg.sv \
 
 # $(call reset_run,FOLDER,ARGUMENTS,LABEL)
 define reset_run
-mkdir -p $(1) && $(call simulate,$(1),reset_x_tb,$(2) $(RESET_BENCH)); \
+mkdir -p $(1) && $(call simulate,$(1),reset_x_tb,$(2) $(RESET_BENCH) +period_ns=$(CORE_PERIOD_NS)); \
 status=$$?; printf '%-14s' '$(3)'; $(call verdict,reset_x,$(1)/sim.log,$$status)
 endef
 
@@ -180,7 +180,7 @@ TOP_SOURCES       := $(filter-out rtl/wdir_bank.sv rtl/wdir_bank_%.sv rtl/wdir_s
 # $(call latency_run,FOLDER,ARGUMENTS): the verdict needs the bench's
 # pass and the figures that only the bound monitor gives
 define latency_run
-mkdir -p $(1) && $(call simulate,$(1),wdir_tb,$(2) $(LATENCY_BENCH) +test=latency); \
+mkdir -p $(1) && $(call simulate,$(1),wdir_tb,$(2) $(LATENCY_BENCH) +test=latency +period_ns=$(CORE_PERIOD_NS)); \
 status=$$?; grep -h '^BENCH NOTE bank\|^BENCH NOTE top\|^FIGURE\|^BENCH ERROR' $(1)/sim.log; \
 if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/sim.log && grep -q '^FIGURE top_in_cycles' $(1)/sim.log; \
 then echo 'bank_latency: PASS'; else echo 'bank_latency: FAIL'; fi >> $(1)/sim.log
@@ -352,7 +352,7 @@ FLAT_MODES     := func shift
 
 # The targets in ps of the grade: setup at SS between registers, and
 # hold at FF on every path
-FLAT_SETUP_TARGET_PS := $(if $(GRADE),10,95)
+FLAT_SETUP_TARGET_PS := $(if $(filter 1g,$(GRADE) $(TIME_GRADE)),10,95)
 FLAT_HOLD_TARGET_PS  := 8
 
 # $(call flat_parasitics,SETTINGS,LEVEL,LAYOUT)
@@ -365,7 +365,7 @@ endef
 # $(call flat_time,MODE,INPUT,SDC,LOG): the banks' timing views stay
 # out, so each bank links to its netlist.
 define flat_time
-(source $(top_DIR)/settings.sh && export FLAT_STEP=time FLAT_OUT=$(FLAT_CHECK_DIR) FLAT_IN=$(2) FLAT_MODE=$(1) \
+(source $(top_DIR)/settings.sh && export $(TIME_GRADE_ENV) FLAT_STEP=time FLAT_OUT=$(FLAT_CHECK_DIR) FLAT_IN=$(2) FLAT_MODE=$(1) \
   FLAT_SETUP_TARGET_PS=$(FLAT_SETUP_TARGET_PS) FLAT_HOLD_TARGET_PS=$(FLAT_HOLD_TARGET_PS) \
   LEVEL_SDC=$(3) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(bank_MACRO_LIBS) $(top_MACRO_LIBS)" && \
  $(call layout_check,$(ROOT)/scripts/flat_timing.tcl,$(4))); status=$$?; \
@@ -552,7 +552,8 @@ OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice bank
                   vt-share-bank vt-share-top floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map \
                   spare-check-bank spare-check-top
 OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad bank-latency-bad bench-invariants-bad vt-share-bad \
-                  floorplan-targets-bad flat-timing-bad clock-slew-bad ir-map-bad spare-check-bad
+                  floorplan-targets-bad flat-timing-bad clock-slew-bad ir-map-bad spare-check-bad \
+                  lef-pins-bad path-classes-bad
 
 $(OWN_CHECKS) $(OWN_CHECKS_BAD): private THREADS := $(CHECK_THREADS)
 

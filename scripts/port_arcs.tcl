@@ -4,11 +4,10 @@
 
 # The core period of the speed grade that the flow builds (WDIR_GRADE)
 proc grade_period {} {
-    set grade [expr {[info exists ::env(WDIR_GRADE)] ? $::env(WDIR_GRADE) : "900m"}]
-    switch -- $grade {
+    switch -- $::env(WDIR_GRADE) {
         900m    { return 1111 }
         1g      { return 1000 }
-        default { error "unknown grade $grade" }
+        default { error "unknown grade $::env(WDIR_GRADE)" }
     }
 }
 

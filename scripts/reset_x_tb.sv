@@ -26,10 +26,13 @@ module reset_x_tb;
   logic rst_n;
   logic ring_rst_n;
 
+  real period_ns = 1.111;
+
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'bx;
     #0.3 clk = 1'b0;
-    forever #0.556 clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin

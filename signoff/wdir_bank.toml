@@ -39,10 +39,12 @@ model = ["models/fakeregfile_64x64.sv"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/wdir_bank.sdc"]
+vars = { WDIR_GRADE = "900m" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wdir_bank.sdc"]
+vars = { WDIR_GRADE = "900m" }
 
 # ==================================================================
 # Power

@@ -116,3 +116,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ==================================================================
+# Targets of the 1 GHz grade
+# ==================================================================
+
+# Setup at SS with the 35 ps uncertainty in, and hold at FF, each with
+# a margin over zero in every mode
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.008

@@ -262,3 +262,17 @@ reason = "held while the request is up; the registers read them only once the sy
 scheme = "qualified"
 from   = ["u_regs.access_rdata", "u_regs.access_bad_address"]
 reason = "held while the acknowledge is up; the ring node takes them only once the synchronized acknowledge is seen"
+
+# ==================================================================
+# Targets of the 1 GHz grade
+# ==================================================================
+
+# Setup at SS with the 35 ps uncertainty in, and hold at FF, each with
+# a margin over zero in every mode
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.008

@@ -60,10 +60,12 @@ model = ["models/fakeram7_256x32.sv"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/wdir_slice.sdc"]
+vars = { WDIR_GRADE = "900m" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wdir_slice.sdc"]
+vars = { WDIR_GRADE = "900m" }
 
 # ==================================================================
 # Power
