@@ -41,11 +41,19 @@ proc build_clock_tree {root_buf buf_list max_skew max_slew} {
 # the margin, whatever the margin is: on the top's paths out of the
 # banks it padded to about 60 ps at a margin of 15 ps or of 0.
 proc repair_hold {margin delay_cells kept_cells} {
-    unset_dont_use $delay_cells
-    set_dont_touch $kept_cells
+    if {[llength $delay_cells]} {
+        unset_dont_use $delay_cells
+    }
+    if {[llength $kept_cells]} {
+        set_dont_touch $kept_cells
+    }
     repair_timing -hold -hold_margin $margin -hold_missed_only
-    unset_dont_touch $kept_cells
-    set_dont_use $delay_cells
+    if {[llength $kept_cells]} {
+        unset_dont_touch $kept_cells
+    }
+    if {[llength $delay_cells]} {
+        set_dont_use $delay_cells
+    }
 }
 
 # Slew repair by the limits of the Liberty views and the constraints
