@@ -23,9 +23,16 @@ repair_timing -setup -setup_margin [setting SETUP_MARGIN] \
 
 # Hold is padded past zero at both corners. Flat timing at the top
 # reads a bank's hold paths a few picoseconds worse than the bank's
-# own run, and the SRAM inputs ask 50 ps at every corner.
-repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
-    -max_utilization [expr {100 * [setting MAX_UTILIZATION]}]
+# own run, and the SRAM inputs ask 50 ps at every corner. The 900 MHz
+# grade lets the repair pad ends that already meet the margin; the
+# 1 GHz grade repairs to the margin alone and mends the rest on the
+# routed bank.
+if {[setting HOLD_TO_MARGIN]} {
+    repair_hold [setting HOLD_MARGIN] {} {}
+} else {
+    repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
+        -max_utilization [expr {100 * [setting MAX_UTILIZATION]}]
+}
 
 global_connect
 detailed_placement

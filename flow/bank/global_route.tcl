@@ -30,8 +30,12 @@ global_route -start_incremental
 repair_design -max_utilization [expr {100 * [setting MAX_UTILIZATION]}]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN] \
     -max_utilization [expr {100 * [setting MAX_UTILIZATION]}]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
-    -max_utilization [expr {100 * [setting MAX_UTILIZATION]}]
+if {[setting HOLD_TO_MARGIN]} {
+    repair_hold [setting HOLD_MARGIN] {} {}
+} else {
+    repair_timing -hold -hold_margin [setting HOLD_MARGIN] \
+        -max_utilization [expr {100 * [setting MAX_UTILIZATION]}]
+}
 global_connect
 detailed_placement
 check_placement -verbose
