@@ -460,11 +460,13 @@ top_POWER_TABLE   ?= $(BUILD)/signoff/$(slice_CONFIG)/power/instances.tsv
 IR_SUPPLY_V       := 0.7
 IR_LIMIT_PCT      := 3.0
 bank_IR_SHARE_PCT := 0.625
+# The SRAM estimates hold for 900 MHz and scale with the clock rate.
+IR_MACRO_RATE     := $(if $(GRADE),1.111,1.0)
 
 # $(call ir_level,SETTINGS,LEVEL,LAYOUT,POWER,LIMITS,FOLDER)
 define ir_level
 (source $(1) && export IR_LEVEL=$(2) IR_LAYOUT=$(strip $(3)) IR_POWER=$(strip $(4)) IR_LIMITS=$(strip $(5)) IR_OUT=$(strip $(6)) \
-  IR_SUPPLY_V=$(IR_SUPPLY_V) $(if $(filter top,$(2)),IR_BLOCK_POWER=$(strip $(6))/bank.summary) && \
+  IR_SUPPLY_V=$(IR_SUPPLY_V) IR_MACRO_RATE=$(IR_MACRO_RATE) $(if $(filter top,$(2)),IR_BLOCK_POWER=$(strip $(6))/bank.summary) && \
  $(call layout_check,$(ROOT)/scripts/ir_map.tcl,$(6)/$(2).log)); status=$$?; \
 grep -h '^ir_map' $(6)/$(2).log || tail -8 $(6)/$(2).log; [ $$status -eq 0 ]
 endef

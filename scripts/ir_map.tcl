@@ -105,6 +105,13 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# The estimates stand for 900 MHz; a faster grade scales them by its
+# clock rate.
+set macro_rate [setting IR_MACRO_RATE]
+dict for {name milliwatts} $macro_mw {
+    dict set macro_mw $name [expr {$macro_rate * $milliwatts}]
+}
+
 set block_watts 0.0
 if {[info exists ::env(IR_BLOCK_POWER)] && $::env(IR_BLOCK_POWER) ne ""} {
     if {![file exists $::env(IR_BLOCK_POWER)]} {
@@ -154,7 +161,8 @@ set unused [expr {[dict size $power] - [dict size $used]}]
 if {$unused} {
     give_up "$unused instances of $table are not in [file tail $layout]"
 }
-puts [format "ir_map: %s draws %.2f mW at %.2f times the workload" $level [expr {1000 * $total}] $scale]
+puts [format "ir_map: %s draws %.2f mW at %.2f times the workload, SRAM estimates times %.3f" \
+    $level [expr {1000 * $total}] $scale $macro_rate]
 
 # ==================================================================
 # Drop
