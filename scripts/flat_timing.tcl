@@ -150,15 +150,6 @@ if {[lsort $found] ne $banks} {
     give_up "the slice holds [llength $found] $bank_cell ([join $found {, }]), not $banks"
 }
 
-set ::env(SIGNOFF_MODE) $mode
-if {$trees} {
-    set ::clock_tree_built 1
-}
-read_sdc [setting LEVEL_SDC]
-if {$trees} {
-    set_propagated_clock [all_clocks]
-}
-
 # ==================================================================
 # Parasitics
 # ==================================================================
@@ -189,6 +180,27 @@ puts "[llength $unannotated] loaded nets without parasitics"
 if {$extracted && [llength $unannotated]} {
     puts [join [lrange $unannotated 0 9] \n]
     give_up "[llength $unannotated] loaded nets have no parasitics"
+}
+
+# ==================================================================
+# Constraints
+# ==================================================================
+
+# Read after the parasitics, so that the port budgets count from the
+# register nearest the mean arrival with the wires in. The timer prices
+# the outputs' loads, which the constraints set, only once the
+# parasitics are read again.
+set ::env(SIGNOFF_MODE) $mode
+if {$trees} {
+    set ::clock_tree_built 1
+}
+read_sdc [setting LEVEL_SDC]
+if {$trees} {
+    set_propagated_clock [all_clocks]
+}
+read_spef $in/top.spef
+foreach bank $banks {
+    read_spef -path $bank $in/bank.spef
 }
 
 # ==================================================================
