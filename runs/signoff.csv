@@ -16,6 +16,23 @@ wdir_bank,setup_slack_ns,0.119142
 wdir_bank,synth_cells,18191
 wdir_bank,timed_endpoints,15712
 wdir_bank,wire_length_um,232948
+wdir_bank_1g,bench_bank_latency_cycles,5
+wdir_bank_1g,bench_slice_latency_cycles,10
+wdir_bank_1g,bench_steady_end_ns,8921
+wdir_bank_1g,bench_steady_start_ns,6921
+wdir_bank_1g,bench_transactions_per_cycle,2
+wdir_bank_1g,cell_area_um2,3262.67
+wdir_bank_1g,core_area_um2,21045.6
+wdir_bank_1g,die_area_um2,22320.2
+wdir_bank_1g,excepted_endpoints,0
+wdir_bank_1g,exceptions,4
+wdir_bank_1g,hold_slack_ns,0.010977
+wdir_bank_1g,period_ns,1
+wdir_bank_1g,power_mw,30.0888
+wdir_bank_1g,setup_slack_ns,0.059493
+wdir_bank_1g,synth_cells,18267
+wdir_bank_1g,timed_endpoints,15716
+wdir_bank_1g,wire_length_um,223342
 wdir_slice,bench_bank_latency_cycles,5
 wdir_slice,bench_slice_latency_cycles,10
 wdir_slice,bench_steady_end_ns,9895.7
