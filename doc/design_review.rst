@@ -437,3 +437,106 @@ listed below.
      - Low
      - Runs 034 and 035 are recorded.
      - ``runs/``
+
+9 The 1 GHz grade
+=================
+
+The 1 GHz grade (Plan, section 15) was reviewed by a reviewer who had
+no part in its flow, with the requirements, the Plan, the Interface, the
+constraints, the grade's sign-off configurations and the make files, in
+three lights: ordinary operation, limits and mode changes, and budgets.
+The reviewer ran the locked testbench at 1.0 ns in the sign-off's
+function checks (lock, design, bench 16 of 16, coverage and mutants
+passed; 2.0 transfers a cycle, 10 cycles at the slice and 5 in the bank)
+and found no fault in the function. The budgets were recomputed at
+1.0 ns from the Plan's own figures (Plan, section 15.4). The faults
+found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - ``make GRADE=1g handoff`` copied the grade's power and drop
+       documents into the 900 MHz hand-off folder.
+     - Medium
+     - They go to the grade's own hand-off folder.
+     - ``make GRADE=1g handoff`` in the grade's sign-off run
+   * - G2
+     - The latency and reset benches of the own checks ran at 1.111 ns
+       whatever the grade.
+     - Low
+     - Both take the grade's period as ``+period_ns``.
+     - ``BENCH NOTE ... period 1.000 ns`` in the grade's bank latency log
+   * - G3
+     - The top's early drop estimate, which gates the pin stage, used
+       the 900 MHz powers.
+     - Low
+     - The grade scales them by 1.111 (0.630% of 1.9%).
+     - ``make GRADE=1g ir-early-top``
+   * - G4
+     - With ``WDIR_GRADE`` unset the constraints fell back to 900 MHz
+       without a word, and a 1 GHz stage rerun outside make would be
+       timed at 900 MHz.
+     - Medium
+     - Each level's ``settings.sh`` carries the grade, the constraints
+       stop where it is unset, and every sign-off configuration passes
+       it.
+     - A timer session that reads either constraint file without the
+       variable stops with ``WDIR_GRADE is not set``
+   * - G5
+     - ``WDIR_GRADE`` on make's command line overrode the grade of the
+       folder, so one folder could mix grades and flat timing could judge
+       a 1 GHz layout at 1.111 ns.
+     - Medium
+     - make refuses it. ``TIME_GRADE=1g`` times a finished 900 MHz build
+       by the 1 GHz constraints in ``flat-timing`` and ``path-classes``
+       alone.
+     - ``make WDIR_GRADE=1g sources`` stops
+   * - G6
+     - The grade's sign-off steps named ``lef-pins``, which no make file
+       defined, and both grades wrote one folder of step logs.
+     - Low
+     - ``scripts/lef_pins.mk`` is included, and the step logs go to a
+       folder per grade.
+     - ``make GRADE=1g signoff``
+   * - G7
+     - The sign-off adds the SRAMs' power as the limits' fixed estimates
+       at full rate, which stand for 900 MHz: at 1.0 ns it under-reads
+       the SRAMs by 10% and the top grid's drop by about 0.15 of its
+       0.25 points of margin.
+     - Medium
+     - The limits are locked and keep the estimates, so the sign-off's
+       power and drop figures rest on them. The own drop maps scale the
+       estimates by 1.111 for the grade and are judged against 3%.
+       Release note, section 5 lists it.
+     - ``make GRADE=1g ir-map``
+   * - G8
+     - Nothing judged the grade's port paths against its +10 ps setup
+       target: flat timing judges paths between registers, and the
+       sign-off's slack check asks only for no negative slack.
+     - Medium
+     - The grade's sign-off configurations hold goals of +10 ps setup
+       and +8 ps hold.
+     - The goals check of the grade's whole sign-off runs
+   * - G9
+     - Flat timing read release 1.3's bank 10.9 ps worse than the bank's
+       own sign-off, so a bank closed at +10 ps alone could miss +10 ps
+       flat.
+     - Low
+     - The grade's bank closes with margin, and flat timing judges the
+       grade with both levels' final layouts.
+     - ``make GRADE=1g flat-timing``
+   * - G10
+     - The documents gave only 900 MHz, and the integration notes said
+       that the ring clock bounds the core reset, where 64 cycles of
+       1.111 ns (71.1 ns) exceed 5 ring cycles (50 ns).
+     - Low
+     - Plan, section 15 gives the grade; the integration notes gain the
+       grade's figures and the corrected sentence.
+     - Plan, section 15; Integration Notes, section 5

@@ -227,8 +227,9 @@ Reset          Minimum length                   After release
 
 The two resets may be asserted and released in any order and may overlap
 in any way, so the chip needs no sequence between them. At 900 MHz and
-100 MHz the core reset's bound is set by the ring clock (5 cycles of 10 ns,
-against 64 cycles of 1.111 ns). In functional mode ``scan_en`` and
+100 MHz the core reset's bound is set by the core clock (64 cycles of
+1.111 ns, 71.1 ns, against 5 cycles of 10 ns), and in the 1 GHz grade
+too (64 ns). In functional mode ``scan_en`` and
 ``test_mode`` must be held at 0.
 
 The slice builds its own clock tree, and the banks' registers and the

@@ -1500,3 +1500,227 @@ channel beside the east banks' input pins, with free tracks on every
 edge, and detailed routing ends clean; it follows the wiring demand of
 the crossing's logic, which run 034 traced to the bank view's port
 timing (its section 3).
+
+15 The 1 GHz grade
+==================
+
+15.1 Definition
+---------------
+
+The 1 GHz grade is the slice of release 1.3 with its core clock at
+1.000 ns at SS, laid out anew in the same outline with the same pins and
+bumps, so that a chip can take either grade. Its levels are
+``wdir_bank_1g`` and ``wdir_slice_1g``, built by ``make GRADE=1g`` into
+folders of their own, and its limits are the 900 MHz limits with the
+core clock's period at 1.0 ns. The constraints read the grade from
+``WDIR_GRADE`` (``900m`` or ``1g``), which the flow and the grade's
+sign-off configurations set.
+
+The following stay as in release 1.3.
+
+================================ =========================================
+Item                             Value
+================================ =========================================
+Function                         Release 1.1's RTL with release 1.2's retry
+                                 counters and release 1.3's ``FREEZE``,
+                                 both synthesized into the grade's base
+Ports and pin positions          Every pin on the same layer at the same
+                                 place, at both levels
+Outline                          Bank core 154.656 x 136.08 um (die
+                                 22,320.2 um2), slice 100,777.9 um2
+Bumps and layers                 The same bumps; M6 in the bank, M7 at the
+                                 top with one M7 track in three left free,
+                                 M8 and M9 for power
+Spare islands                    About 2% of the cells, every logic cell
+                                 within about 30 um of an island
+Scan and ring                    Full scan, shift at 100 MHz; ring at
+                                 100 MHz
+Port delays                      450 ps (local), 560 ps (remote and snoop),
+                                 4 ns (ring), from the mean clock arrival
+Uncertainty                      35 ps setup, 8 ps hold
+Throughput and latency           2.0 transfers a cycle, 12 cycles at the
+                                 slice and 6 in the bank, uncontended
+Mutants and coverage             As section 12
+================================ =========================================
+
+The neighbours' port delays do not scale with the grade, so every
+port path loses the full 111 ps. The grade is free to change the Vt
+mix (SLVT at most 32% of the cells at each level), sizing and
+buffering, placement inside the floorplan (a bank's macros may move
+inside its outline where a path calls for it), the clock trees, the
+partitions' port budgets, and the pipeline where a timing report shows
+a path that no cell change can close. The locked testbench must pass
+unchanged at 1.0 ns, which it takes as its period argument.
+
+The grade's targets are setup at SS of at least +10 ps at each level
+and in flat timing (in ``func``, with the 35 ps uncertainty in), hold at
+FF of at least +8 ps at each level and flat on every path, shift met at
+each level and flat with every chain simulated, and a static drop of at
+most 3% per rail at 1.25 times the peak power of the workload run at
+1.0 ns, at the top and in every bank. The period at which the worst
+flat path would just meet is given as the grade's headroom.
+
+15.2 Release 1.3 at 1.0 ns
+--------------------------
+
+Before any new layout, release 1.3's routed bank and top (after the
+``FREEZE`` ECO) were timed at 1.0 ns on their own parasitics, without a
+change (run 038). The parasitics are those that flat timing extracts,
+and ``make path-classes`` gives every endpoint one class by its worst
+path. The commands are ``make ECO=1 TIME_GRADE=1g flat-timing`` and
+``make ECO=1 TIME_GRADE=1g path-classes`` on release 1.3's build.
+
+The table below gives each class's failing endpoints (setup at SS below
+zero) and worst setup slack in ps. A dash marks a class that the view
+does not hold. No endpoint of any view fell below +8 ps of hold at FF.
+
+=========================================== ============ ============ ============
+Class                                       Bank alone   Top alone    Flat slice
+=========================================== ============ ============ ============
+SRAM read to tag compare, ECC, way select   0 / +8.85    --           0 / +19.75
+Replacement macro                           0 / +101.65  --           0 / +101.65
+Write-back and update                       2 / -2.80    --           8 / -2.80
+Other bank logic                            0 / +5.41    --           0 / +5.41
+Queue macros                                --           0 / +143.69  0 / +143.69
+Arbiter with aging                          --           0 / +137.30  0 / +137.30
+Crossbar                                    --           0 / +145.36  0 / +145.36
+Merges and response steering                --           0 / +98.95   0 / +98.95
+Other top logic (ring crossing bound)       --           0 / +64.49   0 / +64.49
+Bank to top, across the banks' pins         0 / +152.76  0 / +553.10  0 / +554.68
+Top to bank, across the banks' pins         0 / +156.25  0 / +347.24  0 / +347.04
+Local inputs, 450 ps                        --           0 / +52.52   0 / +58.32
+Remote inputs, 560 ps (``rreq``)            --           0 / +14.04   0 / +19.83
+Local outputs                               --           0 / +99.31   0 / +77.31
+Remote outputs                              --           0 / +64.38   0 / +42.37
+=========================================== ============ ============ ============
+
+In the bank alone, the banks' pins are its own ports against the 500 ps
+budgets; at the top alone they start or end at a bank's timing view.
+
+Only the write-back and update class fails, in each bank. Its worst
+path runs from ``u_victim.slot_valid[0]`` to
+``u_decide.decided_entries[767]`` through 24 cells (8 LVT, 6 RVT, 10
+SLVT) with 915.5 ps of cell delay, 18.9 ps of wire, one net of fanout 28
+and 27.3 ps of capture-clock skew against it. The second endpoint
+(-0.95 ps) starts at ``u_read.found_hit_entry[30]``. The planned fix is
+the cheapest: the RVT cells of both paths to LVT. A trial in the
+timer's memory alone, on the same wires, took the two endpoints to
++36.45 and +46.69 ps and left the bank's worst at +5.41 ps (other bank
+logic, a fanout of 64 from ``u_issue.stage_bypass``), with hold
+unchanged at +11.15 ps. Sizing the fanout-28 and fanout-64 drivers comes
+next, placement and skew after that. No class calls for a pipeline
+change.
+
+The SRAM read cycle keeps +8.85 ps in the bank (239.8 ps of macro
+clock-to-output, 15 stages). The ``rreq`` inputs, at +125.0 ps at
+900 MHz on the same view, keep +14.04 ps at the top alone and +19.83 ps
+flat, where the budget counts from the mean over all registers. The
+top's own logic keeps over +98 ps; its worst path is the ring crossing,
+whose bound is one core period. Every figure of the SRAMs and queue
+macros rests on their typical-only views, so those classes are
+estimates.
+
+15.3 Closure
+------------
+
+The grade is laid out anew from synthesis at 1.0 ns, with the flow of
+release 1.3 and three changes, each found on a layout of the grade and
+kept to the grade (run 039). The bank keeps release 1.3's core of
+154.656 x 136.08 um (``bank_CORE_SIZE``), where the 900 MHz grade sizes
+it from utilization, so that its outline and pins stay as they were.
+
+The failing class of section 15.2 was closed by the cheapest means, Vt
+and sizing: synthesis and the repair steps of the flow, run at the
+grade's period, took the write-back and update paths to +75.4 ps in
+the bank alone (18 cells: 6 LVT, 7 RVT, 5 SLVT). No placement, clock
+or pipeline change was needed, and no useful skew is used. The SLVT
+share rose from 0.9% to 1.0% in the bank and from 2.5% to 4.9% at the
+top.
+
+The first layout met setup with room (sign-off, slack and clocks only:
+bank +71.2 ps, top +45.0 ps; flat +35.9 ps) but missed hold at FF: bank
++8.04 ps, top +7.60 ps and flat +7.12 ps, the last on a spare flop's
+scan hop into a crossbar register behind a clock gate. Both levels lost
+3 to 8 ps of hold at FF between global and detailed routing (bank
++11.9 to +8.5 ps, top +15.0 to +7.1 ps in the flow's own timing),
+because the global routes price the clock wires short. The fix is a
+stage on each routed level, ``12_1_hold_eco`` in the bank and
+``10_1_hold_eco`` at the top, which repairs hold on the extracted wires
+to 12 ps and routes only the changed nets again, taking back a round
+that loses. On the first layout it added one hold cell in the bank and
+three at the top.
+
+The bank's hold repair in the clock-tree and global-route stages padded
+ends that already met its 10 ps margin, as it has since release 1.0.
+The grade repairs to the margin alone, as the top does, and leaves the
+last misses to the hold stage, which then added 173 cells on the routed
+bank (hold +6.0 to +12.1 ps). The bank's hold cells fell from 2,587 to
+1,830. The top's clock tree needed no cell before the banks' ``clk``
+pins (section 14.2): its estimates put the banks' registers 0.3 ps
+before the top's at FF and 9.9 ps at SS.
+
+The layouts, by the flow's own timing and by flat timing of the final
+layouts (setup at SS, hold at FF, ``func``):
+
+============================== ============ ============ ============
+Figure                         First        With the     Bank to its
+                               layout       hold stages  margin
+============================== ============ ============ ============
+Bank, setup / hold             +66.1 /      +66.1 /      +57.9 /
+                               +8.5 ps      +12.5 ps     +12.1 ps
+Top, setup / hold              +35.4 /      +81.0 /      +81.0 /
+                               +7.1 ps      +12.7 ps     +12.4 ps
+Flat, setup all paths          +35.89 ps    +66.08 ps    +64.55 ps
+Flat, hold all paths           +7.12 ps     +12.50 ps    +12.01 ps
+Hold cells, bank / top         2,587 /      --           1,830 /
+                               2,774                     2,465
+============================== ============ ============ ============
+
+The flat figures of the last column are read with the constraints
+after the parasitics (section 15.4). The top's setup rose from the
+first layout to the second with the bank's new timing views, on the
+same flow. Flat timing puts the banks' registers 2.8 ps before the
+top's at FF and 15.9 ps at SS, and the grade's headroom, the period at
+which the worst flat path would just meet, is 1000 - 64.55 = 935.5 ps
+(1.07 GHz), since every path, the port paths included, loses the same
+amount.
+
+15.4 Budgets at 1.0 ns
+----------------------
+
+The neighbours' port delays stay, so each port path loses the whole
+111 ps, and the bank's ports share the shorter cycle with the top. The
+budgets below follow from the figures of section 10 at 1.0 ns.
+
+====================================================== ========== ==========
+Budget                                                 1.111 ns   1.000 ns
+====================================================== ========== ==========
+Local, scan and test ports, inside (less 450 and 35)   626 ps     515 ps
+Remote and snoop ports, inside (less 560 and 35)       516 ps     405 ps
+Bank port budget, in and out                           555 ps     500 ps
+Read cycle, macro pins to register (section 10.3)      806 ps     695 ps
+Crossing and reset bound                               1,111 ps   1,000 ps
+====================================================== ========== ==========
+
+The bank's budgets stay at half the cycle each way. With both levels in
+view, the paths across the banks' pins keep, at SS in ``func``:
+
+=================== ============================= =========== ===========
+Direction           Bank alone, at its 500 ps     Top alone,  Flat
+                    budget                        bank views
+=================== ============================= =========== ===========
+Bank to top         +183.26 ps                    +568.74 ps  +570.49 ps
+Top to bank         +175.85 ps                    +360.07 ps  +359.98 ps
+=================== ============================= =========== ===========
+
+Each direction keeps over 175 ps at each level, so neither budget
+calls for a move, and the layouts of run 034, where a bank repaired to
+a wide margin asked its inputs for data earlier, are not repeated. The
+narrowest interfaces are the remote inputs: ``rreq`` keeps +81.9 ps at
+the top alone and +92.9 ps flat, ``revict`` +89.9 and +100.8 ps.
+
+Flat timing now reads the constraints after the parasitics, so that
+the port budgets count from the register nearest the mean arrival with
+the wires in; read before them, the input ports' hold at FF read 3 ps
+worse (+9.01 against +12.01 ps). The parasitics are read again after
+the constraints, so that the outputs' loads are priced.

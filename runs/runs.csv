@@ -73,3 +73,10 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 036,top,FREEZE ECO on the new base with the run 034 map: sign-off FAIL (frozen: V4 and M5 of _07206_),128.1,0.0,8.6,,0,3282,18712,036_bank_clock_balance.rst
 036,top,FREEZE ECO on the new base; NOR2 of _00094_ and _07207_ for the next state; whole sign-off with --record (PASS),128.1,0.0,8.6,,0,3282,18712,036_bank_clock_balance.rst
 037,slice,release 1.3 (ce22bf1): make signoff --release from a clean checkout (PASS at both levels; 1 h 52 m),128.1,0.0,8.6,,0,3282,18712,037_release_1_3.rst
+038,slice,release 1.3's routed layouts timed at 1.0 ns (flat; no layout change),-2.8,-15.0,10.3,,,,,038_release_1_3_at_1ghz.rst
+039,bank,1 GHz grade first layout: final (flow figures),66.1,0.0,8.5,,0,3319.0,23339,039_grade_layouts.rst
+039,top,1 GHz grade first layout: final (flow figures; GR overflow 70),35.4,0.0,7.1,70,0,3313.4,19349,039_grade_layouts.rst
+039,bank,hold stage on the routed bank (1 cell),66.1,0.0,12.5,,0,3319.1,23340,039_grade_layouts.rst
+039,top,hold stage on the routed top (3 cells),81.0,0.0,12.7,,0,3260.0,19147,039_grade_layouts.rst
+039,bank,hold repaired to its margin; hold stage 173 cells,57.9,0.0,12.1,,0,3262.7,22594,039_grade_layouts.rst
+039,top,on that bank's views; hold stage 1 cell,81.0,0.0,12.4,482,0,3308.6,19687,039_grade_layouts.rst
