@@ -133,6 +133,7 @@ endef
 include flow/bank.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/crossing_detours.mk
 include scripts/reports.mk
 include flow/handoff.mk
 include scripts/handoff_check.mk

@@ -555,7 +555,7 @@ OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice bank
                   spare-check-bank spare-check-top
 OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad bank-latency-bad bench-invariants-bad vt-share-bad \
                   floorplan-targets-bad flat-timing-bad clock-slew-bad ir-map-bad spare-check-bad \
-                  lef-pins-bad path-classes-bad
+                  lef-pins-bad path-classes-bad crossing-detours-bad
 
 $(OWN_CHECKS) $(OWN_CHECKS_BAD): private THREADS := $(CHECK_THREADS)
 
