@@ -160,6 +160,8 @@ top_TOP_LOGIC_POWER_MW := $(if $(GRADE),8.49,7.64)
 top_PIN_MARGIN   := 1.0
 top_PIN_LAYERS_H := M4
 top_PIN_LAYERS_V := M5 M7
+# The 1 GHz grade takes release 1.3's pins from its pin table.
+top_PIN_REFERENCE := $(if $(GRADE),$(ROOT)/eco/release_1_3/wdir_slice.pins,none)
 
 # Placement, and the specification's share of SLVT cells
 top_PLACE_DENSITY  := 0.60
@@ -204,7 +206,10 @@ top_BANK_CLOCK_ROUNDS := 3
 # 51 ps there once the slew repair kept to the views' limits.
 top_SETUP_MARGIN := 50
 top_HOLD_MARGIN  := 15
-top_HOLD_ECO_MARGIN := 12
+# The routed top's hold stage keeps 15 ps, since flat timing counts the
+# input ports from the mean over all registers, which the banks' earlier
+# registers pull about 5 ps before the top's own mean at FF.
+top_HOLD_ECO_MARGIN := 15
 
 # Delay cells for hold repair alone, which the platform's *xp* pattern
 # bars: HB3 and HB4 add 30 to 40 ps at FF, where a BUFx2 adds 12 ps.
@@ -255,7 +260,7 @@ top_SETTINGS := THREADS WDIR_GRADE PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CEL
     QUEUE_CELL QUEUE_GAP QUEUE_EDGE_GAP MACRO_HALO TAP_CELL TAP_DISTANCE \
     M7_STRAP_GROUPS MESH_WIDTH MESH_PITCH MESH_OFFSET M8_VIA_ROWS BUMP_PITCH BUMP_PAD \
     IR_SUPPLY_V IR_LIMIT_PCT BANK_POWER_MW QUEUE_POWER_MW TOP_LOGIC_POWER_MW \
-    PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP \
+    PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PIN_REFERENCE PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP \
     SCAN_ENABLE RING_CLOCK SCAN_CHAINS SYNC_FIRST_STAGES TEST_MODE RESET_BYPASSES RESET_BYPASS_CELL SCAN_LANE_HEIGHT SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER \
     SCAN_OUTPUT_BUFFER CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW \
     QUEUE_CLOCK_PINS QUEUE_CLOCK_BUFFER BANK_LATENCY_DIR BANK_CLOCK_CELL BANK_CLOCK_STEP BANK_CLOCK_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_ECO_MARGIN HOLD_CELLS ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \
@@ -316,7 +321,7 @@ $(top_DIR)/layout/2_floorplan.odb: $(top_DIR)/stamps/2_floorplan.sum
 $(eval $(call layout_stage,top,2_1_scan_swap,$(top_DIR)/layout/2_floorplan.odb,scan_swap))
 $(eval $(call layout_stage,top,3_macros,$(top_DIR)/layout/2_1_scan_swap.odb,macros))
 $(eval $(call layout_stage,top,4_power_grid,$(top_DIR)/layout/3_macros.odb,power_grid))
-$(eval $(call layout_stage,top,5_pins,$(top_DIR)/layout/4_power_grid.odb,pins))
+$(eval $(call layout_stage,top,5_pins,$(top_DIR)/layout/4_power_grid.odb,pins,,$(filter-out none,$(top_PIN_REFERENCE))))
 $(eval $(call layout_stage,top,6_global_place,$(top_DIR)/layout/5_pins.odb,global_place))
 $(eval $(call layout_stage,top,6_1_spares,$(top_DIR)/layout/6_global_place.odb,spares,spares.tcl))
 $(eval $(call layout_stage,top,6_2_scan_stitch,$(top_DIR)/layout/6_1_spares.odb,scan_stitch))

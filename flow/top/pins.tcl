@@ -60,7 +60,51 @@ foreach {edge span patterns} $edges {
     }
 }
 
-place_pins -hor_layers [setting PIN_LAYERS_H] -ver_layers [setting PIN_LAYERS_V]
+# A grade that stands in for an earlier release takes every signal pin
+# from that release's pin table, on its layer and at its place.
+set reference [setting PIN_REFERENCE]
+if {$reference eq "none"} {
+    place_pins -hor_layers [setting PIN_LAYERS_H] -ver_layers [setting PIN_LAYERS_V]
+} else {
+    set handle [open $reference]
+    set placed {}
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^shape\s+(\S+)\s+\d+\s+(\S+)\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line \
+                -> name layer x0 y0 x1 y1] || $name in {VDD VSS}} {
+            continue
+        }
+        if {[dict exists $placed $name]} {
+            error "pins: $name has more than one shape in $reference"
+        }
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            error "pins: $reference names $name, which the top does not have"
+        }
+        set rect [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $units)} }]
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$rect
+        $pin setPlacementStatus PLACED
+        dict set placed $name $rect
+    }
+    close $handle
+
+    # Each pin must stand exactly where the table has it
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        set name [$port getName]
+        if {![dict exists $placed $name]} {
+            error "pins: $name is not in $reference"
+        }
+        set box [$port getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [dict get $placed $name]} {
+            error "pins: $name stands at [$box xMin] [$box yMin] [$box xMax] [$box yMax], not at [dict get $placed $name]"
+        }
+    }
+    puts "pins: [dict size $placed] pins placed from $reference"
+}
 
 # ==================================================================
 # Checks
