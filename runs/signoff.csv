@@ -51,6 +51,24 @@ wdir_slice,setup_slack_ns,0.128192
 wdir_slice,synth_cells,13145
 wdir_slice,timed_endpoints,23622
 wdir_slice,wire_length_um,221272
+wdir_slice_1g,bench_bank_latency_cycles,5
+wdir_slice_1g,bench_slice_latency_cycles,10
+wdir_slice_1g,bench_steady_end_ns,8921
+wdir_slice_1g,bench_steady_start_ns,6921
+wdir_slice_1g,bench_transactions_per_cycle,2
+wdir_slice_1g,cell_area_um2,3288.97
+wdir_slice_1g,core_area_um2,100091
+wdir_slice_1g,die_area_um2,100778
+wdir_slice_1g,excepted_endpoints,1068
+wdir_slice_1g,exceptions,10
+wdir_slice_1g,hold_slack_ns,0.010685
+wdir_slice_1g,max_delays_ns,1
+wdir_slice_1g,period_ns,1
+wdir_slice_1g,power_mw,132.137
+wdir_slice_1g,setup_slack_ns,0.059098
+wdir_slice_1g,synth_cells,13655
+wdir_slice_1g,timed_endpoints,23622
+wdir_slice_1g,wire_length_um,215435
 wdir_slice_eco,bench_bank_latency_cycles,5
 wdir_slice_eco,bench_slice_latency_cycles,10
 wdir_slice_eco,bench_steady_end_ns,9895.7
