@@ -795,3 +795,127 @@ cells that it drives, in a map of its own, and follows the route of
 release 1.3, which held every untouched net and changed only M1 to M4
 and V1 to V3 (Plan, section 13.3).
 
+
+12 The 1 GHz grade
+==================
+
+12.1 What changes for the chip
+------------------------------
+
+The 1 GHz grade (Plan, section 15) takes the place of the 900 MHz
+slice without a change to the chip's floorplan: the outline, every pin
+of both levels (layer and box), the bumps, the reserved M7 tracks and
+the port budgets are release 1.3's, and ``make GRADE=1g lef-pins``
+compares both abstracts with release 1.3's pin tables. The function is
+release 1.3's, ``FREEZE`` included, so the register map and ``ID``
+(0x57440C03) are the same. What the chip sees differ in are the core
+clock (``clk`` at 1.0 ns, with the same 35 ps setup and 8 ps hold
+uncertainty), the timing views, the scan chains' lengths and polarity,
+the spare islands, and the power and drop of sections 12.4 and 12.5.
+
+The views have the names of section 9 and are written by ``make
+GRADE=1g handoff`` into ``build/handoff_1g``, one folder a level; the
+grade's bank views also carry the bank's clock latency files. The
+constraints read the grade from ``WDIR_GRADE``, which the delivered SDC
+files have resolved.
+
+12.2 Clock arrival
+------------------
+
+Flat timing of the grade's final layouts (run 040), ``func``:
+
+=========================================== ============ ============
+Mean ``clk`` arrival                        SS           FF
+=========================================== ============ ============
+Banks' registers (13,668)                   364.5 ps     221.8 ps
+Top's registers (5,313)                     381.5 ps     226.7 ps
+Top's port registers (523)                  383.0 ps     229.7 ps
+All registers                               369.3 ps     223.1 ps
+=========================================== ============ ============
+
+The banks' registers clock 4.8 ps (FF) and 17.0 ps (SS) before the
+top's. The top's tree stage needed no cell before the banks' ``clk``
+pins, since its estimates put the gap at FF under half a step (Plan,
+section 14.2).
+
+12.3 Scan
+---------
+
+Every chain of the grade shifts in simulation (``make GRADE=1g
+scan-shift-top``). Each flop inverts, so a chain with an odd number of
+flops inverts the pattern.
+
+======== ========================== ======== ========
+Chains   Level                      Flops    Pattern
+======== ========================== ======== ========
+0 to 15  Banks (4b to 4b+3 in bank  853, 853, inverted
+         b, in that order)          853, 851
+16       Top, ``clk``               1,769    inverted
+17       Top, ``clk``               1,771    inverted
+18       Top, ``clk``               1,769    inverted
+19       Top, ``ring_clk``          117      inverted
+======== ========================== ======== ========
+
+The grade's spare islands are its own: 15 in the bank (420 spares, 1.86%
+of its cells, every logic cell within 29.1 um) and 22 at the top (440,
+2.30%, within 27.0 um), each with release 1.3's mix. A later ECO of the
+grade takes them from the grade's final DEF.
+
+12.4 Port timing
+----------------
+
+The slack that the grade leaves at each interface, on the final layout
+of run 040 (``make GRADE=1g port-timing``: the routed top with the
+banks' timing views and the top's sign-off parasitics), against the
+same budgets as section 6. The worst setup, +50.0 ps from
+``snp_ready``, is the path that sets the top's sign-off setup, where it
+reads +59.1 ps: from the same Liberty files, read in another order, this
+timing gives the path's two SLVT cells 8.5 ps more delay than the
+sign-off does (``OA33x2`` 44.9 against 40.4 ps, ``AO221x1`` 32.7 against
+28.7 ps), with the same reference register and clock. The cause was not
+traced. The worst hold, +10.1 ps into ``levict``, lies 0.6 ps below the
+sign-off's +10.7 ps. Flat timing, which counts the budgets from the
+mean over all registers, reads +61.98 ps of setup into ``snp`` and
++9.73 ps of hold at FF from the input ports.
+
+============ ====== ============ ============== ============ ============== ============
+Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold FF shift
+============ ====== ============ ============== ============ ============== ============
+``lreq``     in     450 ps       196.6 ps       10.7 ps      6,647 ps       10.7 ps
+``lreq``     out    450 ps       142.1 ps       68.7 ps      3,475 ps       68.7 ps
+``levict``   in     450 ps       170.1 ps       10.1 ps      6,620 ps       10.1 ps
+``levict``   out    450 ps       144.7 ps       67.6 ps      3,477 ps       67.6 ps
+``lrsp``     in     450 ps       215.4 ps       20.1 ps      6,665 ps       20.1 ps
+``lrsp``     out    450 ps       174.8 ps       58.9 ps      3,508 ps       58.9 ps
+``rreq``     in     560 ps       109.9 ps       12.4 ps      6,670 ps       12.4 ps
+``rreq``     out    560 ps       118.1 ps       68.0 ps      3,563 ps       68.0 ps
+``revict``   in     560 ps       83.8 ps        11.1 ps      6,644 ps       11.1 ps
+``revict``   out    560 ps       117.8 ps       57.9 ps      3,563 ps       57.9 ps
+``rrsp``     in     560 ps       110.0 ps       17.9 ps      6,670 ps       17.9 ps
+``rrsp``     out    560 ps       118.3 ps       52.9 ps      3,564 ps       52.9 ps
+``snp``      in     560 ps       50.0 ps        18.4 ps      6,610 ps       18.4 ps
+``snp``      out    560 ps       117.3 ps       42.9 ps      3,562 ps       42.9 ps
+``ring``     in     4 ns         851.7 ps       26.5 ps      3,540 ps       26.5 ps
+``ring``     out    4 ns         5,522 ps       73.5 ps      3,540 ps       73.5 ps
+============ ====== ============ ============== ============ ============== ============
+
+12.5 Power and drop
+-------------------
+
+The grade's peak power, from the sign-off power checks of run 040 with
+the workload run at 1.0 ns, is 132.14 mW for the slice (30.09 mW in
+each bank), against 130.77 mW at 900 MHz: the SRAMs and queue macros,
+112.4 mW of it, count with the specification's estimates at full rate,
+which the limits keep at their 900 MHz values. ``doc/power_table_1g.rst`` holds the table
+by partition and macro.
+
+The drop maps take the SRAM estimates times 1.111 for the grade's clock
+rate, at 1.25 times the peak (180.16 mW for the slice, 41.15 mW a bank):
+the worst sum is 1.314% of 0.70 V (VDD at ``u_bank2``), against 3%
+(``doc/ir_drop_table_1g.rst``, maps ``doc/images/ir_1g_vdd.png`` and
+``ir_1g_vss.png``). The sign-off's own drop checks, at the unscaled
+estimates, read 1.632% for the top's grid against its share of 1.9% and
+0.454% in the bank against 0.5%; scaled to 1.25 times, their worst sum
+is 2.468%. Scaled by 1.111 as well, the top's grid would read about
+1.80% and that sum about 2.73%, each under its limit, so the grid, the
+M8 and M9 straps and the bumps stay as in release 1.3.

@@ -1659,31 +1659,45 @@ bank (hold +6.0 to +12.1 ps). The bank's hold cells fell from 2,587 to
 pins (section 14.2): its estimates put the banks' registers 0.3 ps
 before the top's at FF and 9.9 ps at SS.
 
+The first top placed its pins anew, and 500 of its 546 signal pins
+stood elsewhere or on another layer than release 1.3's, so it was no
+drop-in. The grade's pin stage now places every signal pin on the layer
+and at the box of release 1.3's pin table (``eco/release_1_3``, written
+from release 1.3's hand-off LEF by ``scripts/lef_pins.py``), and stops
+if any differs; ``make lef-pins`` compares both levels' abstracts with
+those tables. With the pins fixed, flat timing counted the input ports'
+hold from a mean that the banks' earlier registers pull about 5 ps
+before the top's own at FF, and read +7.15 ps into ``snp_ready``. The
+top's hold stage therefore keeps 15 ps (40 hold cells), which gave
++9.73 ps.
+
 The layouts, by the flow's own timing and by flat timing of the final
 layouts (setup at SS, hold at FF, ``func``):
 
-============================== ============ ============ ============
-Figure                         First        With the     Bank to its
-                               layout       hold stages  margin
-============================== ============ ============ ============
-Bank, setup / hold             +66.1 /      +66.1 /      +57.9 /
-                               +8.5 ps      +12.5 ps     +12.1 ps
-Top, setup / hold              +35.4 /      +81.0 /      +81.0 /
-                               +7.1 ps      +12.7 ps     +12.4 ps
-Flat, setup all paths          +35.89 ps    +66.08 ps    +64.55 ps
-Flat, hold all paths           +7.12 ps     +12.50 ps    +12.01 ps
-Hold cells, bank / top         2,587 /      --           1,830 /
-                               2,774                     2,465
-============================== ============ ============ ============
+============================ ========== ========== ========== ==========
+Figure                       First      Hold       Bank to    Release
+                             layout     stages     margin     1.3's pins
+============================ ========== ========== ========== ==========
+Bank, setup / hold           +66.1 /    +66.1 /    +57.9 /    as before
+                             +8.5 ps    +12.5 ps   +12.1 ps
+Top, setup / hold            +35.4 /    +81.0 /    +81.0 /    +45.7 /
+                             +7.1 ps    +12.7 ps   +12.4 ps   +15.1 ps
+Flat, setup all paths        +35.89 ps  +66.08 ps  +64.55 ps  +61.98 ps
+Flat, hold all paths         +7.12 ps   +12.50 ps  +12.01 ps  +9.73 ps
+Hold cells, bank / top       2,587 /    --         1,830 /    1,830 /
+                             2,774                 2,465      2,329
+Top's pins as release 1.3's  no         no         no         yes
+============================ ========== ========== ========== ==========
 
-The flat figures of the last column are read with the constraints
+The flat figures of the last two columns are read with the constraints
 after the parasitics (section 15.4). The top's setup rose from the
 first layout to the second with the bank's new timing views, on the
-same flow. Flat timing puts the banks' registers 2.8 ps before the
-top's at FF and 15.9 ps at SS, and the grade's headroom, the period at
-which the worst flat path would just meet, is 1000 - 64.55 = 935.5 ps
-(1.07 GHz), since every path, the port paths included, loses the same
-amount.
+same flow, and fell in the last when the hold stage's first round took
+a path that setup shares. Flat timing of the last layout puts the
+banks' registers 4.8 ps before the top's at FF and 17.0 ps at SS. The
+grade's headroom, the period at which the worst flat path would just
+meet, is 1000 - 61.98 = 938.0 ps (1.066 GHz), since every path, the
+port paths included, loses the same amount.
 
 15.4 Budgets at 1.0 ns
 ----------------------
@@ -1709,18 +1723,120 @@ view, the paths across the banks' pins keep, at SS in ``func``:
 Direction           Bank alone, at its 500 ps     Top alone,  Flat
                     budget                        bank views
 =================== ============================= =========== ===========
-Bank to top         +183.26 ps                    +568.74 ps  +570.49 ps
-Top to bank         +175.85 ps                    +360.07 ps  +359.98 ps
+Bank to top         +183.26 ps                    +563.54 ps  +564.21 ps
+Top to bank         +175.85 ps                    +286.94 ps  +286.90 ps
 =================== ============================= =========== ===========
 
 Each direction keeps over 175 ps at each level, so neither budget
 calls for a move, and the layouts of run 034, where a bank repaired to
 a wide margin asked its inputs for data earlier, are not repeated. The
-narrowest interfaces are the remote inputs: ``rreq`` keeps +81.9 ps at
-the top alone and +92.9 ps flat, ``revict`` +89.9 and +100.8 ps.
+narrowest interfaces are the remote inputs: ``snp`` keeps +50.65 ps at
+the top alone and +61.98 ps flat (the worst flat path), ``revict``
++83.82 and +95.14 ps, ``rreq`` +110.28 and +121.61 ps. The figures are
+those of the final layouts (run 040) by ``make GRADE=1g path-classes``.
 
 Flat timing now reads the constraints after the parasitics, so that
 the port budgets count from the register nearest the mean arrival with
 the wires in; read before them, the input ports' hold at FF read 3 ps
 worse (+9.01 against +12.01 ps). The parasitics are read again after
 the constraints, so that the outputs' loads are priced.
+
+15.5 Hold cells
+---------------
+
+Hold cells are the instances named ``hold*`` in each final DEF.
+
+============================== ============ ============ ============
+Level                          Release 1.3  Grade, first Grade, final
+                                            layout       layout
+============================== ============ ============ ============
+Bank (each of four)            2,304        2,587        1,830
+Top                            2,683        2,774        2,329
+============================== ============ ============ ============
+
+The bank's fall comes from repairing to its margin (section 15.3): 173
+of its 1,830 cells were added by the hold stage on the routed bank. The
+top's hold stage added 40 cells at its 15 ps margin. Release 1.3's
+bank, repaired to its margin in run 030, missed its own hold and setup
+targets; the grade's bank meets them, since the routed hold stage mends
+what routing takes.
+
+15.6 Routing where the spine crosses the channel
+------------------------------------------------
+
+The top's global route reads tracks over the adjusted capacity where
+the spine crosses the channel: 717 in release 1.3 and 514 in the
+grade's final layout (the first route's total). The overflow lies in the
+mouth of the east channel, x 181 to 194 um and y 140.8 to 152.8 um, on
+the horizontal layers (M2, M4 and M6), and detailed routing ends clean
+at both grades. The picture below, drawn by ``make GRADE=1g
+crossing-detours`` on the grade's final layout, shows the overflowed
+gcells over the die (yellow one track over, dark red five or more), the
+pins of the nets through them (blue) and the east banks' pins
+(magenta).
+
+.. image:: images/crossing_overflow_1g.png
+   :width: 600
+   :alt: Global-route overflow at the mouth of the east channel
+
+The cause is the placement of the crossbar. The east banks' half of it
+(the ``slot_word`` registers of ``g_bank[1]`` and ``g_bank[3]``) takes
+its data from the queue words in the spine and feeds the east banks'
+``in_data`` pins, which face the spine at x 183.546 um. The spine near
+the crossing is full at the placement density of 0.60, so global
+placement puts 310 (release 1.3) to 365 of those 512 registers into the
+east channel, and every such bit crosses the 11.88 um mouth twice. The
+capacity there is the same in every release: the core grid's M5 strap
+pairs every 2.16 um drop via stacks onto each rail of the channel, which
+cuts the horizontal tracks of those gcell columns to 8 to 13.
+
+One fix at the cause was tried at global route on the grade's top:
+a placement density of 0.68, so that the spine keeps more of the
+crossbar. It moved only 58 of the 365 registers back (307 stayed in the
+channel), cut the overflow from 482 to 310 tracks, and took the setup
+slack at global route from +72.3 to +6.0 ps, so it was not kept. A
+finer M5 pitch over the channel would add capacity but changes the
+grid, and was not tried.
+
+The overflow is therefore shown to put no detour on a path that is
+critical at 1 GHz. ``make crossing-detours`` takes every net with a wire
+through the overflowed gcells, compares its routed length with a
+Steiner estimate and times it flat at SS. On the grade's final layout
+1,096 nets pass through the 286 overflowed gcells; 31 are routed over
+1.2 times their estimate (worst setup slack +155.4 ps) and 2 over 1.5
+(+161.3 ps), against the 50 ps that the check takes as critical. The
+least slack of any net through the overflow is +62.0 ps, on two clock
+nets of the tree's trunk, which carry the worst slack of their domain
+with no detour (1.00 and 1.02); the least of a signal net is +115.6 ps.
+
+15.7 Power and drop
+-------------------
+
+The workload runs at 1.0 ns, so the sign-off's power is that of 1 GHz
+with the grade's SLVT leakage in: 132.14 mW for the slice and 30.09 mW
+a bank, against 130.77 mW and 29.87 mW at 900 MHz (run 040). The SRAMs
+and queue macros, 112.4 mW of it, count with the specification's
+estimates at full rate, which the locked limits keep at their 900 MHz
+values; the logic's power rose by 7%, from 18.4 to 19.7 mW.
+
+The top's grid read 1.62% of its 1.9% share at 900 MHz. Scaled by the
+clock rate alone it would read 1.80%, under the share, so the grid, M8
+and M9 and the bumps stay as in release 1.3. The sign-off read 1.632%
+for the top's grid and 0.454% in the bank (share 0.5%), at the
+unscaled SRAM estimates. The project's drop maps take the SRAM
+estimates times 1.111 and solve both levels at 1.25 times the peak:
+the worst sum is 1.314% of 0.70 V (VDD at ``u_bank2``), against 3%.
+
+15.8 Sign-off
+-------------
+
+Both levels were signed off whole with ``--record`` (run 040):
+``SIGNOFF PASS wdir_bank_1g`` with 28 checks and ``SIGNOFF PASS
+wdir_slice_1g`` with 29, each with the grade's goals of +10 ps setup and
++8 ps hold. Every own check of the grade passes on the final layouts:
+flat timing at 1.0 ns, the spares, the chains and their shift
+simulation, the reset simulations, the bank latency and invariants,
+the drop maps, SLVT, the floorplan targets, the clock slews, the
+hand-off views with their loading check, their port arcs against flat
+timing and the route across the slice's abstract, and ``make lef-pins``
+against release 1.3's abstracts.

@@ -80,3 +80,6 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 039,top,hold stage on the routed top (3 cells),81.0,0.0,12.7,,0,3260.0,19147,039_grade_layouts.rst
 039,bank,hold repaired to its margin; hold stage 173 cells,57.9,0.0,12.1,,0,3262.7,22594,039_grade_layouts.rst
 039,top,on that bank's views; hold stage 1 cell,81.0,0.0,12.4,482,0,3308.6,19687,039_grade_layouts.rst
+040,bank,1 GHz grade: whole sign-off with --record (PASS 28),59.5,0.0,11.0,,0,3262.7,22594,040_grade_signoff.rst
+040,top,1 GHz grade first top: whole sign-off PASS (29) but 500 pins off release 1.3's (lef-pins FAIL); not kept,84.3,0.0,11.7,482,0,3308.6,19687,040_grade_signoff.rst
+040,top,1 GHz grade top with release 1.3's pins; hold stage at 15 ps; whole sign-off with --record (PASS 29),59.1,0.0,10.7,514,0,3289.0,19165,040_grade_signoff.rst

@@ -169,7 +169,10 @@ def write_table(options, rows, bank, top, supply):
     rule = "=" * 5 + " " + "=" * 9 + " " + " ".join(["=" * 10] * 5)
     text = (f"The static drop below is solved on the final layouts of {options.run} at 1.25 times "
             f"the peak power of its sign-off power check, {1250 * top['power_w']:.2f} mW for the slice and "
-            f"{1250 * bank['power_w']:.2f} mW in each bank. The top's column gives the worst drop of the "
+            f"{1250 * bank['power_w']:.2f} mW in each bank"
+            + (f", with the specification's SRAM estimates, which stand for 900 MHz, times {options.macro_rate:g} "
+               "for the grade's clock rate" if options.macro_rate != 1.0 else "")
+            + ". The top's column gives the worst drop of the "
             "top's own cells, and at each bank instance the drop where the top feeds it. The bank's "
             "column is the bank's own worst drop, solved with its pins held at the supply, and the sum "
             "is the drop at the bank's worst cell in that position. Percentages are of "
@@ -227,6 +230,8 @@ def main():
     parser.add_argument("--bank-only", action="store_true")
     parser.add_argument("--table", type=pathlib.Path, help="drop table to write, reStructuredText")
     parser.add_argument("--run", default="", help="run named in the table")
+    parser.add_argument("--macro-rate", type=float, default=1.0,
+                        help="factor on the SRAM estimates that the maps were solved with, for the table's text")
     parser.add_argument("--pictures", help="stem of the maps for the documents, scaled to each rail's worst drop")
     parser.add_argument("--signoff", nargs=2, type=pathlib.Path, metavar=("BANK", "SLICE"),
                         help="sign-off report folders, whose drop the table adds")

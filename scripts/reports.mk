@@ -54,7 +54,7 @@ IR_PICTURES := $(ROOT)/doc/images/ir$(GRADE_SUFFIX)
 .PHONY: ir-maps
 ir-maps: ir-map
 	@python3 $(ROOT)/scripts/ir_map.py $(IR_CHECK_DIR) --supply-v $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
-	    --run "$(RUN_NAME)" --table $(IR_TABLE) --pictures $(IR_PICTURES) \
+	    --run "$(RUN_NAME)" --table $(IR_TABLE) --pictures $(IR_PICTURES) --macro-rate $(IR_MACRO_RATE) \
 	    --signoff $(bank_SIGNOFF_DIR) $(slice_SIGNOFF_DIR) > $(IR_CHECK_DIR)/documents.log 2>&1; \
 	  status=$$?; [ -f $(IR_TABLE) ] && sed -n '/^====/,$$p' $(IR_TABLE); \
 	  $(call verdict,ir_map,$(IR_CHECK_DIR)/documents.log,$$status)

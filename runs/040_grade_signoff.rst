@@ -1,0 +1,85 @@
+===============================================
+Run 040: the 1 GHz grade signed off
+===============================================
+
+1 Run
+=====
+
+The bank of run 039 and the top laid out again with release 1.3's
+pins were signed off whole, each with ``--record``, and every own check
+and hand-off check ran on them. Commands::
+
+    make GRADE=1g signoff-bank SIGNOFF_FLAGS=--record
+    make GRADE=1g signoff-slice SIGNOFF_FLAGS=--record
+    make GRADE=1g checks handoff handoff-check handoff-arcs handoff-route lef-pins reports
+
+The bank took 30 minutes, the top 61.
+
+2 The top's pins
+================
+
+The first whole sign-off of the top passed (setup +84.3 ps, hold
++11.7 ps), but ``make GRADE=1g lef-pins`` then found 500 differences
+from release 1.3's slice abstract: 281 pins moved along their edge and
+219 on another layer, since the pin stage had placed them anew::
+
+    lef_pins: FAIL, 500 differences of build/handoff_1g/wdir_slice/wdir_slice.lef
+      from eco/release_1_3/wdir_slice.pins, 546 signal and 2 supply pins (681 shapes) compared
+
+The pin stage now takes every signal pin from release 1.3's table and
+stops if one differs. The top was laid out again from that stage on. Flat
+timing then read +7.15 ps of hold at FF into ``snp_ready``, which the
+top's hold stage raised to +9.73 ps at a margin of 15 ps (40 cells).
+``make GRADE=1g lef-pins`` passes on both levels. The first top's
+record was not kept.
+
+3 Sign-off
+==========
+
+=============================== ================== ==================
+Figure                          ``wdir_bank_1g``   ``wdir_slice_1g``
+=============================== ================== ==================
+Verdict                         SIGNOFF PASS, 28   SIGNOFF PASS, 29
+                                checks             checks
+Setup, SS, ``func``             +59.5 ps           +59.1 ps
+Hold, FF                        +11.0 ps           +10.7 ps
+Setup, SS, ``shift``            +6,678 ps          +237.3 ps
+Port register skew              6.3 ps             16.7 ps
+Clock latency, skew             204.6, 17.6 ps     382.9, 27.9 ps
+Power at 1.0 ns (TT)            30.09 mW           132.14 mW
+Static drop, worst rail         0.454% (0.5%)      1.632% (1.9%)
+Mutants, all and control        100% and 95%       96.7% and 100%
+Line and branch coverage        100%               100%
+Placed cells                    22,594             19,165
+=============================== ================== ==================
+
+Both configurations hold the grade's goals (setup at least +10 ps, hold
+at least +8 ps), which passed with the outline, throughput (2.0) and
+latency (10 and 5 cycles) goals. The sign-off's power and drop take the
+SRAMs at the specification's estimates, which stand for 900 MHz.
+
+4 Own checks
+============
+
+Flat timing of the final layouts::
+
+    func   setup slow  registers     64.55 ps  across the banks' pins    115.56 ps  all paths     61.98 ps
+    func   hold fast   registers     12.09 ps  across the banks' pins     16.98 ps  all paths      9.73 ps
+    flat_timing: PASS, func meets the setup target at SS and the hold target at FF on extracted parasitics
+    shift  setup slow  registers    221.12 ps  across the banks' pins   6366.75 ps  all paths    221.12 ps
+    flat_timing: PASS, shift meets the setup target at SS and the hold target at FF on extracted parasitics
+
+Every chain shifts (16 bank chains of 851 to 853 flops, top chains of
+1,769, 1,771, 1,769 and 117), the reset simulations, bank latency,
+bench invariants, SLVT (1.0% and 5.6%), floorplan targets, clock slew,
+spares (bank 15 islands, 1.86%, 29.1 um; top 22 islands, 2.30%,
+27.0 um) and ``crossing-detours`` (2 nets over 1.5 times their
+estimate, worst slack +161.3 ps) pass.
+
+5 Also run
+==========
+
+The head's 900 MHz flow was run from a clean build folder
+(``make handoff-bank final-top`` and ``make ECO=1 final-top``): the
+final bank DEF and the final DEF of the top after the ECO equal those
+of release 1.3's release run (run 037) byte for byte.
