@@ -11,7 +11,8 @@ and hand-off check ran on them. Commands::
 
     make GRADE=1g signoff-bank SIGNOFF_FLAGS=--record
     make GRADE=1g signoff-slice SIGNOFF_FLAGS=--record
-    make GRADE=1g checks handoff handoff-check handoff-arcs handoff-route lef-pins reports
+    make GRADE=1g flat-timing port-timing ir-map      # and each other own check
+    make GRADE=1g handoff handoff-check handoff-arcs handoff-route lef-pins reports
 
 The bank took 30 minutes, the top 61.
 
@@ -74,7 +75,16 @@ Every chain shifts (16 bank chains of 851 to 853 flops, top chains of
 bench invariants, SLVT (1.0% and 5.6%), floorplan targets, clock slew,
 spares (bank 15 islands, 1.86%, 29.1 um; top 22 islands, 2.30%,
 27.0 um) and ``crossing-detours`` (2 nets over 1.5 times their
-estimate, worst slack +161.3 ps) pass.
+estimate, worst slack +161.3 ps) pass. The drop maps, with the SRAM
+estimates times 1.111, read a worst sum of 1.314% (VDD at ``u_bank2``)::
+
+    ir_map: PASS, static drop within 3.0% of 0.7 V on both rails, at the top and in every bank
+
+The hand-off views load as cells at every corner and mode
+(``handoff-check``), their 4,368 port arcs lie within 0 to 10 ps of flat
+timing on the safe side (``handoff-arcs``), 1,787 nets route straight
+across the slice's abstract on the reserved M7 tracks
+(``handoff-route``), and ``lef-pins`` passes on both abstracts.
 
 5 Also run
 ==========
