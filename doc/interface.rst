@@ -15,8 +15,9 @@ control and error counts.
 
 The slice holds 4 banks of 256 sets with 12 ways (``WAYS``). The line address
 selects the bank with its two lowest bits. The slice runs at 900 MHz on
-``clk``. The ring runs at up to 100 MHz on ``ring_clk``, which is
-asynchronous to ``clk``.
+``clk``, and its 1 GHz grade at 1 GHz, with the same ports, budgets and
+behaviour in cycles (Plan, section 15). The ring runs at up to 100 MHz
+on ``ring_clk``, which is asynchronous to ``clk``.
 
 2 Ports
 =======
