@@ -93,3 +93,11 @@ The head's 900 MHz flow was run from a clean build folder
 (``make handoff-bank final-top`` and ``make ECO=1 final-top``): the
 final bank DEF and the final DEF of the top after the ECO equal those
 of release 1.3's release run (run 037) byte for byte.
+
+A clean build of the grade from commit 10b5662 in an empty folder
+(``make GRADE=1g handoff-bank final-top``, 6 minutes) gave final DEFs
+equal byte for byte to those signed off, so the grade's layouts are
+rebuilt exactly from the checkout::
+
+    9a00afcb3b7d1739c1dedd874de8d7d566f8b1be27feb65487c2430c2f97a211  wdir_bank_1g/final/wdir_bank.def
+    56908df0b9d0d8e80073ecbcabf82b324834e7a9d7b17513f956f9228f398cf4  wdir_slice_1g/final/wdir_slice.def
