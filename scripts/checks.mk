@@ -551,8 +551,8 @@ spare-check-bad: $(bank_DIR)/settings.sh $(bank_CHECK_LAYOUT)
 # ==================================================================
 
 OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice bank-latency bench-invariants \
-                  vt-share-bank vt-share-top floorplan-targets-top flat-timing clock-slew-bank clock-slew-top ir-map \
-                  spare-check-bank spare-check-top
+                  vt-share-bank vt-share-top floorplan-targets-top flat-timing crossing-detours clock-slew-bank \
+                  clock-slew-top ir-map spare-check-bank spare-check-top
 OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad bank-latency-bad bench-invariants-bad vt-share-bad \
                   floorplan-targets-bad flat-timing-bad clock-slew-bad ir-map-bad spare-check-bad \
                   lef-pins-bad path-classes-bad crossing-detours-bad
