@@ -845,16 +845,16 @@ Every chain of the grade shifts in simulation (``make GRADE=1g
 scan-shift-top``). Each flop inverts, so a chain with an odd number of
 flops inverts the pattern.
 
-======== ========================== ======== ========
-Chains   Level                      Flops    Pattern
-======== ========================== ======== ========
-0 to 15  Banks (4b to 4b+3 in bank  853, 853, inverted
+======== ========================== ========== ========
+Chains   Level                      Flops      Pattern
+======== ========================== ========== ========
+0 to 15  Banks (4b to 4b+3 in bank  853, 853,  inverted
          b, in that order)          853, 851
-16       Top, ``clk``               1,769    inverted
-17       Top, ``clk``               1,771    inverted
-18       Top, ``clk``               1,769    inverted
-19       Top, ``ring_clk``          117      inverted
-======== ========================== ======== ========
+16       Top, ``clk``               1,769      inverted
+17       Top, ``clk``               1,771      inverted
+18       Top, ``clk``               1,769      inverted
+19       Top, ``ring_clk``          117        inverted
+======== ========================== ========== ========
 
 The grade's spare islands are its own: 15 in the bank (420 spares, 1.86%
 of its cells, every logic cell within 29.1 um) and 22 at the top (440,
