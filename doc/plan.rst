@@ -1790,13 +1790,18 @@ capacity there is the same in every release: the core grid's M5 strap
 pairs every 2.16 um drop via stacks onto each rail of the channel, which
 cuts the horizontal tracks of those gcell columns to 8 to 13.
 
-One fix at the cause was tried at global route on the grade's top:
-a placement density of 0.68, so that the spine keeps more of the
-crossbar. It moved only 58 of the 365 registers back (307 stayed in the
-channel), cut the overflow from 482 to 310 tracks, and took the setup
-slack at global route from +72.3 to +6.0 ps, so it was not kept. A
-finer M5 pitch over the channel would add capacity but changes the
-grid, and was not tried.
+Two fixes at the cause were tried at global route on the grade's top,
+each in a scratch build. A placement density of 0.68, so that the spine
+keeps more of the crossbar, moved only 58 of the 365 registers back
+(307 stayed in the channel), cut the overflow from 482 to 310 tracks,
+and took the setup slack at global route from +72.3 to +6.0 ps. A fence
+that held the east half of the crossbar (520 cells) in the spine's east
+half beside the crossing (x 171 to 183.5 um, y 105 to 190 um) kept every
+one of those registers out of the channel, but the spine could then not
+be routed: global routing ended 14,249 tracks over and stopped
+(GRT-0116). Neither was kept. A sparser M5 grid over the channel would
+add capacity there but changes the grid and its drop, and was not
+tried.
 
 The overflow is therefore shown to put no detour on a path that is
 critical at 1 GHz. ``make crossing-detours`` takes every net with a wire

@@ -101,3 +101,23 @@ rebuilt exactly from the checkout::
 
     9a00afcb3b7d1739c1dedd874de8d7d566f8b1be27feb65487c2430c2f97a211  wdir_bank_1g/final/wdir_bank.def
     56908df0b9d0d8e80073ecbcabf82b324834e7a9d7b17513f956f9228f398cf4  wdir_slice_1g/final/wdir_slice.def
+
+6 Trials at the crossing
+========================
+
+Two scratch builds tried to take the crossbar's east half out of the
+channel's mouth, each judged at global route on the grade's top
+(Plan, section 15.6):
+
+============================== ================ ============== ================
+Figure, 9_global_route         Grade (run 039)  Density 0.68   Fence in the
+                                                               spine
+============================== ================ ============== ================
+East slot registers in the     365 of 512       307            0
+channel
+Tracks over, first route       482              310            14,249 (stops,
+                                                               GRT-0116)
+Setup at global route          +72.3 ps         +6.0 ps        --
+============================== ================ ============== ================
+
+Neither was kept.
