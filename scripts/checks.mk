@@ -389,12 +389,15 @@ flat-timing: $(bank_DIR)/settings.sh $(top_DIR)/settings.sh
 # the banks' timing views. A figure for the integration notes, judged
 # by the top's sign-off.
 PORT_SPEF ?= $(BUILD)/signoff/$(slice_CONFIG)/parasitics/SS.spef
+# 1 is laypnr's default; 0 times a gate's inputs that carry one signal
+# one by one, as the sign-off's timing does.
+PORT_JOINT_INPUTS ?= 1
 .PHONY: port-timing
 port-timing: $(top_DIR)/settings.sh $(top_BANK_SLOW_LIB) $(top_BANK_FAST_LIB)
 	@test -f $(FLAT_CHECK_DIR)/top.spef || { echo "port_timing: FAIL, run make flat-timing first"; exit 1; }
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
-	  (source $(top_DIR)/settings.sh && export PORT_IN=$(FLAT_CHECK_DIR) PORT_SPEF=$(PORT_SPEF) PORT_MODE=$$mode LEVEL_SDC=$(top_SDC) \
+	  (source $(top_DIR)/settings.sh && export PORT_IN=$(FLAT_CHECK_DIR) PORT_SPEF=$(PORT_SPEF) PORT_MODE=$$mode LEVEL_SDC=$(top_SDC) PORT_JOINT_INPUTS=$(PORT_JOINT_INPUTS) \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(top_MACRO_LIBS)" \
 	    BANK_SLOW_LIB=$(top_BANK_SLOW_LIB) BANK_FAST_LIB=$(top_BANK_FAST_LIB) && \
 	   $(call layout_check,$(ROOT)/scripts/port_timing.tcl,$(FLAT_CHECK_DIR)/ports_$$mode.log)); status=$$?; \

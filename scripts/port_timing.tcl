@@ -42,6 +42,17 @@ foreach lib [concat [setting FAST_LIBS] [setting MACRO_LIBS] [setting BANK_FAST_
 read_verilog $in/top.v
 link_design [setting DESIGN]
 
+# laypnr times the inputs of a gate that carry one signal as switching
+# together (set_joint_inputs 1, its default), which adds about 4 ps to
+# such a gate at SS; the sign-off's timing does not. PORT_JOINT_INPUTS 0
+# reads the ports with the sign-off's delay model.
+set joint [setting PORT_JOINT_INPUTS]
+if {$joint ni {0 1}} {
+    give_up "PORT_JOINT_INPUTS is $joint, not 0 or 1"
+}
+set_joint_inputs $joint
+puts "port_timing: inputs that carry one signal timed [expr {$joint ? {as switching together} : {one by one}}]"
+
 # Parasitics come first, because the constraints place the port
 # budgets at the mean clock arrival that they give.
 read_spef [setting PORT_SPEF]
