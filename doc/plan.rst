@@ -1845,3 +1845,10 @@ the drop maps, SLVT, the floorplan targets, the clock slews, the
 hand-off views with their loading check, their port arcs against flat
 timing and the route across the slice's abstract, and ``make lef-pins``
 against release 1.3's abstracts.
+
+Release 1.4 is commit 2ab0823. Its release run, ``make GRADE=1g signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout beside the locked
+limits with an empty home folder, passed at both levels (29 and 30
+checks under the release bars) with every own and hand-off check, in
+1 hour 46 minutes, and rebuilt both final DEFs equal to those signed off
+(run 042).

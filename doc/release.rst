@@ -1,15 +1,17 @@
 ===========================
-Wallisite-DIR release 1.3
+Wallisite-DIR release 1.4
 ===========================
 
 1 Release
 =========
 
-Release 1.4, the 1 GHz grade of the slice (section 10), is signed off
-at both levels (run 040). Its release commit is 2ab0823, and it awaits
-its release run, ``make GRADE=1g signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of that commit; until then the released slice is release
-1.3, the 900 MHz grade, described below.
+Release 1.4 is the 1 GHz grade of the slice (section 10), commit
+2ab0823, signed off at both levels in run 040. ``make GRADE=1g signoff
+SIGNOFF_FLAGS=--release`` ran whole from a clean checkout of it, with
+the hand-off views and all their checks inside it, and passed at every
+level in 1 hour 46 minutes (run 042). The 900 MHz grade stays release
+1.3, described below; a chip takes either grade in the same outline,
+with the same pins and bumps.
 
 Release 1.3 lays both levels out again with spare islands, carrying
 release 1.2's function, and adds ``FREEZE`` to the register ring as a
@@ -44,6 +46,8 @@ handoff`` writes them from a clean checkout, one folder a level, and
 tool and the timer, ``make handoff-arcs`` holds the slice's Liberty
 views to flat timing, and ``make handoff-route`` routes the chip's mesh
 wires across the slice's abstract. Integration notes, section 9, describes each view.
+``make GRADE=1g handoff`` writes release 1.4's views, with the same
+names, into ``build/handoff_1g`` (Integration Notes, section 12).
 
 ========================== =============================== ==============================
 View                       ``build/handoff/wdir_slice/``   ``build/handoff/wdir_bank/``
@@ -412,5 +416,7 @@ it. ``make GRADE=1g`` builds the grade into folders of its own.
   The top's first whole sign-off passed with pins that the pin stage had
   placed anew; ``make lef-pins`` failed it on 500 pins, so the pin stage
   now takes release 1.3's pin table and the top was laid out again.
-- Release commit 2ab0823. Not yet done: ``make GRADE=1g signoff
-  SIGNOFF_FLAGS=--release`` from a clean checkout of it.
+- Release commit 2ab0823. ``make GRADE=1g signoff
+  SIGNOFF_FLAGS=--release`` from a clean checkout of it passed at both
+  levels (29 and 30 checks), with every own and hand-off check, and
+  rebuilt both final DEFs equal to those of run 040 (run 042).

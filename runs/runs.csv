@@ -85,3 +85,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 040,top,1 GHz grade top with release 1.3's pins; hold stage at 15 ps; whole sign-off with --record (PASS 29),59.1,0.0,10.7,514,0,3289.0,19165,040_grade_signoff.rst
 040,top,trials at the crossing (scratch): density 0.68 (GR overflow 310, setup +6.0 at GR); fence in the spine (GR overflow 14249, stopped); not kept,,,,14249,,,,040_grade_signoff.rst
 041,top,port timing against sign-off: laypnr times inputs that carry one signal as switching together (+4.2 ps a gate); PORT_JOINT_INPUTS added; no layout changed,49.98,,,,,,,041_port_timing_delay_model.rst
+042,slice,release 1.4 (2ab0823): make GRADE=1g signoff --release from a clean checkout (PASS at both levels; 1 h 46 m),59.1,0.0,10.7,,0,3289.0,19165,042_release_1_4.rst
