@@ -44,39 +44,46 @@ SDC_HELPER_DIR := /opt/signoff
 
 include tools/tools.mk
 
-# Speed grades: GRADE empty builds the specification's 900 MHz grade
-# (release 1.3), GRADE=1g the 1 GHz grade (release 1.4), in folders and
-# sign-off configurations of their own. The constraints read the grade
-# from WDIR_GRADE, which every tool of the flow inherits.
+# Grades and the derivative: GRADE empty builds the specification's
+# 900 MHz grade (release 1.3), GRADE=1g the 1 GHz grade (release 1.4),
+# and GRADE=8w the 8-way derivative at 900 MHz (release 1.5, levels
+# wdir_bank_8w and wdir_slice_8w), each in folders and sign-off
+# configurations of their own. The constraints read the speed grade
+# from WDIR_GRADE, which every tool of the flow inherits: 1g for the
+# 1 GHz grade, 900m for the others.
 GRADE ?=
-ifneq ($(filter-out 1g,$(GRADE)),)
-$(error GRADE is empty for 900 MHz or 1g for 1 GHz, not '$(GRADE)')
+ifneq ($(filter-out 1g 8w,$(GRADE)),)
+$(error GRADE is empty for 900 MHz, 1g for 1 GHz or 8w for the 8-way derivative, not '$(GRADE)')
 endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+FAST_GRADE   := $(filter 1g,$(GRADE))
+DERIVATIVE   := $(filter 8w,$(GRADE))
 ifeq ($(origin WDIR_GRADE),command line)
 $(error WDIR_GRADE follows GRADE; give GRADE, or TIME_GRADE to time a build at another grade)
 endif
-export WDIR_GRADE := $(if $(GRADE),$(GRADE),900m)
+export WDIR_GRADE := $(if $(FAST_GRADE),1g,900m)
 
 # TIME_GRADE=1g times a finished build of the 900 MHz grade by the
 # 1 GHz constraints, in flat-timing and path-classes alone (Plan,
 # section 15.2). Nothing is laid out by it.
 TIME_GRADE     ?=
 TIME_GRADE_ENV := $(if $(TIME_GRADE),WDIR_GRADE=$(TIME_GRADE))
-CORE_PERIOD_NS := $(if $(GRADE),1.0,1.111)
+CORE_PERIOD_NS := $(if $(FAST_GRADE),1.0,1.111)
 
 # The RTL, reference model and testbench of the top are read from a
 # patched copy in the top's folder. The base carries release 1.2's
 # retry counters, and ECO=1 adds the FREEZE bit of the metal-only ECO
 # on the base's routed top. The 1 GHz grade is laid out anew, with
-# both patches synthesized into its base.
+# both patches synthesized into its base, and so is the 8-way
+# derivative, which adds its own patch of the associativity.
 ECO            ?=
 ifneq ($(and $(GRADE),$(ECO)),)
-$(error ECO=1 applies to the 900 MHz grade only)
+$(error ECO=1 applies to release 1.3's 900 MHz grade only)
 endif
 BASE_PATCHES   := eco/retry/rtl.patch eco/retry/bench.patch
 ECO_PATCHES    := $(BASE_PATCHES) eco/freeze/rtl.patch eco/freeze/bench.patch
-SOURCE_PATCHES := $(if $(ECO)$(GRADE),$(ECO_PATCHES),$(BASE_PATCHES))
+DERIVATIVE_PATCHES := derivative/ways8.patch
+SOURCE_PATCHES := $(if $(ECO)$(GRADE),$(ECO_PATCHES),$(BASE_PATCHES)) $(if $(DERIVATIVE),$(DERIVATIVE_PATCHES))
 bank_CONFIG    := wdir_bank$(GRADE_SUFFIX)
 slice_CONFIG   := $(if $(ECO),wdir_slice_eco,wdir_slice$(GRADE_SUFFIX))
 SOURCE_ROOT    := $(BUILD)/$(slice_CONFIG)/src
@@ -216,11 +223,12 @@ handoff: views-top handoff-views-bank
 # Three lanes run side by side, each step after the one before it, and
 # every step runs even after one fails. The verdicts are printed in
 # the lanes' order, and the last line counts them. A step marked 1g:
-# runs on the 1 GHz grade.
+# runs on the 1 GHz grade, one marked 8w: on the 8-way derivative.
 CI_LANE_SOURCES ?= function-slice function-slice-eco
 CI_LANE_LAYOUT  ?= function-bank place-bank check-bank check-bank-bad equivalence-bank \
                    early-bank detail-place-top early-slice checks-bad
-CI_LANE_GRADE   ?= 1g:bench-slice 1g:place-bank 1g:early-bank
+CI_LANE_GRADE   ?= 1g:bench-slice 1g:place-bank 1g:early-bank \
+                   8w:bench-slice 8w:place-bank 8w:equivalence-bank 8w:early-bank 8w:detail-place-top 8w:early-slice
 
 # The sign-off command runs eight of its jobs at a time in CI.
 CI_SIGNOFF_JOBS ?= 8
@@ -231,8 +239,8 @@ ci:
 	@for lane in "$(CI_LANE_SOURCES)" "$(CI_LANE_LAYOUT)" "$(CI_LANE_GRADE)"; do \
 	  ( for step in $$lane; do \
 	      start=$$(date +%s); \
-	      case $$step in 1g:*) grade=GRADE=1g;; *) grade=GRADE=;; esac; \
-	      if $(MAKE) --no-print-directory $$grade $${step#1g:} SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(BUILD)/ci/$$step.log 2>&1; then \
+	      case $$step in 1g:*|8w:*) grade=GRADE=$${step%%:*};; *) grade=GRADE=;; esac; \
+	      if $(MAKE) --no-print-directory $$grade $${step#*:} SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(BUILD)/ci/$$step.log 2>&1; then \
 	        verdict=PASS; else verdict=FAIL; fi; \
 	      echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)" > $(BUILD)/ci/$$step.verdict; \
 	    done ) & \
@@ -260,12 +268,14 @@ ci:
 # The base top itself is not signed off again, only shown to be the
 # signed-off layout. One whole sign-off runs at a time.
 # The 1 GHz grade has no ECO: its top is laid out with FREEZE in and
-# signed off itself.
+# signed off itself. So is the 8-way derivative's, whose pins are its
+# own and not compared with release 1.3's.
 SIGNOFF_STEPS_900M := handoff-bank signoff-bank final-top eco:eco-start-check eco:final-top eco:signoff-slice eco:checks \
                       eco:handoff eco:handoff-check eco:handoff-arcs eco:handoff-route eco:reports
 SIGNOFF_STEPS_1G   := handoff-bank signoff-bank final-top signoff-slice checks \
                       handoff handoff-check handoff-arcs handoff-route lef-pins reports
-SIGNOFF_STEPS ?= $(if $(GRADE),$(SIGNOFF_STEPS_1G),$(SIGNOFF_STEPS_900M))
+SIGNOFF_STEPS_8W   := $(filter-out lef-pins,$(SIGNOFF_STEPS_1G))
+SIGNOFF_STEPS ?= $(if $(FAST_GRADE),$(SIGNOFF_STEPS_1G),$(if $(DERIVATIVE),$(SIGNOFF_STEPS_8W),$(SIGNOFF_STEPS_900M)))
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no
 # item may stand open.

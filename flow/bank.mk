@@ -45,12 +45,14 @@ bank_LEVEL_DIR         := $(bank_DIR)/layout
 bank_LEVEL_SDC         := $(bank_SDC)
 bank_MACRO_LIBS        := $(bank_MACRO_LIBS)
 bank_UTILIZATION       := 0.54
-# The 1 GHz grade keeps release 1.3's core, which 54% gave there
-bank_CORE_SIZE         := $(if $(GRADE),154.656 136.08,auto)
+# The 1 GHz grade keeps release 1.3's core, which 54% gave there; the
+# 8-way derivative derives its own from its first synthesis
+bank_CORE_SIZE         := $(if $(FAST_GRADE),154.656 136.08,auto)
 bank_MAX_UTILIZATION   := 0.70
 bank_MACRO_HALO        := 2.0
 bank_ENTRY_MACRO       := fakeram_256x128
-bank_ENTRY_MACRO_COUNT := 6
+# Two ways a macro: 12 ways in six, the derivative's 8 in four
+bank_ENTRY_MACRO_COUNT := $(if $(DERIVATIVE),4,6)
 bank_REPLACEMENT_MACRO := fakeram7_256x32
 bank_PIN_LAYERS        := M4 M6
 bank_SIGNAL_LAYERS     := M2-M6

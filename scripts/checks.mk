@@ -464,7 +464,7 @@ IR_SUPPLY_V       := 0.7
 IR_LIMIT_PCT      := 3.0
 bank_IR_SHARE_PCT := 0.625
 # The SRAM estimates hold for 900 MHz and scale with the clock rate.
-IR_MACRO_RATE     := $(if $(GRADE),1.111,1.0)
+IR_MACRO_RATE     := $(if $(FAST_GRADE),1.111,1.0)
 
 # $(call ir_level,SETTINGS,LEVEL,LAYOUT,POWER,LIMITS,FOLDER)
 define ir_level
