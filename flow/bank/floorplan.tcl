@@ -71,8 +71,10 @@ set column_step 0.432
 # north edge. Rows under that macro must be 14 um or none, so the band
 # is either just the macro's height or at least 14 um more than it
 # with keep-outs; a core that would fall between the two takes the
-# shorter band and grows in width.
-set tight_height [expr {$entry_height + $repl_height}]
+# shorter band and grows in width. The shorter band is rounded up to
+# the height step, or the rows' grid would leave the two macros
+# overlapping.
+set tight_height [expr {ceil(($entry_height + $repl_height) / $row_step) * $row_step}]
 set loose_height [expr {$entry_height + $repl_height + 2 * $halo + $min_rows}]
 set core_height  [expr {sqrt($core_area)}]
 if {$core_height < $loose_height} {
