@@ -151,9 +151,9 @@ top_BUMP_PAD   := 16
 # The 1 GHz grade scales all three by 1.111.
 top_IR_SUPPLY_V        := 0.7
 top_IR_LIMIT_PCT       := 1.9
-top_BANK_POWER_MW      := $(if $(GRADE),33.99,30.59)
-top_QUEUE_POWER_MW     := $(if $(GRADE),1.67,1.5)
-top_TOP_LOGIC_POWER_MW := $(if $(GRADE),8.49,7.64)
+top_BANK_POWER_MW      := $(if $(FAST_GRADE),33.99,30.59)
+top_QUEUE_POWER_MW     := $(if $(FAST_GRADE),1.67,1.5)
+top_TOP_LOGIC_POWER_MW := $(if $(FAST_GRADE),8.49,7.64)
 
 # Ports: local ports, clock and reset at the south end of the spine,
 # remote ports at the north end, ring west and test ports east
@@ -161,9 +161,13 @@ top_PIN_MARGIN   := 1.0
 top_PIN_LAYERS_H := M4
 top_PIN_LAYERS_V := M5 M7
 # The 1 GHz grade takes release 1.3's pins from its pin table.
-top_PIN_REFERENCE := $(if $(GRADE),$(ROOT)/eco/release_1_3/wdir_slice.pins,none)
+top_PIN_REFERENCE := $(if $(FAST_GRADE),$(ROOT)/eco/release_1_3/wdir_slice.pins,none)
 
-# Placement, and the specification's share of SLVT cells
+# Placement, and the specification's share of SLVT cells. The
+# derivative keeps the crossbar out of the channels during global
+# placement: the depth in um of the blockage from the spine into the
+# west and the east channel, 0 for none (Plan, section 16).
+top_CHANNEL_BLOCKAGES ?= $(if $(DERIVATIVE),15 121,0 0)
 top_PLACE_DENSITY  := 0.60
 top_MAX_SLVT_SHARE := 0.32
 
@@ -257,7 +261,7 @@ top_SETTINGS := THREADS WDIR_GRADE PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CEL
     LEVEL_DIR LEVEL_SDC SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_NETS \
     BANK_CELL \
     SPINE_WIDTH CHANNEL_HEIGHT CORE_MARGIN MESH_LAYER MESH_TRACK_STRIDE \
-    QUEUE_CELL QUEUE_GAP QUEUE_EDGE_GAP MACRO_HALO TAP_CELL TAP_DISTANCE \
+    QUEUE_CELL QUEUE_GAP QUEUE_EDGE_GAP MACRO_HALO TAP_CELL TAP_DISTANCE CHANNEL_BLOCKAGES \
     M7_STRAP_GROUPS MESH_WIDTH MESH_PITCH MESH_OFFSET M8_VIA_ROWS BUMP_PITCH BUMP_PAD \
     IR_SUPPLY_V IR_LIMIT_PCT BANK_POWER_MW QUEUE_POWER_MW TOP_LOGIC_POWER_MW \
     PIN_MARGIN PIN_LAYERS_H PIN_LAYERS_V PIN_REFERENCE PLACE_DENSITY MAX_SLVT_SHARE CONGESTION_LAYERS CONGESTION_STEP \
