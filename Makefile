@@ -52,7 +52,7 @@ include tools/tools.mk
 # from WDIR_GRADE, which every tool of the flow inherits: 1g for the
 # 1 GHz grade, 900m for the others.
 GRADE ?=
-ifneq ($(filter-out 1g 8w,$(GRADE)),)
+ifneq ($(filter-out 1g 8w,$(GRADE))$(word 2,$(GRADE)),)
 $(error GRADE is empty for 900 MHz, 1g for 1 GHz or 8w for the 8-way derivative, not '$(GRADE)')
 endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))

@@ -550,15 +550,52 @@ spare-check-bad: $(bank_DIR)/settings.sh $(bank_CHECK_LAYOUT)
 	    echo "spare_check: the used spare_03_INVx1_0 was not exempt"; exit 1; fi
 
 # ==================================================================
+# Sign-off feed points
+# ==================================================================
+
+# The [power] feed points of the level's sign-off configuration against
+# those that the final DEF's bumps give, since a die of another size
+# moves every bump
+FEED_CHECK_DIR := $(CHECKS_DIR)/feed_points
+
+.PHONY: feed-points feed-points-bad
+feed-points: $(top_DIR)/layout/11_finish.odb
+	@mkdir -p $(FEED_CHECK_DIR)
+	@python3 $(ROOT)/flow/top/bump_sources.py $(top_FINAL_DIR)/wdir_slice.def 0 > $(FEED_CHECK_DIR)/layout.toml
+	@python3 $(ROOT)/scripts/feed_points.py $(ROOT)/signoff/$(slice_CONFIG).toml $(FEED_CHECK_DIR)/layout.toml \
+	  > $(FEED_CHECK_DIR)/feed_points.log 2>&1; status=$$?; \
+	  grep -v '^feed_points: ' $(FEED_CHECK_DIR)/feed_points.log; \
+	  $(call verdict,feed_points,$(FEED_CHECK_DIR)/feed_points.log,$$status)
+
+feed-points-bad:
+	@mkdir -p $(FEED_CHECK_DIR)
+	@python3 $(ROOT)/scripts/feed_points.py $(CHECK_CASES)/feed_points/shifted.toml $(CHECK_CASES)/feed_points/layout.toml \
+	  > $(FEED_CHECK_DIR)/bad.log 2>&1; status=$$?; \
+	  $(call must_fail,feed_points,$(FEED_CHECK_DIR)/bad.log,$$status,"VSS point ('M9', 75.84, 21.88) of the layout" "VSS point ('M9', 75.84, 71.88) of the configuration")
+
+# ==================================================================
+# Grade selection
+# ==================================================================
+
+# make must refuse two grades at once and one it does not know, which
+# would mix the settings of both
+.PHONY: grade-bad
+grade-bad:
+	@for grade in "8w 1g" 2g; do \
+	  if ! $(MAKE) -n --no-print-directory GRADE="$$grade" sources 2>&1 | grep -q "GRADE is empty for 900 MHz"; then \
+	    echo "grade: FAIL, GRADE='$$grade' was taken"; exit 1; fi; \
+	done; echo "grade: GRADE='8w 1g' and GRADE=2g are refused, as they must be"
+
+# ==================================================================
 # All checks
 # ==================================================================
 
 OWN_CHECKS     ?= scan-shift-bank scan-shift-top reset-x-bank reset-x-slice bank-latency bench-invariants \
                   vt-share-bank vt-share-top floorplan-targets-top flat-timing crossing-detours clock-slew-bank \
-                  clock-slew-top ir-map spare-check-bank spare-check-top
+                  clock-slew-top ir-map spare-check-bank spare-check-top feed-points
 OWN_CHECKS_BAD ?= scan-shift-bad reset-x-bad bank-latency-bad bench-invariants-bad vt-share-bad \
                   floorplan-targets-bad flat-timing-bad clock-slew-bad ir-map-bad spare-check-bad \
-                  lef-pins-bad path-classes-bad crossing-detours-bad
+                  lef-pins-bad path-classes-bad crossing-detours-bad feed-points-bad grade-bad
 
 $(OWN_CHECKS) $(OWN_CHECKS_BAD): private THREADS := $(CHECK_THREADS)
 

@@ -71,143 +71,104 @@ workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 sources.VDD = [
-    ["M9", 25.840, 21.880],
-    ["M9", 20.440, 21.880],
-    ["M9", 15.040, 21.880],
-    ["M9", 25.840, 121.880],
-    ["M9", 20.440, 121.880],
-    ["M9", 15.040, 121.880],
-    ["M9", 25.840, 221.880],
-    ["M9", 20.440, 221.880],
-    ["M9", 15.040, 221.880],
-    ["M9", 79.285, 71.880],
-    ["M9", 74.440, 71.880],
-    ["M9", 69.040, 71.880],
-    ["M9", 63.986, 71.880],
-    ["M9", 79.285, 171.880],
-    ["M9", 74.440, 171.880],
-    ["M9", 69.040, 171.880],
-    ["M9", 63.986, 171.880],
-    ["M9", 79.285, 271.880],
-    ["M9", 74.440, 271.880],
-    ["M9", 69.040, 271.880],
-    ["M9", 63.986, 271.880],
-    ["M9", 128.440, 21.880],
-    ["M9", 123.040, 21.880],
-    ["M9", 117.640, 21.880],
-    ["M9", 128.440, 121.880],
-    ["M9", 123.040, 121.880],
-    ["M9", 117.640, 121.880],
-    ["M9", 128.440, 221.880],
-    ["M9", 123.040, 221.880],
-    ["M9", 117.640, 221.880],
-    ["M9", 177.040, 71.880],
-    ["M9", 171.640, 71.880],
-    ["M9", 166.240, 71.880],
-    ["M9", 177.040, 171.880],
-    ["M9", 171.640, 171.880],
-    ["M9", 166.240, 171.880],
-    ["M9", 177.040, 271.880],
-    ["M9", 171.640, 271.880],
-    ["M9", 166.240, 271.880],
-    ["M9", 225.640, 21.880],
-    ["M9", 220.240, 21.880],
-    ["M9", 214.840, 21.880],
-    ["M9", 225.640, 121.880],
-    ["M9", 220.240, 121.880],
-    ["M9", 214.840, 121.880],
-    ["M9", 225.640, 221.880],
-    ["M9", 220.240, 221.880],
-    ["M9", 214.840, 221.880],
-    ["M9", 279.185, 71.880],
-    ["M9", 274.240, 71.880],
-    ["M9", 268.840, 71.880],
-    ["M9", 263.885, 71.880],
-    ["M9", 279.185, 171.880],
-    ["M9", 274.240, 171.880],
-    ["M9", 268.840, 171.880],
-    ["M9", 263.885, 171.880],
-    ["M9", 279.185, 271.880],
-    ["M9", 274.240, 271.880],
-    ["M9", 268.840, 271.880],
-    ["M9", 263.885, 271.880],
-    ["M9", 328.240, 21.880],
-    ["M9", 322.840, 21.880],
-    ["M9", 317.440, 21.880],
-    ["M9", 328.240, 121.880],
-    ["M9", 322.840, 121.880],
-    ["M9", 317.440, 121.880],
-    ["M9", 328.240, 221.880],
-    ["M9", 322.840, 221.880],
-    ["M9", 317.440, 221.880],
+    ["M9", 36.640, 13.240],
+    ["M9", 31.240, 13.240],
+    ["M9", 25.840, 13.240],
+    ["M9", 36.640, 113.240],
+    ["M9", 31.240, 113.240],
+    ["M9", 25.840, 113.240],
+    ["M9", 36.640, 213.240],
+    ["M9", 31.240, 213.240],
+    ["M9", 25.840, 213.240],
+    ["M9", 90.246, 63.240],
+    ["M9", 85.240, 63.240],
+    ["M9", 79.840, 63.240],
+    ["M9", 74.945, 63.240],
+    ["M9", 90.246, 163.240],
+    ["M9", 85.240, 163.240],
+    ["M9", 79.840, 163.240],
+    ["M9", 74.945, 163.240],
+    ["M9", 90.246, 263.240],
+    ["M9", 85.240, 263.240],
+    ["M9", 79.840, 263.240],
+    ["M9", 74.945, 263.240],
+    ["M9", 139.240, 13.240],
+    ["M9", 133.840, 13.240],
+    ["M9", 128.440, 13.240],
+    ["M9", 139.240, 113.240],
+    ["M9", 133.840, 113.240],
+    ["M9", 128.440, 113.240],
+    ["M9", 139.240, 213.240],
+    ["M9", 133.840, 213.240],
+    ["M9", 128.440, 213.240],
+    ["M9", 187.840, 63.240],
+    ["M9", 182.440, 63.240],
+    ["M9", 177.040, 63.240],
+    ["M9", 187.840, 163.240],
+    ["M9", 182.440, 163.240],
+    ["M9", 177.040, 163.240],
+    ["M9", 187.840, 263.240],
+    ["M9", 182.440, 263.240],
+    ["M9", 177.040, 263.240],
+    ["M9", 236.440, 13.240],
+    ["M9", 231.040, 13.240],
+    ["M9", 225.640, 13.240],
+    ["M9", 236.440, 113.240],
+    ["M9", 231.040, 113.240],
+    ["M9", 225.640, 113.240],
+    ["M9", 236.440, 213.240],
+    ["M9", 231.040, 213.240],
+    ["M9", 225.640, 213.240],
 ]
 sources.VSS = [
-    ["M9", 28.540, 71.880],
-    ["M9", 23.140, 71.880],
-    ["M9", 17.740, 71.880],
-    ["M9", 28.540, 171.880],
-    ["M9", 23.140, 171.880],
-    ["M9", 17.740, 171.880],
-    ["M9", 28.540, 271.880],
-    ["M9", 23.140, 271.880],
-    ["M9", 17.740, 271.880],
-    ["M9", 77.140, 21.880],
-    ["M9", 71.740, 21.880],
-    ["M9", 66.340, 21.880],
-    ["M9", 77.140, 121.880],
-    ["M9", 71.740, 121.880],
-    ["M9", 66.340, 121.880],
-    ["M9", 77.140, 221.880],
-    ["M9", 71.740, 221.880],
-    ["M9", 66.340, 221.880],
-    ["M9", 125.740, 71.880],
-    ["M9", 120.340, 71.880],
-    ["M9", 114.940, 71.880],
-    ["M9", 125.740, 171.880],
-    ["M9", 120.340, 171.880],
-    ["M9", 114.940, 171.880],
-    ["M9", 125.740, 271.880],
-    ["M9", 120.340, 271.880],
-    ["M9", 114.940, 271.880],
-    ["M9", 179.236, 21.880],
-    ["M9", 174.340, 21.880],
-    ["M9", 168.940, 21.880],
-    ["M9", 163.935, 21.880],
-    ["M9", 179.236, 121.880],
-    ["M9", 174.340, 121.880],
-    ["M9", 168.940, 121.880],
-    ["M9", 163.935, 121.880],
-    ["M9", 179.236, 221.880],
-    ["M9", 174.340, 221.880],
-    ["M9", 168.940, 221.880],
-    ["M9", 163.935, 221.880],
-    ["M9", 228.340, 71.880],
-    ["M9", 222.940, 71.880],
-    ["M9", 217.540, 71.880],
-    ["M9", 228.340, 171.880],
-    ["M9", 222.940, 171.880],
-    ["M9", 217.540, 171.880],
-    ["M9", 228.340, 271.880],
-    ["M9", 222.940, 271.880],
-    ["M9", 217.540, 271.880],
-    ["M9", 276.940, 21.880],
-    ["M9", 271.540, 21.880],
-    ["M9", 266.140, 21.880],
-    ["M9", 276.940, 121.880],
-    ["M9", 271.540, 121.880],
-    ["M9", 266.140, 121.880],
-    ["M9", 276.940, 221.880],
-    ["M9", 271.540, 221.880],
-    ["M9", 266.140, 221.880],
-    ["M9", 325.540, 71.880],
-    ["M9", 320.140, 71.880],
-    ["M9", 314.740, 71.880],
-    ["M9", 325.540, 171.880],
-    ["M9", 320.140, 171.880],
-    ["M9", 314.740, 171.880],
-    ["M9", 325.540, 271.880],
-    ["M9", 320.140, 271.880],
-    ["M9", 314.740, 271.880],
+    ["M9", 39.340, 63.240],
+    ["M9", 33.940, 63.240],
+    ["M9", 28.540, 63.240],
+    ["M9", 39.340, 163.240],
+    ["M9", 33.940, 163.240],
+    ["M9", 28.540, 163.240],
+    ["M9", 39.340, 263.240],
+    ["M9", 33.940, 263.240],
+    ["M9", 28.540, 263.240],
+    ["M9", 87.940, 13.240],
+    ["M9", 82.540, 13.240],
+    ["M9", 77.140, 13.240],
+    ["M9", 87.940, 113.240],
+    ["M9", 82.540, 113.240],
+    ["M9", 77.140, 113.240],
+    ["M9", 87.940, 213.240],
+    ["M9", 82.540, 213.240],
+    ["M9", 77.140, 213.240],
+    ["M9", 136.540, 63.240],
+    ["M9", 131.140, 63.240],
+    ["M9", 125.740, 63.240],
+    ["M9", 136.540, 163.240],
+    ["M9", 131.140, 163.240],
+    ["M9", 125.740, 163.240],
+    ["M9", 136.540, 263.240],
+    ["M9", 131.140, 263.240],
+    ["M9", 125.740, 263.240],
+    ["M9", 190.196, 13.240],
+    ["M9", 185.140, 13.240],
+    ["M9", 179.740, 13.240],
+    ["M9", 174.895, 13.240],
+    ["M9", 190.196, 113.240],
+    ["M9", 185.140, 113.240],
+    ["M9", 179.740, 113.240],
+    ["M9", 174.895, 113.240],
+    ["M9", 190.196, 213.240],
+    ["M9", 185.140, 213.240],
+    ["M9", 179.740, 213.240],
+    ["M9", 174.895, 213.240],
+    ["M9", 239.140, 63.240],
+    ["M9", 233.740, 63.240],
+    ["M9", 228.340, 63.240],
+    ["M9", 239.140, 163.240],
+    ["M9", 233.740, 163.240],
+    ["M9", 228.340, 163.240],
+    ["M9", 239.140, 263.240],
+    ["M9", 233.740, 263.240],
+    ["M9", 228.340, 263.240],
 ]
 
 # ==================================================================
