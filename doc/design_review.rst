@@ -12,7 +12,8 @@ A second reading of the fixed plan found five further cases (S1 to S5). The
 plan was fixed for every fault, and the fixes are now part of Wallisite-DIR
 Slice Interface (cited as Interface) and Wallisite-DIR Slice Plan (cited as
 Plan). Verification later found two more faults (V1 and V2), which section
-6 lists. The ECO of release 1.2 had its own review, in section 7.
+6 lists. The ECO of release 1.2 had its own review, in section 7, and
+the 1 GHz grade and the 8-way derivative theirs, in sections 9 and 10.
 
 Each case is now covered by what has run. The protocol models pass, and
 each of their switches makes its run fail on its named check
@@ -540,3 +541,131 @@ found are listed below.
      - Plan, section 15 gives the grade; the integration notes gain the
        grade's figures and the corrected sentence.
      - Plan, section 15; Integration Notes, section 5
+
+10 The 8-way derivative
+=======================
+
+The 8-way derivative (release 1.5, levels ``wdir_bank_8w`` and
+``wdir_slice_8w``) was reviewed by a reviewer who had no part in its flow.
+The review covered ordinary operation at 8 ways, limits and mode changes,
+and budgets. The reviewer read the Plan, the Interface, the derivative's
+patch, limits and sign-off configurations, the make files at b2d60b2 (four
+commits above release 1.4), and the RTL, reference model and testbench at
+every ``WAYS``-sized structure. The reviewer also read the derivative's
+first bank layout and the top's stages up to global route. The sign-off's
+function checks ran on the derivative's patched sources with
+``make GRADE=8w function-slice``. Lock, design, bench (16 of 16),
+coverage (907 of 907 lines, 425 of 425 branches) and mutants (29 of 30,
+control 20 of 20) passed in 10 min 42 s. Every run read ``WAYS 8`` from the
+``ID`` register. The run measured 2.0 transfers a cycle over the steady
+window from 5,394.3 to 7,618.3 ns, 10 cycles at the slice and 5 in the bank.
+
+Several own checks were also run at 8 ways, into a scratch folder. The
+bench invariants passed in all 12 runs, and the bank latency passed on the
+RTL and on the final bank netlist (4 to 5 cycles in each bank, 3 in and 2
+out). The reset check passed on the bank's RTL and netlist. Scan shift
+passed (4 chains of 707 flops), the floorplan check passed (utilization
+0.539, four entry SRAMs in two pairs) and the spare check passed (9
+islands, share 1.53%). No fault was found in the function.
+
+The 900 MHz and 1 GHz builds resolve every make setting exactly as at
+release 1.4. The derivative's sign-off steps leave out the pin comparison
+with release 1.3, which the bank's abstract fails by design in 371 places,
+outline included. The outline, die, power, drop, bumps and timing were
+recomputed by the Plan's methods. The bank's outline is 120.096 x 131.76 um,
+set by the band that holds the replacement SRAM, not by the SRAM row. The
+die is 265.302 x 276.48 um with 5 x 6 bumps. The slice takes about 96 mW,
+and each bump carries 9.2 mA (11.5 mA at 1.25 times the peak).
+
+No layout target was run, and the top's layout was still in progress. The
+derivative's equivalence, flat timing, power, drop and both sign-off runs
+were not checked. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The supply feed points in the slice's sign-off configuration
+       (``signoff/wdir_slice_8w.toml``, ``[power]``) are release 1.3's, copied
+       unchanged. They sit on the 12-way die's 7 x 6 bumps at
+       y = 21.88 + 50 *j* um. Of the 135 points, 36 lie beyond the
+       derivative's 265.302 um die width. None coincides with a feed point
+       of the derivative's 5 x 6 bumps at y = 13.24 + 50 *j* um, as
+       ``flow/top/bump_sources.py`` prints them from the derivative's power
+       grid. The sign-off's power and drop runs would feed the mesh where
+       it has no bumps, and the own drop map reads their result.
+     - High
+     - Both tables were replaced by the output of ``make GRADE=8w
+       power-sources-top`` on the final top (48 points a rail on 15 bumps
+       a rail). ``make feed-points`` compares a configuration's feed
+       points with the final DEF's bumps, and fails on a shifted point
+       (``make feed-points-bad``).
+     - ``make feed-points`` in the own checks of every grade; the
+       slice's sign-off ``ir`` check on the new points (run 044)
+   * - D2
+     - The derivative edited two scripts that the released grades share.
+       ``flow/bank/floorplan.tcl`` changed its sum from 6f31ab21 to
+       8d19bd98. ``flow/top/global_place.tcl`` changed from 171adb97 to
+       71ae4073 and added the setting ``CHANNEL_BLOCKAGES``, which the
+       tops' ``settings.sh`` files lack. The content stamps of
+       ``wdir_bank``, ``wdir_bank_1g``, ``wdir_slice`` and
+       ``wdir_slice_1g`` still hold the old sums. The next ``make`` at
+       either grade therefore lays out both released banks again from the
+       floorplan, and both released tops from global placement. At
+       900 MHz this includes the base top under the metal-only ECO.
+     - Medium
+     - The new code leaves the released cores and placements unchanged
+       on paper. Release 1.3's core is set by its SRAM row, and the
+       blockages are ``0 0`` there. Both released grades were rebuilt to
+       their final DEFs in folders of their own and compared with those
+       signed off.
+     - Run 043: scratch builds of the flow at b2d60b2 rebuilt the 1 GHz grade's
+       final DEFs equal to release 1.4's, and the 900 MHz grade's bank, base
+       top and top after the ECO equal to release 1.3's. ``eco:eco-start-check``
+       in ``make signoff`` fails on any change to the rebuilt base.
+   * - D3
+     - The ``GRADE`` guard (``Makefile``, ``filter-out 1g 8w``) accepts a
+       list. ``GRADE="8w 1g"`` builds a mixed configuration with
+       ``WDIR_GRADE=1g``, a 1.0 ns period, four entry SRAMs in release 1.3's
+       fixed core of 154.656 x 136.08 um, and configuration names
+       ``wdir_bank_8w 1g``. make prints dozens of overridden recipes and
+       ``jq`` errors but goes on.
+     - Low
+     - make refuses more than one word in ``GRADE``.
+     - ``make grade-bad`` in ``make checks-bad``, which failed on the
+       guard without that rule
+   * - D4
+     - The Plan has no section on the derivative. ``flow/top.mk``
+       (``top_CHANNEL_BLOCKAGES``) and the Interface's new section 12 both
+       cite Plan, section 16, which does not exist. The Plan's 12-way
+       figures are wrong at 8 ways wherever they are carried over. The
+       SRAMs are 24, not 32 (section 5), and 24,812 um2. The bank outline
+       is 120.096 x 131.76 um, not 158.976 x 140.4, and is set by the
+       band, not the row (section 8.2). The die is 265.302 x 276.48 um,
+       not 343.06 x 293.76, with the spine at x = 120.636 to 144.666 um and
+       the channel middle at y = 138.24 um (section 8.3). A bank takes
+       about 20.6 mW, not 29.65 mW, and the slice about 96 mW, not 132.6
+       (section 9.1). The bumps are 15 a rail, not 21, at 9.2 mA each
+       (section 9.3). The bank chains hold 707 flops, not 845 or 852
+       (section 11). The Integration Notes, sections 1, 8.2 and 9.4, still give
+       343.06 x 293.76 um and 7 x 6 bumps.
+     - Low
+     - Plan, section 16 gives the derivative's outline, die, floorplan,
+       power, bumps and budgets, and Integration Notes, section 13 its
+       outline, bumps and chains beside release 1.3's.
+     - Plan, section 16, from the figures of runs 043 and 044
+   * - D5
+     - The Interface, section 9.3 still gives the ``ID`` reset value with
+       WW = 0x0C, and section 1 says 12 ways. The derivative reads
+       0x57440803, and every bench run printed ``WAYS 8``. The bench
+       accepts any even WW from 4 to 12, so it cannot catch the mismatch.
+     - Low
+     - Interface, sections 1 and 9.3 give both, and section 12 the
+       derivative's ``ID`` after reset.
+     - Interface, sections 1, 9.3 and 12

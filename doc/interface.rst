@@ -16,7 +16,8 @@ control and error counts.
 The slice holds 4 banks of 256 sets with 12 ways (``WAYS``). The line address
 selects the bank with its two lowest bits. The slice runs at 900 MHz on
 ``clk``, and its 1 GHz grade at 1 GHz, with the same ports, budgets and
-behaviour in cycles (Plan, section 15). The ring runs at up to 100 MHz
+behaviour in cycles (Plan, section 15). The 8-way derivative holds 8 ways
+in a smaller outline, with the same ports and budgets (section 12). The ring runs at up to 100 MHz
 on ``ring_clk``, which is asynchronous to ``clk``.
 
 2 Ports
@@ -535,7 +536,8 @@ gives the same result.
 Address Register         Access Reset      Function
 ======= ================ ====== ========== ========================================
 0x00    ``ID``           R      0x5744WW03 Identity, WW is ``WAYS`` in binary
-                                           (0x0C). The low byte is the
+                                           (0x0C, and 0x08 in the 8-way
+                                           derivative). The low byte is the
                                            revision, below
 0x04    ``AGE_LIMIT``    RW     32         Bits 7:0, cycles a staging slot waits
                                            before it is served first. 0 gives plain
@@ -673,3 +675,54 @@ domain, and chain 19 in the ``ring_clk`` domain. No chain mixes clocks.
 ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` and
 ``ring_rst_n`` act directly, and ``scan_en`` is the test enable of every
 clock gate. The SRAMs are not scanned.
+
+12 The 8-way derivative
+=======================
+
+The 8-way derivative (release 1.5) is the slice at the associativity
+that the specification plans: 8 ways a set in four 256x128 SRAMs a bank,
+at 900 MHz, in an outline of its own. A socket holds eight slices, so the
+area that the smaller banks save counts eight times. The derivative is
+built from the same RTL, with release 1.2's retry counters and release
+1.3's ``FREEZE`` in its base and ``WAYS`` set to 8 in its own copy of the
+sources (Plan, section 16).
+
+12.1 What stays
+---------------
+
+Everything that a requester, the snoop receiver or the ring master sees
+stays as in release 1.3, in cycles and in time:
+
+- the ports, their sides, words and budgets (sections 2 to 6), and the
+  core clock at 900 MHz;
+- the requester rules, the ordering, the throughput of two transfers a
+  cycle and the latency of 9 or 10 cycles, at most 12 (sections 7 and 8);
+- the directory's states, transitions, replacement rule, pending victims
+  and error handling (section 4), per way;
+- the register ring and its map with ``FREEZE`` and the retry counters
+  (section 9), the resets (section 10) and full scan with 20 chains
+  (section 11).
+
+12.2 What changes
+-----------------
+
+The derivative differs from releases 1.3 and 1.4 in the items below.
+
+=================================== ================== ==================
+Item                                12 ways            8 ways
+=================================== ================== ==================
+Ways a set (``WAYS``)               12                 8
+Entries a bank                      3,072              2,048
+Entries in the slice                12,288             8,192
+256x128 SRAMs a bank                6                  4
+SRAM macros in the slice            32                 24
+``ID`` after reset                  0x57440C03         0x57440803
+Replacement word, bits in use       11:0               7:0
+=================================== ================== ==================
+
+With fewer ways a set fills sooner, so the same traffic needs more victim
+sequences on the snoop port and meets a full pending table more often,
+which answers more requests ``RETRY`` (section 4.4). The rules are
+unchanged. The outline, the pin positions and the bump array are the
+derivative's own (Plan, section 16), with every port on the same edge
+as in release 1.3.

@@ -1852,3 +1852,226 @@ limits with an empty home folder, passed at both levels (29 and 30
 checks under the release bars) with every own and hand-off check, in
 1 hour 46 minutes, and rebuilt both final DEFs equal to those signed off
 (run 042).
+
+16 The 8-way derivative
+=======================
+
+16.1 Definition
+---------------
+
+The 8-way derivative (release 1.5) sets ``WAYS`` to 8, the
+specification's planned associativity, in four 256x128 SRAMs a bank:
+24 SRAM macros in the slice (16 of 256x128, 4 of 256x32 and 4 of 64x64)
+against 32 at 12 ways. Wallisite-DIR Slice Interface, section 12 gives
+what stays and what changes at the ports and registers. The levels are
+``wdir_bank_8w`` and ``wdir_slice_8w``, with the 900 MHz limits and no
+outline goal until this section's outline joins them, and ``make
+GRADE=8w`` builds them in folders of their own.
+
+The frozen RTL keeps 12 ways. A hardened bank is instantiated with no
+parameter override, so the derivative sets the package's ``BANK_WAYS``
+in its own patched copy of the sources, after release 1.2's retry
+counters and release 1.3's ``FREEZE``, as the 1 GHz grade synthesizes
+both. The flow, constraints, clocks, port budgets, layers, spare
+islands, scan and targets are release 1.3's. The outline, the floorplans
+of both levels, the pin positions, the bumps and the grid are new.
+
+16.2 Bank outline
+-----------------
+
+The bank's outline is derived from its first synthesis at 8 ways (run
+043) by the method of section 8.2, at 54% starting utilization.
+
+================================================ ===========================
+Item                                             Value
+================================================ ===========================
+Cells at the floorplan (13,782)                  1,985.1 um2
+Entry macros (4 x 16.72 x 84.0 um)               5,617.9 um2
+Replacement macro (8.36 x 42.0 um)               351.1 um2
+Cells and macros                                 7,954.1 um2
+Core at 54%                                      14,729.8 um2
+Square core (side)                               121.4 um
+Least width of the SRAM row (2 x 51.44 um)       102.88 um
+Core height (84 + 42 um, in 2.16 um steps)       127.44 um
+Core width (14,729.8 / 127.44, in 0.432 um)      115.776 um
+Starting utilization                             0.539
+Outline (2.16 um margin on each side)            120.096 x 131.76 um
+Outline area                                     15,823.9 um2
+================================================ ===========================
+
+At 12 ways the SRAM row set the width, since a square core was too
+narrow for three pairs. At 8 ways two pairs need only 102.88 um, less
+than the square's side, and the band over the row sets the height
+instead. The band holds the replacement macro (42 um tall) against the
+north edge, and rows beneath that macro must be either none or at least
+14 um inside the keep-outs, so the band is either 42 um or at least
+60 um. The square's height of 121.4 um is below the taller choice
+(144 um), so the core takes the band that just holds the macro, 126 um
+rounded up to the 2.16 um step, and the width follows from 54%.
+
+The aspect follows the data flow. The 512-bit read path of the eight
+ways stays inside the two pairs' compare columns. With the width no
+longer held to the row, each column is 24.448 um wide (20.448 um of
+rows inside the keep-outs) against 18.112 um at 12 ways, for the tag
+compare and syndromes of four ways. The decide band spans both columns
+at 43.44 um, so each column's hit vector and syndromes reach it by a
+short run north, and the band is next to the pins. The taller choice
+(144.72 um) would have narrowed the columns to their 14 um minimum and
+made the die 34.6 um taller and 1.9% larger, at a starting utilization
+of 0.532.
+The pins stand on the spine edge beside the band as at 12 ways, from
+y = 90.16 to 127.44 um in the bank's frame: 37.28 um for the 318 pins,
+one every 0.117 um, alternating between M4 and M6.
+
+16.3 Bank floorplan
+-------------------
+
+The row along the south edge is laid out as follows in the bank's own
+frame, from west to east. The replacement macro stands upright against
+the north edge at the east end of the band, 1.44 um above the east
+entry macro, with its pins facing the decide logic.
+
+============================================ =============================
+Part of the row                              Width (um)
+============================================ =============================
+Macro, MY, pins facing east                  16.72
+Compare column for ways 0 to 3               24.448
+Macro, R0, pins facing west                  16.72
+Macro, MY, pins facing east                  16.72
+Compare column for ways 4 to 7               24.448
+Macro, R0, pins facing west                  16.72
+Total, the core width                        115.776
+============================================ =============================
+
+16.4 Die
+--------
+
+The die follows from the banks, the spine and the channels by the method
+of section 8.3.
+
+=================================================== =========================
+Item                                                Value
+=================================================== =========================
+Bank outline                                        120.096 x 131.76 um
+Spine (24 um, in whole sites of 0.054 um)           24.03 um
+Channel (at most 12 um, in whole rows of 0.27 um)   11.88 um
+Margin to the die edge (two rows)                   0.54 um
+Die width (2 x 120.096 + 24.03 + 2 x 0.54)          265.302 um
+Die height (2 x 131.76 + 11.88 + 2 x 0.54)          276.48 um
+Die area                                            73,350.7 um2
+Against 12 ways (100,778 um2)                       -27.2%
+=================================================== =========================
+
+Eight slices to a socket save 0.219 mm2 against release 1.3. The banks'
+lower-left corners are (0.54, 0.54), (144.666, 0.54), (0.54, 144.18)
+and (144.666, 144.18) um for ``u_bank0`` to ``u_bank3``, with the
+orientations of section 8.1. The spine runs from x = 120.636 to
+144.666 um and the channels from y = 132.3 to 144.18 um, and the top's
+M4 and M6 tracks are split at the channel's middle (y = 138.24 um).
+
+16.5 Top floorplan
+------------------
+
+The queue macros stand against the west side of the spine as at
+12 ways, the local pair at the south end (y = 10.572 to 67.564 um) and
+the remote pair at the north end, each beside its ports. The merges
+lie along the spine between the queues and the banks' pins, the local
+merge to the south and the remote and snoop merges to the north. The
+ring's node and registers lie in the west channel, and the test ports'
+buffers in the east channel.
+
+The crossbar and its staging stand at the middle of the spine, between
+the south banks' pins (y = 90.7 to 128.0 um in die coordinates) and
+the north banks' (148.5 to 185.8 um). The request pins of each bank
+come first in the data flow's order and so lie nearest the channel,
+which draws the crossbar to the crossing. At release 1.4 the east
+banks' half of it spilled from the full spine into the mouth of the
+east channel (section 15.6). On the derivative's first top, with
+nothing to stop it, 339 of the east half's 520 cells went into the east
+channel, and 95 of the arbiters' and staging cells as well. The first
+global route ended 1,685 tracks over, and every horizontal overflow of
+the congestion report (1,629 tracks) lay within 20 um of the crossing
+(run 043).
+
+The global placement therefore holds two blockages, which are removed
+again before detailed placement: one over the first 15 um of the west
+channel from the spine, and one over the whole east channel, whose
+only logic is the test ports' buffers. The ring's logic stays in the
+west channel beyond the mouth. Run 043 judged it at the first global
+route, with the congestion report read by region.
+
+==================================== =========== ============ ============
+Blockages during global placement    East half   Total over   Horizontal
+                                     in east     at global    over at the
+                                     channel     route        crossing
+==================================== =========== ============ ============
+None                                 339         1,685        1,629
+15 um into both mouths               232         63           5
+25 um into both mouths               116         79           3
+15 um west, whole east channel       0           54           0
+==================================== =========== ============ ============
+
+With the mouths alone the east half jumped the blockage and settled
+further out, so the east channel is closed whole. The remaining 54
+tracks are single tracks of M3, M5 and M7 along the spine beside the
+crossing, and the 116 cells of the crossbar that stay in the west
+channel are the arbiters' aging counters and output registers, 15 to
+35 um from the spine beside the ring registers that set their limits.
+
+The top's pins are placed by release 1.3's rules in the order of the
+data flow, over the spine on the south and north edges and over the
+channel on the west and east edges.
+
+======== ===================================== ====== ========================
+Edge     Groups                                Pins   Extent (um)
+======== ===================================== ====== ========================
+South    ``clk``, ``rst_n``, ``lreq``,         200    x = 121.6 to 139.4
+         ``levict``, ``lrsp``                         (M5, free M7)
+North    ``rreq``, ``revict``, ``rrsp``,       278    x = 124.1 to 143.3
+         ``snp``, ``snp_ack``                         (M5, free M7)
+West     Ring ports, ``ring_clk``,             26     y = 135.96 to 139.13 (M4)
+         ``ring_rst_n``
+East     ``scan_en``, ``test_mode``,           42     y = 133.37 to 143.16 (M4)
+         ``scan_in``, ``scan_out``
+======== ===================================== ====== ========================
+
+16.6 Power, drop and bumps
+--------------------------
+
+The estimate of section 9.1 at four macros a bank is below. The
+placeholder views' leakage and load scale with the macro count and the
+logic with the cells at the floorplan.
+
+=================================== ======= =========== ===========
+Item                                Count   Each (mW)   Total (mW)
+=================================== ======= =========== ===========
+``fakeram_256x128``                 16      4.0         64.0
+``fakeram7_256x32``                 4       1.5         6.0
+Placeholder leakage and load        4       0.69        2.8
+Bank logic                          4       2.42        9.7
+``fakeregfile_64x64``               4       1.5         6.0
+Top logic (run 031's measurement)                       4.29
+Total                                                   92.8
+=================================== ======= =========== ===========
+
+The drop shares of section 9.2 stand unchanged, since they are shares
+of the supply. The die holds 5 x 6 bumps with whole pads on the 50 um
+pitch, 15 of each rail, centred at x = 32.651 + 50 *i* um and
+y = 13.24 + 50 *j* um, with VDD where *i* + *j* is even; each bump
+feeds the grid over its pad footprint. At 92.8 mW each rail carries
+132.6 mA, 8.8 mA a bump and 11.0 mA at 1.25 times the peak, as at
+12 ways, since the slice lost 30% of its power and 29% of its bumps.
+The top's grid therefore keeps release 1.3's straps, and its early drop
+estimate, with the flow's 30.59 mW a bank (the specification's 8-way
+figure), read 0.747% of 0.70 V against the top's 1.9% share (run 043).
+
+16.7 Timing budget
+------------------
+
+The period, the port budgets of section 10.1, the boundary shares of
+section 10.2 and the read cycle of section 10.3 stand unchanged, since
+the clock, the constraints and the macros are the same. The read
+cycle's compare and syndrome cover four ways in each column, as at
+12 ways, and the victim choice spans 8 ways instead of 12. The bank's
+pins lie at most 47.5 um from the channel's middle, against 56.0 um.
+
