@@ -60,6 +60,10 @@ bank_CLOCK_LAYERS      := M4-M6
 bank_TAP_CELL          := TAPCELL_ASAP7_75t_R
 bank_TAP_DISTANCE      := 25
 bank_SUPPLY_NETS       := VDD VSS
+# Straps where the rails stop at an SRAM keep-out far from a strap,
+# in the derivative's grid (Plan, section 16.6); the released grades
+# keep theirs
+bank_RAIL_END_STRAPS   := $(if $(DERIVATIVE),1,0)
 bank_SCAN_ENABLE       := scan_en
 bank_SCAN_CLOCK        := clk
 bank_SCAN_CHAINS       := 4
@@ -93,7 +97,10 @@ bank_HOLD_TO_MARGIN    := $(if $(GRADE),1,0)
 # below (count after each cell) and a tie cell for every 12 spares.
 # The kit has no 2:1 multiplexer: AO22x1 with a spare inverter on the
 # select takes its place.
-bank_SPARE_PITCH         := 40
+# The derivative's smaller bank takes squares of 30 um: at 40 um only
+# 8 squares held 100 logic cells, which left it 9 islands and 1.53% of
+# its cells (run 044), and 30 um gives 13
+bank_SPARE_PITCH         := $(if $(DERIVATIVE),30,40)
 bank_SPARE_REACH         := 30
 bank_SPARE_MIN_CELLS     := 100
 bank_SPARE_TIE           := TIELOx1_ASAP7_75t_R
@@ -116,7 +123,7 @@ bank_SETTINGS := THREADS WDIR_GRADE PLATFORM_DIR SDC_HELPER_DIR SITE TECH_LEF CE
     SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS SYNTH_DONT_USE PNR_DONT_USE DESIGN \
     SYNTH_TOP SYNTH_OUT SYNTH_SOURCES SYNTH_SDC SYNTH_LIBS SYNTH_PARAMETERS SYNTH_KEEP \
     SYNTH_RESETS LEVEL_DIR LEVEL_SDC UTILIZATION CORE_SIZE MAX_UTILIZATION MACRO_HALO ENTRY_MACRO ENTRY_MACRO_COUNT REPLACEMENT_MACRO PIN_LAYERS \
-    SIGNAL_LAYERS CLOCK_LAYERS TAP_CELL TAP_DISTANCE SUPPLY_NETS SCAN_ENABLE \
+    SIGNAL_LAYERS CLOCK_LAYERS TAP_CELL TAP_DISTANCE SUPPLY_NETS RAIL_END_STRAPS SCAN_ENABLE \
     SCAN_CLOCK SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY SETUP_MARGIN MAX_SLVT_SHARE \
     CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_MAX_SLEW HOLD_MARGIN HOLD_ECO_MARGIN HOLD_TO_MARGIN \
     ROUTE_ADJUSTMENT FILL_CELLS FINAL_DIR \

@@ -39,6 +39,28 @@ set crossing [list [list $spine_west $channel_low $spine_east $channel_high]]
 
 set sites [spare_sites $logic [setting SPARE_PITCH] [setting SPARE_REACH] [setting SPARE_MIN_CELLS] $crossing]
 
+# A channel that global placement kept empty gets its buffers later,
+# from repair, so islands stand along its centre line from the
+# crossing's margin to the blockage's end, less than twice the reach
+# apart. A blockage that ends within the reach beyond the margin
+# leaves its cells to the islands beside it.
+lassign [setting CHANNEL_BLOCKAGES] west_depth east_depth
+set core        [$block getCoreArea]
+set channel_y   [expr {([tcl::mathfunc::min {*}$south] + [tcl::mathfunc::max {*}$north]) / 2}]
+set island_step [expr {1.8 * [setting SPARE_REACH] * $units}]
+foreach depth [list $west_depth $east_depth] edge [list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]] \
+        side {-1 1} limit [list [$core xMin] [$core xMax]] {
+    set depth [expr {int($depth * $units)}]
+    if {$depth <= $margin + [setting SPARE_REACH] * $units} continue
+    set start [expr {$edge + $side * $margin}]
+    set end   [expr {$side > 0 ? min($edge + $depth, $limit) : max($edge - $depth, $limit)}]
+    set count [expr {int(ceil(abs($end - $start) / $island_step))}]
+    for {set island 0} {$island < $count} {incr island} {
+        lappend sites [list [expr {round($start + $side * ($island + 0.5) * abs($end - $start) / $count)}] $channel_y]
+    }
+    puts [format "spares: %d islands along the channel %s of the spine" $count [expr {$side > 0 ? "east" : "west"}]]
+}
+
 # The island nearest the ring node holds ring_clk flops, for a fix in
 # that domain. Every other island's flops are on clk.
 set ring_x 0
