@@ -31,7 +31,8 @@ The slice is a hard block of 343.06 x 293.76 um (Plan, section 8.3), an
 area of 100,777.9 um2 that the sign-off of run 035 held to the
 specification's outline of at most 100,778 um2. Each bank is 158.976 x
 140.4 um (22,320.2 um2, at most 22,321 um2). The slice is delivered as the
-views of section 9.
+views of section 9. The 8-way derivative is a smaller block of its own
+(section 13).
 
 2 Home agents
 =============
@@ -926,3 +927,80 @@ estimates, read 1.632% for the top's grid against its share of 1.9% and
 is 2.468%. Scaled by 1.111 as well, the top's grid would read about
 1.80% and that sum about 2.73%, each under its limit, so the grid, the
 M8 and M9 straps and the bumps stay as in release 1.3.
+
+13 The 8-way derivative
+=======================
+
+13.1 What changes for the chip
+------------------------------
+
+The 8-way derivative (Plan, section 16) holds 8 ways a set, so its
+``ID`` reads 0x57440803. Its ports, words, register map, budgets and
+clocks are release 1.3's, and each port stands on the same edge. The
+block is smaller, so its outline, pins and bumps are its own:
+
+=============================== ========================= =========================
+Item                            Releases 1.3 and 1.4      Derivative
+=============================== ========================= =========================
+Slice outline                   343.06 x 293.76 um        265.302 x 276.48 um
+Slice area                      100,777.9 um2             73,350.7 um2
+Bank outline                    158.976 x 140.4 um        120.096 x 131.76 um
+Bumps                           7 x 6, 21 of each rail    5 x 6, 15 of each rail
+Reserved M7 tracks              one in three              one in three
+Peak power (estimate)           130.77 mW                 93.88 mW
+=============================== ========================= =========================
+
+The views have the names of section 9 and are written by ``make
+GRADE=8w handoff`` into ``build/handoff_8w``, one folder a level. The
+abstract of run 045 has 546 signal pins, placed over the spine on the
+south and north edges and over the channel on the west and east edges
+(Plan, section 16.5).
+
+13.2 Bump sites
+---------------
+
+The bumps form a 5 x 6 array on the 50 um pitch, centred on the die,
+with the rails alternating in both directions. The chip's bump grid
+must fall on these sites.
+
+========= ========= ========= ========= ========= =========
+y (um)    x 32.651  x 82.651  x 132.651 x 182.651 x 232.651
+========= ========= ========= ========= ========= =========
+263.24    VSS       VDD       VSS       VDD       VSS
+213.24    VDD       VSS       VDD       VSS       VDD
+163.24    VSS       VDD       VSS       VDD       VSS
+113.24    VDD       VSS       VDD       VSS       VDD
+63.24     VSS       VDD       VSS       VDD       VSS
+13.24     VDD       VSS       VDD       VSS       VDD
+========= ========= ========= ========= ========= =========
+
+13.3 Power and drop
+-------------------
+
+The peak power of run 045 is 93.88 mW for the slice and 20.71 mW in
+each bank, with every SRAM at the specification's estimate
+(``doc/power_table_8w.rst``). At 1.25 times the peak the drop maps read
+at most 0.910% of 0.70 V (VDD at ``u_bank3``), and the sign-off's own
+drop checks 1.277% on the top's grid against its 1.9% share and 0.161%
+in the bank against 0.5% (``doc/ir_drop_table_8w.rst``).
+
+13.4 Scan
+---------
+
+Every chain of the derivative shifts in simulation (run 045).
+
+======== ========================== ========== ========
+Chains   Level                      Flops      Pattern
+======== ========================== ========== ========
+0 to 15  Banks (4b to 4b+3 in bank  710, 710,  true
+         b, in that order)          710, 708
+16       Top, ``clk``               1,767      inverted
+17       Top, ``clk``               1,767      inverted
+18       Top, ``clk``               1,765      inverted
+19       Top, ``ring_clk``          117        inverted
+======== ========================== ========== ========
+
+The spare islands are the derivative's own: 14 in the bank (392
+spares, 2.39% of its cells, every logic cell within 26.4 um) and 17 at
+the top (340, 1.90%, within 24.3 um).
+

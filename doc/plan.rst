@@ -2065,6 +2065,28 @@ The top's grid therefore keeps release 1.3's straps, and its early drop
 estimate, with the flow's 30.59 mW a bank (the specification's 8-way
 figure), read 0.747% of 0.70 V against the top's 1.9% share (run 043).
 
+The bank's grid keeps release 1.3's rails and straps and gains straps
+where rails stop far from one. Release 1.4's bank read 0.454% of its
+0.5% share at sign-off, against 0.340% in release 1.3 at almost the same
+power, on the same grid. Its drop map puts the worst point at the clock
+leaf buffer of an entry SRAM (BUFx8, 16.2 uW) inside the first pair's
+compare column. The rails there stop at the keep-outs of the two
+macros, and the M5 strap that would feed the east end begins exactly
+where the rails stop, so it gets no via: the rail runs 5.34 um past its
+last via, fed from one side. Every SRAM's clock pin lies at the top of
+a column beside such ends, and the 1 GHz clock tree put each SRAM's
+leaf buffer 2.2 to 3.8 um from its pin, four of them on rail ends, where
+release 1.3's stood 4.3 to 14.1 um away. The rail rose 2.26 mV from the
+last via to that buffer, which is the whole rise. The derivative's
+first bank read 0.295% at the same kind of point (run 044).
+
+Each rail end at a macro keep-out that lies more than a quarter of the
+strap pitch (1.35 um) past its net's last strap therefore gets an M5
+strap of that net, at least 0.288 um from the other net's straps
+(``bank_RAIL_END_STRAPS``). The derivative's bank gains eight, and its
+longest such end falls from 4.94 to 1.05 um. The leaf buffers may then
+stand at their pins. The released grades keep their grids.
+
 16.7 Timing budget
 ------------------
 
@@ -2074,4 +2096,49 @@ the clock, the constraints and the macros are the same. The read
 cycle's compare and syndrome cover four ways in each column, as at
 12 ways, and the victim choice spans 8 ways instead of 12. The bank's
 pins lie at most 47.5 um from the channel's middle, against 56.0 um.
+
+16.8 First full pass and sign-off
+---------------------------------
+
+The first full pass (run 044) laid out both levels, ran the sign-off
+command whole at both levels and every own check. It failed in three
+classes: the record, since no sign-off of the new levels had been
+recorded yet; the top's levels check, which read the bank's verdict;
+and the top's spare reach, where 25 repair buffers of the test ports'
+wires stood up to 55.9 um from an island in the east channel, which
+global placement had kept empty. Two figures passed narrowly: the
+bank's spares (1.53% of its cells) and its drop at an SRAM's clock leaf
+buffer on a rail end (0.295%).
+
+The bank's rail-end straps (section 16.6), its spare squares of 30 um
+and islands along the empty channel mended all three (run 045). Both
+levels were then signed off whole with ``--record``: ``SIGNOFF PASS
+wdir_bank_8w`` (27 checks) and ``SIGNOFF PASS wdir_slice_8w`` (29), and
+every own and hand-off check passes. The figures are below.
+
+=============================== ======================= =======================
+Figure                          Run 044                 Run 045
+=============================== ======================= =======================
+Setup at SS, bank and top       +127.3 ps, +135.8 ps    +151.2 ps, +98.6 ps
+Hold at FF, bank and top        +11.1 ps, +12.7 ps      +9.9 ps, +13.4 ps
+Flat setup (func, registers)    +120.72 ps              +116.65 ps
+Flat hold at FF (all paths)     +12.14 ps               +12.08 ps
+Flat shift setup                +212.18 ps              +214.94 ps
+Bank drop at sign-off           0.295% of 0.5%          0.161% of 0.5%
+Top grid drop at sign-off       1.281% of 1.9%          1.277% of 1.9%
+Drop maps, 1.25 x peak          1.149%                  0.910%
+Power, slice and bank           94.15 mW, 20.79 mW      93.88 mW, 20.71 mW
+Placed cells, bank and top      16,418, 18,285          16,427, 17,902
+Placed instances                83,957                  83,610
+SLVT, bank and top              0.3%, 1.1%              0.5%, 0.4%
+Spares, bank                    9 islands, 1.53%        14 islands, 2.39%
+Spares, top                     15 islands, 1.64%,      17 islands, 1.90%,
+                                55.9 um (fails)         24.3 um
+Top global route, over          54 tracks               26 tracks
+=============================== ======================= =======================
+
+The derivative's outline, in run 045's layouts, is a bank core of
+115.776 x 127.44 um (14,754.5 um2) in an outline of 120.096 x
+131.76 um (15,823.9 um2), and a die of 265.302 x 276.48 um
+(73,350.7 um2).
 

@@ -83,6 +83,12 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 040,bank,1 GHz grade: whole sign-off with --record (PASS 28),59.5,0.0,11.0,,0,3262.7,22594,040_grade_signoff.rst
 040,top,1 GHz grade first top: whole sign-off PASS (29) but 500 pins off release 1.3's (lef-pins FAIL); not kept,84.3,0.0,11.7,482,0,3308.6,19687,040_grade_signoff.rst
 040,top,1 GHz grade top with release 1.3's pins; hold stage at 15 ps; whole sign-off with --record (PASS 29),59.1,0.0,10.7,514,0,3289.0,19165,040_grade_signoff.rst
-040,top,trials at the crossing (scratch): density 0.68 (GR overflow 310, setup +6.0 at GR); fence in the spine (GR overflow 14249, stopped); not kept,,,,14249,,,,040_grade_signoff.rst
+040,top,"trials at the crossing (scratch): density 0.68 (GR overflow 310, setup +6.0 at GR); fence in the spine (GR overflow 14249, stopped); not kept",,,,14249,,,,040_grade_signoff.rst
 041,top,port timing against sign-off: laypnr times inputs that carry one signal as switching together (+4.2 ps a gate); PORT_JOINT_INPUTS added; no layout changed,49.98,,,,,,,041_port_timing_delay_model.rst
 042,slice,release 1.4 (2ab0823): make GRADE=1g signoff --release from a clean checkout (PASS at both levels; 1 h 46 m),59.1,0.0,10.7,,0,3289.0,19165,042_release_1_4.rst
+043,bank,8-way derivative: first synthesis (13782 cells) and layout; outline 120.096 x 131.76 um at 0.539,120.7,0.0,12.1,,0,2457.5,16418,043_derivative_plan.rst
+043,top,8-way derivative: crossbar kept out of the channels at global placement (first global route 1685 tracks over without; 54 with),126.2,0.0,15.0,54,,3175.7,18226,043_derivative_plan.rst
+044,bank,derivative first full pass: sign-off FAIL on record alone (27 passed),127.3,0.0,11.1,,0,2457.5,16418,044_derivative_first_pass.rst
+044,top,derivative first full pass: sign-off FAIL on levels and record (28 passed); top spare reach FAIL,135.8,0.0,12.7,54,0,3179.1,18285,044_derivative_first_pass.rst
+045,bank,derivative: rail-end straps and 30 um spare squares; SIGNOFF PASS (27) with --record; drop 0.161%,151.2,0.0,9.9,,0,2462.4,16427,045_derivative_signoff.rst
+045,top,derivative: islands along the east channel; SIGNOFF PASS (29) with --record; every own check passes,98.6,0.0,13.4,26,0,3152.2,17902,045_derivative_signoff.rst

@@ -33,6 +33,23 @@ wdir_bank_1g,setup_slack_ns,0.059493
 wdir_bank_1g,synth_cells,18267
 wdir_bank_1g,timed_endpoints,15716
 wdir_bank_1g,wire_length_um,223342
+wdir_bank_8w,bench_bank_latency_cycles,5
+wdir_bank_8w,bench_slice_latency_cycles,10
+wdir_bank_8w,bench_steady_end_ns,7618.3
+wdir_bank_8w,bench_steady_start_ns,5394.3
+wdir_bank_8w,bench_transactions_per_cycle,2
+wdir_bank_8w,cell_area_um2,2462.45
+wdir_bank_8w,core_area_um2,13433.2
+wdir_bank_8w,die_area_um2,15823.8
+wdir_bank_8w,excepted_endpoints,0
+wdir_bank_8w,exceptions,4
+wdir_bank_8w,hold_slack_ns,0.009895
+wdir_bank_8w,period_ns,1.111
+wdir_bank_8w,power_mw,20.7093
+wdir_bank_8w,setup_slack_ns,0.151205
+wdir_bank_8w,synth_cells,13782
+wdir_bank_8w,timed_endpoints,12872
+wdir_bank_8w,wire_length_um,149848
 wdir_slice,bench_bank_latency_cycles,5
 wdir_slice,bench_slice_latency_cycles,10
 wdir_slice,bench_steady_end_ns,9895.7
@@ -69,6 +86,24 @@ wdir_slice_1g,setup_slack_ns,0.059098
 wdir_slice_1g,synth_cells,13655
 wdir_slice_1g,timed_endpoints,23622
 wdir_slice_1g,wire_length_um,215435
+wdir_slice_8w,bench_bank_latency_cycles,5
+wdir_slice_8w,bench_slice_latency_cycles,10
+wdir_slice_8w,bench_steady_end_ns,7618.3
+wdir_slice_8w,bench_steady_start_ns,5394.3
+wdir_slice_8w,bench_transactions_per_cycle,2
+wdir_slice_8w,cell_area_um2,3152.17
+wdir_slice_8w,core_area_um2,72766.7
+wdir_slice_8w,die_area_um2,73350.7
+wdir_slice_8w,excepted_endpoints,1068
+wdir_slice_8w,exceptions,10
+wdir_slice_8w,hold_slack_ns,0.013403
+wdir_slice_8w,max_delays_ns,1.111
+wdir_slice_8w,period_ns,1.111
+wdir_slice_8w,power_mw,93.8801
+wdir_slice_8w,setup_slack_ns,0.098612
+wdir_slice_8w,synth_cells,13096
+wdir_slice_8w,timed_endpoints,23602
+wdir_slice_8w,wire_length_um,203276
 wdir_slice_eco,bench_bank_latency_cycles,5
 wdir_slice_eco,bench_slice_latency_cycles,10
 wdir_slice_eco,bench_steady_end_ns,9895.7
