@@ -114,3 +114,8 @@ c3297ac38b727b23).
 The derivative was not run with ``--release``, and its outline is not
 yet a goal of its limits. ``make GRADE=8w port-timing`` and
 ``path-classes``, which are not sign-off steps, were not run.
+
+One mutant survives at each level, as in release 1.4: in the bank a
+control mutant of ``wdir_bank_update.sv`` (a constant bit of
+``entry.state >= ST_SHARED1``, 19 of 20 caught), at the top
+``take_buffer`` stuck at 0 in ``u_bank1.u_input`` (29 of 30 caught).
