@@ -1004,3 +1004,34 @@ The spare islands are the derivative's own: 14 in the bank (392
 spares, 2.39% of its cells, every logic cell within 26.4 um) and 17 at
 the top (340, 1.90%, within 24.3 um).
 
+13.5 Port timing
+----------------
+
+The slack that the derivative leaves at each interface in ``func``
+mode, on the final layout of run 045 (``make GRADE=8w port-timing``,
+laypnr's delay model as in section 12.4), against the budgets of
+section 6. The worst setup, +97.9 ps into ``rreq``, is the path that
+sets the top's sign-off setup (+98.6 ps). In ``shift`` every setup
+exceeds 3.4 ns and the hold figures are those below.
+
+============ ====== ============ ============== ============
+Interface    Way    Budget       Setup SS       Hold FF
+============ ====== ============ ============== ============
+``lreq``     in     450 ps       106.0 ps       14.7 ps
+``lreq``     out    450 ps       213.0 ps       57.3 ps
+``levict``   in     450 ps       165.5 ps       15.6 ps
+``levict``   out    450 ps       202.3 ps       55.2 ps
+``lrsp``     in     450 ps       247.9 ps       19.3 ps
+``lrsp``     out    450 ps       193.0 ps       49.5 ps
+``rreq``     in     560 ps       97.9 ps        19.6 ps
+``rreq``     out    560 ps       176.3 ps       47.7 ps
+``revict``   in     560 ps       112.7 ps       17.3 ps
+``revict``   out    560 ps       184.3 ps       47.2 ps
+``rrsp``     in     560 ps       211.5 ps       16.8 ps
+``rrsp``     out    560 ps       182.4 ps       59.2 ps
+``snp``      in     560 ps       180.4 ps       23.1 ps
+``snp``      out    560 ps       179.9 ps       46.3 ps
+``ring``     in     4 ns         990.3 ps       20.6 ps
+``ring``     out    4 ns         5,565 ps       62.0 ps
+============ ====== ============ ============== ============
+

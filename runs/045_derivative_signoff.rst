@@ -112,8 +112,11 @@ c3297ac38b727b23).
 ==========
 
 The derivative was not run with ``--release``, and its outline is not
-yet a goal of its limits. ``make GRADE=8w port-timing`` and
-``path-classes``, which are not sign-off steps, were not run.
+yet a goal of its limits. ``make GRADE=8w path-classes``, which is
+not a sign-off step, was not run. ``make GRADE=8w port-timing`` ran
+after the sign-off, on the same layouts (Integration Notes, section
+13.5); its worst setup, +97.9 ps into ``rreq``, lies 0.7 ps below the
+top's sign-off.
 
 One mutant survives at each level, as in release 1.4: in the bank a
 control mutant of ``wdir_bank_update.sv`` (a constant bit of
