@@ -108,7 +108,15 @@ final DEFs equal the signed-off ones again (9a00afcb3b7d1739,
 56908df0b9d0d8e8, 3288f97dbdb533ac, e10f9007f26bd94a,
 c3297ac38b727b23).
 
-5 Not done
+5 Rebuilt from a clean checkout
+==============================
+
+``make GRADE=8w final-top`` from a clean clone of ae292f2 beside the
+locked limits, with an empty home folder, rebuilt both final DEFs equal
+to those signed off here (SHA-256, first 16 digits): the bank
+f6022ff016df4951 and the top cd5ddb891763b8a3, in 4.5 minutes.
+
+6 Not done
 ==========
 
 The derivative was not run with ``--release``, and its outline is not
