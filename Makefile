@@ -70,22 +70,22 @@ TIME_GRADE     ?=
 TIME_GRADE_ENV := $(if $(TIME_GRADE),WDIR_GRADE=$(TIME_GRADE))
 CORE_PERIOD_NS := $(if $(FAST_GRADE),1.0,1.111)
 
-# The RTL, reference model and testbench of the top are read from a
-# patched copy in the top's folder. The base carries release 1.2's
-# retry counters, and ECO=1 adds the FREEZE bit of the metal-only ECO
-# on the base's routed top. The 1 GHz grade is laid out anew, with
-# both patches synthesized into its base, and so is the 8-way
-# derivative, which adds its own patch of the associativity.
-ECO            ?=
-ifneq ($(and $(GRADE),$(ECO)),)
-$(error ECO=1 applies to release 1.3's 900 MHz grade only)
+# The RTL, reference model and testbench are read from a patched copy
+# in the top's folder: release 1.2's retry counters, release 1.3's
+# FREEZE bit and the flips kept through the bypass (eco/inject), all
+# synthesized into every grade's layout, and for the 8-way derivative
+# its own patch of the associativity. Release 1.3 added FREEZE by a
+# metal-only ECO on its routed top; that ECO's flow stays in
+# eco/freeze and runs at commit 14d2869 (make ECO=1).
+ifneq ($(ECO),)
+$(error ECO=1 is release 1.3's metal-only ECO, which runs at commit 14d2869; every grade now lays FREEZE out in its base)
 endif
-BASE_PATCHES   := eco/retry/rtl.patch eco/retry/bench.patch
-ECO_PATCHES    := $(BASE_PATCHES) eco/freeze/rtl.patch eco/freeze/bench.patch
+BASE_PATCHES   := eco/retry/rtl.patch eco/retry/bench.patch eco/freeze/rtl.patch eco/freeze/bench.patch \
+                  eco/inject/rtl.patch
 DERIVATIVE_PATCHES := derivative/ways8.patch
-SOURCE_PATCHES := $(if $(ECO)$(GRADE),$(ECO_PATCHES),$(BASE_PATCHES)) $(if $(DERIVATIVE),$(DERIVATIVE_PATCHES))
+SOURCE_PATCHES := $(BASE_PATCHES) $(if $(DERIVATIVE),$(DERIVATIVE_PATCHES))
 bank_CONFIG    := wdir_bank$(GRADE_SUFFIX)
-slice_CONFIG   := $(if $(ECO),wdir_slice_eco,wdir_slice$(GRADE_SUFFIX))
+slice_CONFIG   := wdir_slice$(GRADE_SUFFIX)
 SOURCE_ROOT    := $(BUILD)/$(slice_CONFIG)/src
 
 # ==================================================================
@@ -168,26 +168,17 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function-bank function-slice
 function-bank:
-	@$(if $(GRADE),$(MAKE) --no-print-directory sources,true)
+	@$(MAKE) --no-print-directory sources
 	$(SIGNOFF) run signoff/$(bank_CONFIG).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(bank_CONFIG).function
 
 function-slice:
-	@$(MAKE) --no-print-directory ECO= sources
+	@$(MAKE) --no-print-directory sources
 	$(SIGNOFF) run signoff/$(slice_CONFIG).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(slice_CONFIG).function
 
 # The locked testbench on the level's sources alone
 .PHONY: bench-slice
 bench-slice:
 	@$(MAKE) --no-print-directory function-slice FUNCTION_CHECKS=lock,design,bench
-
-# The ECO level's locked limits, its patched sources and their bench
-ECO_FUNCTION_CHECKS ?= lock,design,bench
-
-.PHONY: function-slice-eco
-function-slice-eco:
-	@$(MAKE) --no-print-directory ECO=1 sources
-	$(SIGNOFF) run signoff/wdir_slice_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/wdir_slice_eco.function
 
 # Constraints and taps of each level on its placed layout
 .PHONY: early-bank early-slice
@@ -224,7 +215,7 @@ handoff: views-top handoff-views-bank
 # every step runs even after one fails. The verdicts are printed in
 # the lanes' order, and the last line counts them. A step marked 1g:
 # runs on the 1 GHz grade, one marked 8w: on the 8-way derivative.
-CI_LANE_SOURCES ?= function-slice function-slice-eco
+CI_LANE_SOURCES ?= function-slice
 CI_LANE_LAYOUT  ?= function-bank place-bank check-bank check-bank-bad equivalence-bank \
                    early-bank detail-place-top early-slice checks-bad
 CI_LANE_GRADE   ?= 1g:bench-slice 1g:place-bank 1g:early-bank \
@@ -261,21 +252,14 @@ ci:
 # Sign-off of every level
 # ==================================================================
 
-# Both levels of the base are rebuilt to GDS and the metal-only ECO is
-# applied to the base top. The bank is judged before the top that reads
-# its views. Steps marked eco: run with ECO=1, on the top after the
-# ECO, whose own checks then read its layout and sign-off power tables.
-# The base top itself is not signed off again, only shown to be the
-# signed-off layout. One whole sign-off runs at a time.
-# The 1 GHz grade has no ECO: its top is laid out with FREEZE in and
-# signed off itself. So is the 8-way derivative's, whose pins are its
-# own and not compared with release 1.3's.
-SIGNOFF_STEPS_900M := handoff-bank signoff-bank final-top eco:eco-start-check eco:final-top eco:signoff-slice eco:checks \
-                      eco:handoff eco:handoff-check eco:handoff-arcs eco:handoff-route eco:reports
-SIGNOFF_STEPS_1G   := handoff-bank signoff-bank final-top signoff-slice checks \
-                      handoff handoff-check handoff-arcs handoff-route lef-pins reports
-SIGNOFF_STEPS_8W   := $(filter-out lef-pins,$(SIGNOFF_STEPS_1G))
-SIGNOFF_STEPS ?= $(if $(FAST_GRADE),$(SIGNOFF_STEPS_1G),$(if $(DERIVATIVE),$(SIGNOFF_STEPS_8W),$(SIGNOFF_STEPS_900M)))
+# Each grade builds both levels to GDS and judges the bank before the
+# top that reads its views. One whole sign-off runs at a time. The
+# 900 MHz and 1 GHz grades keep release 1.3's pins (lef-pins); the
+# 8-way derivative's pins are its own.
+SIGNOFF_STEPS_GRADE := handoff-bank signoff-bank final-top signoff-slice checks \
+                       handoff handoff-check handoff-arcs handoff-route lef-pins reports
+SIGNOFF_STEPS_8W    := $(filter-out lef-pins,$(SIGNOFF_STEPS_GRADE))
+SIGNOFF_STEPS ?= $(if $(DERIVATIVE),$(SIGNOFF_STEPS_8W),$(SIGNOFF_STEPS_GRADE))
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no
 # item may stand open.
@@ -292,8 +276,7 @@ signoff:
 	@mkdir -p $(BUILD)/signoff-steps$(GRADE_SUFFIX)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
-	  case $$step in eco:*) level=ECO=1;; *) level=ECO=;; esac; \
-	  if $(MAKE) --no-print-directory $$level $${step#eco:} > $(BUILD)/signoff-steps$(GRADE_SUFFIX)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff-steps$(GRADE_SUFFIX)/$$step.log 2>&1; then \
 	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
 	  grep -h '^SIGNOFF \|^PASS  \|^FAIL  \|^ERROR \|^OPEN \|verdict\|: PASS\|: FAIL' $(BUILD)/signoff-steps$(GRADE_SUFFIX)/$$step.log | sed 's/^/    /' | tail -40; \

@@ -10,9 +10,8 @@ bank_DESIGN := wdir_bank
 # Sources
 # ==================================================================
 
-# The 900 MHz grade reads the checkout's RTL, the 1 GHz grade the
-# top's patched copy, so that both levels see one package.
-BANK_SOURCE_ROOT := $(if $(GRADE),$(patsubst $(ROOT)/%,%,$(SOURCE_ROOT))/)
+# The top's patched copy, so that both levels see one package
+BANK_SOURCE_ROOT := $(patsubst $(ROOT)/%,%,$(SOURCE_ROOT))/
 BANK_SOURCES ?= $(addprefix $(BANK_SOURCE_ROOT),\
                 rtl/wdir_pkg.sv \
                 rtl/wdir_bank_pkg.sv \
@@ -45,9 +44,10 @@ bank_LEVEL_DIR         := $(bank_DIR)/layout
 bank_LEVEL_SDC         := $(bank_SDC)
 bank_MACRO_LIBS        := $(bank_MACRO_LIBS)
 bank_UTILIZATION       := 0.54
-# The 1 GHz grade keeps release 1.3's core, which 54% gave there; the
-# 8-way derivative derives its own from its first synthesis
-bank_CORE_SIZE         := $(if $(FAST_GRADE),154.656 136.08,auto)
+# The 12-way grades keep release 1.3's core, which 54% gave there; the
+# 8-way derivative keeps the core that it derived from its first
+# synthesis (run 043). CORE_SIZE=auto derives a core again.
+bank_CORE_SIZE         := $(if $(DERIVATIVE),115.776 127.44,154.656 136.08)
 bank_MAX_UTILIZATION   := 0.70
 bank_MACRO_HALO        := 2.0
 bank_ENTRY_MACRO       := fakeram_256x128
@@ -90,7 +90,7 @@ bank_CLOCK_MAX_SLEW    := 50
 # the routed bank's extracted wires
 bank_HOLD_MARGIN       := 10
 bank_HOLD_ECO_MARGIN   := 12
-bank_HOLD_TO_MARGIN    := $(if $(GRADE),1,0)
+bank_HOLD_TO_MARGIN    := 1
 
 # Spare islands: one over the logic in each square of 40 um, more
 # until every logic cell is within 30 um of one, each with the mix
@@ -136,7 +136,7 @@ $(bank_DIR)/settings.sh: FORCE
 # Synthesis
 # ==================================================================
 
-$(bank_DIR)/stamps/1_synth.sum: FORCE $(bank_DIR)/settings.sh $(if $(GRADE),$(SOURCE_ROOT)/design.json)
+$(bank_DIR)/stamps/1_synth.sum: FORCE $(bank_DIR)/settings.sh $(SOURCE_ROOT)/design.json
 	$(call stamp,$@,$(BANK_SOURCES) $(ROOT)/tools/synth.tcl $(bank_SDC),$(bank_DIR)/settings.sh,$(ROOT)/tools/synth.tcl)
 
 $(bank_DIR)/synth/wdir_bank.v: $(bank_DIR)/stamps/1_synth.sum
@@ -162,8 +162,8 @@ $(eval $(call layout_stage,bank,9_clock_tree,$(bank_DIR)/layout/8_detail_place.o
 $(eval $(call layout_stage,bank,10_clock_repair,$(bank_DIR)/layout/9_clock_tree.odb,clock_repair))
 $(eval $(call layout_stage,bank,11_global_route,$(bank_DIR)/layout/10_clock_repair.odb,global_route))
 $(eval $(call layout_stage,bank,12_detail_route,$(bank_DIR)/layout/11_global_route.odb,detail_route))
-# The 1 GHz grade mends its last hold misses on the routed bank.
-bank_ROUTED := $(bank_DIR)/layout/$(if $(GRADE),12_1_hold_eco,12_detail_route).odb
+# A hold stage mends the last hold misses on the routed bank.
+bank_ROUTED := $(bank_DIR)/layout/12_1_hold_eco.odb
 $(eval $(call layout_stage,bank,12_1_hold_eco,$(bank_DIR)/layout/12_detail_route.odb,hold_eco,,$(ROOT)/flow/bank/route_check.tcl))
 $(eval $(call layout_stage,bank,13_fill,$(bank_ROUTED),fill))
 $(eval $(call layout_stage,bank,14_final,$(bank_DIR)/layout/13_fill.odb,final))

@@ -2,11 +2,7 @@
 # top.mk  Settings and stages of the slice top level
 # ------------------------------------------------------------------
 
-# With ECO=1 the level is the base top after the metal-only ECO of
-# flow/eco.mk, in a folder of its own. Every rule below the synthesis
-# and layout stages then reads and writes that folder.
-top_BASE_DIR := $(BUILD)/wdir_slice$(GRADE_SUFFIX)
-top_DIR      := $(if $(ECO),$(BUILD)/wdir_slice_eco,$(top_BASE_DIR))
+top_DIR    := $(BUILD)/wdir_slice$(GRADE_SUFFIX)
 top_SDC    := $(ROOT)/constraints/wdir_slice.sdc
 top_DESIGN := wdir_slice
 
@@ -52,9 +48,8 @@ $(SOURCE_ROOT)/design.json: $(top_DIR)/stamps/0_sources.sum
 	@prefix=$(patsubst $(ROOT)/%,%,$(SOURCE_ROOT)) && \
 	  jq --arg p "$$prefix/" '(.files, .bench.files) |= map(if test("^(rtl|model|tb)/") then $$p + . else . end) | .model = $$p + .model' \
 	    $(SOURCE_ROOT)/design.json > $(SOURCE_ROOT)/design.json.new && mv $(SOURCE_ROOT)/design.json.new $(SOURCE_ROOT)/design.json
-# The 1 GHz grade: the core clock's period in both copies, and the
-# bank's description on the same patched sources
-ifneq ($(GRADE),)
+# The grade's core clock period in both copies, and the bank's
+# description on the same patched sources
 	@for json in design.json design.patched.json; do \
 	  jq --argjson t $(CORE_PERIOD_NS) '(.clocks[] | select(.port == "clk")) |= (.period_ns = $$t | .target_ns = $$t)' \
 	    $(SOURCE_ROOT)/$$json > $(SOURCE_ROOT)/$$json.new && mv $(SOURCE_ROOT)/$$json.new $(SOURCE_ROOT)/$$json || exit 1; \
@@ -63,7 +58,6 @@ ifneq ($(GRADE),)
 	  jq --arg p "$$prefix/" --argjson t $(CORE_PERIOD_NS) \
 	    '(.clocks[] | select(.port == "clk")) |= (.period_ns = $$t | .target_ns = $$t) | (.files, .bench.files) |= map(if test("^(rtl|model|tb)/") then $$p + . else . end) | if .model then .model |= $$p + . else . end' \
 	    $(ROOT)/designs/wdir_bank.json > $(SOURCE_ROOT)/wdir_bank.json
-endif
 
 .PHONY: sources
 sources: $(SOURCE_ROOT)/design.json
@@ -160,8 +154,9 @@ top_TOP_LOGIC_POWER_MW := $(if $(FAST_GRADE),8.49,7.64)
 top_PIN_MARGIN   := 1.0
 top_PIN_LAYERS_H := M4
 top_PIN_LAYERS_V := M5 M7
-# The 1 GHz grade takes release 1.3's pins from its pin table.
-top_PIN_REFERENCE := $(if $(FAST_GRADE),$(ROOT)/eco/release_1_3/wdir_slice.pins,none)
+# The 900 MHz and 1 GHz grades take release 1.3's pins from its pin
+# table; the derivative places its own.
+top_PIN_REFERENCE := $(if $(DERIVATIVE),none,$(ROOT)/eco/release_1_3/wdir_slice.pins)
 
 # Placement, and the specification's share of SLVT cells. The
 # derivative keeps the crossbar out of the channels during global
@@ -285,8 +280,7 @@ $(top_BOX): rtl/wdir_bank.sv
 	   echo 'endmodule'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Synthesis of the patched copy, at both levels: the base's netlist, or
-# with ECO=1 the reference of the ECO's equivalence and its spare map
+# Synthesis of the patched copy
 $(top_DIR)/stamps/1_synth.sum: FORCE $(top_DIR)/settings.sh $(top_BOX) $(top_BANK_SLOW_LIB) $(SOURCE_ROOT)/design.json
 	$(call stamp,$@,$(addprefix $(SOURCE_ROOT)/,$(TOP_SOURCES)) $(top_BOX) $(top_BANK_SLOW_LIB) $(ROOT)/tools/synth.tcl $(top_SDC),$(top_DIR)/settings.sh,$(ROOT)/tools/synth.tcl)
 
@@ -296,10 +290,6 @@ $(top_DIR)/synth/wdir_slice.v: $(top_DIR)/stamps/1_synth.sum
 	@source $(top_DIR)/settings.sh && start=$$(date +%s) && \
 	  { $(call synthesize,$(top_DIR)/logs/1_synth.log) || { tail -20 $(top_DIR)/logs/1_synth.log; exit 1; }; } && \
 	  echo "seconds      $$(( $$(date +%s) - start ))" > $(top_DIR)/synth/figures
-
-# Layout of the base top. The ECO level has its own stages in
-# flow/eco.mk, which end in the same final database.
-ifeq ($(ECO),)
 
 # ==================================================================
 # Layout
@@ -334,14 +324,10 @@ $(eval $(call layout_stage,top,8_clock_tree,$(top_DIR)/layout/7_detail_place.odb
 $(eval $(call layout_stage,top,9_global_route,$(top_DIR)/layout/8_clock_tree.odb,global_route))
 $(eval $(call layout_stage,top,9_1_shift_hold,$(top_DIR)/layout/9_global_route.odb,shift_hold))
 $(eval $(call layout_stage,top,10_detail_route,$(top_DIR)/layout/9_1_shift_hold.odb,detail_route))
-# The 1 GHz grade mends its last hold misses on the routed top.
-top_ROUTED := $(top_DIR)/layout/$(if $(GRADE),10_1_hold_eco,10_detail_route).odb
+# A hold stage mends the last hold misses on the routed top.
+top_ROUTED := $(top_DIR)/layout/10_1_hold_eco.odb
 $(eval $(call layout_stage,top,10_1_hold_eco,$(top_DIR)/layout/10_detail_route.odb,hold_eco))
 $(eval $(call layout_stage,top,11_finish,$(top_ROUTED),finish))
-
-else
-include flow/eco.mk
-endif
 
 # ==================================================================
 # GDS

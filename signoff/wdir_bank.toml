@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------
 
 include = "signoff/wdir_bank.limits.toml"
-design  = "designs/wdir_bank.json"
+# The bank's description on the grade's patched sources, in the copy
+# that make writes
+design  = "build/wdir_slice/src/wdir_bank.json"
 
 [files]
 synth = "build/wdir_bank/synth/wdir_bank.v"

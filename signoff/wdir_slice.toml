@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------
 
 include = "signoff/wdir_slice.limits.toml"
-# The base's sources: the checkout's RTL and bench with release 1.2's
-# retry counters applied, in the copy that make writes
+# The grade's sources: the checkout's RTL and bench with their patches
+# applied, in the copy that make writes
 design  = "build/wdir_slice/src/design.json"
 
 [files]

@@ -3,9 +3,8 @@
 # ------------------------------------------------------------------
 
 include = "signoff/wdir_slice_1g.limits.toml"
-# The grade's sources: the checkout's RTL and bench with release 1.2's
-# retry counters and release 1.3's FREEZE applied and the core clock
-# at 1.0 ns, in the copy that make writes
+# The grade's sources: the checkout's RTL and bench with their patches
+# applied and the core clock at 1.0 ns, in the copy that make writes
 design  = "build/wdir_slice_1g/src/design.json"
 
 [files]

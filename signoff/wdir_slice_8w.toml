@@ -3,9 +3,8 @@
 # ------------------------------------------------------------------
 
 include = "signoff/wdir_slice_8w.limits.toml"
-# The derivative's sources: the checkout's RTL and bench with release
-# 1.2's retry counters, release 1.3's FREEZE and the 8-way patch
-# applied, in the copy that make writes
+# The derivative's sources: the checkout's RTL and bench with their
+# patches and the 8-way patch applied, in the copy that make writes
 design  = "build/wdir_slice_8w/src/design.json"
 
 [files]

@@ -23,10 +23,10 @@ repair_timing -setup -setup_margin [setting SETUP_MARGIN] \
 
 # Hold is padded past zero at both corners. Flat timing at the top
 # reads a bank's hold paths a few picoseconds worse than the bank's
-# own run, and the SRAM inputs ask 50 ps at every corner. The 900 MHz
-# grade lets the repair pad ends that already meet the margin; the
-# 1 GHz grade repairs to the margin alone and mends the rest on the
-# routed bank.
+# own run, and the SRAM inputs ask 50 ps at every corner. With
+# HOLD_TO_MARGIN, as every grade sets it, the repair goes to the margin
+# alone and the hold stage mends the rest on the routed bank; without
+# it the repair pads ends that already meet the margin.
 if {[setting HOLD_TO_MARGIN]} {
     repair_hold [setting HOLD_MARGIN] {} {}
 } else {
