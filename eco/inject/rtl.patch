@@ -100,13 +100,17 @@ reads the macro, a replay included, clears them.
  
    input  logic                           init_active,
    input  logic [SET_BITS-1:0]            init_set,
-@@ -50,7 +52,8 @@
+@@ -48,9 +50,12 @@
+     logic [2*WORD_BITS-1:0]    read_data;
+     logic [1:0][WORD_BITS-1:0] written;
  
++    // The changed way takes the new flip and the other way of the word
++    // its carried one, so a way never takes both
      for (genvar half = 0; half < 2; half++) begin : g_half
        assign written[half] = decided_entries[2*macro+half]
 -                             ^ (decided_inject_way[2*macro+half] ? flip_mask : '0);
-+                             ^ (decided_inject_way[2*macro+half] ? flip_mask : '0)
-+                             ^ (decided_carry_way[2*macro+half] ? carry_mask : '0);
++                             ^ ((decided_inject_way[2*macro+half] ? flip_mask : '0)
++                                | (decided_carry_way[2*macro+half] ? carry_mask : '0));
      end
  
      assign write      = init_active || (!read_cycle && decided_macro_write[macro]);
