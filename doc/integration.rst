@@ -55,7 +55,7 @@ carries its side and port.
 In traffic without victims, while its response port stays ready, a
 transfer is answered within the wait bound of Interface, section 8.2. With
 victims no bound is given, because the snoop receiver's pace then sets the
-wait.
+wait, and none holds during a re-initialization (section 2.3).
 
 2.2 Requester rules
 -------------------
@@ -138,7 +138,9 @@ before the grant is used. ``ecc_uncorrectable`` reports that a way of the
 set became LOST. The LOST ways of a bank are cleared only by flushing the
 lines of that bank and then writing the bank's bit of ``REINIT``
 (Interface, sections 4.5 and 9.3). During the re-initialization the bank
-holds its transfers, and the other banks keep running.
+holds its transfers, and the other banks keep running. A port whose queue
+holds a transfer for that bank waits as well, so with traffic spread over
+the banks the slice pauses for the re-initialization.
 
 2.4 Core reset
 --------------
@@ -262,8 +264,11 @@ functional port has a register next to its pin, so the slice meets its part
 of each budget inside the block, and the partner must meet the outside
 delay. The port registers of each group lie within 30 ps of the mean clock
 arrival, and the slice meets hold with zero outside delay at every port.
-``rst_n`` and ``ring_rst_n`` are timed only in scan shift, where the reset
-synchronizers are bypassed.
+In functional mode ``rst_n`` and ``ring_rst_n`` are bounded to one core
+period by ``set_max_delay -ignore_clock_latency``, without hold check, and
+the chip must apply that bound from the delivered SDC (section 9.5). In
+scan shift, where the reset synchronizers are bypassed, they are timed as
+ordinary inputs.
 
 The slack that the slice leaves at each interface is listed below, for
 paths from the input ports to their registers and from the registers to
@@ -303,7 +308,7 @@ Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold
 In scan shift every port has a budget of 3 ns at a 10 ns clock. The
 hold figures are the same in both modes for the ``clk`` ports, because
 hold does not depend on the period. The ring inputs' differs, since
-``ring_rst_n``, one of them, is timed in scan shift alone.
+``ring_rst_n``, one of them, has a hold check in scan shift alone.
 
 The pins lie on the edges below, near the spine or in the channel of their
 edge (Plan, section 8.4). The exact positions are those of the final DEF
@@ -704,10 +709,6 @@ SRAM and queue macro power          The specification's estimates at full
 Static drop                         Rests on the power above, on a square pad
                                     of 16 um at each bump, and on a drop of
                                     zero in the package and the bumps
-Clock-to-output of the slice's      Written without the derates, so the chip
-Liberty views                       applies its own (section 9.5)
-Hold at the slice's inputs in the   Up to 12 ps optimistic at FF against flat
-Liberty views                       timing (section 9.5)
 =================================== ===========================================
 
 Two solvers give different drops at the top. The sign-off drop check,

@@ -153,7 +153,8 @@ misses, the line is not allocated and the outcome is ``UNTRACKED``.
 An eviction removes the requester from the line's sharers. Where it was the
 last sharer or the owner, the way is freed. An entry in broadcast (overflow
 set) is left unchanged, because its sharers are not known. An eviction of
-a line that is not tracked is answered ``EVICT_MISS``.
+a line that is not tracked is answered ``EVICT_MISS``. An eviction ignores
+``private`` and ``read_only``.
 
 4 Directory state
 =================
@@ -210,6 +211,8 @@ OWNED by R               Unchanged                   Unchanged
 OWNED by another         SHARED2, owner then R       OWNED by R
 ======================== =========================== ==============================
 
+Where two rows match, the upper one applies.
+
 When the overflow bit is set, the four pointers keep the values they had
 and are reported in ``prev_ptr``. A hit that leaves the entry unchanged
 still counts as an access for replacement (section 4.3).
@@ -247,6 +250,7 @@ would leave the bits of all ways that are not LOST at 1, every other bit is
 cleared. The victim is the lowest-numbered way that is not LOST and whose
 bit is 0, or the lowest-numbered way that is not LOST where none is 0.
 Evictions, misses without allocation and retries leave the word unchanged.
+Initialization clears the replacement word.
 
 4.4 Pending victims
 -------------------
@@ -264,10 +268,10 @@ old sharer may still hold it.
 ----------
 
 A nonzero syndrome in any way of the set, whether the way is valid or not,
-stops the transaction. The set is written back corrected, and the same
-transaction is performed again on the corrected set in the next read
-slot, ahead of any newer transaction. A single-bit error is corrected
-and sets ``ecc_corrected`` in the response. A double-bit error makes that
+stops the transaction, ``RETRY`` and ``ILLEGAL`` included. The set is
+written back corrected, and the same transaction is performed again on the
+corrected set in the next read slot, ahead of any newer transaction. A
+single-bit error is corrected and sets ``ecc_corrected`` in the response. A double-bit error makes that
 way LOST (tag kept, pointers and overflow cleared, check bits recomputed)
 and sets ``ecc_uncorrectable`` in the response. A transaction that corrects
 one or more ways adds 1 to the bank's corrected count, and one that finds
@@ -299,7 +303,8 @@ Bits    Field                 Meaning
 14      ``sharers_unknown``   Miss in a set with a LOST way
 15      ``ecc_corrected``     A single-bit error was corrected in the set
 17:16   ``bank``              Bank that served the transfer
-20:18   ``prev_count``        Sharers before the update, 0 to 4
+20:18   ``prev_count``        Sharers before the update, 0 to 4 (4 with
+                              overflow set)
 21      ``prev_overflow``     Overflow before the update
 22      ``prev_owned``        State was OWNED before the update
 46:23   ``prev_ptr``          Pointers 0 to 3 before the update, ptr0 at 28:23
@@ -329,7 +334,8 @@ Each bank numbers its decisions in the order that it makes them, modulo
 and ``ILLEGAL`` included. A replay is not a second decision, and a
 re-initialization does not restart the count. ``order`` gives this number. Every
 response and every snoop word carries the number of the decision that made
-it, so that the decisions of one bank can be put into their order.
+it, so that any two decisions of one bank can be put into their order
+while fewer than 128 decisions of the bank lie between them.
 
 6 Snoop port
 ============
@@ -476,16 +482,23 @@ crossbar register) takes 3 cycles and the path out (merge register, port
 register) takes 2, so a bank takes 4 or 5 cycles and at most 6 from its
 input register to its response register.
 
-In traffic without victims, while its response port stays ready, a
-transfer accepted on a port with *P* older unanswered transfers of the same
-port is answered within 16 × (*P* + 1) + 8 cycles. Each older transfer
-waits for at most one turn of the four queues at its bank (8 cycles) and
+When a port accepts a transfer in the cycle after one for the same bank,
+the second waits in the queue memory, because the staging slot of that
+bank is still full. Without other contention it is answered 2 or 4 cycles
+after the first, depending on the alignment of the bank's read slots.
+
+In traffic without victims and outside a re-initialization, while its
+response port stays ready, a transfer accepted on a port with *P* older
+unanswered transfers of the same port is answered within
+16 × (*P* + 1) + 8 cycles. Each older transfer waits for at most one turn of the four queues at its bank (8 cycles) and
 the responses of three other banks at the merge. The arbiter keeps a turn
 between the two sides and, within each side, between its request and
 eviction queues, so a grant on one side never costs a queue of the other
 side its turn. Victim sequences hold the snoop port for several cycles
 each and stall issue while the snoop buffer lacks room, so no such bound
-is given for traffic with victims.
+is given for traffic with victims. Nor is one given while a bank
+re-initializes, because every port whose queue holds a transfer for that
+bank waits until it ends.
 
 9 Register ring
 ===============
@@ -520,10 +533,12 @@ Bits    Field          Meaning
 A node that receives a request with a nonzero ``hop`` passes it on with
 ``hop`` reduced by one. A request with ``hop`` zero is for this node. The
 node performs it and sends a response packet in its place, with the
-request's ``write`` bit and address, and the register value (read) or the
-written value (write) as data. Responses are passed on unchanged. A request
-for this node of the wrong length is answered with status 2 and data zero.
-A packet cut short by a new first byte is discarded without a response.
+request's ``write`` bit and address, and as data the register value (read)
+or the request's data as sent (write). Responses are passed on unchanged.
+A request for this node of the wrong length is answered with status 2 and
+data zero. A response to a request without an address byte carries
+address 0. A packet cut short by a new first byte is discarded without a
+response.
 
 9.3 Registers
 -------------
@@ -542,11 +557,18 @@ Address Register         Access Reset      Function
 0x04    ``AGE_LIMIT``    RW     32         Bits 7:0, cycles a staging slot waits
                                            before it is served first. 0 gives plain
                                            round robin
-0x08    ``STATUS``       R      0          Bits 3:0 bank initializing, bits 7:4
-                                           bank holds a LOST way
+0x08    ``STATUS``       R      0xF        Bits 3:0 bank initializing, each
+                                           clearing as its bank finishes
+                                           initializing. Bits 7:4 bank holds a
+                                           LOST way
 0x0C    ``REINIT``       RW     0          Bits 3:0, writing 1 starts a new
                                            initialization of that bank. Reads
-                                           return 0
+                                           return 0. A write during an
+                                           initialization starts it again from
+                                           set 0, and after a core reset the
+                                           ready outputs stay low until it
+                                           ends. The pending-victim table is
+                                           kept
 0x10    ``CORRECTED0``   RW     0          Bits 15:0, corrected errors of bank 0,
                                            saturating. 0x14, 0x18, 0x1C for banks 1
                                            to 3
@@ -594,7 +616,8 @@ added ``FREEZE`` and reads 0x03. Release 1.2 added ``RETRY_LOCAL`` and
 zero. Earlier releases read 0x01 and answer status 1 at 0x34 and 0x38.
 
 The ``INJECT`` register flips bits of the next entry that a chosen bank
-writes for a transaction. Its fields are below.
+writes for a transaction. Its fields are below, and bits not listed read
+zero.
 
 ======= ============ ======================================================
 Bits    Field        Meaning

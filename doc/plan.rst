@@ -340,8 +340,8 @@ The corners are listed below.
 Corner     Supply    Temperature   Checked for
 ========== ========= ============= =========================================
 SS         0.63 V    100 C         Setup and hold
-FF         0.77 V    25 C          Hold
-TT         0.70 V    0 C           Power and static IR drop
+FF         0.77 V    0 C           Hold
+TT         0.70 V    25 C          Power and static IR drop
 ========== ========= ============= =========================================
 
 Each level builds its own clock tree. The top's tree is balanced against
@@ -411,6 +411,8 @@ transfer.
 A write of 1 to a bank's bit of ``REINIT`` re-initializes that bank alone.
 The bank finishes the transactions in flight, holds its input buffers,
 writes every set INVALID and then continues. The other banks keep running.
+A port whose queue holds a transfer for that bank waits as well, so with
+traffic spread over the banks the slice pauses for the re-initialization.
 
 6.3 Modes
 ---------
