@@ -81,7 +81,7 @@ ifneq ($(ECO),)
 $(error ECO=1 is release 1.3's metal-only ECO, which runs at commit 14d2869; every grade now lays FREEZE out in its base)
 endif
 BASE_PATCHES   := eco/retry/rtl.patch eco/retry/bench.patch eco/freeze/rtl.patch eco/freeze/bench.patch \
-                  eco/inject/rtl.patch
+                  eco/inject/rtl.patch eco/inject/bench.patch
 DERIVATIVE_PATCHES := derivative/ways8.patch
 SOURCE_PATCHES := $(BASE_PATCHES) $(if $(DERIVATIVE),$(DERIVATIVE_PATCHES))
 bank_CONFIG    := wdir_bank$(GRADE_SUFFIX)

@@ -191,6 +191,16 @@ register in place of the macro outputs. The update is therefore seen
 without a bubble. Transaction *k*\ +2 reads after the write and needs no
 bypass. No other bypass exists.
 
+The decide register holds transaction *k*'s entries before the flip of an
+``INJECT`` (Wallisite-DIR Slice Interface, section 9.3), so transaction
+*k*\ +1 does not see the flip. Each way keeps the flip that its macro word
+holds and the decide register lacks, as a valid bit and the two bit
+numbers, for as long as a run of bypassed transactions lasts. When a
+transaction of the run writes the word for the other way, the kept flip is
+applied to this way's half again, and the flip is first seen by the next
+read from the macro. A transaction that reads the macro, a replay
+included, clears every kept flip.
+
 3.3 Replay
 ----------
 
@@ -1074,7 +1084,10 @@ ecc             Single and double errors through ``INJECT``, a state bit   L1, L
                 of a valid entry, a sticky injection under random traffic.
                 Each corrected set is read back from the macro and
                 compared way by way, and the error counts are read step
-                by step from low values to saturation
+                by step from low values to saturation. Ends with
+                ``inject_bypass``: a flip followed by reads of the same
+                set in the next read slots, which must not see it, while
+                the next read from the macro must
 resets          Each reset alone in traffic, an access in the first cycle  L3, L4, L5,
                 after each, both at their minimum lengths alone and        S3, S5
                 together, sweeps over the ring crossing

@@ -497,7 +497,7 @@ ir-map-bad: $(bank_DIR)/settings.sh
 # ==================================================================
 
 # Used spares of a metal-only ECO are listed in a map, one instance
-# at the start of each line. The base levels use none.
+# at the start of each line. The levels that make builds use none.
 SPARE_CHECK_DIR := $(CHECKS_DIR)/spare_check
 SPARE_SHARE_MIN := 1.5
 SPARE_SHARE_MAX := 2.5
@@ -507,7 +507,7 @@ SPARE_SHARE_MAX := 2.5
 # global placement.
 SPARE_REACH_LIMIT := 30
 bank_SPARE_MAP  ?=
-top_SPARE_MAP   ?= $(if $(ECO),$(top_ECO_MAP))
+top_SPARE_MAP   ?=
 
 # $(call spare_run,SETTINGS,LAYOUT,MAP,LOG,BAD): BAD names a change
 # that the script makes in memory before it checks. The log is removed

@@ -1,0 +1,348 @@
+Flips kept through the bypass, in the testbench and the reference model
+(Wallisite-DIR Slice Interface, section 9.3, INJECT). The directed test
+inject_bypass arms one flip with the bank idle, then sends a read that
+changes one way and, from the next edge on, reads that change another
+way of the same set, which take the next read slots through the bypass.
+None of them may see the flip, and the next read from the macro must
+find it, whether the other way shares the macro word or lies in the
+next macro, for single and double flips. The ecc run ends with the same
+test, because sign-off takes at most twelve runs of the bench.
+
+The reference model takes a transaction in the read slot after the
+last decision of its bank, to the same set, through the bypass: it finds
+no error, and its write keeps the flips of every way that it does not
+change. The port timing tells that slot where it can, and the flags
+seen settle the cases between.
+
+--- a/model/wdir_ref_pkg.sv
++++ b/model/wdir_ref_pkg.sv
+@@ -16,6 +16,14 @@
+   localparam int ACK_DELAY = 4;
+   localparam int PATH_IN   = 3;
+ 
++  // Without contention a decision is made six edges after its transfer is
++  // accepted, or seven in the other phase of the bank's cadence, and its
++  // response is valid at the port four edges after the decision. Delays
++  // only add to both, and decisions of one bank are two or more edges
++  // apart, so the port timing can tell a transaction in the next read slot.
++  localparam int DECIDE_AFTER   = 6;
++  localparam int RESPONSE_AFTER = 4;
++
+   // Register map revision 3
+   localparam bit [7:0] REVISION           = 8'h03;
+   localparam bit [7:0] RETRY_COUNTERS [2] = '{8'h34, 8'h38};
+@@ -48,6 +56,7 @@
+     wdir_ref_victim victim;
+     int             way = -1;
+     bit             changed = 0;
++    bit             bypass = 0;
+   endclass
+ 
+   // ====================================================================
+@@ -72,6 +81,11 @@
+     bit     last_changed   [BANKS][SETS];
+     longint last_response  [BANKS][SETS];
+ 
++    // Set and decision edge bounds of each bank's last decision
++    int     last_set      [BANKS];
++    longint last_earliest [BANKS];
++    longint last_latest   [BANKS];
++
+     // Pending victims
+     wdir_ref_victim pending    [BANKS][$];
+     bit [13:0]      early_acks [$];
+@@ -102,6 +116,9 @@
+         corrected[b] = 0;
+         uncorrected[b] = 0;
+         relaxed[b] = 0;
++        last_set[b] = -1;
++        last_earliest[b] = 0;
++        last_latest[b] = 0;
+       end
+       early_acks.delete();
+       early_time.delete();
+@@ -296,6 +313,26 @@
+         uncorrected[b]++;
+     endfunction
+ 
++    // A transaction in the read slot right after the bank's last decision,
++    // to the same set, takes the set through the bypass, before that
++    // decision's flip, so it finds no error and the macro keeps its flips.
++    // The slot is taken as next where the port timing allows no other, and
++    // as later where it allows no earlier one. Between the two the flags
++    // seen settle it. Every decision records its own bounds.
++    function bit next_slot(int b, int s, longint accept_cycle, longint valid_cycle, bit [63:0] seen);
++      longint earliest = accept_cycle + DECIDE_AFTER;
++      longint latest   = valid_cycle - RESPONSE_AFTER;
++      bit     same_set = (last_set[b] == s) && !relaxed[b];
++      bit     sure     = latest - last_earliest[b] < 4;
++      bit     possible = earliest - last_latest[b] < 4;
++      if (earliest < last_earliest[b] + 2)
++        earliest = last_earliest[b] + 2;
++      last_set[b] = s;
++      last_earliest[b] = earliest;
++      last_latest[b] = latest;
++      return same_set && (sure || (possible && !(seen[RSP_CORR] || seen[RSP_UNCORR])));
++    endfunction
++
+     // A transaction that must read its set reports exactly what it found.
+     // Under a sticky injection the flips are not followed: a flag is
+     // allowed where the set may hold a flip, and required where the last
+@@ -584,6 +621,7 @@
+       r.response[RSP_PORT] = port;
+       r.response[RSP_BANK_LSB +: 2] = b[1:0];
+       r.response[RSP_ORDER_LSB +: 8] = order;
++      r.bypass = next_slot(b, s, accept_cycle, valid_cycle, seen);
+ 
+       expire(b, accept_cycle);
+       if (!port)
+@@ -594,7 +632,8 @@
+       // Illegal opcode, even for a pending line, never with sharers unknown
+       if (illegal) begin
+         r.response[RSP_OUT_LSB +: 3] = OUT_ILLEGAL;
+-        maybe_read_set(b, s, accept_cycle, seen, r);
++        if (!r.bypass)
++          maybe_read_set(b, s, accept_cycle, seen, r);
+         finish(b, s, valid_cycle, r);
+         return r;
+       end
+@@ -606,7 +645,8 @@
+         if (surely_pending(match, valid_cycle) || seen_outcome == OUT_RETRY) begin
+           bit unread = flips_pending(b, s) && !(seen[RSP_CORR] || seen[RSP_UNCORR]);
+           r.response[RSP_OUT_LSB +: 3] = OUT_RETRY;
+-          maybe_read_set(b, s, accept_cycle, seen, r);
++          if (!r.bypass)
++            maybe_read_set(b, s, accept_cycle, seen, r);
+           r.response[RSP_UNKNOWN] = set_has_lost(b, s);
+           if (unread || relaxed[b])
+             r.care[RSP_UNKNOWN] = 0;
+@@ -616,7 +656,8 @@
+         free_through(b, match);
+       end
+ 
+-      read_set(b, s, accept_cycle, seen, r);
++      if (!r.bypass)
++        read_set(b, s, accept_cycle, seen, r);
+       w = find_way(b, s, t);
+ 
+       // Eviction
+@@ -720,6 +761,10 @@
+       bit side = r.response[RSP_SIDE];
+       if (r.response[RSP_OUT_LSB +: 3] == OUT_RETRY && retries[side] != 16'hFFFF && !freeze)
+         retries[side]++;
++      // A bypassed write puts the changed way back without the flips that
++      // the macro held there. Its neighbour in the macro word keeps them.
++      if (r.changed && r.bypass)
++        flips[b][s][r.way] = 0;
+       if (r.changed)
+         inject_into(b, s, r.way);
+       if (relaxed[b]) begin
+--- a/tb/wdir_tb.sv
++++ b/tb/wdir_tb.sv
+@@ -892,16 +892,17 @@
+     score.max_latency = 0;
+     score.check_wait = 1;
+     case (test)
+-      "workload":     test_workload();
+-      "latency":      test_latency();
+-      "collide":      test_collide();
+-      "backpressure": test_backpressure();
+-      "victims":      test_victims();
+-      "ecc":          test_ecc();
+-      "resets":       test_resets();
+-      "ring":         test_ring();
+-      "random":       test_random();
+-      default:        fail($sformatf("unknown test %s", test));
++      "workload":      test_workload();
++      "latency":       test_latency();
++      "collide":       test_collide();
++      "backpressure":  test_backpressure();
++      "victims":       test_victims();
++      "ecc":           test_ecc();
++      "inject_bypass": test_inject_bypass();
++      "resets":        test_resets();
++      "ring":          test_ring();
++      "random":        test_random();
++      default:         fail($sformatf("unknown test %s", test));
+     endcase
+   endtask
+ 
+@@ -2623,6 +2624,152 @@
+     check_registers();
+     if (model.corrected[3] == 0)
+       fail("sticky injection corrected nothing");
++
++    // Flips against the same-set bypass, in this run because sign-off
++    // takes at most twelve runs of the bench
++    settle();
++    test_inject_bypass();
++  endtask
++
++  // ------------------------------------------------------------------
++  // Flips against the same-set bypass
++  // ------------------------------------------------------------------
++
++  // First set from the given one on whose ways are all free and clean
++  function automatic int empty_set(int bank, int first);
++    for (int i = 0; i < SETS; i++) begin
++      int set  = (first + i) % SETS;
++      bit used = model.flips_pending(bank, set);
++      for (int w = 0; w < ways; w++)
++        if (model.state[bank][set][w] != ST_INVALID)
++          used = 1;
++      if (!used)
++        return set;
++    end
++    return -1;
++  endfunction
++
++  // A flip is armed with the bank idle. A read that changes way first is
++  // accepted at one edge and reads that change way second at the edges
++  // after it, so that each takes the next read slot and its set through
++  // the bypass. None of them may see the flip, and their writes must keep
++  // it, so that a read of the first line a few cycles later, the next
++  // read from the macro, finds it.
++  //
++  // The first read is accepted in the phase of the bank's cadence in which
++  // a lone transfer takes 10 cycles, which the last fill read shows. In the
++  // other phase the second read reaches the bank too late for the next
++  // read slot, and reads the flip from the macro one slot later.
++  int next_slot_reads = 0;
++
++  task automatic next_slot_flip(input int bank, input int first, input int second, input int followers,
++                                input int bit_a, input int bit_b = -1);
++    int              set         = empty_set(bank, 200);
++    int              lines       = (ways / 2 < 3) ? 3 : ways / 2;
++    bit              double_flip = (bit_b >= 0);
++    bit [7:0]        count       = double_flip ? REG_UNCORRECTED + 4*bank : REG_CORRECTED + 4*bank;
++    bit [31:0]       start       = 32'h0000_0040 + bank;
++    wdir_tb_transfer chain [$];
++    wdir_tb_transfer t;
++    bit [31:0]       value;
++    int              phase;
++    string           name;
++
++    name = $sformatf("bank %0d set %0d, %s flip in way %0d, %0d next-slot writes of way %0d",
++                     bank, set, double_flip ? "double" : "single", first, followers, second);
++    if (set < 0) begin
++      fail($sformatf("bank %0d has no free set", bank));
++      return;
++    end
++
++    // Lines in ways 0, 1, 2, ... one at a time
++    for (int w = 0; w < lines; w++) begin
++      t = send(0, word_of(OP_READ, 1, line_of(bank, set, 500 + w)));
++      wait_answer(t);
++      if (t.outcome() != OUT_GRANT_NEW || t.result == null || t.result.way != w)
++        fail($sformatf("%s: fill of way %0d answered %s", name, w, response_text(t.response)));
++    end
++    phase = (t.accept_cycle + (t.valid_cycle - 1 - t.accept_cycle == 10 ? 0 : 1)) % 2;
++    settle();
++    reg_write(count, start);
++    reg_write(REG_INJECT, inject_word(bank, bit_a, bit_b));
++    reg_read(REG_INJECT, value);
++
++    // Back-to-back reads on lreq, the first accepted two edges after it
++    // is queued
++    cycles(1);
++    if ((cycle + 2) % 2 != phase)
++      cycles(1);
++    chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + first))));
++    for (int i = 0; i < followers; i++)
++      chain.push_back(send(0, word_of(OP_READ, 47 + i, line_of(bank, set, 500 + second))));
++    foreach (chain[i])
++      wait_answer(chain[i]);
++
++    // The first is answered after 10 cycles and each next one two cycles
++    // later, in the read slot after the one before it
++    if (chain[0].valid_cycle - 1 - chain[0].accept_cycle != 10)
++      fail($sformatf("%s: first read answered after %0d cycles, 10 expected", name,
++                     chain[0].valid_cycle - 1 - chain[0].accept_cycle));
++    foreach (chain[i]) begin
++      int way = (i == 0) ? first : second;
++      if (chain[i].accept_cycle != chain[0].accept_cycle + i)
++        fail($sformatf("%s: read %0d accepted %0d edges after the first", name, i,
++                       chain[i].accept_cycle - chain[0].accept_cycle));
++      if (chain[i].outcome() != OUT_GRANT_HIT || chain[i].response[RSP_CORR] || chain[i].response[RSP_UNCORR] ||
++          chain[i].response[RSP_UNKNOWN])
++        fail($sformatf("%s: read %0d answered %s, GRANT_HIT without flags expected", name, i,
++                       response_text(chain[i].response)));
++      if (chain[i].result == null || !chain[i].result.changed || chain[i].result.way != way)
++        fail($sformatf("%s: read %0d did not change way %0d", name, i, way));
++      else if (chain[i].result.bypass != (i > 0))
++        fail($sformatf("%s: read %0d %s the bypass in the reference model", name, i,
++                       i > 0 ? "did not take" : "took"));
++      if (i > 0 && chain[i].valid_cycle != chain[i-1].valid_cycle + 2)
++        fail($sformatf("%s: read %0d answered %0d cycles after the one before it, 2 expected", name, i,
++                       chain[i].valid_cycle - chain[i-1].valid_cycle));
++      else if (i > 0)
++        next_slot_reads++;
++    end
++
++    // The next read from the macro
++    cycles(4);
++    t = send(0, word_of(OP_READ, 60, line_of(bank, set, 500 + first)));
++    wait_answer(t);
++    if (!double_flip && !(t.outcome() == OUT_GRANT_HIT && t.response[RSP_CORR] && !t.response[RSP_UNCORR]))
++      fail($sformatf("%s: the next read of way %0d answered %s, GRANT_HIT with ecc_corrected expected",
++                     name, first, response_text(t.response)));
++    if (double_flip && !(t.outcome() == OUT_GRANT_NEW && t.response[RSP_UNCORR] && t.response[RSP_UNKNOWN] &&
++                         model.state[bank][set][first] == ST_LOST))
++      fail($sformatf("%s: the next read of way %0d answered %s, way LOST with ecc_uncorrectable expected",
++                     name, first, response_text(t.response)));
++    reg_read(count, value);
++    if (value != start + 1)
++      fail($sformatf("%s: %s%0d reads %0d after the next read, %0d expected", name,
++                     double_flip ? "UNCORRECTED" : "CORRECTED", bank, value, start + 1));
++    reg_read(REG_INJECT, value);
++    if (value[INJ_ARMED])
++      fail($sformatf("%s: INJECT still armed", name));
++    if (double_flip) begin
++      reg_read(REG_STATUS, value);
++      if (!value[4 + bank])
++        fail($sformatf("%s: STATUS reads %08h, no LOST way in bank %0d", name, value, bank));
++    end
++    read_back(bank, set);
++  endtask
++
++  // The way after the flipped one shares its macro word, and way 2 lies
++  // in the next macro. The last two add the word's other order and a run
++  // of two next-slot writes.
++  task automatic test_inject_bypass();
++    next_slot_flip(0, 1, 0, 1, 30);
++    next_slot_flip(1, 1, 0, 1, 33, 45);
++    next_slot_flip(2, 1, 2, 1, 5);
++    next_slot_flip(3, 1, 2, 1, 40, 58);
++    next_slot_flip(0, 0, 1, 2, 52);
++    next_slot_flip(1, 1, 0, 2, 12, 19);
++    check_registers();
++    $display("BENCH NOTE %0d reads took the next read slot of their set past an armed flip", next_slot_reads);
+   endtask
+ 
+   // ------------------------------------------------------------------
+@@ -3176,15 +3323,16 @@
+   // About three times the cycles that each run takes
+   function automatic real watchdog_cycles(string name);
+     case (name)
+-      "workload":     return 40000.0;
+-      "latency":      return 15000.0;
+-      "collide":      return 80000.0;
+-      "backpressure": return 40000.0;
+-      "victims":      return 110000.0;
+-      "ecc":          return 800000.0;
+-      "resets":       return 300000.0;
+-      "ring":         return 120000.0;
+-      default:        return 40000.0;
++      "workload":      return 40000.0;
++      "latency":       return 15000.0;
++      "collide":       return 80000.0;
++      "backpressure":  return 40000.0;
++      "victims":       return 110000.0;
++      "ecc":           return 800000.0;
++      "inject_bypass": return 25000.0;
++      "resets":        return 300000.0;
++      "ring":          return 120000.0;
++      default:         return 40000.0;
+     endcase
+   endfunction
+ 
