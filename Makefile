@@ -225,8 +225,11 @@ CI_LANE_GRADE   ?= 1g:bench-slice 1g:place-bank 1g:early-bank \
 CI_SIGNOFF_JOBS ?= 8
 
 .PHONY: ci
+# The 900 MHz grade's patched sources, which two lanes read, are
+# written before the lanes start.
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory sources > $(BUILD)/ci/sources.log 2>&1 || { cat $(BUILD)/ci/sources.log; exit 1; }
 	@for lane in "$(CI_LANE_SOURCES)" "$(CI_LANE_LAYOUT)" "$(CI_LANE_GRADE)"; do \
 	  ( for step in $$lane; do \
 	      start=$$(date +%s); \

@@ -31,10 +31,12 @@ top_QUEUE_LEF := $(LEF_DIR)/fakeregfile_64x64.lef
 # count from the copy.
 top_SOURCE_FILES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv)) design.json
 
+# Several steps of the landing checks read this stamp at once, so each
+# writes its sums under a name of its own.
 $(top_DIR)/stamps/0_sources.sum: FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(SOURCE_PATCHES) $(top_SOURCE_FILES) designs/wdir_bank.json; echo "period $(CORE_PERIOD_NS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: 0_sources.sum"; fi
+	@new=$@.$$$$; { sha256sum $(SOURCE_PATCHES) $(top_SOURCE_FILES) designs/wdir_bank.json; echo "period $(CORE_PERIOD_NS)"; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "changed: 0_sources.sum"; fi
 
 $(SOURCE_ROOT)/design.json: $(top_DIR)/stamps/0_sources.sum
 	@echo "top: patched sources"

@@ -196,11 +196,11 @@ bank-latency: $(CHECK_CELLS)
 	    $(bank_CHECK_NETLIST) $(addprefix $(SOURCE_ROOT)/,$(TOP_SOURCES))); \
 	  printf '%-14s' 'bank netlist'; $(call verdict,bank_latency,$(LATENCY_CHECK_DIR)/netlist/sim.log,$$status)
 
-# The bad case is the bank's RTL renamed, behind two more registers on
-# its responses
+# The bad case is the bank's patched RTL renamed, behind two more
+# registers on its responses
 bank-latency-bad: $(CHECK_CELLS)
 	@mkdir -p $(LATENCY_CHECK_DIR)/bad
-	@sed 's/^module wdir_bank$$/module wdir_bank_core/' $(ROOT)/rtl/wdir_bank.sv > $(LATENCY_CHECK_DIR)/bad/wdir_bank_core.sv
+	@sed 's/^module wdir_bank$$/module wdir_bank_core/' $(SOURCE_ROOT)/rtl/wdir_bank.sv > $(LATENCY_CHECK_DIR)/bad/wdir_bank_core.sv
 	@$(call latency_run,$(LATENCY_CHECK_DIR)/bad,$(addprefix $(SOURCE_ROOT)/,$(filter-out rtl/wdir_bank.sv,$(SLICE_SOURCES))) \
 	    wdir_bank_core.sv $(CHECK_CASES)/bank_latency/slow_bank.sv $(TOP_MACRO_MODELS) -v $(CHECK_GATE_MODEL)); \
 	  $(call must_fail,bank_latency,$(LATENCY_CHECK_DIR)/bad/sim.log,$$status,\
