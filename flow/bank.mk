@@ -87,9 +87,12 @@ bank_CLOCK_MAX_SKEW    := 20
 bank_CLOCK_MAX_SLEW    := 50
 
 # Hold margin at both corners, in ps, and the margin of the repair on
-# the routed bank's extracted wires
+# the routed bank's extracted wires. The sign-off reads the hold paths
+# into the SRAMs' write data up to 6 ps worse than the flow (12.3 ps in
+# the flow, 6.6 ps in the sign-off, run 046), so the repair on the
+# routed bank aims at 15 ps.
 bank_HOLD_MARGIN       := 10
-bank_HOLD_ECO_MARGIN   := 12
+bank_HOLD_ECO_MARGIN   := 15
 bank_HOLD_TO_MARGIN    := 1
 
 # Spare islands: one over the logic in each square of 40 um, more
