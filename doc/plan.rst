@@ -1317,7 +1317,7 @@ final layout to these rules: every spare's inputs on a tie of its island
 the chain alone, the mix of every island, every logic cell within 30 um
 of an island, and the share within 1.5 to 2.5 %. With ``ECO=1`` the
 check reads the ECO's map and exempts the spares that it names from the
-tie and output rules. ``make spare-check-bad`` shows the check failing
+tie and output rules (at commit 14d2869, section 13.3). ``make spare-check-bad`` shows the check failing
 on a moved tie, a loaded output, a deleted island and a map that names
 a missing cell. The islands and their contents are listed in
 Wallisite-DIR Slice Integration Notes, section 11.
@@ -1329,8 +1329,11 @@ Release 1.3 proves the spares with a small change, ``FREEZE`` in bit 31
 of ``RETRY_LOCAL`` and the ``ID`` revision 0x03 (Wallisite-DIR Slice
 Interface, section 9.3). Its RTL and bench changes are
 ``eco/freeze/rtl.patch`` and ``eco/freeze/bench.patch``, applied after
-the retry patches, and ``make ECO=1`` builds the top after the ECO in
-a folder of its own.
+the retry patches. Every grade that make builds synthesizes them into
+its base. The ECO itself, described below, is release 1.3's: its stage
+scripts, make include, map, start sums and sign-off configuration stay
+in ``eco/freeze`` outside the build, and ``make ECO=1`` runs them at
+commit 14d2869, where they stood in ``flow/eco`` and ``signoff``.
 
 No tool computes a functional patch. ``eco/freeze/spares.map`` maps the
 change onto named spares by hand, from the base's final netlist, each
@@ -1349,7 +1352,7 @@ That choice follows the base: on the base of run 036 the reset copy
 that the freeze's next state had read is wired up to M5, so it reads
 the reset's inverse and the write data's inverted bit through a NOR2
 instead (run 036, section 5). A map is checked against each new base
-that way, and ``flow/eco/spares.tcl`` stops on a base net that the base
+that way, and the spares stage stops on a base net that the base
 lacks.
 
 =================== ============================================================
@@ -1357,11 +1360,11 @@ Stage               Action
 =================== ============================================================
 Start               The base top's final database, checked against
                     ``eco/freeze/start.sha256`` by ``make eco-start-check``
-Spares              ``flow/eco/spares.tcl`` moves each mapped spare pin from
+Spares              ``eco/freeze/spares.tcl`` moves each mapped spare pin from
                     its tie net to its net and each listed base pin onto the
                     spare's output. It adds, removes, moves and resizes no
                     cell
-Route               ``flow/eco/route.tcl`` gives the touched nets guides on M2
+Route               ``eco/freeze/route.tcl`` gives the touched nets guides on M2
                     to M4 and takes the wires off those that lost a pin. Every
                     other net is held as a special net while the detailed
                     router runs on M2 to M4 alone
@@ -1380,7 +1383,7 @@ V2, M3, V3 and M4, and leaves V4 to V9, M5 to M9 and Pad as they were.
 ------------------------
 
 The top after the ECO has its own configuration,
-``signoff/wdir_slice_eco.toml``, with the slice's locked limits, the
+``eco/freeze/wdir_slice_eco.toml``, with the slice's locked limits, the
 sources patched for ``FREEZE`` and a ``[frozen]`` table whose start is
 the base top's routed layout. It keeps ports, pins, pin order, outline,
 base layers and clock tree, and names in ``layers`` every metal and via
@@ -1582,8 +1585,9 @@ Before any new layout, release 1.3's routed bank and top (after the
 ``FREEZE`` ECO) were timed at 1.0 ns on their own parasitics, without a
 change (run 038). The parasitics are those that flat timing extracts,
 and ``make path-classes`` gives every endpoint one class by its worst
-path. The commands are ``make ECO=1 TIME_GRADE=1g flat-timing`` and
-``make ECO=1 TIME_GRADE=1g path-classes`` on release 1.3's build.
+path. The commands were ``make ECO=1 TIME_GRADE=1g flat-timing`` and
+``make ECO=1 TIME_GRADE=1g path-classes`` on release 1.3's build, which
+run at commit 14d2869.
 
 The table below gives each class's failing endpoints (setup at SS below
 zero) and worst setup slack in ps. A dash marks a class that the view
