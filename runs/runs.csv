@@ -92,3 +92,5 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 044,top,derivative first full pass: sign-off FAIL on levels and record (28 passed); top spare reach FAIL,135.8,0.0,12.7,54,0,3179.1,18285,044_derivative_first_pass.rst
 045,bank,derivative: rail-end straps and 30 um spare squares; SIGNOFF PASS (27) with --record; drop 0.161%,151.2,0.0,9.9,,0,2462.4,16427,045_derivative_signoff.rst
 045,top,derivative: islands along the east channel; SIGNOFF PASS (29) with --record; every own check passes,98.6,0.0,13.4,26,0,3152.2,17902,045_derivative_signoff.rst
+046,bank,INJECT mend at 900 MHz (f9d5f6a): sign-off FAIL on record alone (27 passed); hold +6.57 ps at the replacement SRAM,117.9,0.0,6.6,,0,3392.3,23386,046_inject_mend_trial.rst
+046,top,INJECT mend at 900 MHz: base laid out with FREEZE; sign-off FAIL on levels and record (27 passed); every own check passes,115.1,0.0,12.0,,0,3284.1,19161,046_inject_mend_trial.rst
