@@ -669,3 +669,63 @@ were not checked. The faults found are listed below.
      - Interface, sections 1 and 9.3 give both, and section 12 the
        derivative's ``ID`` after reset.
      - Interface, sections 1, 9.3 and 12
+
+11 INJECT flips next to the bypass
+==================================
+
+The mend that keeps an ``INJECT`` flip through a run of bypassed
+transactions (Plan, section 3.2) changes the bank's pipeline, so it was
+reviewed by a reviewer who had no part in it. The reviewer read the
+Interface, section 9.3, the Plan, section 3, and the bank's RTL with
+``eco/inject/rtl.patch`` applied, and drove one bank with the patched RTL
+from a bench of the review's own, checked against the reference model and,
+at every idle point, against the expected content of every macro word in
+use. 24 random runs of about 8,000 transactions each (12 and 8 ways, two
+traffic modes, six seeds), with about 6,500 bypassed decisions, 770 to
+1,430 injections, 130 to 410 kept flips applied and 430 to 600 replays in
+each, ended without an error, and so did nine directed cases: runs that
+change the other way of the word, another macro, nothing, or the same way;
+sticky and double flips; an ``INJECT`` rewritten during a run; a replay of
+another set in the next slot; victims; ``REINIT``; and a run of 16 bypassed
+transactions at 12 ways. The RTL without the mend failed the same bench
+(52 errors in the directed cases). Only the local side and bank 0 were
+driven, the ``INJECT`` inputs were driven directly, and nothing was run at
+gate level. No fault was found in the function. The faults found in the
+Plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - The Plan, section 3.2 said that each way keeps its flip as a valid
+       bit and the two bit numbers. The RTL also keeps a double bit.
+       Without it a kept single flip of ``INJECT`` with ``double`` 0,
+       ``bit_a`` 40 and ``bit_b`` 17 would read as flips of bits 40 and 17.
+     - Low
+     - The Plan names the double bit.
+     - Plan, section 3.2; the bench's ``inject_bypass`` test, single and
+       double flips
+   * - I2
+     - The Plan did not say what a transaction of the run that changes the
+       flipped way itself does, nor that a transaction that reads the
+       macro starts a new kept flip when it makes one, nor where a replay
+       clears them.
+     - Low
+     - The Plan states all three.
+     - Plan, section 3.2; the review's directed cases
+   * - I3
+     - The Plan said that transaction *k*\ +2 needs no bypass, while in a
+       run it takes the bypass from transaction *k*\ +1, and "the next
+       read from the macro" could be read as any later read, which in a
+       run does not see the flip.
+     - Low
+     - The Plan defines a run and says that the flip is first seen by the
+       next transaction that takes the set from the macro.
+     - Plan, section 3.2
+

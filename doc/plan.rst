@@ -189,17 +189,22 @@ transaction *k* writes. Where both use the same set, transaction *k*\ +1
 takes the set and the replacement word from transaction *k*'s decide
 register in place of the macro outputs. The update is therefore seen
 without a bubble. Transaction *k*\ +2 reads after the write and needs no
-bypass. No other bypass exists.
+bypass for transaction *k*'s update. No other bypass exists.
 
-The decide register holds transaction *k*'s entries before the flip of an
+A run is a sequence of transactions to one set, each in the read slot
+after the one before, so that each takes the set through the bypass. The
+decide register holds transaction *k*'s entries before the flip of an
 ``INJECT`` (Wallisite-DIR Slice Interface, section 9.3), so transaction
 *k*\ +1 does not see the flip. Each way keeps the flip that its macro word
-holds and the decide register lacks, as a valid bit and the two bit
-numbers, for as long as a run of bypassed transactions lasts. When a
-transaction of the run writes the word for the other way, the kept flip is
-applied to this way's half again, and the flip is first seen by the next
-read from the macro. A transaction that reads the macro, a replay
-included, clears every kept flip.
+holds and the decide register lacks, as a valid bit, a double bit and the
+two bit numbers, for as long as the run lasts. When a transaction of the
+run writes the word for the other way, the kept flip is applied to this
+way's half again, so the flip is first seen by the next transaction that
+takes the set from the macro. A transaction of the run that changes the
+way itself replaces its kept flip with its own flip, or drops it. The
+decision of a transaction that reads the macro clears every flip kept
+before it, a replay's included, and a flip that it makes starts a new
+one.
 
 3.3 Replay
 ----------
