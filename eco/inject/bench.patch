@@ -5,8 +5,21 @@ changes one way and, from the next edge on, reads that change another
 way of the same set, which take the next read slots through the bypass.
 None of them may see the flip, and the next read from the macro must
 find it, whether the other way shares the macro word or lies in the
-next macro, for single and double flips. The ecc run ends with the same
-test, because sign-off takes at most twelve runs of the bench.
+next macro. Every bank takes single and double flips in a shared word,
+and among the doubles bit 0 is bit A in some and bit B in others, so a
+second bit that is lost or taken as 0 leaves a single flip.
+
+Two further cases check what the kept flip is and how long it lasts. In
+the first, the flip is followed by a read of another set of the bank,
+which reads the macro, and in the next read slot by a write of the
+other way of that set's word. The flipped way of the other set must
+read back clean. In the second, the flip is followed by a long run of
+next-slot reads that change nothing, during which INJECT is rewritten
+over the ring, disarmed and with the other class and other bits, before
+the run ends with a write of the other way of the word. The next read
+from the macro must show the flip as it was written. Both run in every
+bank. The ecc run ends with the same test, because sign-off takes at
+most twelve runs of the bench.
 
 The reference model takes a transaction in the read slot after the
 last decision of its bank, to the same set, through the bypass: it finds
@@ -167,7 +180,7 @@ seen settle the cases between.
      endcase
    endtask
  
-@@ -2623,6 +2624,152 @@
+@@ -2623,6 +2624,329 @@
      check_registers();
      if (model.corrected[3] == 0)
        fail("sticky injection corrected nothing");
@@ -196,12 +209,12 @@ seen settle the cases between.
 +    return -1;
 +  endfunction
 +
-+  // A flip is armed with the bank idle. A read that changes way first is
-+  // accepted at one edge and reads that change way second at the edges
-+  // after it, so that each takes the next read slot and its set through
-+  // the bypass. None of them may see the flip, and their writes must keep
-+  // it, so that a read of the first line a few cycles later, the next
-+  // read from the macro, finds it.
++  // Each case arms one flip with the bank idle. A read that changes one
++  // way is accepted at one edge and further reads at the edges after it,
++  // so that each takes the next read slot of the bank, and the set
++  // through the bypass where it follows a read of the same set. None of
++  // the bypassed reads may see the flip, their writes must keep it, and
++  // the next read from the macro must find it.
 +  //
 +  // The first read is accepted in the phase of the bank's cadence in which
 +  // a lone transfer takes 10 cycles, which the last fill read shows. In the
@@ -209,27 +222,10 @@ seen settle the cases between.
 +  // read slot, and reads the flip from the macro one slot later.
 +  int next_slot_reads = 0;
 +
-+  task automatic next_slot_flip(input int bank, input int first, input int second, input int followers,
-+                                input int bit_a, input int bit_b = -1);
-+    int              set         = empty_set(bank, 200);
-+    int              lines       = (ways / 2 < 3) ? 3 : ways / 2;
-+    bit              double_flip = (bit_b >= 0);
-+    bit [7:0]        count       = double_flip ? REG_UNCORRECTED + 4*bank : REG_CORRECTED + 4*bank;
-+    bit [31:0]       start       = 32'h0000_0040 + bank;
-+    wdir_tb_transfer chain [$];
++  // Lines in ways 0, 1, 2, ... one at a time, by requester 1
++  task automatic fill_ways(input int bank, input int set, input string name, output int phase);
++    int              lines = (ways / 2 < 3) ? 3 : ways / 2;
 +    wdir_tb_transfer t;
-+    bit [31:0]       value;
-+    int              phase;
-+    string           name;
-+
-+    name = $sformatf("bank %0d set %0d, %s flip in way %0d, %0d next-slot writes of way %0d",
-+                     bank, set, double_flip ? "double" : "single", first, followers, second);
-+    if (set < 0) begin
-+      fail($sformatf("bank %0d has no free set", bank));
-+      return;
-+    end
-+
-+    // Lines in ways 0, 1, 2, ... one at a time
 +    for (int w = 0; w < lines; w++) begin
 +      t = send(0, word_of(OP_READ, 1, line_of(bank, set, 500 + w)));
 +      wait_answer(t);
@@ -237,59 +233,74 @@ seen settle the cases between.
 +        fail($sformatf("%s: fill of way %0d answered %s", name, w, response_text(t.response)));
 +    end
 +    phase = (t.accept_cycle + (t.valid_cycle - 1 - t.accept_cycle == 10 ? 0 : 1)) % 2;
++  endtask
++
++  // Error count set to a known start, then the flip armed
++  task automatic arm_flip(input int bank, input int bit_a, input int bit_b, output bit [7:0] count,
++                          output bit [31:0] start);
++    bit [31:0] value;
++    count = (bit_b >= 0) ? REG_UNCORRECTED + 4*bank : REG_CORRECTED + 4*bank;
++    start = 32'h0000_0040 + bank;
 +    settle();
 +    reg_write(count, start);
 +    reg_write(REG_INJECT, inject_word(bank, bit_a, bit_b));
 +    reg_read(REG_INJECT, value);
++  endtask
 +
-+    // Back-to-back reads on lreq, the first accepted two edges after it
-+    // is queued
++  // Waits so that a transfer sent next is accepted two edges later, in
++  // the given phase
++  task automatic align_phase(input int phase);
 +    cycles(1);
 +    if ((cycle + 2) % 2 != phase)
 +      cycles(1);
-+    chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + first))));
-+    for (int i = 0; i < followers; i++)
-+      chain.push_back(send(0, word_of(OP_READ, 47 + i, line_of(bank, set, 500 + second))));
-+    foreach (chain[i])
-+      wait_answer(chain[i]);
++  endtask
 +
-+    // The first is answered after 10 cycles and each next one two cycles
-+    // later, in the read slot after the one before it
++  // Each read of a chain answered GRANT_HIT without flags, the first after
++  // 10 cycles and each next one two cycles after the one before it, in the
++  // next read slot. changes[i] is the way that read i changes, or -1, and
++  // bypass[i] tells whether it follows a read of its own set.
++  task automatic check_chain(input wdir_tb_transfer chain [$], input int changes [$], input bit bypass [$],
++                             input string name);
 +    if (chain[0].valid_cycle - 1 - chain[0].accept_cycle != 10)
 +      fail($sformatf("%s: first read answered after %0d cycles, 10 expected", name,
 +                     chain[0].valid_cycle - 1 - chain[0].accept_cycle));
 +    foreach (chain[i]) begin
-+      int way = (i == 0) ? first : second;
-+      if (chain[i].accept_cycle != chain[0].accept_cycle + i)
-+        fail($sformatf("%s: read %0d accepted %0d edges after the first", name, i,
-+                       chain[i].accept_cycle - chain[0].accept_cycle));
 +      if (chain[i].outcome() != OUT_GRANT_HIT || chain[i].response[RSP_CORR] || chain[i].response[RSP_UNCORR] ||
 +          chain[i].response[RSP_UNKNOWN])
 +        fail($sformatf("%s: read %0d answered %s, GRANT_HIT without flags expected", name, i,
 +                       response_text(chain[i].response)));
-+      if (chain[i].result == null || !chain[i].result.changed || chain[i].result.way != way)
-+        fail($sformatf("%s: read %0d did not change way %0d", name, i, way));
-+      else if (chain[i].result.bypass != (i > 0))
++      if (chain[i].result == null)
++        fail($sformatf("%s: read %0d has no decision in the reference model", name, i));
++      else if (chain[i].result.changed != (changes[i] >= 0) || (changes[i] >= 0 && chain[i].result.way != changes[i]))
++        fail($sformatf("%s: read %0d changed %s, %s expected", name, i,
++                       chain[i].result.changed ? $sformatf("way %0d", chain[i].result.way) : "nothing",
++                       changes[i] >= 0 ? $sformatf("way %0d", changes[i]) : "nothing"));
++      else if (chain[i].result.bypass != bypass[i])
 +        fail($sformatf("%s: read %0d %s the bypass in the reference model", name, i,
-+                       i > 0 ? "did not take" : "took"));
++                       bypass[i] ? "did not take" : "took"));
 +      if (i > 0 && chain[i].valid_cycle != chain[i-1].valid_cycle + 2)
 +        fail($sformatf("%s: read %0d answered %0d cycles after the one before it, 2 expected", name, i,
 +                       chain[i].valid_cycle - chain[i-1].valid_cycle));
-+      else if (i > 0)
++      else if (i > 0 && bypass[i])
 +        next_slot_reads++;
 +    end
++  endtask
 +
-+    // The next read from the macro
-+    cycles(4);
-+    t = send(0, word_of(OP_READ, 60, line_of(bank, set, 500 + first)));
++  // The next read of the flipped way from the macro, the flip's class in
++  // its flags and count
++  task automatic expect_flip(input int bank, input int set, input int way, input bit double_flip,
++                             input bit [7:0] count, input bit [31:0] start, input string name);
++    wdir_tb_transfer t;
++    bit [31:0]       value;
++    t = send(0, word_of(OP_READ, 60, line_of(bank, set, 500 + way)));
 +    wait_answer(t);
 +    if (!double_flip && !(t.outcome() == OUT_GRANT_HIT && t.response[RSP_CORR] && !t.response[RSP_UNCORR]))
 +      fail($sformatf("%s: the next read of way %0d answered %s, GRANT_HIT with ecc_corrected expected",
-+                     name, first, response_text(t.response)));
++                     name, way, response_text(t.response)));
 +    if (double_flip && !(t.outcome() == OUT_GRANT_NEW && t.response[RSP_UNCORR] && t.response[RSP_UNKNOWN] &&
-+                         model.state[bank][set][first] == ST_LOST))
++                         model.state[bank][set][way] == ST_LOST))
 +      fail($sformatf("%s: the next read of way %0d answered %s, way LOST with ecc_uncorrectable expected",
-+                     name, first, response_text(t.response)));
++                     name, way, response_text(t.response)));
 +    reg_read(count, value);
 +    if (value != start + 1)
 +      fail($sformatf("%s: %s%0d reads %0d after the next read, %0d expected", name,
@@ -302,12 +313,179 @@ seen settle the cases between.
 +      if (!value[4 + bank])
 +        fail($sformatf("%s: STATUS reads %08h, no LOST way in bank %0d", name, value, bank));
 +    end
++  endtask
++
++  // A read that changes way first, then reads that change way second of
++  // the same set, each in the next read slot
++  task automatic next_slot_flip(input int bank, input int first, input int second, input int followers,
++                                input int bit_a, input int bit_b = -1);
++    int              set         = empty_set(bank, 200);
++    bit              double_flip = (bit_b >= 0);
++    bit [7:0]        count;
++    bit [31:0]       start;
++    wdir_tb_transfer chain [$];
++    int              changes [$];
++    bit              bypass [$];
++    int              phase;
++    string           name;
++
++    name = $sformatf("bank %0d set %0d, %s flip in way %0d, %0d next-slot writes of way %0d",
++                     bank, set, double_flip ? "double" : "single", first, followers, second);
++    if (set < 0) begin
++      fail($sformatf("bank %0d has no free set", bank));
++      return;
++    end
++    fill_ways(bank, set, name, phase);
++    arm_flip(bank, bit_a, bit_b, count, start);
++
++    // Back-to-back reads on lreq
++    align_phase(phase);
++    chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + first))));
++    for (int i = 0; i < followers; i++)
++      chain.push_back(send(0, word_of(OP_READ, 47 + i, line_of(bank, set, 500 + second))));
++    foreach (chain[i]) begin
++      wait_answer(chain[i]);
++      changes.push_back(i == 0 ? first : second);
++      bypass.push_back(i > 0);
++      if (chain[i].accept_cycle != chain[0].accept_cycle + i)
++        fail($sformatf("%s: read %0d accepted %0d edges after the first", name, i,
++                       chain[i].accept_cycle - chain[0].accept_cycle));
++    end
++    check_chain(chain, changes, bypass, name);
++
++    cycles(4);
++    expect_flip(bank, set, first, double_flip, count, start, name);
++    read_back(bank, set);
++  endtask
++
++  // A kept flip must not outlive the run of bypassed reads that keeps it.
++  // After the flip a read of another set of the bank reads the macro, and
++  // in the next read slot a read of that other set changes the other way
++  // of the flipped way's macro word. The flipped way of the other set must
++  // read back clean from the macro, and the flip itself is found in its
++  // own set.
++  task automatic flip_then_other_set(input int bank, input int first, input int bit_a, input int bit_b = -1);
++    int              set         = empty_set(bank, 200);
++    int              other       = empty_set(bank, set + 1);
++    bit              double_flip = (bit_b >= 0);
++    bit [7:0]        count;
++    bit [31:0]       start;
++    wdir_tb_transfer chain [$];
++    wdir_tb_transfer t;
++    int              phase;
++    string           name;
++
++    name = $sformatf("bank %0d sets %0d and %0d, %s flip in way %0d, then a read of the other set and a write of its way %0d",
++                     bank, set, other, double_flip ? "double" : "single", first, first ^ 1);
++    if (set < 0 || other < 0) begin
++      fail($sformatf("bank %0d has no two free sets", bank));
++      return;
++    end
++    fill_ways(bank, other, name, phase);
++    fill_ways(bank, set, name, phase);
++    arm_flip(bank, bit_a, bit_b, count, start);
++
++    // Flip, a read that changes nothing, then the other way of the word
++    align_phase(phase);
++    chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + first))));
++    chain.push_back(send(0, word_of(OP_READ, 1, line_of(bank, other, 500 + (first ^ 1)))));
++    chain.push_back(send(0, word_of(OP_READ, 47, line_of(bank, other, 500 + (first ^ 1)))));
++    foreach (chain[i]) begin
++      wait_answer(chain[i]);
++      if (chain[i].accept_cycle != chain[0].accept_cycle + i)
++        fail($sformatf("%s: read %0d accepted %0d edges after the first", name, i,
++                       chain[i].accept_cycle - chain[0].accept_cycle));
++    end
++    check_chain(chain, '{first, -1, first ^ 1}, '{0, 0, 1}, name);
++
++    // The other set from the macro, clean
++    cycles(4);
++    t = send(0, word_of(OP_READ, 60, line_of(bank, other, 500 + first)));
++    wait_answer(t);
++    if (t.outcome() != OUT_GRANT_HIT || t.response[RSP_CORR] || t.response[RSP_UNCORR] || t.response[RSP_UNKNOWN])
++      fail($sformatf("%s: the next read of way %0d of set %0d answered %s, GRANT_HIT without flags expected",
++                     name, first, other, response_text(t.response)));
++
++    cycles(4);
++    expect_flip(bank, set, first, double_flip, count, start, name);
++    read_back(bank, set);
++    read_back(bank, other);
++  endtask
++
++  // The kept flip is the one written, whatever INJECT holds later. After
++  // the flip, reads of the flipped line by its own requester, which change
++  // nothing, take every next read slot of the set while INJECT is
++  // rewritten over the ring, disarmed and with the other flip class and
++  // bits. A few more follow, and the run ends with a read that changes
++  // the other way of the word. The next read from the macro must show the
++  // flip as first written.
++  task automatic flip_then_rewrite(input int bank, input int first, input int bit_a, input int bit_b,
++                                   input bit [31:0] rewrite);
++    int              set         = empty_set(bank, 200);
++    bit              double_flip = (bit_b >= 0);
++    bit [7:0]        count;
++    bit [31:0]       start;
++    bit [63:0]       unchanged   = word_of(OP_READ, 9, line_of(bank, set, 500 + first));
++    wdir_tb_transfer chain [$];
++    int              changes [$];
++    bit              bypass [$];
++    bit              rewritten   = 0;
++    int              phase;
++    string           name;
++
++    name = $sformatf("bank %0d set %0d, %s flip in way %0d, INJECT rewritten to %08h in a run before a write of way %0d",
++                     bank, set, double_flip ? "double" : "single", first, rewrite, first ^ 1);
++    if (set < 0) begin
++      fail($sformatf("bank %0d has no free set", bank));
++      return;
++    end
++    fill_ways(bank, set, name, phase);
++    arm_flip(bank, bit_a, bit_b, count, start);
++
++    // The ring write starts once the flip is answered, and the run is fed
++    // until it is done
++    align_phase(phase);
++    chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + first))));
++    chain.push_back(send(0, unchanged));
++    fork
++      begin
++        while (!chain[0].answered)
++          @(negedge clk);
++        reg_write(REG_INJECT, rewrite);
++        rewritten = 1;
++      end
++      begin
++        while (!rewritten) begin
++          if (send_q[0].size() < 2)
++            chain.push_back(send(0, unchanged));
++          @(negedge clk);
++        end
++      end
++    join
++    repeat (4)
++      chain.push_back(send(0, unchanged));
++    chain.push_back(send(0, word_of(OP_READ, 47, line_of(bank, set, 500 + (first ^ 1)))));
++    foreach (chain[i]) begin
++      wait_answer(chain[i]);
++      changes.push_back(i == 0 ? first : i == chain.size() - 1 ? first ^ 1 : -1);
++      bypass.push_back(i > 0);
++    end
++    if (chain[1].accept_cycle != chain[0].accept_cycle + 1)
++      fail($sformatf("%s: read 1 accepted %0d edges after the first", name,
++                     chain[1].accept_cycle - chain[0].accept_cycle));
++    check_chain(chain, changes, bypass, name);
++
++    cycles(4);
++    expect_flip(bank, set, first, double_flip, count, start, name);
 +    read_back(bank, set);
 +  endtask
 +
 +  // The way after the flipped one shares its macro word, and way 2 lies
-+  // in the next macro. The last two add the word's other order and a run
-+  // of two next-slot writes.
++  // in the next macro. Every bank takes single and double flips in a
++  // shared word, doubles with bit 0 as either bit, so that a second bit
++  // that is lost or taken as 0 leaves a single flip. The rewrites turn a
++  // double flip's bits, swapped, into a single flip, and the last one a
++  // single flip into a double one.
 +  task automatic test_inject_bypass();
 +    next_slot_flip(0, 1, 0, 1, 30);
 +    next_slot_flip(1, 1, 0, 1, 33, 45);
@@ -315,12 +493,24 @@ seen settle the cases between.
 +    next_slot_flip(3, 1, 2, 1, 40, 58);
 +    next_slot_flip(0, 0, 1, 2, 52);
 +    next_slot_flip(1, 1, 0, 2, 12, 19);
++    for (int bank = 0; bank < BANKS; bank++) begin
++      int first = bank % 2;
++      int shift = 7 * bank;
++      if (bank != 0)
++        next_slot_flip(bank, first, first ^ 1, 1, 3 + shift);
++      next_slot_flip(bank, first ^ 1, first, 1, 0, 21 + shift);
++      next_slot_flip(bank, first, first ^ 1, 2, 37 + shift, 0);
++      flip_then_other_set(bank, first, 9 + shift, bank % 2 ? 50 - shift : -1);
++      flip_then_rewrite(bank, first ^ 1, 26 + shift, 5 + shift,
++                        inject_word(bank, 5 + shift, 26 + shift) & ~(32'd1 << INJ_ARMED) & ~(32'd1 << INJ_DOUBLE));
++    end
++    flip_then_rewrite(2, 0, 44, -1, inject_word(2, 44, 11) & ~(32'd1 << INJ_ARMED));
 +    check_registers();
-+    $display("BENCH NOTE %0d reads took the next read slot of their set past an armed flip", next_slot_reads);
++    $display("BENCH NOTE %0d reads took the next read slot of their set past a flip", next_slot_reads);
    endtask
  
    // ------------------------------------------------------------------
-@@ -3176,15 +3323,16 @@
+@@ -3176,15 +3500,16 @@
    // About three times the cycles that each run takes
    function automatic real watchdog_cycles(string name);
      case (name)
@@ -339,7 +529,7 @@ seen settle the cases between.
 +      "backpressure":  return 40000.0;
 +      "victims":       return 110000.0;
 +      "ecc":           return 800000.0;
-+      "inject_bypass": return 25000.0;
++      "inject_bypass": return 90000.0;
 +      "resets":        return 300000.0;
 +      "ring":          return 120000.0;
 +      default:         return 40000.0;
