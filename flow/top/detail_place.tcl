@@ -17,6 +17,23 @@ estimate_parasitics -placement
 # directly. Then slew, load and fanout, and setup at the slow corner.
 # Hold waits for the clock tree.
 buffer_ports
+
+# Setup repair removes buffers, the ports' own among them, and on the
+# 1 GHz top of run 047 it left ring_in_last driving logic directly. The
+# port buffers are kept as they are from here on.
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 repair_design
 repair_timing -setup
 
