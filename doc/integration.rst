@@ -824,18 +824,18 @@ files have resolved.
 12.2 Clock arrival
 ------------------
 
-Flat timing of the grade's final layouts (run 040), ``func``:
+Flat timing of the grade's final layouts (run 047), ``func``:
 
 =========================================== ============ ============
 Mean ``clk`` arrival                        SS           FF
 =========================================== ============ ============
-Banks' registers (13,668)                   364.5 ps     221.8 ps
-Top's registers (5,313)                     381.5 ps     226.7 ps
-Top's port registers (523)                  383.0 ps     229.7 ps
-All registers                               369.3 ps     223.1 ps
+Banks' registers (14,432)                   392.7 ps     241.3 ps
+Top's registers (5,315)                     422.7 ps     251.2 ps
+Top's port registers (523)                  424.6 ps     252.4 ps
+All registers                               400.7 ps     244.0 ps
 =========================================== ============ ============
 
-The banks' registers clock 4.8 ps (FF) and 17.0 ps (SS) before the
+The banks' registers clock 9.9 ps (FF) and 30.0 ps (SS) before the
 top's. The top's tree stage needed no cell before the banks' ``clk``
 pins, since its estimates put the gap at FF under half a step (Plan,
 section 14.2).
@@ -847,86 +847,84 @@ Every chain of the grade shifts in simulation (``make GRADE=1g
 scan-shift-top``). Each flop inverts, so a chain with an odd number of
 flops inverts the pattern.
 
-======== ========================== ========== ========
+======== ========================== ========== ==================
 Chains   Level                      Flops      Pattern
-======== ========================== ========== ========
-0 to 15  Banks (4b to 4b+3 in bank  853, 853,  inverted
-         b, in that order)          853, 851
-16       Top, ``clk``               1,769      inverted
-17       Top, ``clk``               1,771      inverted
+======== ========================== ========== ==================
+0 to 15  Banks (4b to 4b+3 in bank  901, 901,  inverted, inverted,
+         b, in that order)          901, 898   inverted, true
+16       Top, ``clk``               1,770      true
+17       Top, ``clk``               1,772      true
 18       Top, ``clk``               1,769      inverted
 19       Top, ``ring_clk``          117        inverted
-======== ========================== ========== ========
+======== ========================== ========== ==================
 
-The grade's spare islands are its own: 15 in the bank (420 spares, 1.86%
-of its cells, every logic cell within 29.1 um) and 22 at the top (440,
-2.30%, within 27.0 um), each with release 1.3's mix. A later ECO of the
+The grade's spare islands are its own: 14 in the bank (392 spares, 1.68%
+of its cells, every logic cell within 29.6 um) and 23 at the top (460,
+2.34%, within 26.4 um), each with release 1.3's mix. A later ECO of the
 grade takes them from the grade's final DEF.
 
 12.4 Port timing
 ----------------
 
 The slack that the grade leaves at each interface, on the final layout
-of run 040 (``make GRADE=1g port-timing``: the routed top with the
-banks' timing views and the top's sign-off parasitics), against the
-same budgets as section 6. The worst setup, +50.0 ps from
-``snp_ready``, is the path that sets the top's sign-off setup, where it
-reads +59.1 ps. The 9.1 ps lie in the delay model (run 041): laypnr,
-which runs this report, times the inputs of a gate that carry one
-signal as switching together, its default, and adds about 4.2 ps at SS
-to each such gate. On this path ``OA33x2`` and ``AO221x1`` each take one
-signal on two inputs (44.7 against 40.3 ps, 32.5 against 28.5 ps). The
-sign-off's timing times those inputs one by one; so does
-``make GRADE=1g port-timing PORT_JOINT_INPUTS=0``, which reads +58.5 ps
-from ``snp_ready``. Besides, it raises only the setup of the
-``levict``, ``rreq`` and ``revict`` inputs, by 3.8, 3.6 and 6.1 ps in
-both modes, and moves the ``ring`` figures by under 0.5 ps. The table
-keeps laypnr's default, the more cautious reading. The worst hold,
-+10.1 ps into ``levict``, lies 0.6 ps below the sign-off's +10.7 ps with
-either setting; that difference was not traced. Flat timing, which
-counts the budgets from the mean over all registers, reads +61.98 ps of setup into ``snp`` and
-+9.73 ps of hold at FF from the input ports.
+of run 047 (``make GRADE=1g port-timing``: the routed top with the
+banks' timing views and the top's sign-off parasitics), against the same
+budgets as section 6. The worst setup, +76.2 ps from ``rrsp_ready``, is
+the path that sets the top's sign-off setup, where it reads +76.8 ps.
+The delay model of laypnr, which runs this report, times the inputs of a
+gate that carry one signal as switching together, its default, and adds
+about 4.2 ps at SS to each such gate (run 041). The sign-off's timing
+times those inputs one by one; so does ``make GRADE=1g port-timing
+PORT_JOINT_INPUTS=0``, which reads the same +76.2 ps from
+``rrsp_ready``. It raises only the setup of the ``lreq``, ``levict``,
+``rreq`` and ``revict`` inputs, by 8.5, 7.7, 0.4 and 6.1 ps in both
+modes, and moves the ``ring`` figures by under 1 ps. The table keeps
+laypnr's default, the more cautious reading. The worst hold, +13.4 ps
+into ``revict``, lies 0.9 ps above the sign-off's +12.5 ps with either
+setting; that difference was not traced. Flat timing, which counts the
+budgets from the mean over all registers, reads +101.89 ps of setup into
+``rrsp`` and +8.20 ps of hold at FF from the input ports.
 
 ============ ====== ============ ============== ============ ============== ============
 Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold FF shift
 ============ ====== ============ ============== ============ ============== ============
-``lreq``     in     450 ps       196.6 ps       10.7 ps      6,647 ps       10.7 ps
-``lreq``     out    450 ps       142.1 ps       68.7 ps      3,475 ps       68.7 ps
-``levict``   in     450 ps       170.1 ps       10.1 ps      6,620 ps       10.1 ps
-``levict``   out    450 ps       144.7 ps       67.6 ps      3,477 ps       67.6 ps
-``lrsp``     in     450 ps       215.4 ps       20.1 ps      6,665 ps       20.1 ps
-``lrsp``     out    450 ps       174.8 ps       58.9 ps      3,508 ps       58.9 ps
-``rreq``     in     560 ps       109.9 ps       12.4 ps      6,670 ps       12.4 ps
-``rreq``     out    560 ps       118.1 ps       68.0 ps      3,563 ps       68.0 ps
-``revict``   in     560 ps       83.8 ps        11.1 ps      6,644 ps       11.1 ps
-``revict``   out    560 ps       117.8 ps       57.9 ps      3,563 ps       57.9 ps
-``rrsp``     in     560 ps       110.0 ps       17.9 ps      6,670 ps       17.9 ps
-``rrsp``     out    560 ps       118.3 ps       52.9 ps      3,564 ps       52.9 ps
-``snp``      in     560 ps       50.0 ps        18.4 ps      6,610 ps       18.4 ps
-``snp``      out    560 ps       117.3 ps       42.9 ps      3,562 ps       42.9 ps
-``ring``     in     4 ns         851.7 ps       26.5 ps      3,540 ps       26.5 ps
-``ring``     out    4 ns         5,522 ps       73.5 ps      3,540 ps       73.5 ps
+``lreq``     in     450 ps       145.9 ps       13.7 ps      6,596 ps       13.7 ps
+``lreq``     out    450 ps       197.3 ps       66.0 ps      3,538 ps       66.0 ps
+``levict``   in     450 ps       163.6 ps       15.3 ps      6,614 ps       15.3 ps
+``levict``   out    450 ps       171.4 ps       54.7 ps      3,510 ps       54.7 ps
+``lrsp``     in     450 ps       154.9 ps       28.6 ps      6,605 ps       28.6 ps
+``lrsp``     out    450 ps       158.7 ps       58.3 ps      3,509 ps       58.3 ps
+``rreq``     in     560 ps       96.2 ps        14.1 ps      6,656 ps       14.1 ps
+``rreq``     out    560 ps       105.0 ps       68.2 ps      3,553 ps       68.2 ps
+``revict``   in     560 ps       85.2 ps        13.4 ps      6,645 ps       13.4 ps
+``revict``   out    560 ps       103.5 ps       64.6 ps      3,551 ps       64.6 ps
+``rrsp``     in     560 ps       76.2 ps        16.3 ps      6,636 ps       16.3 ps
+``rrsp``     out    560 ps       97.3 ps        42.3 ps      3,545 ps       42.3 ps
+``snp``      in     560 ps       136.1 ps       15.5 ps      6,696 ps       15.5 ps
+``snp``      out    560 ps       106.6 ps       45.8 ps      3,554 ps       45.8 ps
+``ring``     in     4 ns         858.1 ps       34.2 ps      3,522 ps       25.8 ps
+``ring``     out    4 ns         5,525 ps       88.6 ps      3,522 ps       88.6 ps
 ============ ====== ============ ============== ============ ============== ============
 
 12.5 Power and drop
 -------------------
 
-The grade's peak power, from the sign-off power checks of run 040 with
-the workload run at 1.0 ns, is 132.14 mW for the slice (30.09 mW in
+The grade's peak power, from the sign-off power checks of run 047 with
+the workload run at 1.0 ns, is 133.89 mW for the slice (30.58 mW in
 each bank), against 130.77 mW at 900 MHz: the SRAMs and queue macros,
 112.4 mW of it, count with the specification's estimates at full rate,
 which the limits keep at their 900 MHz values. ``doc/power_table_1g.rst`` holds the table
 by partition and macro.
 
 The drop maps take the SRAM estimates times 1.111 for the grade's clock
-rate, at 1.25 times the peak (180.16 mW for the slice, 41.15 mW a bank):
-the worst sum is 1.314% of 0.70 V (VDD at ``u_bank2``), against 3%
-(``doc/ir_drop_table_1g.rst``, maps ``doc/images/ir_1g_vdd.png`` and
-``ir_1g_vss.png``). The sign-off's own drop checks, at the unscaled
-estimates, read 1.632% for the top's grid against its share of 1.9% and
-0.454% in the bank against 0.5%; scaled to 1.25 times, their worst sum
-is 2.468%. Scaled by 1.111 as well, the top's grid would read about
-1.80% and that sum about 2.73%, each under its limit, so the grid, the
+rate, at 1.25 times the peak (182.34 mW for the slice, 41.76 mW a bank):
+the worst sum is 1.192% of 0.70 V (VSS at ``u_bank0`` and ``u_bank1``),
+against 3% (``doc/ir_drop_table_1g.rst``, maps
+``doc/images/ir_1g_vdd.png`` and ``ir_1g_vss.png``). The sign-off's own drop checks, at the unscaled
+estimates, read 1.657% for the top's grid against its share of 1.9% and
+0.335% in the bank against 0.5%; scaled to 1.25 times, their worst sum
+is 2.477%. Scaled by 1.111 as well, the top's grid would read about
+1.84% and that sum about 2.75%, each under its limit, so the grid, the
 M8 and M9 straps and the bumps stay as in release 1.3.
 
 13 The 8-way derivative
