@@ -18,8 +18,28 @@ next-slot reads that change nothing, during which INJECT is rewritten
 over the ring, disarmed and with the other class and other bits, before
 the run ends with a write of the other way of the word. The next read
 from the macro must show the flip as it was written. Both run in every
-bank. The ecc run ends with the same test, because sign-off takes at
-most twelve runs of the bench.
+bank.
+
+Every way of every bank also keeps a flip in turn, in two filled sets
+of the bank, one for each parity of way. One sticky double flip lands in
+each way of that parity at the start of a run, INJECT is rewritten
+during the run, disarmed and single with the bits swapped, and the run
+ends with a write of the other way of each word. The next read from the
+macro must report an uncorrectable error alone. A kept flip that loses
+its second bit or takes the rewritten bits leaves a single error, which
+that read would also report. One bit of each flip is bit 0.
+
+A sweep in one bank gives bit A of a kept double flip every value from
+0 to 63, with bit B its complement. Half the ways of a filled set take
+one value each, armed over the ring while reads that change nothing
+keep the run going, and the run ends with a write of the other way of
+each word. The next read from the macro must again report an
+uncorrectable error alone. A kept flip put back with a wrong bit B is
+still a double unless that bit equals bit A, so only a sweep of bit A
+finds every wrong value.
+
+The ecc run ends with the same test, because sign-off takes at most
+twelve runs of the bench.
 
 The reference model takes a transaction in the read slot after the
 last decision of its bank, to the same set, through the bypass: it finds
@@ -180,7 +200,7 @@ seen settle the cases between.
      endcase
    endtask
  
-@@ -2623,6 +2624,329 @@
+@@ -2623,6 +2624,544 @@
      check_registers();
      if (model.corrected[3] == 0)
        fail("sticky injection corrected nothing");
@@ -222,9 +242,11 @@ seen settle the cases between.
 +  // read slot, and reads the flip from the macro one slot later.
 +  int next_slot_reads = 0;
 +
-+  // Lines in ways 0, 1, 2, ... one at a time, by requester 1
-+  task automatic fill_ways(input int bank, input int set, input string name, output int phase);
-+    int              lines = (ways / 2 < 3) ? 3 : ways / 2;
++  // Lines in ways 0, 1, 2, ... one at a time, by requester 1, half the
++  // ways and at least three unless a count is given
++  task automatic fill_ways(input int bank, input int set, input string name, output int phase,
++                           input int count = 0);
++    int              lines = (count > 0) ? count : (ways / 2 < 3) ? 3 : ways / 2;
 +    wdir_tb_transfer t;
 +    for (int w = 0; w < lines; w++) begin
 +      t = send(0, word_of(OP_READ, 1, line_of(bank, set, 500 + w)));
@@ -480,6 +502,217 @@ seen settle the cases between.
 +    read_back(bank, set);
 +  endtask
 +
++  // Every way keeps a flip in turn. A sticky double flip lands in each
++  // way of one parity, changed one after another at the start of a run,
++  // and INJECT is rewritten over the ring while the run goes on, disarmed
++  // and single, with the bits swapped. The run ends with a write of the
++  // other way of each word, which must put every kept flip back as first
++  // written, so the next read from the macro finds doubles alone. A kept
++  // flip that drops its second bit, or takes the rewritten bits or class,
++  // leaves a single, which adds ecc_corrected to that read.
++  task automatic kept_flip_run(input int bank, input int set, input int parity, input int phase,
++                               input int bit_a, input int bit_b);
++    bit [31:0]       rewrite   = inject_word(bank, bit_b, bit_a) & ~(32'd1 << INJ_ARMED) & ~(32'd1 << INJ_DOUBLE);
++    bit [63:0]       unchanged = word_of(OP_READ, 1, line_of(bank, set, 500 + parity));
++    int              flipped [$];
++    wdir_tb_transfer chain [$];
++    int              changes [$];
++    bit              bypass [$];
++    bit              rewritten = 0;
++    wdir_tb_transfer t;
++    string           name;
++
++    for (int w = parity; w < ways; w += 2)
++      flipped.push_back(w);
++    name = $sformatf("bank %0d set %0d, double flips kept in ways %0d to %0d by twos, INJECT rewritten to %08h",
++                     bank, set, flipped[0], flipped[$], rewrite);
++    settle();
++    reg_write(REG_INJECT, inject_word(bank, bit_a, bit_b, 1));
++
++    // The flips, then the run fed until the ring write is done
++    align_phase(phase);
++    foreach (flipped[i]) begin
++      chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + flipped[i]))));
++      changes.push_back(flipped[i]);
++    end
++    fork
++      begin
++        while (!chain[flipped.size() - 1].answered)
++          @(negedge clk);
++        reg_write(REG_INJECT, rewrite);
++        rewritten = 1;
++      end
++      begin
++        while (!rewritten) begin
++          if (send_q[0].size() < 2) begin
++            chain.push_back(send(0, unchanged));
++            changes.push_back(-1);
++          end
++          @(negedge clk);
++        end
++      end
++    join
++    repeat (4) begin
++      chain.push_back(send(0, unchanged));
++      changes.push_back(-1);
++    end
++
++    // The other way of each word
++    foreach (flipped[i]) begin
++      chain.push_back(send(0, word_of(OP_READ, 47, line_of(bank, set, 500 + (flipped[i] ^ 1)))));
++      changes.push_back(flipped[i] ^ 1);
++    end
++    foreach (chain[i]) begin
++      wait_answer(chain[i]);
++      bypass.push_back(i > 0);
++    end
++    foreach (flipped[i])
++      if (chain[i].accept_cycle != chain[0].accept_cycle + i)
++        fail($sformatf("%s: read %0d accepted %0d edges after the first", name, i,
++                       chain[i].accept_cycle - chain[0].accept_cycle));
++    check_chain(chain, changes, bypass, name);
++
++    // A clean way of the set from the macro
++    cycles(4);
++    t = send(0, word_of(OP_READ, 1, line_of(bank, set, 500 + (parity ^ 1))));
++    wait_answer(t);
++    if (t.outcome() != OUT_GRANT_HIT || !t.response[RSP_UNCORR] || t.response[RSP_CORR])
++      fail($sformatf("%s: the next read from the macro answered %s, GRANT_HIT with ecc_uncorrectable alone expected",
++                     name, response_text(t.response)));
++    foreach (flipped[i])
++      if (model.state[bank][set][flipped[i]] != ST_LOST)
++        fail($sformatf("%s: way %0d not LOST after the next read", name, flipped[i]));
++    read_back(bank, set);
++  endtask
++
++  // Both parities of a bank in two filled sets. Bit 0 is one bit of each
++  // flip, bit B in one parity and bit A in the other, and the banks take
++  // turns, so that a bit number that is never kept is seen in every way.
++  task automatic kept_flips(input int bank);
++    int sets [2];
++    int phase;
++
++    sets[0] = empty_set(bank, 200);
++    sets[1] = empty_set(bank, sets[0] + 1);
++    if (sets[0] < 0 || sets[1] < 0) begin
++      fail($sformatf("bank %0d has no two free sets", bank));
++      return;
++    end
++    foreach (sets[i])
++      fill_ways(bank, sets[i], $sformatf("bank %0d set %0d, kept flips", bank, sets[i]), phase, ways);
++    for (int parity = 0; parity < 2; parity++) begin
++      int bit_x = (parity ? 38 : 13) + 7 * bank;
++      if (parity == bank % 2)
++        kept_flip_run(bank, sets[parity], parity, phase, bit_x, 0);
++      else
++        kept_flip_run(bank, sets[parity], parity, phase, 0, bit_x);
++    end
++  endtask
++
++  // Every value of bit A in a kept double flip, with bit B its
++  // complement. The flips land in the ways of one parity of a filled set,
++  // one at a time, each armed over the ring while reads that change
++  // nothing keep the set in the bypass. The run ends with a write of the
++  // other way of each word. A kept flip put back with a wrong bit B is
++  // still a double, unless that bit equals bit A, which leaves a single
++  // and adds ecc_corrected to the next read from the macro.
++  task automatic kept_bit_run(input int bank, input int set, input int parity, input int phase,
++                              input int bits [$]);
++    bit [63:0]       unchanged = word_of(OP_READ, 1, line_of(bank, set, 500 + parity));
++    int              flipped [$];
++    wdir_tb_transfer chain [$];
++    int              changes [$];
++    bit              bypass [$];
++    bit              armed;
++    int              last;
++    int              head = 0;
++    wdir_tb_transfer t;
++    string           name;
++
++    foreach (bits[i])
++      flipped.push_back(parity + 2 * i);
++    name = $sformatf("bank %0d set %0d, double flips kept in ways %0d to %0d by twos, bit A from %0d to %0d",
++                     bank, set, flipped[0], flipped[$], bits[0], bits[$]);
++    settle();
++    reg_write(REG_INJECT, inject_word(bank, bits[0], 63 - bits[0]));
++
++    // Each flip armed while the run is fed. Ten reads in flight take
++    // every read slot, and no more are sent, so that the answer to a
++    // flip, which the next ring write waits for, comes soon.
++    align_phase(phase);
++    chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + flipped[0]))));
++    changes.push_back(flipped[0]);
++    for (int i = 1; i < flipped.size(); i++) begin
++      last = chain.size() - 1;
++      armed = 0;
++      fork
++        begin
++          while (!chain[last].answered)
++            @(negedge clk);
++          reg_write(REG_INJECT, inject_word(bank, bits[i], 63 - bits[i]));
++          armed = 1;
++        end
++        begin
++          while (!armed) begin
++            while (chain[head].answered)
++              head++;
++            if (send_q[0].size() < 2 && chain.size() - head < 10) begin
++              chain.push_back(send(0, unchanged));
++              changes.push_back(-1);
++            end
++            @(negedge clk);
++          end
++        end
++      join
++      chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + flipped[i]))));
++      changes.push_back(flipped[i]);
++    end
++
++    // The other way of each word
++    foreach (flipped[i]) begin
++      chain.push_back(send(0, word_of(OP_READ, 47, line_of(bank, set, 500 + (flipped[i] ^ 1)))));
++      changes.push_back(flipped[i] ^ 1);
++    end
++    foreach (chain[i]) begin
++      wait_answer(chain[i]);
++      bypass.push_back(i > 0);
++    end
++    check_chain(chain, changes, bypass, name);
++
++    // A clean way of the set from the macro
++    cycles(4);
++    t = send(0, word_of(OP_READ, 1, line_of(bank, set, 500 + (parity ^ 1))));
++    wait_answer(t);
++    if (t.outcome() != OUT_GRANT_HIT || !t.response[RSP_UNCORR] || t.response[RSP_CORR])
++      fail($sformatf("%s: the next read from the macro answered %s, GRANT_HIT with ecc_uncorrectable alone expected",
++                     name, response_text(t.response)));
++    foreach (flipped[i])
++      if (model.state[bank][set][flipped[i]] != ST_LOST)
++        fail($sformatf("%s: way %0d not LOST after the next read", name, flipped[i]));
++    read_back(bank, set);
++  endtask
++
++  // Half the ways of a set take a value of bit A each, so a set is
++  // filled for each run, and the parity alternates
++  task automatic kept_bit_sweep(input int bank);
++    int set = 199;
++    int phase;
++    int bits [$];
++
++    for (int run = 0; run * (ways / 2) < 64; run++) begin
++      set = empty_set(bank, set + 1);
++      if (set < 0) begin
++        fail($sformatf("bank %0d has no free set", bank));
++        return;
++      end
++      fill_ways(bank, set, $sformatf("bank %0d set %0d, kept bit sweep", bank, set), phase, ways);
++      bits.delete();
++      for (int a = run * (ways / 2); a < (run + 1) * (ways / 2) && a < 64; a++)
++        bits.push_back(a);
++      kept_bit_run(bank, set, run % 2, phase, bits);
++    end
++  endtask
++
 +  // The way after the flipped one shares its macro word, and way 2 lies
 +  // in the next macro. Every bank takes single and double flips in a
 +  // shared word, doubles with bit 0 as either bit, so that a second bit
@@ -503,14 +736,16 @@ seen settle the cases between.
 +      flip_then_other_set(bank, first, 9 + shift, bank % 2 ? 50 - shift : -1);
 +      flip_then_rewrite(bank, first ^ 1, 26 + shift, 5 + shift,
 +                        inject_word(bank, 5 + shift, 26 + shift) & ~(32'd1 << INJ_ARMED) & ~(32'd1 << INJ_DOUBLE));
++      kept_flips(bank);
 +    end
 +    flip_then_rewrite(2, 0, 44, -1, inject_word(2, 44, 11) & ~(32'd1 << INJ_ARMED));
++    kept_bit_sweep(1);
 +    check_registers();
 +    $display("BENCH NOTE %0d reads took the next read slot of their set past a flip", next_slot_reads);
    endtask
  
    // ------------------------------------------------------------------
-@@ -3176,15 +3500,16 @@
+@@ -3176,15 +3715,16 @@
    // About three times the cycles that each run takes
    function automatic real watchdog_cycles(string name);
      case (name)
@@ -529,7 +764,7 @@ seen settle the cases between.
 +      "backpressure":  return 40000.0;
 +      "victims":       return 110000.0;
 +      "ecc":           return 800000.0;
-+      "inject_bypass": return 90000.0;
++      "inject_bypass": return 150000.0;
 +      "resets":        return 300000.0;
 +      "ring":          return 120000.0;
 +      default:         return 40000.0;
