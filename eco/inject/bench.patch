@@ -20,14 +20,18 @@ the run ends with a write of the other way of the word. The next read
 from the macro must show the flip as it was written. Both run in every
 bank.
 
-Every way of every bank also keeps a flip in turn, in two filled sets
-of the bank, one for each parity of way. One sticky double flip lands in
-each way of that parity at the start of a run, INJECT is rewritten
-during the run, disarmed and single with the bits swapped, and the run
-ends with a write of the other way of each word. The next read from the
-macro must report an uncorrectable error alone. A kept flip that loses
-its second bit or takes the rewritten bits leaves a single error, which
-that read would also report. One bit of each flip is bit 0.
+Every way of every bank also keeps a flip of each class in turn, in two
+filled sets of the bank, one for each parity of way. One sticky flip
+lands in each way of that parity at the start of a run, INJECT is
+rewritten during the run, disarmed and with the other class and the
+bits swapped, and the run ends with a write of the other way of each
+word. After single flips the next read from the macro must report a
+corrected error alone and add one to the corrected count, and after
+double flips an uncorrectable error alone. A kept flip that takes the
+wrong class, kept or rewritten, turns one report into the other. The
+single runs come first, because their correction leaves the ways valid
+for the doubles. One bit of each double flip is bit 0, and each single
+flip holds a bit B other than bit A, so that a kept double bit shows.
 
 A sweep in one bank gives bit A of a kept double flip every value from
 0 to 63, with bit B its complement. Half the ways of a filled set take
@@ -200,7 +204,7 @@ seen settle the cases between.
      endcase
    endtask
  
-@@ -2623,6 +2624,544 @@
+@@ -2623,6 +2624,580 @@
      check_registers();
      if (model.corrected[3] == 0)
        fail("sticky injection corrected nothing");
@@ -502,17 +506,26 @@ seen settle the cases between.
 +    read_back(bank, set);
 +  endtask
 +
-+  // Every way keeps a flip in turn. A sticky double flip lands in each
-+  // way of one parity, changed one after another at the start of a run,
-+  // and INJECT is rewritten over the ring while the run goes on, disarmed
-+  // and single, with the bits swapped. The run ends with a write of the
-+  // other way of each word, which must put every kept flip back as first
-+  // written, so the next read from the macro finds doubles alone. A kept
-+  // flip that drops its second bit, or takes the rewritten bits or class,
-+  // leaves a single, which adds ecc_corrected to that read.
++  // Every way keeps a flip in turn. A sticky flip lands in each way of
++  // one parity, changed one after another at the start of a run, and
++  // INJECT is rewritten over the ring while the run goes on, disarmed and
++  // with the other class and the bits swapped. The run ends with a write
++  // of the other way of each word, which must put every kept flip back as
++  // first written. A kept double that drops its second bit, or takes the
++  // rewritten class, leaves a single, which adds ecc_corrected to the
++  // next read from the macro. A kept single that takes a double class,
++  // kept or rewritten, becomes a double with the bit B of INJECT and
++  // leaves the way LOST, so single flips are armed with a bit B other
++  // than bit A.
++  //
++  // Each class reads with requesters of its own, because a set takes both
++  // runs and a read by a listed requester changes nothing.
 +  task automatic kept_flip_run(input int bank, input int set, input int parity, input int phase,
-+                               input int bit_a, input int bit_b);
-+    bit [31:0]       rewrite   = inject_word(bank, bit_b, bit_a) & ~(32'd1 << INJ_ARMED) & ~(32'd1 << INJ_DOUBLE);
++                               input bit double_flip, input int bit_a, input int bit_b);
++    bit [31:0]       armed     = inject_word(bank, bit_a, bit_b, 1);
++    bit [31:0]       rewrite   = inject_word(bank, bit_b, bit_a) & ~(32'd1 << INJ_ARMED);
++    int              flipper   = double_flip ? 9 : 10;
++    int              writer    = double_flip ? 47 : 48;
 +    bit [63:0]       unchanged = word_of(OP_READ, 1, line_of(bank, set, 500 + parity));
 +    int              flipped [$];
 +    wdir_tb_transfer chain [$];
@@ -522,17 +535,19 @@ seen settle the cases between.
 +    wdir_tb_transfer t;
 +    string           name;
 +
++    armed[INJ_DOUBLE]   = double_flip;
++    rewrite[INJ_DOUBLE] = !double_flip;
 +    for (int w = parity; w < ways; w += 2)
 +      flipped.push_back(w);
-+    name = $sformatf("bank %0d set %0d, double flips kept in ways %0d to %0d by twos, INJECT rewritten to %08h",
-+                     bank, set, flipped[0], flipped[$], rewrite);
++    name = $sformatf("bank %0d set %0d, %s flips kept in ways %0d to %0d by twos, INJECT rewritten to %08h",
++                     bank, set, double_flip ? "double" : "single", flipped[0], flipped[$], rewrite);
 +    settle();
-+    reg_write(REG_INJECT, inject_word(bank, bit_a, bit_b, 1));
++    reg_write(REG_INJECT, armed);
 +
 +    // The flips, then the run fed until the ring write is done
 +    align_phase(phase);
 +    foreach (flipped[i]) begin
-+      chain.push_back(send(0, word_of(OP_READ, 9, line_of(bank, set, 500 + flipped[i]))));
++      chain.push_back(send(0, word_of(OP_READ, flipper, line_of(bank, set, 500 + flipped[i]))));
 +      changes.push_back(flipped[i]);
 +    end
 +    fork
@@ -559,7 +574,7 @@ seen settle the cases between.
 +
 +    // The other way of each word
 +    foreach (flipped[i]) begin
-+      chain.push_back(send(0, word_of(OP_READ, 47, line_of(bank, set, 500 + (flipped[i] ^ 1)))));
++      chain.push_back(send(0, word_of(OP_READ, writer, line_of(bank, set, 500 + (flipped[i] ^ 1)))));
 +      changes.push_back(flipped[i] ^ 1);
 +    end
 +    foreach (chain[i]) begin
@@ -576,21 +591,29 @@ seen settle the cases between.
 +    cycles(4);
 +    t = send(0, word_of(OP_READ, 1, line_of(bank, set, 500 + (parity ^ 1))));
 +    wait_answer(t);
-+    if (t.outcome() != OUT_GRANT_HIT || !t.response[RSP_UNCORR] || t.response[RSP_CORR])
++    if (double_flip && (t.outcome() != OUT_GRANT_HIT || !t.response[RSP_UNCORR] || t.response[RSP_CORR]))
 +      fail($sformatf("%s: the next read from the macro answered %s, GRANT_HIT with ecc_uncorrectable alone expected",
 +                     name, response_text(t.response)));
++    if (!double_flip && (t.outcome() != OUT_GRANT_HIT || !t.response[RSP_CORR] || t.response[RSP_UNCORR]))
++      fail($sformatf("%s: the next read from the macro answered %s, GRANT_HIT with ecc_corrected alone expected",
++                     name, response_text(t.response)));
 +    foreach (flipped[i])
-+      if (model.state[bank][set][flipped[i]] != ST_LOST)
-+        fail($sformatf("%s: way %0d not LOST after the next read", name, flipped[i]));
++      if ((model.state[bank][set][flipped[i]] == ST_LOST) != double_flip)
++        fail($sformatf("%s: way %0d %s after the next read", name, flipped[i], double_flip ? "not LOST" : "LOST"));
 +    read_back(bank, set);
 +  endtask
 +
-+  // Both parities of a bank in two filled sets. Bit 0 is one bit of each
-+  // flip, bit B in one parity and bit A in the other, and the banks take
-+  // turns, so that a bit number that is never kept is seen in every way.
++  // Both parities of a bank in two filled sets, single flips first, as
++  // a read that corrects them leaves the ways valid for the doubles. Bit
++  // 0 is one bit of each double flip, bit B in one parity and bit A in
++  // the other, and the banks take turns, so that a bit number that is
++  // never kept is seen in every way.
 +  task automatic kept_flips(input int bank);
-+    int sets [2];
-+    int phase;
++    int        sets [2];
++    int        phase;
++    bit [31:0] start = 32'h0000_0050 + bank;
++    bit [31:0] value;
++    string     name = $sformatf("bank %0d, kept single flips", bank);
 +
 +    sets[0] = empty_set(bank, 200);
 +    sets[1] = empty_set(bank, sets[0] + 1);
@@ -600,12 +623,29 @@ seen settle the cases between.
 +    end
 +    foreach (sets[i])
 +      fill_ways(bank, sets[i], $sformatf("bank %0d set %0d, kept flips", bank, sets[i]), phase, ways);
++
++    // Single flips, one correction a run
++    settle();
++    reg_write(REG_CORRECTED + 4*bank, start);
++    reg_write(REG_UNCORRECTED + 4*bank, start);
++    for (int parity = 0; parity < 2; parity++) begin
++      kept_flip_run(bank, sets[parity], parity, phase, 0, (parity ? 44 : 20) + 5 * bank, (parity ? 7 : 31) + 5 * bank);
++      reg_read(REG_CORRECTED + 4*bank, value);
++      if (value != start + parity + 1)
++        fail($sformatf("%s: CORRECTED%0d reads %0d after %0d runs, %0d expected", name, bank, value, parity + 1,
++                       start + parity + 1));
++    end
++    reg_read(REG_UNCORRECTED + 4*bank, value);
++    if (value != start)
++      fail($sformatf("%s: UNCORRECTED%0d reads %0d, %0d expected", name, bank, value, start));
++
++    // Double flips
 +    for (int parity = 0; parity < 2; parity++) begin
 +      int bit_x = (parity ? 38 : 13) + 7 * bank;
 +      if (parity == bank % 2)
-+        kept_flip_run(bank, sets[parity], parity, phase, bit_x, 0);
++        kept_flip_run(bank, sets[parity], parity, phase, 1, bit_x, 0);
 +      else
-+        kept_flip_run(bank, sets[parity], parity, phase, 0, bit_x);
++        kept_flip_run(bank, sets[parity], parity, phase, 1, 0, bit_x);
 +    end
 +  endtask
 +
@@ -745,7 +785,7 @@ seen settle the cases between.
    endtask
  
    // ------------------------------------------------------------------
-@@ -3176,15 +3715,16 @@
+@@ -3176,15 +3751,16 @@
    // About three times the cycles that each run takes
    function automatic real watchdog_cycles(string name);
      case (name)
