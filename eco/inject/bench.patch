@@ -42,6 +42,14 @@ uncorrectable error alone. A kept flip put back with a wrong bit B is
 still a double unless that bit equals bit A, so only a sweep of bit A
 finds every wrong value.
 
+A last set of runs in bank 0 keeps double flips whose bits A and B
+differ in one bit only, that bit set in bit A and clear in bit B and the
+reverse, for each of the six bits. Each pair is kept in the even ways,
+way 0 among them, and in the odd ways, the last way among them, so that
+a kept flip of every way passes the selection. A bit of bit A or bit B
+lost there leaves a single flip, and the next read from the macro adds
+ecc_corrected to ecc_uncorrectable.
+
 The ecc run ends with the same test, because sign-off takes at most
 twelve runs of the bench.
 
@@ -204,7 +212,7 @@ seen settle the cases between.
      endcase
    endtask
  
-@@ -2623,6 +2624,580 @@
+@@ -2623,6 +2624,610 @@
      check_registers();
      if (model.corrected[3] == 0)
        fail("sticky injection corrected nothing");
@@ -753,6 +761,35 @@ seen settle the cases between.
 +    end
 +  endtask
 +
++  // Kept double flips whose bits A and B differ in one bit only, that
++  // bit set in bit A and clear in bit B and the reverse, for each of the
++  // six bits. Each pair is kept once in the even ways, way 0 among them,
++  // and once in the odd ways, the last one among them, so that every way
++  // of the selection carries it. A kept flip that loses that one bit of
++  // bit A or bit B becomes a single, and the next read from the macro
++  // adds ecc_corrected to ecc_uncorrectable.
++  task automatic kept_pair_runs(input int bank);
++    int set = 199;
++    int phase;
++
++    for (int position = 0; position < 6; position++)
++      for (int order = 0; order < 2; order++)
++        for (int parity = 0; parity < 2; parity++) begin
++          int low = ((13 * position + 22 + 19 * order) % 64) & ~(1 << position);
++          int high = low | (1 << position);
++          set = empty_set(bank, set + 1);
++          if (set < 0) begin
++            fail($sformatf("bank %0d has no free set", bank));
++            return;
++          end
++          fill_ways(bank, set, $sformatf("bank %0d set %0d, kept pairs", bank, set), phase, ways);
++          if (order == 0)
++            kept_flip_run(bank, set, parity, phase, 1, high, low);
++          else
++            kept_flip_run(bank, set, parity, phase, 1, low, high);
++        end
++  endtask
++
 +  // The way after the flipped one shares its macro word, and way 2 lies
 +  // in the next macro. Every bank takes single and double flips in a
 +  // shared word, doubles with bit 0 as either bit, so that a second bit
@@ -780,12 +817,13 @@ seen settle the cases between.
 +    end
 +    flip_then_rewrite(2, 0, 44, -1, inject_word(2, 44, 11) & ~(32'd1 << INJ_ARMED));
 +    kept_bit_sweep(1);
++    kept_pair_runs(0);
 +    check_registers();
 +    $display("BENCH NOTE %0d reads took the next read slot of their set past a flip", next_slot_reads);
    endtask
  
    // ------------------------------------------------------------------
-@@ -3176,15 +3751,16 @@
+@@ -3176,15 +3781,16 @@
    // About three times the cycles that each run takes
    function automatic real watchdog_cycles(string name);
      case (name)
@@ -804,7 +842,7 @@ seen settle the cases between.
 +      "backpressure":  return 40000.0;
 +      "victims":       return 110000.0;
 +      "ecc":           return 800000.0;
-+      "inject_bypass": return 150000.0;
++      "inject_bypass": return 230000.0;
 +      "resets":        return 300000.0;
 +      "ring":          return 120000.0;
 +      default:         return 40000.0;
