@@ -946,12 +946,12 @@ Slice area                      100,777.9 um2             73,350.7 um2
 Bank outline                    158.976 x 140.4 um        120.096 x 131.76 um
 Bumps                           7 x 6, 21 of each rail    5 x 6, 15 of each rail
 Reserved M7 tracks              one in three              one in three
-Peak power (estimate)           130.77 mW                 93.88 mW
+Peak power (estimate)           130.77 mW                 94.62 mW
 =============================== ========================= =========================
 
 The views have the names of section 9 and are written by ``make
 GRADE=8w handoff`` into ``build/handoff_8w``, one folder a level. The
-abstract of run 045 has 546 signal pins, placed over the spine on the
+abstract of run 047 has 546 signal pins, placed over the spine on the
 south and north edges and over the channel on the west and east edges
 (Plan, section 16.5).
 
@@ -976,61 +976,61 @@ y (um)    x 32.651  x 82.651  x 132.651 x 182.651 x 232.651
 13.3 Power and drop
 -------------------
 
-The peak power of run 045 is 93.88 mW for the slice and 20.71 mW in
+The peak power of run 047 is 94.62 mW for the slice and 20.91 mW in
 each bank, with every SRAM at the specification's estimate
 (``doc/power_table_8w.rst``). At 1.25 times the peak the drop maps read
-at most 0.910% of 0.70 V (VDD at ``u_bank3``), and the sign-off's own
-drop checks 1.277% on the top's grid against its 1.9% share and 0.161%
+at most 0.924% of 0.70 V (VDD at ``u_bank3``), and the sign-off's own
+drop checks 1.288% on the top's grid against its 1.9% share and 0.178%
 in the bank against 0.5% (``doc/ir_drop_table_8w.rst``).
 
 13.4 Scan
 ---------
 
-Every chain of the derivative shifts in simulation (run 045).
+Every chain of the derivative shifts in simulation (run 047).
 
-======== ========================== ========== ========
+======== ========================== ========== ==================
 Chains   Level                      Flops      Pattern
-======== ========================== ========== ========
-0 to 15  Banks (4b to 4b+3 in bank  710, 710,  true
-         b, in that order)          710, 708
-16       Top, ``clk``               1,767      inverted
-17       Top, ``clk``               1,767      inverted
+======== ========================== ========== ==================
+0 to 15  Banks (4b to 4b+3 in bank  743, 743,  inverted, inverted,
+         b, in that order)          743, 740   inverted, true
+16       Top, ``clk``               1,768      true
+17       Top, ``clk``               1,768      true
 18       Top, ``clk``               1,765      inverted
 19       Top, ``ring_clk``          117        inverted
-======== ========================== ========== ========
+======== ========================== ========== ==================
 
-The spare islands are the derivative's own: 14 in the bank (392
-spares, 2.39% of its cells, every logic cell within 26.4 um) and 17 at
-the top (340, 1.90%, within 24.3 um).
+The spare islands are the derivative's own: 13 in the bank (364
+spares, 2.04% of its cells, every logic cell within 26.3 um) and 18 at
+the top (360, 2.04%, within 24.2 um).
 
 13.5 Port timing
 ----------------
 
 The slack that the derivative leaves at each interface in ``func``
-mode, on the final layout of run 045 (``make GRADE=8w port-timing``,
+mode, on the final layout of run 047 (``make GRADE=8w port-timing``,
 laypnr's delay model as in section 12.4), against the budgets of
-section 6. The worst setup, +97.9 ps into ``rreq``, is the path that
-sets the top's sign-off setup (+98.6 ps). In ``shift`` every setup
+section 6. The worst setup, +129.0 ps into ``lreq``, is the path that
+sets the top's sign-off setup (+129.5 ps). In ``shift`` every setup
 exceeds 3.4 ns and the hold figures are those below.
 
 ============ ====== ============ ============== ============
 Interface    Way    Budget       Setup SS       Hold FF
 ============ ====== ============ ============== ============
-``lreq``     in     450 ps       106.0 ps       14.7 ps
-``lreq``     out    450 ps       213.0 ps       57.3 ps
-``levict``   in     450 ps       165.5 ps       15.6 ps
-``levict``   out    450 ps       202.3 ps       55.2 ps
-``lrsp``     in     450 ps       247.9 ps       19.3 ps
-``lrsp``     out    450 ps       193.0 ps       49.5 ps
-``rreq``     in     560 ps       97.9 ps        19.6 ps
-``rreq``     out    560 ps       176.3 ps       47.7 ps
-``revict``   in     560 ps       112.7 ps       17.3 ps
-``revict``   out    560 ps       184.3 ps       47.2 ps
-``rrsp``     in     560 ps       211.5 ps       16.8 ps
-``rrsp``     out    560 ps       182.4 ps       59.2 ps
-``snp``      in     560 ps       180.4 ps       23.1 ps
-``snp``      out    560 ps       179.9 ps       46.3 ps
-``ring``     in     4 ns         990.3 ps       20.6 ps
-``ring``     out    4 ns         5,565 ps       62.0 ps
+``lreq``     in     450 ps       129.0 ps       17.2 ps
+``lreq``     out    450 ps       148.3 ps       76.3 ps
+``levict``   in     450 ps       206.6 ps       15.0 ps
+``levict``   out    450 ps       155.2 ps       72.0 ps
+``lrsp``     in     450 ps       302.2 ps       18.7 ps
+``lrsp``     out    450 ps       269.2 ps       45.7 ps
+``rreq``     in     560 ps       135.8 ps       17.0 ps
+``rreq``     out    560 ps       166.6 ps       62.3 ps
+``revict``   in     560 ps       164.6 ps       15.2 ps
+``revict``   out    560 ps       185.0 ps       67.7 ps
+``rrsp``     in     560 ps       167.9 ps       17.8 ps
+``rrsp``     out    560 ps       173.8 ps       45.4 ps
+``snp``      in     560 ps       200.5 ps       17.9 ps
+``snp``      out    560 ps       177.3 ps       39.1 ps
+``ring``     in     4 ns         1,002 ps       15.2 ps
+``ring``     out    4 ns         5,622 ps       55.8 ps
 ============ ====== ============ ============== ============
 
