@@ -1,7 +1,7 @@
 .. Written by scripts/power_table.tcl (make power-table) from the
-.. sign-off power reports of run 045. Rerun the target, do not edit.
+.. sign-off power reports of run 047. Rerun the target, do not edit.
 
-The peak power below is that of the sign-off power check in run 045
+The peak power below is that of the sign-off power check in run 047
 (test=workload, mode func, corner TT), over the steady window of the peak
 workload. Each SRAM counts with the specification's estimate at full rate,
 which the sign-off command adds to it (4.0 mW a fakeram_256x128, 1.5 mW a
@@ -15,17 +15,17 @@ placeholders, so every figure is an estimate.
 ================================ ========= ========== ================
 Item                             Instances  Peak (mW) 1.25 x peak (mW)
 ================================ ========= ========== ================
-Each bank, clock tree                            0.82             1.03
-Each bank, registers                             1.27             1.59
-Each bank, other logic                           0.43             0.54
+Each bank, clock tree                            0.85             1.07
+Each bank, registers                             1.41             1.76
+Each bank, other logic                           0.47             0.58
 Each bank, fakeram_256x128               4      16.55            20.69
 Each bank, fakeram7_256x32               1       1.63             2.04
-Each bank, total                                20.71            25.89
-Banks u_bank0 to u_bank3                 4      82.84           103.55
-Top, clock tree                                  1.72             2.15
-Top, registers                                   2.00             2.49
-Top, other logic                                 0.81             1.02
+Each bank, total                                20.91            26.14
+Banks u_bank0 to u_bank3                 4      83.64           104.55
+Top, clock tree                                  1.58             1.98
+Top, registers                                   2.00             2.50
+Top, other logic                                 0.88             1.10
 fakeregfile_64x64                        4       6.52             8.14
-Slice, total                                    93.88           117.35
+Slice, total                                    94.62           118.28
 ================================ ========= ========== ================
 
