@@ -59,6 +59,10 @@ no error, and its write keeps the flips of every way that it does not
 change. The port timing tells that slot where it can, and the flags
 seen settle the cases between.
 
+The ring test sends one core transfer a port of its own once the start-up
+is over, because the start-up transfers can all be taken in the reset
+edges that drop them and leave the run with no response to compare.
+
 --- a/model/wdir_ref_pkg.sv
 +++ b/model/wdir_ref_pkg.sv
 @@ -16,6 +16,14 @@
@@ -823,7 +827,22 @@ seen settle the cases between.
    endtask
  
    // ------------------------------------------------------------------
-@@ -3176,15 +3781,16 @@
+@@ -2965,6 +3570,14 @@
+     bit [7:0]  unknown [5] = '{8'h01, 8'h3C, 8'h40, 8'h7C, 8'hFF};
+     bit [7:0]  limits [4]  = '{8'h00, 8'hFF, 8'h5A, 8'd32};
+ 
++    // One transfer a port
++    // The start-up transfers can all be taken in the first two reset edges,
++    // which drop them, so the run sends its own to have responses compared.
++    settle();
++    for (int p = 0; p < PORTS; p++)
++      void'(send(p, random_request(p, p % BANKS, $urandom_range(255), $urandom_range(7))));
++    settle();
++
+     // Every register
+     check_registers();
+     reg_read(REG_REINIT, value);
+@@ -3176,15 +3789,16 @@
    // About three times the cycles that each run takes
    function automatic real watchdog_cycles(string name);
      case (name)
