@@ -1,7 +1,7 @@
 .. Written by scripts/power_table.tcl (make power-table) from the
-.. sign-off power reports of run 036. Rerun the target, do not edit.
+.. sign-off power reports of run 047. Rerun the target, do not edit.
 
-The peak power below is that of the sign-off power check in run 036
+The peak power below is that of the sign-off power check in run 047
 (test=workload, mode func, corner TT), over the steady window of the peak
 workload. Each SRAM counts with the specification's estimate at full rate,
 which the sign-off command adds to it (4.0 mW a fakeram_256x128, 1.5 mW a
@@ -15,17 +15,17 @@ placeholders, so every figure is an estimate.
 ================================ ========= ========== ================
 Item                             Instances  Peak (mW) 1.25 x peak (mW)
 ================================ ========= ========== ================
-Each bank, clock tree                            1.16             1.45
-Each bank, registers                             1.62             2.03
-Each bank, other logic                           0.62             0.78
+Each bank, clock tree                            1.25             1.56
+Each bank, registers                             1.82             2.27
+Each bank, other logic                           0.66             0.82
 Each bank, fakeram_256x128               6      24.83            31.04
 Each bank, fakeram7_256x32               1       1.63             2.04
-Each bank, total                                29.87            37.34
-Banks u_bank0 to u_bank3                 4     119.47           149.34
-Top, clock tree                                  1.78             2.23
-Top, registers                                   2.04             2.55
-Top, other logic                                 0.96             1.20
+Each bank, total                                30.19            37.73
+Banks u_bank0 to u_bank3                 4     120.74           150.93
+Top, clock tree                                  1.64             2.06
+Top, registers                                   2.01             2.51
+Top, other logic                                 0.86             1.08
 fakeregfile_64x64                        4       6.52             8.14
-Slice, total                                   130.77           163.46
+Slice, total                                   131.77           164.72
 ================================ ========= ========== ================
 
