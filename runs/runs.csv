@@ -94,3 +94,9 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 045,top,derivative: islands along the east channel; SIGNOFF PASS (29) with --record; every own check passes,98.6,0.0,13.4,26,0,3152.2,17902,045_derivative_signoff.rst
 046,bank,INJECT mend at 900 MHz (f9d5f6a): sign-off FAIL on record alone (27 passed); hold +6.57 ps at the replacement SRAM,117.9,0.0,6.6,,0,3392.3,23386,046_inject_mend_trial.rst
 046,top,INJECT mend at 900 MHz: base laid out with FREEZE; sign-off FAIL on levels and record (27 passed); every own check passes,115.1,0.0,12.0,,0,3284.1,19161,046_inject_mend_trial.rst
+047,bank,INJECT mend at 900 MHz with the 15 ps routed hold repair: SIGNOFF PASS (28) with --record,117.9,0.0,10.2,,0,3415.1,23699,047_inject_mend_signoff.rst
+047,top,900 MHz top with FREEZE in its base: gatesim FAIL on the ring run at one start state; SIGNOFF PASS (29) on the bench of 4172ed8,119.7,0.0,14.1,,0,,18175,047_inject_mend_signoff.rst
+047,bank,1 GHz bank: SIGNOFF PASS (28) with --record,88.3,0.0,13.2,,0,3423.0,23282,047_inject_mend_signoff.rst
+047,top,1 GHz top: SIGNOFF FAIL on port_buffers (ring_in_last); laid out again with the port buffers kept,76.8,0.0,12.5,,0,,19699,047_inject_mend_signoff.rst
+047,bank,8-way bank: SIGNOFF PASS (27) with --record,103.4,0.0,13.7,,0,,17884,047_inject_mend_signoff.rst
+047,top,8-way top: SIGNOFF PASS (29) with --record; every own check passes,129.5,0.0,13.2,,0,,17676,047_inject_mend_signoff.rst
