@@ -28,7 +28,7 @@ Supply                   VDD and VSS bumps                          top      non
 ======================== ========================================== ======== ===============
 
 The slice is a hard block of 343.06 x 293.76 um (Plan, section 8.3), an
-area of 100,777.9 um2 that the sign-off of run 035 held to the
+area of 100,777.9 um2 that the sign-off of run 047 held to the
 specification's outline of at most 100,778 um2. Each bank is 158.976 x
 140.4 um (22,320.2 um2, at most 22,321 um2). The slice is delivered as the
 views of section 9. The 8-way derivative is a smaller block of its own
@@ -237,19 +237,19 @@ too (64 ns). In functional mode ``scan_en`` and
 
 The slice builds its own clock tree, and the banks' registers and the
 top's are clocked together (Plan, section 14). In flat timing of the
-routed slice (run 036), midway between early and late:
+routed slice (run 047), midway between early and late:
 
 =================================== ============ ============
 Mean ``clk`` arrival after the pin  SS           FF
 =================================== ============ ============
-Top's registers (5,314)             419.9 ps     248.3 ps
-Top's port registers (523)          420.0 ps     250.8 ps
-Banks' registers (13,660)           409.9 ps     243.1 ps
-Of which at the banks' ``clk`` pins 190.5 ps     113.7 ps
-All registers                       412.7 ps     244.6 ps
+Top's registers (5,313)             385.5 ps     234.3 ps
+Top's port registers (523)          386.9 ps     237.5 ps
+Banks' registers (14,440)           389.7 ps     231.6 ps
+Of which at the banks' ``clk`` pins 178.3 ps     107.3 ps
+All registers                       388.6 ps     232.4 ps
 =================================== ============ ============
 
-The registers of each group spread by 2 to 5 ps (standard deviation).
+The registers of each group spread by 2 to 4 ps (standard deviation).
 The chip's tree must deliver ``clk`` to the pin early by the mean
 arrival at the registers, so that the slice's registers and the
 partners' are clocked together. The slice's Liberty views carry that
@@ -272,37 +272,38 @@ ordinary inputs.
 
 The slack that the slice leaves at each interface is listed below, for
 paths from the input ports to their registers and from the registers to
-the output ports, on the final layout of run 036 after the FREEZE ECO
-(``make ECO=1 port-timing``, the routed top with the banks' timing
-views and the top's sign-off parasitics). The budgets are those of
-Interface, section 2.2, so the partner may use the whole budget, and the
-slack is the slice's margin inside it. The worst setup here, +127.2 ps
-into ``rreq``, lies 1.0 ps below the top's sign-off setup of that run
-(+128.1 ps, at ``rreq_data[20]``), and the worst hold, +14.9 ps into
-``revict``, lies 6.3 ps above the top's sign-off hold (+8.6 ps, at a
-queue macro's input). Flat timing, which counts the budgets from the
-mean over all of the slice's registers, banks included, reads +13.1 ps
-of hold at FF from the input ports (Plan, section 14.3).
+the output ports, on the final layout of run 047 (``make
+port-timing``, the routed top with the banks' timing views and the
+top's sign-off parasitics). The budgets are those of Interface, section
+2.2, so the partner may use the whole budget, and the slack is the
+slice's margin inside it. The worst setup here, +117.5 ps into
+``rreq``, lies 2.2 ps below the top's sign-off setup of that run
+(+119.7 ps, at ``rreq_valid``), and the worst hold, +16.5 ps into
+``snp``, lies 2.3 ps above the top's sign-off hold (+14.1 ps, between
+two registers of ``u_local_merge``). Flat timing, which counts the
+budgets from the mean over all of the slice's registers, banks
+included, reads +15.2 ps of hold at FF from the input ports (Plan,
+section 14.3).
 
 ============ ====== ============ ============== ============ ============== ============
 Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold FF shift
 ============ ====== ============ ============== ============ ============== ============
-``lreq``     in     450 ps       170.2 ps       15.9 ps      6,509 ps       15.9 ps
-``lreq``     out    450 ps       279.5 ps       64.3 ps      3,591 ps       64.3 ps
-``levict``   in     450 ps       164.1 ps       18.0 ps      6,503 ps       18.0 ps
-``levict``   out    450 ps       207.0 ps       67.5 ps      3,518 ps       67.5 ps
-``lrsp``     in     450 ps       249.7 ps       23.6 ps      6,589 ps       23.6 ps
-``lrsp``     out    450 ps       212.2 ps       68.1 ps      3,526 ps       68.1 ps
-``rreq``     in     560 ps       127.2 ps       15.4 ps      6,576 ps       15.4 ps
-``rreq``     out    560 ps       186.9 ps       58.6 ps      3,608 ps       58.6 ps
-``revict``   in     560 ps       132.7 ps       14.9 ps      6,582 ps       14.9 ps
-``revict``   out    560 ps       198.7 ps       67.9 ps      3,622 ps       67.9 ps
-``rrsp``     in     560 ps       180.1 ps       19.6 ps      6,629 ps       19.6 ps
-``rrsp``     out    560 ps       182.9 ps       69.8 ps      3,622 ps       69.8 ps
-``snp``      in     560 ps       160.2 ps       16.0 ps      6,609 ps       16.0 ps
-``snp``      out    560 ps       191.4 ps       52.4 ps      3,614 ps       52.4 ps
-``ring``     in     4 ns         967.4 ps       29.5 ps      3,538 ps       28.1 ps
-``ring``     out    4 ns         5,525 ps       76.1 ps      3,538 ps       76.1 ps
+``lreq``     in     450 ps       189.3 ps       19.8 ps      6,528 ps       19.8 ps
+``lreq``     out    450 ps       183.8 ps       76.5 ps      3,403 ps       76.5 ps
+``levict``   in     450 ps       182.2 ps       18.0 ps      6,521 ps       18.0 ps
+``levict``   out    450 ps       187.0 ps       74.2 ps      3,407 ps       74.2 ps
+``lrsp``     in     450 ps       303.4 ps       18.4 ps      6,642 ps       18.4 ps
+``lrsp``     out    450 ps       247.9 ps       64.2 ps      3,483 ps       64.2 ps
+``rreq``     in     560 ps       117.5 ps       22.3 ps      6,567 ps       22.3 ps
+``rreq``     out    560 ps       181.5 ps       77.7 ps      3,527 ps       77.7 ps
+``revict``   in     560 ps       163.5 ps       20.4 ps      6,612 ps       20.4 ps
+``revict``   out    560 ps       182.5 ps       77.1 ps      3,528 ps       77.1 ps
+``rrsp``     in     560 ps       167.8 ps       18.6 ps      6,617 ps       18.6 ps
+``rrsp``     out    560 ps       169.6 ps       68.6 ps      3,527 ps       68.6 ps
+``snp``      in     560 ps       173.9 ps       16.5 ps      6,623 ps       16.5 ps
+``snp``      out    560 ps       206.7 ps       45.0 ps      3,552 ps       45.0 ps
+``ring``     in     4 ns         990.1 ps       27.6 ps      3,574 ps       23.0 ps
+``ring``     out    4 ns         5,554 ps       75.6 ps      3,574 ps       75.6 ps
 ============ ====== ============ ============== ============ ============== ============
 
 In scan shift every port has a budget of 3 ns at a 10 ns clock. The
@@ -333,21 +334,21 @@ The slice has full scan with 20 chains, assigned as in Interface, section
 and ``ring_rst_n`` act directly in test. The SRAMs are not scanned.
 
 Each chain stays within one level and one clock domain. The chains of
-the final netlists of release 1.3 are listed below, as the scan shift
-check traced and shifted them (run 034). They include the spare flops, two in each island
+the final netlists are listed below, as the scan shift check traced and
+shifted them (run 047). They include the spare flops, two in each island
 (section 11). A chain marked inverted delivers the complement of the
 pattern at ``scan_out``.
 
-========= ====================== ======== ============
-Chains    Level and clock        Flops    Output
-========= ====================== ======== ============
-0 to 15   Banks (4b to 4b+3 in   852 each true
-          bank b), ``clk``
-16        Top, ``clk``           1,771    inverted
-17        Top, ``clk``           1,771    inverted
-18        Top, ``clk``           1,768    true
-19        Top, ``ring_clk``      117      inverted
-========= ====================== ======== ============
+========= ====================== ========= ==================
+Chains    Level and clock        Flops     Output
+========= ====================== ========= ==================
+0 to 15   Banks (4b to 4b+3 in   901, 901, inverted, inverted,
+          bank b), ``clk``       901, 900  inverted, true
+16        Top, ``clk``           1,770     true
+17        Top, ``clk``           1,770     true
+18        Top, ``clk``           1,769     inverted
+19        Top, ``ring_clk``      117       inverted
+========= ====================== ========= ==================
 
 The order of every chain is read from the hand-off netlists. The ASAP7 scan
 flops have only an inverted output, so the data is inverted along parts of
@@ -390,7 +391,7 @@ takes a square pad of 16 um until the chip gives its pad size.
 8.3 Power, current and drop
 ---------------------------
 
-The figures below were measured on the final layouts of run 035. They
+The figures below were measured on the final layouts of run 047. They
 rest on the SRAMs' typical-only placeholder views and on the
 specification's estimates of SRAM power, so every figure is an estimate.
 The peak power of each partition and macro is given first.
@@ -568,12 +569,12 @@ must also apply the bound from the delivered SDC.
 The views are read with propagated clocks at ``clk`` and ``ring_clk``,
 as their header says. Their arcs count from those pins and contain the
 slice's own clock tree, whose insertion the clock pins carry as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (356 and 469 ps at
-SS for ``clk``, run 028). With an ideal clock OpenSTA takes the clock to
+``min_clock_tree_path`` and ``max_clock_tree_path`` (328 and 412 ps at
+SS for ``clk``, run 047). With an ideal clock OpenSTA takes the clock to
 reach the slice's registers at the ideal edge, as it does the chip's
 own registers, and therefore moves every arc by that insertion once
-more: a setup check at SS by 356 ps and a hold check by 469 ps (run
-028). That reading is right only for a chip whose own tree will
+more: a setup check at SS by 328 ps and a hold check by 412 ps (run
+047). That reading is right only for a chip whose own tree will
 deliver the clock to the slice's pins earlier by exactly that
 insertion. A chip timed before its own tree should read the views with
 propagated clocks and the planned arrival at the slice's pins.
@@ -581,35 +582,34 @@ propagated clocks and the planned arrival at the slice's pins.
 ``make handoff-arcs`` compares every port figure of the SS and FF views
 of both modes with flat timing of the routed slice under the same
 constraints, without uncertainty and without drivers, and fails on any
-figure that is optimistic or more than 10 ps pessimistic. In run 028
-all 4,368 figures lay between 0.9 and 4.2 ps on the safe side. The
+figure that is optimistic or more than 10 ps pessimistic. In run 047
+all 4,368 figures lay between 0.9 and 6.6 ps on the safe side. The
 table below gives, for the functional views, the figure of each
 interface with the least margin.
 
 =========== ==================== ======== ==================== ========
 Interface   SS, least margin     ps       FF, least margin     ps
 =========== ==================== ======== ==================== ========
-lreq        ``lreq_data[2]``     +0.9     ``lreq_data[32]``    +0.9
-            hold                          hold
-levict      ``levict_data[3]``   +0.9     ``levict_data[20]``  +0.9
-            setup                         setup
+lreq        ``lreq_data[16]``    +0.9     ``lreq_data[12]``    +0.9
+            setup                         hold
+levict      ``levict_data[32]``  +0.9     ``levict_data[0]``   +0.9
+            setup                         hold
 lrsp        ``lrsp_ready`` setup +1.0     ``lrsp_ready`` setup +1.0
 rreq        ``rreq_data[27]``    +0.9     ``rreq_data[27]``    +0.9
-            hold                          setup
-revict      ``revict_data[24]``  +0.9     ``revict_data[26]``  +0.9
+            setup                         setup
+revict      ``revict_data[0]``   +1.0     ``revict_data[2]``   +0.9
             setup                         hold
 rrsp        ``rrsp_ready`` setup +1.0     ``rrsp_ready`` setup +1.0
-snp         ``snp_ack_data[0]``  +0.9     ``snp_ack_data[9]``  +0.9
-            setup                         hold
-ring        ``ring_in_data[0]``  +1.0     ``ring_rst_n`` setup +0.9
-            setup
-scan        ``scan_in[0]`` setup +1.0     ``scan_in[11]``      +0.9
-                                          setup
+snp         ``snp_ack_data[4]``  +0.9     ``snp_ack_data[0]``  +0.9
+            setup                         setup
+ring        ``ring_in_data[0]``  +1.0     ``ring_in_data[0]``  +1.0
+            setup                         setup
+scan        ``scan_in[0]`` setup +1.0     ``scan_in[5]`` setup +0.9
 reset       ``rst_n`` setup      +1.0     ``rst_n`` setup      +1.0
 =========== ==================== ======== ==================== ========
 
-The shift views give the same least margins within 0.1 ps, and their
-largest margin is 4.2 ps (``rreq_valid`` hold at FF).
+The shift views give the same least margins, and their largest margin
+is 6.6 ps (``rreq_valid`` hold at SS).
 
 9.6 Constraints
 ---------------
@@ -661,7 +661,7 @@ delivered SDC that reaches beyond the hand-off fails.
 ``make handoff-route`` places the abstract in a scratch chip, puts one
 net on each of the 1,787 reserved M7 tracks from beyond the slice's
 south edge to beyond its north edge, and routes them with M7 the only
-layer allowed over the slice. In run 028 the router routed all 1,787
+layer allowed over the slice. In run 047 the router routed all 1,787
 nets, each straight across on its own track, with no violation.
 ``make handoff-arcs`` makes the comparison of section 9.5.
 
@@ -713,9 +713,9 @@ Static drop                         Rests on the power above, on a square pad
 
 Two solvers give different drops at the top. The sign-off drop check,
 which feeds the top at one point of each strap under a bump, reads the
-worst sum at 2.42% of 0.70 V on VSS, and the maps of section 8.3, which
-feed each bump's whole pad, read 1.03% (VDD at ``u_bank2``). The
-sign-off figure is the one held against the limit.
+worst sum at 2.48% of 0.70 V on VSS, and the maps of section 8.3, which
+feed each bump's whole pad, read 1.06% (VSS at ``u_bank0`` and
+``u_bank1``). The sign-off figure is the one held against the limit.
 
 11 Spare cells
 ==============
@@ -733,64 +733,60 @@ inverter on the select serves as one, and an AOI21 or OAI21 with one
 input left on its tie serves as a NAND2.
 
 The bank's islands are listed below, in the bank's own coordinates,
-each at the mean of its cells (run 034). Every island's flops are on
-``clk``. Each of the four bank instances holds all fourteen, under the
+each at the mean of its cells (run 047). Every island's flops are on
+``clk``. Each of the four bank instances holds all fifteen, under the
 instance's name.
 
 ====== ======== ======== =====================================
 Island x um     y um     Over
 ====== ======== ======== =====================================
-00     33.8     39.2     Channel between entry SRAMs 0 and 1
-01     31.8     62.1     Channel between entry SRAMs 0 and 1
-02     27.7     104.5    Logic above the SRAMs
-03     21.9     126.1    Logic above the SRAMs
-04     79.7     37.2     Channel between entry SRAMs 2 and 3
-05     80.2     62.0     Channel between entry SRAMs 2 and 3
-06     64.8     99.3     Logic above the SRAMs
-07     85.6     37.0     Channel between entry SRAMs 2 and 3
-08     85.7     60.4     Channel between entry SRAMs 2 and 3
-09     102.5    93.9     Logic above the SRAMs
-10     134.0    62.3     Channel between entry SRAMs 4 and 5
-11     133.7    88.6     Logic above the SRAMs
-12     145.8    136.4    Beside the replacement SRAM
-13     103.2    128.0    Logic above the SRAMs
+00     31.8     40.2     Channel between entry SRAMs 0 and 1
+01     31.7     61.8     Channel between entry SRAMs 0 and 1
+02     27.9     104.6    Logic above the SRAMs
+03     25.0     126.6    Logic above the SRAMs
+04     79.9     36.2     Channel between entry SRAMs 2 and 3
+05     80.7     61.2     Channel between entry SRAMs 2 and 3
+06     64.8     99.6     Logic above the SRAMs
+07     85.7     35.7     Channel between entry SRAMs 2 and 3
+08     85.8     62.0     Channel between entry SRAMs 2 and 3
+09     102.6    96.1     Logic above the SRAMs
+10     130.9    40.5     Channel between entry SRAMs 4 and 5
+11     133.7    62.9     Channel between entry SRAMs 4 and 5
+12     133.8    89.3     Logic above the SRAMs
+13     145.8    133.9    Beside the replacement SRAM
+14     89.7     130.7    Above the logic, by the north edge
 ====== ======== ======== =====================================
 
 The top's islands are listed below, in the slice's coordinates (run
-034; the islands stand where they were in the base of run 036). Island 00 holds ``ring_clk`` flops, the others ``clk`` flops. The
-release 1.3 ECO used the spares named in the fifth column, which are no
-longer free (``eco/freeze/spares.map``), and the last column counts the
-spares left on each island, tie cells left out.
+047). Island 10 holds ``ring_clk`` flops, the others ``clk`` flops.
+Every spare of both levels is free.
 
-====== ======== ======== ============================== ========================== =====
-Island x um     y um     Over                           Used by release 1.3        Free
-====== ======== ======== ============================== ========================== =====
-00     93.5     146.9    West channel, ring node        AND2, AO22, AOI21, NOR2,   12
-                                                        OAI21, OR2
-01     166.5    94.7     Spine, south                                              18
-02     150.3    144.8    West channel, by the crossing                             18
-03     166.3    187.1    Spine, north                                              18
-04     173.9    32.3     Spine, south ports                                        18
-05     175.8    88.1     Spine, south                   OR2                        17
-06     182.0    128.8    Spine, below the crossing                                 18
-07     176.9    191.9    Spine, north                                              18
-08     176.3    240.9    Spine, north                                              18
-09     173.3    280.7    Spine, north ports                                        18
-10     228.1    146.5    East channel                                              18
-11     66.4     147.7    West channel                                              18
-12     170.5    5.4      Spine, south edge, local ports                            18
-13     10.1     146.0    West channel, ring ports                                  18
-14     122.3    146.6    West channel, registers        SDFHx1 (FREEZE), NOR2,     12
-                                                        AO22, BUFx4, INVx3, OR2
-15     176.2    165.3    Spine, above the crossing                                 18
-16     200.8    150.1    East channel, by the crossing                             18
-17     175.0    59.6     Spine, south                                              18
-18     181.8    216.5    Spine, north                                              18
-19     310.3    142.8    East channel                                              18
-20     333.6    144.4    East channel, test ports                                  18
-21     281.5    142.2    East channel                                              18
-22     252.7    142.2    East channel                                              18
-====== ======== ======== ============================== ========================== =====
+====== ======== ======== ==============================
+Island x um     y um     Over
+====== ======== ======== ==============================
+00     90.8     147.2    West channel, registers
+01     166.4    90.7     Spine, south
+02     150.5    143.2    West channel, by the crossing
+03     166.2    186.7    Spine, north
+04     173.9    36.1     Spine, south ports
+05     176.1    90.1     Spine, south
+06     182.0    128.9    Spine, below the crossing
+07     176.9    192.3    Spine, north
+08     176.7    240.0    Spine, north
+09     227.5    146.3    East channel
+10     62.3     147.9    West channel, ring node
+11     170.6    6.5      Spine, south edge, local ports
+12     177.3    64.2     Spine, south
+13     170.0    286.5    Spine, north ports
+14     119.1    147.1    West channel, registers
+15     179.2    165.2    Spine, above the crossing
+16     200.9    150.3    East channel, by the crossing
+17     5.0      146.8    West channel, ring ports
+18     333.6    144.4    East channel, test ports
+19     164.2    116.5    Spine, south
+20     276.1    151.5    East channel
+21     308.0    151.4    East channel
+====== ======== ======== ==============================
 
 A later ECO maps its change onto free spares of the islands nearest the
 cells that it drives, in a map of its own, and follows the route of
@@ -812,7 +808,7 @@ compares both abstracts with release 1.3's pin tables. The function is
 release 1.3's, ``FREEZE`` included, so the register map and ``ID``
 (0x57440C03) are the same. What the chip sees differ in are the core
 clock (``clk`` at 1.0 ns, with the same 35 ps setup and 8 ps hold
-uncertainty), the timing views, the scan chains' lengths and polarity,
+uncertainty), the timing views, the scan chains' lengths,
 the spare islands, and the power and drop of sections 12.4 and 12.5.
 
 The views have the names of section 9 and are written by ``make
@@ -911,7 +907,7 @@ Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold
 
 The grade's peak power, from the sign-off power checks of run 047 with
 the workload run at 1.0 ns, is 133.89 mW for the slice (30.58 mW in
-each bank), against 130.77 mW at 900 MHz: the SRAMs and queue macros,
+each bank), against 131.77 mW at 900 MHz: the SRAMs and queue macros,
 112.4 mW of it, count with the specification's estimates at full rate,
 which the limits keep at their 900 MHz values. ``doc/power_table_1g.rst`` holds the table
 by partition and macro.
@@ -920,12 +916,13 @@ The drop maps take the SRAM estimates times 1.111 for the grade's clock
 rate, at 1.25 times the peak (182.34 mW for the slice, 41.76 mW a bank):
 the worst sum is 1.192% of 0.70 V (VSS at ``u_bank0`` and ``u_bank1``),
 against 3% (``doc/ir_drop_table_1g.rst``, maps
-``doc/images/ir_1g_vdd.png`` and ``ir_1g_vss.png``). The sign-off's own drop checks, at the unscaled
-estimates, read 1.657% for the top's grid against its share of 1.9% and
-0.335% in the bank against 0.5%; scaled to 1.25 times, their worst sum
-is 2.477%. Scaled by 1.111 as well, the top's grid would read about
-1.84% and that sum about 2.75%, each under its limit, so the grid, the
-M8 and M9 straps and the bumps stay as in release 1.3.
+``doc/images/ir_1g_vdd.png`` and ``ir_1g_vss.png``). The sign-off's own
+drop checks, at the unscaled estimates, read 1.657% for the top's grid
+against its share of 1.9% and 0.335% in the bank against 0.5%; scaled to
+1.25 times, their worst sum is 2.477%. Scaled by 1.111 as well, the
+top's grid would read about 1.84% and that sum about 2.75%, each under
+its limit, so the grid, the M8 and M9 straps and the bumps stay as in
+release 1.3.
 
 13 The 8-way derivative
 =======================
@@ -946,7 +943,7 @@ Slice area                      100,777.9 um2             73,350.7 um2
 Bank outline                    158.976 x 140.4 um        120.096 x 131.76 um
 Bumps                           7 x 6, 21 of each rail    5 x 6, 15 of each rail
 Reserved M7 tracks              one in three              one in three
-Peak power (estimate)           130.77 mW                 94.62 mW
+Peak power (estimate)           131.77 mW                 94.62 mW
 =============================== ========================= =========================
 
 The views have the names of section 9 and are written by ``make
