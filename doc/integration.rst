@@ -811,6 +811,12 @@ clock (``clk`` at 1.0 ns, with the same 35 ps setup and 8 ps hold
 uncertainty), the timing views, the scan chains' lengths,
 the spare islands, and the power and drop of sections 12.4 and 12.5.
 
+The figures of sections 12.2 to 12.5 are those of the grade's first top
+of run 047, which failed the sign-off's ``port_buffers`` item. The top
+that make builds keeps its port buffers through setup repair and was
+laid out again from detailed placement on. Its own figures are not
+given here.
+
 The views have the names of section 9 and are written by ``make
 GRADE=1g handoff`` into ``build/handoff_1g``, one folder a level; the
 grade's bank views also carry the bank's clock latency files. The
