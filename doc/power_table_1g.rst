@@ -1,7 +1,7 @@
 .. Written by scripts/power_table.tcl (make power-table) from the
-.. sign-off power reports of run 040. Rerun the target, do not edit.
+.. sign-off power reports of run 047. Rerun the target, do not edit.
 
-The peak power below is that of the sign-off power check in run 040
+The peak power below is that of the sign-off power check in run 047
 (test=workload, mode func, corner TT), over the steady window of the peak
 workload. Each SRAM counts with the specification's estimate at full rate,
 which the sign-off command adds to it (4.0 mW a fakeram_256x128, 1.5 mW a
@@ -15,17 +15,17 @@ placeholders, so every figure is an estimate.
 ================================ ========= ========== ================
 Item                             Instances  Peak (mW) 1.25 x peak (mW)
 ================================ ========= ========== ================
-Each bank, clock tree                            1.16             1.45
-Each bank, registers                             1.79             2.24
-Each bank, other logic                           0.67             0.84
-Each bank, fakeram_256x128               6      24.84            31.05
+Each bank, clock tree                            1.35             1.69
+Each bank, registers                             2.02             2.53
+Each bank, other logic                           0.73             0.91
+Each bank, fakeram_256x128               6      24.84            31.06
 Each bank, fakeram7_256x32               1       1.63             2.04
-Each bank, total                                30.09            37.61
-Banks u_bank0 to u_bank3                 4     120.36           150.44
-Top, clock tree                                  2.04             2.56
-Top, registers                                   2.24             2.80
+Each bank, total                                30.58            38.22
+Banks u_bank0 to u_bank3                 4     122.30           152.88
+Top, clock tree                                  1.91             2.39
+Top, registers                                   2.23             2.79
 Top, other logic                                 0.98             1.23
 fakeregfile_64x64                        4       6.52             8.14
-Slice, total                                   132.14           165.17
+Slice, total                                   133.95           167.44
 ================================ ========= ========== ================
 

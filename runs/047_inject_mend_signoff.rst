@@ -22,9 +22,15 @@ the one that ``buffer_ports`` had put on ``ring_in_last``, which then
 drove five gates directly. Since c765911 the buffers on the ports' nets
 are kept through the repairs. A trial of the 1 GHz top with the change
 left all 546 port nets on a buffer or hold buffer. The 1 GHz top was
-then laid out again and its sign-off started anew with the bench of
-4172ed8, while its bank's sign-off stood (``SIGNOFF_STEPS`` from
-``final-top`` on).
+then laid out again and signed off with the bench of 4172ed8, while its
+bank's sign-off stood (``SIGNOFF_STEPS`` from ``final-top`` on, 53
+minutes). Every step passed::
+
+    SIGNOFF PASS wdir_slice_1g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its setup at SS is +79.8 ps and its hold at FF +13.3 ps (19,547 cells,
+SLVT 8.3%), and flat timing reads +81.77 ps of setup and +10.15 ps of
+hold on all paths.
 
 The first pass of each grade, step by step (seconds):
 
@@ -107,7 +113,9 @@ read 1.056% at 900 MHz and 0.924% in the derivative, and the sign-off
 1.635% and 1.288% on the top grids. The banks gained 367 to 1,457 cells
 over their last layouts: the kept flips (a 14-bit register a way, the
 selected copy and one decoder) and the hold cells of the 15 ps repair.
-The first 1 GHz top read +76.8 ps and +12.5 ps with 19,699 cells.
+The first 1 GHz top read +76.8 ps and +12.5 ps with 19,699 cells, the
+second +79.8 ps and +13.3 ps with 19,547 (release 1.4: +59.1 ps, +10.7
+ps, 19,165).
 
 3 Bench at the head
 ===================

@@ -100,3 +100,4 @@ run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 047,top,1 GHz top: SIGNOFF FAIL on port_buffers (ring_in_last); laid out again with the port buffers kept,76.8,0.0,12.5,,0,,19699,047_inject_mend_signoff.rst
 047,bank,8-way bank: SIGNOFF PASS (27) with --record,103.4,0.0,13.7,,0,,17884,047_inject_mend_signoff.rst
 047,top,8-way top: SIGNOFF PASS (29) with --record; every own check passes,129.5,0.0,13.2,,0,,17676,047_inject_mend_signoff.rst
+047,top,1 GHz top laid out again with the port buffers kept (c765911): SIGNOFF PASS (29) with --record; every own check passes,79.8,0.0,13.3,,0,,19547,047_inject_mend_signoff.rst

@@ -73,19 +73,19 @@ wdir_slice_1g,bench_slice_latency_cycles,10
 wdir_slice_1g,bench_steady_end_ns,8921
 wdir_slice_1g,bench_steady_start_ns,6921
 wdir_slice_1g,bench_transactions_per_cycle,2
-wdir_slice_1g,cell_area_um2,3313.47
+wdir_slice_1g,cell_area_um2,3315.08
 wdir_slice_1g,core_area_um2,100091
 wdir_slice_1g,die_area_um2,100778
 wdir_slice_1g,excepted_endpoints,1068
 wdir_slice_1g,exceptions,10
-wdir_slice_1g,hold_slack_ns,0.012528
+wdir_slice_1g,hold_slack_ns,0.013338
 wdir_slice_1g,max_delays_ns,1
 wdir_slice_1g,period_ns,1
-wdir_slice_1g,power_mw,133.886
-wdir_slice_1g,setup_slack_ns,0.07677
+wdir_slice_1g,power_mw,133.95
+wdir_slice_1g,setup_slack_ns,0.079841
 wdir_slice_1g,synth_cells,13309
 wdir_slice_1g,timed_endpoints,23626
-wdir_slice_1g,wire_length_um,218624
+wdir_slice_1g,wire_length_um,219336
 wdir_slice_8w,bench_bank_latency_cycles,5
 wdir_slice_8w,bench_slice_latency_cycles,10
 wdir_slice_8w,bench_steady_end_ns,7618.3
