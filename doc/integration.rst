@@ -811,12 +811,6 @@ clock (``clk`` at 1.0 ns, with the same 35 ps setup and 8 ps hold
 uncertainty), the timing views, the scan chains' lengths,
 the spare islands, and the power and drop of sections 12.4 and 12.5.
 
-The figures of sections 12.2 to 12.5 are those of the grade's first top
-of run 047, which failed the sign-off's ``port_buffers`` item. The top
-that make builds keeps its port buffers through setup repair and was
-laid out again from detailed placement on. Its own figures are not
-given here.
-
 The views have the names of section 9 and are written by ``make
 GRADE=1g handoff`` into ``build/handoff_1g``, one folder a level; the
 grade's bank views also carry the bank's clock latency files. The
@@ -831,13 +825,13 @@ Flat timing of the grade's final layouts (run 047), ``func``:
 =========================================== ============ ============
 Mean ``clk`` arrival                        SS           FF
 =========================================== ============ ============
-Banks' registers (14,432)                   392.7 ps     241.3 ps
-Top's registers (5,315)                     422.7 ps     251.2 ps
-Top's port registers (523)                  424.6 ps     252.4 ps
-All registers                               400.7 ps     244.0 ps
+Banks' registers (14,432)                   406.4 ps     250.2 ps
+Top's registers (5,315)                     432.9 ps     256.9 ps
+Top's port registers (523)                  434.7 ps     258.7 ps
+All registers                               413.5 ps     252.0 ps
 =========================================== ============ ============
 
-The banks' registers clock 9.9 ps (FF) and 30.0 ps (SS) before the
+The banks' registers clock 6.7 ps (FF) and 26.5 ps (SS) before the
 top's. The top's tree stage needed no cell before the banks' ``clk``
 pins, since its estimates put the gap at FF under half a step (Plan,
 section 14.2).
@@ -862,7 +856,7 @@ Chains   Level                      Flops      Pattern
 
 The grade's spare islands are its own: 14 in the bank (392 spares, 1.68%
 of its cells, every logic cell within 29.6 um) and 23 at the top (460,
-2.34%, within 26.4 um), each with release 1.3's mix. A later ECO of the
+2.35%, within 28.2 um), each with release 1.3's mix. A later ECO of the
 grade takes them from the grade's final DEF.
 
 12.4 Port timing
@@ -871,61 +865,65 @@ grade takes them from the grade's final DEF.
 The slack that the grade leaves at each interface, on the final layout
 of run 047 (``make GRADE=1g port-timing``: the routed top with the
 banks' timing views and the top's sign-off parasitics), against the same
-budgets as section 6. The worst setup, +76.2 ps from ``rrsp_ready``, is
-the path that sets the top's sign-off setup, where it reads +76.8 ps.
-The delay model of laypnr, which runs this report, times the inputs of a
-gate that carry one signal as switching together, its default, and adds
-about 4.2 ps at SS to each such gate (run 041). The sign-off's timing
-times those inputs one by one; so does ``make GRADE=1g port-timing
-PORT_JOINT_INPUTS=0``, which reads the same +76.2 ps from
-``rrsp_ready``. It raises only the setup of the ``lreq``, ``levict``,
-``rreq`` and ``revict`` inputs, by 8.5, 7.7, 0.4 and 6.1 ps in both
-modes, and moves the ``ring`` figures by under 1 ps. The table keeps
-laypnr's default, the more cautious reading. The worst hold, +13.4 ps
-into ``revict``, lies 0.9 ps above the sign-off's +12.5 ps with either
-setting; that difference was not traced. Flat timing, which counts the
-budgets from the mean over all registers, reads +101.89 ps of setup into
-``rrsp`` and +8.20 ps of hold at FF from the input ports.
+budgets as section 6. The worst setup, +75.8 ps from ``revict_valid``
+into the occupancy count of its queue, reads +82.5 ps in the top's
+sign-off. The difference lies mostly in the delay model of laypnr, which
+runs this report (run 041). By default it times the inputs of a gate
+that carry one signal as switching together, and on this path
+``AO332x1`` takes one signal on two inputs (45.9 against 39.8 ps at SS).
+The sign-off's timing times those inputs one by one, and so does ``make
+GRADE=1g port-timing PORT_JOINT_INPUTS=0``, which reads +82.0 ps on that
+path. Its worst setup is then +79.3 ps from ``revict_valid`` to the
+queue's port clock gate, the path that sets the top's sign-off setup,
+where it reads +79.8 ps. Besides, it raises only the setup of the
+``lreq``, ``levict``, ``rreq`` and ``revict`` inputs, by 8.9, 8.1, 0.1
+and 3.5 ps in both modes, and moves the ``ring`` figures by under 3 ps.
+The table keeps laypnr's default, the more cautious reading. The worst
+hold, +12.9 ps into ``revict``, lies 0.4 ps below the sign-off's
++13.3 ps with either setting. That difference was not traced. Flat
+timing, which counts the budgets from the mean over all registers, reads
++92.92 ps of setup into ``revict`` and +10.15 ps of hold at FF from the
+input ports.
 
 ============ ====== ============ ============== ============ ============== ============
 Interface    Way    Budget func  Setup SS func  Hold FF func Setup SS shift Hold FF shift
 ============ ====== ============ ============== ============ ============== ============
-``lreq``     in     450 ps       145.9 ps       13.7 ps      6,596 ps       13.7 ps
-``lreq``     out    450 ps       197.3 ps       66.0 ps      3,538 ps       66.0 ps
-``levict``   in     450 ps       163.6 ps       15.3 ps      6,614 ps       15.3 ps
-``levict``   out    450 ps       171.4 ps       54.7 ps      3,510 ps       54.7 ps
-``lrsp``     in     450 ps       154.9 ps       28.6 ps      6,605 ps       28.6 ps
-``lrsp``     out    450 ps       158.7 ps       58.3 ps      3,509 ps       58.3 ps
-``rreq``     in     560 ps       96.2 ps        14.1 ps      6,656 ps       14.1 ps
-``rreq``     out    560 ps       105.0 ps       68.2 ps      3,553 ps       68.2 ps
-``revict``   in     560 ps       85.2 ps        13.4 ps      6,645 ps       13.4 ps
-``revict``   out    560 ps       103.5 ps       64.6 ps      3,551 ps       64.6 ps
-``rrsp``     in     560 ps       76.2 ps        16.3 ps      6,636 ps       16.3 ps
-``rrsp``     out    560 ps       97.3 ps        42.3 ps      3,545 ps       42.3 ps
-``snp``      in     560 ps       136.1 ps       15.5 ps      6,696 ps       15.5 ps
-``snp``      out    560 ps       106.6 ps       45.8 ps      3,554 ps       45.8 ps
-``ring``     in     4 ns         858.1 ps       34.2 ps      3,522 ps       25.8 ps
-``ring``     out    4 ns         5,525 ps       88.6 ps      3,522 ps       88.6 ps
+``lreq``     in     450 ps       164.1 ps       13.8 ps      6,614 ps       13.8 ps
+``lreq``     out    450 ps       202.9 ps       62.0 ps      3,559 ps       62.0 ps
+``levict``   in     450 ps       158.1 ps       14.6 ps      6,608 ps       14.6 ps
+``levict``   out    450 ps       187.6 ps       57.8 ps      3,533 ps       57.8 ps
+``lrsp``     in     450 ps       167.1 ps       20.6 ps      6,617 ps       20.6 ps
+``lrsp``     out    450 ps       156.4 ps       68.9 ps      3,502 ps       68.9 ps
+``rreq``     in     560 ps       86.3 ps        14.6 ps      6,646 ps       14.6 ps
+``rreq``     out    560 ps       129.2 ps       65.5 ps      3,585 ps       65.5 ps
+``revict``   in     560 ps       75.8 ps        12.9 ps      6,636 ps       12.9 ps
+``revict``   out    560 ps       137.2 ps       75.6 ps      3,594 ps       75.6 ps
+``rrsp``     in     560 ps       121.4 ps       15.7 ps      6,681 ps       15.7 ps
+``rrsp``     out    560 ps       128.7 ps       50.0 ps      3,584 ps       50.0 ps
+``snp``      in     560 ps       136.9 ps       14.0 ps      6,697 ps       14.0 ps
+``snp``      out    560 ps       139.5 ps       48.0 ps      3,597 ps       48.0 ps
+``ring``     in     4 ns         887.6 ps       27.8 ps      3,590 ps       18.1 ps
+``ring``     out    4 ns         5,557 ps       73.8 ps      3,590 ps       73.8 ps
 ============ ====== ============ ============== ============ ============== ============
 
 12.5 Power and drop
 -------------------
 
 The grade's peak power, from the sign-off power checks of run 047 with
-the workload run at 1.0 ns, is 133.89 mW for the slice (30.58 mW in
+the workload run at 1.0 ns, is 133.95 mW for the slice (30.58 mW in
 each bank), against 131.77 mW at 900 MHz: the SRAMs and queue macros,
 112.4 mW of it, count with the specification's estimates at full rate,
 which the limits keep at their 900 MHz values. ``doc/power_table_1g.rst`` holds the table
 by partition and macro.
 
 The drop maps take the SRAM estimates times 1.111 for the grade's clock
-rate, at 1.25 times the peak (182.34 mW for the slice, 41.76 mW a bank):
+rate, at 1.25 times the peak (182.42 mW for the slice, 41.76 mW a bank):
 the worst sum is 1.192% of 0.70 V (VSS at ``u_bank0`` and ``u_bank1``),
 against 3% (``doc/ir_drop_table_1g.rst``, maps
 ``doc/images/ir_1g_vdd.png`` and ``ir_1g_vss.png``). The sign-off's own
 drop checks, at the unscaled estimates, read 1.657% for the top's grid
 against its share of 1.9% and 0.335% in the bank against 0.5%; scaled to
-1.25 times, their worst sum is 2.477%. Scaled by 1.111 as well, the
+1.25 times, their worst sum is 2.478%. Scaled by 1.111 as well, the
 top's grid would read about 1.84% and that sum about 2.75%, each under
 its limit, so the grid, the M8 and M9 straps and the bumps stay as in
 release 1.3.
